@@ -11,6 +11,10 @@ package ims_pkg;
   localparam int PART_FAR = FAR_SLOTS / 4;
   localparam int FAR_MPMS = FAR_SLOTS / 2;    // non-planar MPMs served on far lines
 
+  // PARTITION PIPELINE
+  localparam int ISSUE_CYCLES = 16 / LANES;   // cycles a (candidate, block) pair
+  localparam int REF_LAG = 1;                 // cycles from an issue to the reference view that serves it
+
   // SCAN
   localparam int PART_SCAN_CHAINS = 2;
   localparam int SCAN_CHAINS = 4 * PART_SCAN_CHAINS + 4;
