@@ -323,8 +323,9 @@ half of the partition's reference store can take a new CU. After a descriptor
 the top sends that CU's reference words, and it sends the next descriptor
 only after the last of them. The top sends exactly one MPM list
 (``mpm_valid``) for every dispatched CU, in dispatch order and never before
-that CU's descriptor. A CU's far-line slots wait for its own MPM list. A CU
-without far lines ignores its list.
+that CU's descriptor. A CU's far-line slots wait for its own MPM list, and
+``stat_far_wait`` is high in each cycle that they wait. A CU without far lines
+ignores its list.
 
 A partition evaluates its fixed slots first and its far-line slots last,
 without a bubble between CUs. After its last issue for a CU it returns its
@@ -391,8 +392,11 @@ shifted out by the next frame.
        beat, or a first beat with ``luma_tuser`` low
    * - 49
      - sticky: ``luma_tlast`` differs from the last beat of a CTU
-   * - 63 .. 50
+   * - 51 .. 50
      - zero
+   * - 63 .. 52
+     - cycles in which far-line slots waited for their MPM list since reset,
+       held at 4,095
 
 The ring's settings move to the ``clk`` domain over a four-phase request and
 acknowledge whose idle state is the reset state on both sides, with the data

@@ -39,6 +39,9 @@ module ims_part
   output logic [LINE_W-1:0]           rank_line,
   output logic [SLOT_W-1:0]           rank_slot,
 
+  // STATUS
+  output logic                        stat_far_wait,    // far-line slots waiting for their MPM list
+
   // SCAN
   input  logic                        scan_en,
   input  logic [PART_SCAN_CHAINS-1:0] scan_in,
