@@ -1,0 +1,30 @@
+{
+  "top": "ims",
+  "files": [
+    "rtl/ims_pkg.sv",
+    "rtl/ims_sync.sv",
+    "rtl/ims_reset_sync.sv",
+    "rtl/ims_clock_gate.sv",
+    "rtl/ims_sram_256x128.sv",
+    "rtl/ims_sram_256x64.sv",
+    "rtl/ims_sram_64x28.sv",
+    "rtl/ims_lanes.sv",
+    "rtl/ims_part.sv",
+    "rtl/ims.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9469, "target_ns": 0.9469},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/ims_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ims/config.mk", "sdc": ["flow/ims/ims_func.sdc"]},
+  "goal": {"figure": "bench_ctu_cycles", "claimed": 32768},
+  "lineage": {"kind": "own", "documents": []}
+}
