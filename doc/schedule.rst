@@ -103,8 +103,8 @@ where the next CTU reads them.
 
 The fill bus also carries the top-sourced reference words of the CU being
 prefetched. Reference words go first, and quadrant words wait in a short
-queue. Ingest needs little of the bus (1,024 beats for a full CTU against the
-CTU budget below), so this only delays ingest.
+queue. Ingest needs little of the bus, one block for every 32 cycles of
+search, so this only delays ingest.
 
 The top writes a quadrant into a memory only when every dispatched CU of the
 quadrant that the memory held has returned its ranking. The first CU of a
