@@ -1,0 +1,216 @@
+Design review
+=============
+
+Before design work the architecture was read against the requirements alone,
+once for ordinary operation, once for limits, errors and mode changes, and
+once for the budgets. Each fault was kept only with a concrete case that shows
+it. The fixes are part of the design as the specification and the data-flow
+chapter describe it. The cycle budget, the macro areas, the SRAM timing, the
+spine with serial rank returns, the west-edge pin count, the port budgets and
+the SLVT cap were recomputed in these readings and hold.
+
+Every finding names the testbench run or flow check that covers it. The last
+column records how that check failed when the fix was taken out again. None
+of these checks has been run yet.
+
+.. list-table:: Findings on the architecture
+   :header-rows: 1
+   :widths: 4 34 8 26 18 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - seen to fail without the fix
+   * - 1
+     - The MPM loop was timed from the sixth rank entry. For an 8x8 CU
+       ``n+1`` whose left neighbour is CU ``n``, the sixth entry of ``n``
+       leaves 17 cycles after its last issue and the 12-cycle loop ends at
+       ``t + 29``, while the first far-line slot of ``n+1`` is due at
+       ``t + 25``. About 120 CUs a CTU would stall 4 to 5 cycles, giving a
+       ``ctu_cycles`` near 33,300.
+     - serious
+     - The loop starts at the best entries, which every partition returns
+       first. A partition returns its best entry at most 12 cycles after its
+       last issue, and far-line slots wait for their own CU's MPM list.
+     - ``workload`` (far-line waits and ``ctu_cycles``), and the partition's
+       assertion that no far-line slot issues before its MPM list
+     - not yet run
+   * - 2
+     - The mode map held the best line-0 mode, which can rank below far-line
+       entries. When a partition's two far-line candidates rank first and
+       second, its best line-0 entry is the third and too late for the loop.
+     - serious
+     - The mode map holds the best mode of any line, which is the first rank
+       entry.
+     - as finding 1, and the bit-exact list comparison in every run
+     - not yet run
+   * - 3
+     - A picture size in CTUs cannot describe 2160 or 1080 lines. 3840x2160
+       is 16.875 CTU rows, and each CTU of the bottom row would list 46 CUs
+       that cross or lie below line 2160, predicted from padding.
+     - serious
+     - Width and height are set in samples (multiples of 8). The source sends
+       only blocks inside the picture, CUs not wholly inside are neither
+       evaluated nor listed, and samples outside are unavailable.
+     - ``edges`` (sizes that are not multiples of 128, such as 200x136)
+     - not yet run
+   * - 4
+     - The CU list word could not carry six full costs. Six (mode, line)
+       pairs and the position leave 10 bits a cost, and a 64x64 SATD needs
+       21.
+     - serious
+     - The best cost is sent in 21 bits and the other five as 7-bit
+       saturated differences, 122 bits in all.
+     - the bit-exact list comparison in every run, with a saturated
+       difference in the test cases
+     - not yet run
+   * - 5
+     - A toggle for configuration updates made a single-domain reset depend
+       on history. ``rst_n`` alone after one ring write reloaded the written
+       values and after two kept the defaults, and ``ring_rst_n`` alone in
+       mid-picture could push defaults into the search.
+     - serious
+     - A four-phase request and acknowledge whose idle state is the reset
+       state on both sides. The ``clk`` side ignores requests while the ring
+       is in reset, and new settings take effect at picture boundaries.
+     - ``reset_clk``, ``reset_ring`` (each after one and after two writes,
+       ring reset in every cycle of a transfer), ``reset_both``
+     - not yet run
+   * - 6
+     - The line buffer could be read before the row above was written. In a
+       picture one CTU wide, row 1 prefetches its row above while the RDO
+       stage has not yet returned row 0.
+     - serious
+     - The top counts reconstructed beats in each CTU row and holds the
+       dispatch and reference reads of top-row CUs until their beats have
+       arrived. It waits only on CTUs already listed, so it cannot deadlock.
+     - ``narrow`` (one and two CTUs wide, slow reconstructed row, deadlock
+       watchdog)
+     - not yet run
+   * - 7
+     - Ingest runs a quadrant ahead and overwrote edge data still in use.
+       While quadrant 0 of CTU ``k`` is searched, quadrant 1's right column
+       replaced the column of CTU ``k-1`` that quadrant 0's 64x64 CU still
+       reads.
+     - serious
+     - Two left-CTU areas chosen by CTU parity (the edge store is then
+       exactly 256 words), and quadrant 0's bottom-right block kept in a
+       register for quadrant 3.
+     - ``partial``, and ``workload`` (three or more CTUs in a row, luma as
+       early as ``luma_tready`` allows)
+     - not yet run
+   * - 8
+     - The edge store could not deliver the first 16x16 CU of quadrant 3 in
+       time. It needs 17 top-sourced words, 34 reads of the 64-bit store,
+       behind an 8x8 CU of 32 cycles that also carries ingest writes.
+     - serious
+     - The top reads top-sourced words up to two CUs ahead into a staging
+       buffer, reads go before ingest writes, and ``luma_tready`` falls while
+       the write queue is full.
+     - ``workload`` (``ctu_cycles`` within the CTU budget, luma at full rate)
+     - not yet run
+   * - 9
+     - Planar cannot be formed with one two-tap interpolator a lane. Planar
+       sample (5, 9) of a 16x16 CU needs four reference samples, and two
+       passes would cost the planar partition 9 x (S/4)^2 cycles a CU and
+       break lockstep.
+     - serious
+     - A second two-tap path in each lane, used by planar and summed. The DC
+       mean is formed during the prefetch.
+     - planar and DC costs against the model in every run, at every CU size.
+       The cell count includes the second path
+     - not yet run
+   * - 10
+     - A top strip of 30 um could not hold the top. 16,000 cells and
+       2,194 um2 of SRAM need about 10,400 um2 at 52%, and the strip gave
+       6,900 um2.
+     - serious
+     - The top's region is the strip, the spine and the column gap, with
+       distribution and merge in the spine. Top utilization is measured over
+       the core less the partitions, channels included, and the strip width
+       (about 25 um) follows from it.
+     - the floorplan check (top utilization), and spine congestion at
+       global route
+     - not yet run
+   * - 11
+     - The partition area was underestimated. The reference store is about
+       6,300 flops, and with scan flops at 0.36 um2 and growth to routing
+       0.16 um2 a cell is too low.
+     - serious
+     - 0.2 um2 a cell with scan, and cores sized from the scan netlist plus
+       15%. Partitions are about 155 x 110 um and the die about
+       340 x 232 um.
+     - the first scan netlist's area in ``runs/``, and the placed
+       utilization
+     - not yet run
+   * - 12
+     - Two quadrant SRAMs side by side could not both face the core, because
+       each has all 267 pins on one 84 um edge.
+     - minor
+     - Place them pin edge to pin edge around a channel and route over the
+       outer one on M5 and M6.
+     - the floorplan check (macro orientation), and the placement report
+     - not yet run
+   * - 13
+     - The IR split left the top little margin. About 90 mW gives about 1.9%
+       in the top against 2.0%, and 0.2% in a partition.
+     - minor
+     - Split the 3% as 0.5% in a partition and 2.5% in the top.
+     - ``signoff`` check ``ir`` on ``ims_part`` and on ``ims``
+     - not yet run
+
+A second reading of the architecture gave four more cases. Each one held for
+the architecture as first written, and each is now settled in the design.
+
+.. list-table:: Cases from the second reading
+   :header-rows: 1
+   :widths: 4 36 30 20 10
+
+   * - case
+     - failing case
+     - status
+     - covered by
+     - seen to fail without the fix
+   * - 1
+     - A CTU with only two quadrants lets the next CTU overwrite edge data in
+       use. In the last CTU row of a 1920x1080 picture, the next CTU's
+       quadrant 0 is ingested while quadrant 1 is searched and replaces
+       quadrant 0's right column, which quadrant 1 reads as its left
+       references. A picture 832 wide loses quadrant 0's bottom row the same
+       way in its last CTU column.
+     - Fixed. When a CTU has no quadrant 3, the top holds the next CTU's
+       first beat until the references of the current CTU's last CU have
+       been read from the edge store.
+     - ``partial``
+     - not yet run
+   * - 2
+     - A new picture size took effect while the previous picture was still
+       searched. With 1920x1080 written during a 3840x2160 picture, the
+       remaining CUs of its last CTU fall outside the new width, the
+       last-CU word never leaves, and the old rows are counted at 240 beats
+       instead of 480.
+     - Fixed in the specification. Each stage switches on its own: ingest at
+       the new first beat, search and listing at the new first CU, and the
+       reconstructed-beat count after the old picture's last beat.
+     - ``edges``
+     - not yet run
+   * - 3
+     - It was not defined whether the last CTU row returns its reconstructed
+       row. If the RDO stage and the top disagree, row 0 of the next picture
+       is taken as the old last row and the search hangs, or row 1 is
+       predicted from the previous picture.
+     - Settled in the specification. Every CTU row returns ``W / 8`` beats,
+       and the top counts the last row's beats before the next picture's.
+     - ``narrow``, ``edges``
+     - not yet run
+   * - 4
+     - One DC mean per CU gives wrong far-line DC candidates. With both
+       neighbours planar, DC is the first non-planar MPM and is evaluated at
+       distances 2 and 4 with the same mean as at distance 1. When DC is
+       best it fills the first three list places, two of them with false
+       costs.
+     - Fixed in the specification. Each reference line has its own DC mean.
+     - ``flat``, and the model's tests
+     - not yet run
