@@ -279,8 +279,8 @@ with ``ring_frame_in`` low.
 In the first cycle with ``ring_frame_in`` low after a frame, a block applies
 its 64 bits when bit 0 is 1, and then loads its read-back word into the
 shift register. The next frame shifts the read-back words out, the last
-block's first. A block's read-back word has bit 0 low, so it is never
-applied as a write on its way down the chain.
+block's first. A read-back word has bit 0 low, so a block that ends a short
+frame holding another block's read-back word does not apply it.
 
 .. list-table:: Written frame
    :header-rows: 1
@@ -425,8 +425,8 @@ result.
      - reconstructed beat write against a reference read
      - a beat that would overwrite a sample still to be read is held by
        ``recon_ready``. The four samples ``cx - 4 .. cx - 1`` are copied to
-       registers when CTU ``cx`` starts, so the beat before them is held
-       only until then. Otherwise the two touch different words and the
+       registers when the CTU at ``cx`` starts, so the beat that holds them
+       waits only until then. Otherwise the two touch different words and the
        order is free
    * - fill bus
      - quadrant word against reference word
@@ -450,9 +450,9 @@ result.
    * - settings
      - settings arriving in the ``clk`` domain in the cycle of a picture's
        first beat
-     - the order is free. The picture takes either the old or the new
-       settings, so a host that needs a known size writes it well before
-       the first beat
+     - either may come first, so the picture takes the old or the new
+       settings. A host that needs a known size writes it before the source
+       can send the first beat
    * - pictures
      - new picture's first beat against the old picture's remaining search
        and reconstructed beats
@@ -604,7 +604,7 @@ short:
 * Six rank entries leave on consecutive cycles, best first. ``rank_*`` and
   the fill bus have no ready, so each receiver takes every word it is sent.
 
-A 64x64 CU of quadrant 0 that lies away from the picture's left and top
-edges has 65 top-sourced reference words (33 above, 32 left), while
+The 64x64 CU of quadrant 0 in a CTU away from the picture's edges has 65
+top-sourced reference words (33 above, 32 left), while
 ``cu_ref_count`` is 6 bits wide and counts to 63 only. The port needs a
 seventh bit.

@@ -80,10 +80,10 @@ timing figure that rests on them is an estimate.
      - mode map: best mode of the latest ranked CU over each 8x8 unit of the
        CTU, four units a word
      - one word a 16x16 area at ``8 x (y/16) + x/16`` (CTU coordinates
-       modulo 128), unit ``(u, v)`` of the area at bits
-       ``7(2v+u)+6 .. 7(2v+u)``
+       modulo 128), unit ``(u, v)`` of the area (``u, v`` of 0 or 1) at
+       bits ``7(2v+u)+6 .. 7(2v+u)``
 
-Two registers complete the edge store. Quadrant 0's bottom-right block is
+Two sets of registers back the memories. Quadrant 0's bottom-right block is
 held in a 128-bit register, because the next CTU's quadrant 0 overwrites it
 in the edge store before quadrant 3 has read it as its above-left corner.
 The four samples ``cx - 4 .. cx - 1`` of the row above are copied from the
@@ -260,7 +260,7 @@ bubble across CU and quadrant boundaries, which is why prefetch, staging and
 ingest run ahead. The workload run of the testbench checks it. Its
 ``ctu_cycles`` figure (cycles between the last list words of two consecutive
 full CTUs, with luma never starved and ``list_ready`` high) must not exceed
-32,768.
+the CTU budget.
 
 MPM loop
 --------
@@ -306,6 +306,6 @@ CUs have longer fixed groups.
 
 A far-line slot still waits for the MPM list of its own CU, and
 ``stat_far_wait`` is high in each cycle that it waits. The workload run
-reads the count of these cycles from the ring and checks that it is 0, and
-an assertion in the partition checks that no far-line slot issues before its
+reports these cycles as its far-line wait figure, which must be 0, and an
+assertion in the partition checks that no far-line slot issues before its
 CU's MPM list has arrived.
