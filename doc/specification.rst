@@ -29,6 +29,14 @@ is searched as four 64x64 quadrants in Z order (0 top left, 1 top right,
 16x16 CU, and so on up to the 64x64 CU, which is the last of the quadrant. CU
 ``n`` of a CTU is the n-th in this order over the CTU's four quadrants.
 
+The luma source sends only the 4x4 blocks inside the picture, in CTU
+raster order, quadrants in Z order and blocks in raster order inside a
+quadrant. A beat carries sample ``(c, r)`` of its block (column, row) at bits
+``10(4r+c)+9 .. 10(4r+c)`` of ``luma_tdata``. ``luma_tuser`` marks the first
+beat of a picture and ``luma_tlast`` the last beat of a CTU. A reconstructed
+beat carries the sample at ``x = 8b + i`` (beat ``b`` of its row) at bits
+``10i+9 .. 10i`` of ``recon_data``.
+
 A CU at ``(x0, y0)`` of size ``S`` is inside the picture when
 ``x0 + S <= W`` and ``y0 + S <= H``. A CU that is not inside is neither
 evaluated nor listed, and does not update the mode map. A quadrant or CTU that
@@ -329,13 +337,19 @@ ignores its list.
 
 A partition evaluates its fixed slots first and its far-line slots last,
 without a bubble between CUs. After its last issue for a CU it returns its
-six best within 12 cycles, on six consecutive cycles with ``rank_first`` on
-the first, in rank order. ``rank_slot`` is the local slot ``j``.
+six best on six consecutive cycles with ``rank_first`` on the first, in
+rank order. The best entry leaves the partition at most 12 cycles after the
+CU's last issue. ``rank_slot`` is the local slot ``j``.
 
 The top writes a quadrant into a partition memory only when no dispatched CU
 of the quadrant that the memory held is still to return its ranking. The
 first CU of a quadrant is dispatched only after the quadrant's last block has
 been written.
+
+The top writes an edge-store area only when no dispatched or waiting CU still
+has to read it. In particular, when a CTU has no quadrant 3 (it holds only
+quadrants 0 and 1, or 0 and 2), the next CTU's first luma beat is held until
+the current CTU's last CU has read its references from the edge store.
 
 Register ring
 -------------
