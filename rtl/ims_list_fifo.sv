@@ -1,4 +1,4 @@
-// CU list FIFO driving the list port from flops, with list_ready taken through a flop.
+// CU list FIFO and list port, with list_ready taken through a flop.
 module ims_list_fifo #(
   parameter int DEPTH = 8
 ) (
@@ -12,8 +12,8 @@ module ims_list_fifo #(
   input  logic                       list_ready
 );
 
-  // The oldest word waits in list_data, the others in the store
-  localparam int STORE = DEPTH - 1;
+  // The two oldest words wait in head registers, the others in the store
+  localparam int STORE = DEPTH - 2;
   localparam int POINTER_W = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
@@ -22,11 +22,19 @@ module ims_list_fifo #(
   endfunction
 
   // PORT
-  // The fate of a shown word is known only a cycle later from ready_q, so list_valid
-  // is low in the cycle after each shown word to avoid repeating or skipping one.
-  logic ready_q;
-  logic shown_q;
-  logic taken;
+  // The word shown in the last cycle was taken if ready_q and shown_q are both high. The port
+  // then shows the second head at once, so list_valid stays high until a word is taken and a
+  // word can leave in every cycle. This costs one 2:1 mux behind the head flops.
+  logic         ready_q;
+  logic         shown_q;
+  logic         pop;
+  logic [127:0] head [2];
+  logic         have_one;
+  logic         have_two;
+
+  assign pop = shown_q && ready_q;
+  assign list_valid = pop ? have_two : have_one;
+  assign list_data = pop ? head[1] : head[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -38,48 +46,50 @@ module ims_list_fifo #(
     end
   end
 
-  assign taken = shown_q && ready_q;
-
-  // HEAD AND STORE
+  // QUEUE
+  logic [COUNT_W-1:0]   count;
+  logic [COUNT_W-1:0]   remaining;
+  logic [COUNT_W-1:0]   count_next;
+  logic                 accept;
   logic [127:0]         store [STORE];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic [COUNT_W-1:0]   store_count;
-  logic                 head_full;
-  logic                 head_busy;
-  logic                 accept;
-  logic                 load_store;
-  logic                 load_push;
-  logic                 write_store;
+  logic                 to_head0;
+  logic                 to_head1;
+  logic                 to_store;
+  logic                 from_store;
 
-  assign head_busy = head_full && !taken;
+  assign count = COUNT_W'(DEPTH) - free;
+  assign remaining = count - COUNT_W'(pop);
   assign accept = push && free != '0;
-  assign load_store = !head_busy && store_count != '0;
-  assign load_push = !head_busy && store_count == '0 && accept;
-  assign write_store = accept && !load_push;
+  assign count_next = remaining + COUNT_W'(accept);
+  assign to_head0 = accept && remaining == '0;
+  assign to_head1 = accept && remaining == COUNT_W'(1);
+  assign to_store = accept && remaining > COUNT_W'(1);
+  assign from_store = pop && remaining > COUNT_W'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      free <= COUNT_W'(DEPTH);
+      have_one <= 1'b0;
+      have_two <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
-      store_count <= '0;
-      head_full <= 1'b0;
-      list_valid <= 1'b0;
-      free <= COUNT_W'(DEPTH);
     end else begin
-      if (write_store) write_pointer <= advance(write_pointer);
-      if (load_store) read_pointer <= advance(read_pointer);
-      store_count <= store_count + COUNT_W'(write_store) - COUNT_W'(load_store);
-      head_full <= head_busy || load_store || load_push;
-      list_valid <= (head_busy || load_store || load_push) && !list_valid;
-      free <= free - COUNT_W'(accept) + COUNT_W'(taken);
+      free <= COUNT_W'(DEPTH) - count_next;
+      have_one <= count_next != '0;
+      have_two <= count_next > COUNT_W'(1);
+      if (to_store) write_pointer <= advance(write_pointer);
+      if (from_store) read_pointer <= advance(read_pointer);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_store) store[write_pointer] <= push_data;
-    if (load_store) list_data <= store[read_pointer];
-    else if (load_push) list_data <= push_data;
+    if (to_head0) head[0] <= push_data;
+    else if (pop) head[0] <= head[1];
+    if (to_head1) head[1] <= push_data;
+    else if (pop) head[1] <= store[read_pointer];
+    if (to_store) store[write_pointer] <= push_data;
   end
 
 endmodule

@@ -32,8 +32,9 @@ module ims_list_fifo_tb;
   int           errors = 0;
   int           full_cycles = 0;
   int           cycle = 0;
-  int           valid_cycles = 0;
   bit           moved_before = 1'b0;
+  bit           shown_before = 1'b0;
+  logic [127:0] data_before;
 
   function automatic logic [127:0] make_word(int number);
     return {$urandom(), $urandom(), $urandom(), 32'(number)};
@@ -44,7 +45,6 @@ module ims_list_fifo_tb;
   task automatic tick(int push_percent, int ready_percent, int ready_style);
     @(negedge clk);
     cycle++;
-    if (list_valid) valid_cycles++;
 
     // a word that left is counted in free two edges later
     if (32'(free) != DEPTH - pending.size() - 32'(moved_before)) begin
@@ -52,6 +52,12 @@ module ims_list_fifo_tb;
       $display("BENCH FAIL free %0d with %0d words held", free, pending.size());
     end
     if (free == 0) full_cycles++;
+
+    // a word shown and not taken stays on the port unchanged
+    if (shown_before && !moved_before && (!list_valid || list_data !== data_before)) begin
+      errors++;
+      $display("BENCH FAIL list_valid %b after a word that was not taken", list_valid);
+    end
 
     push = 1'b0;
     if (rst_n && free != 0 && $urandom_range(1, 100) <= push_percent) begin
@@ -66,9 +72,12 @@ module ims_list_fifo_tb;
       1: list_ready = cycle[0];
       2: list_ready = !cycle[0];
       3: list_ready = cycle[1];
-      default: list_ready = (cycle % 3) == 0;
+      4: list_ready = (cycle % 3) == 0;
+      default: list_ready = shown_before;   // follows list_valid a cycle late
     endcase
 
+    shown_before = list_valid;
+    data_before = list_data;
     moved_before = list_valid && list_ready;
     if (moved_before) begin
       if (pending.size() == 0) begin
@@ -89,6 +98,7 @@ module ims_list_fifo_tb;
   initial begin
     int seed;
     int rate;
+    int start;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
@@ -99,11 +109,10 @@ module ims_list_fifo_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    // full rate both ways: a word leaves every second cycle
-    valid_cycles = 0;
+    // full rate both ways
     for (int i = 0; i < 400; i++) tick(100, 100, 0);
     rate = received;
-    if (received < 190) begin
+    if (received < 395) begin
       errors++;
       $display("BENCH FAIL %0d words in 400 cycles with list_ready high", received);
     end
@@ -120,7 +129,12 @@ module ims_list_fifo_tb;
       push_percent = $urandom_range(5, 100);
       ready_percent = $urandom_range(0, 100);
       style = $urandom_range(0, 7);
+      start = received;
       for (int i = 0; i < 400; i++) tick(push_percent, ready_percent, style);
+      if (style != 0 && received == start) begin
+        errors++;
+        $display("BENCH FAIL no word taken with ready style %0d", style);
+      end
     end
 
     // reset with words held and pushes going on: they are dropped
@@ -139,6 +153,7 @@ module ims_list_fifo_tb;
     end
     pending.delete();
     moved_before = 1'b0;
+    shown_before = 1'b0;
     rst_n = 1'b1;
     push = 1'b0;
     list_ready = 1'b0;
