@@ -320,6 +320,7 @@ def substitution_single_run_in_the_middle():
 @test
 def smoothing_filter():
     assert list(model.smooth(np.array([0, 4, 8, 0, 100]))) == [0, 4, 5, 27, 100]
+    assert list(model.smooth(np.array([0, 0, 2, 0, 0]))) == [0, 1, 1, 1, 0]
     line = make_line(8, 1, lambda k: 40, lambda k: 0, 80)
     smoothed = model.smooth(line.samples)
     assert smoothed[0] == 0 and smoothed[-1] == 40
@@ -710,6 +711,17 @@ def top_row_reads_the_returned_row():
         cu = [r for r in results if (r.x0, r.y0) == (0, 128)][0]
         assert cu.figures == Availability(False, True, 0, 0)
         assert cu.ranked[0].cost == cost
+
+
+@test
+def pictures_do_not_depend_on_earlier_ones():
+    # every map read hits a unit that the same picture has written
+    rng = np.random.RandomState(4)
+    first = model.Picture(rng.randint(0, 1024, (136, 264)), rng.randint(0, 1024, (2, 264)))
+    second = model.Picture(rng.randint(0, 1024, (200, 144)), rng.randint(0, 1024, (2, 144)))
+    alone = model.search([second], 16)
+    after = model.search([first, second], 16)
+    assert after[-len(alone):] == alone
 
 
 @test
