@@ -143,8 +143,15 @@ An index ``k`` greater than ``2S-1`` reads ``M[2S-1]``. An index ``k`` below
 
   M[k] = P[-d + ((r invAngle + 256) >> 9)]
 
-``Round`` rounds half away from zero. The projected index always lies within
-``-d .. 2S-1``.
+``Round`` rounds half away from zero, which never meets an exact half here:
+``invAngle`` is -16384, -8192, -5461, -4096, -2731, -2048, -1638, -1365,
+-1170, -1024, -910, -819, -712, -630, -565 and -512 for ``A`` of -1, -2, -3,
+-4, -6, -8, -10, -12, -14, -16, -18, -20, -23, -26, -29 and -32. The projected
+index always lies within ``-d .. S-1``.
+
+Unlike VVC, no position-dependent prediction combination, no four-tap
+interpolation filter and no wide-angle modes are applied. The prediction is
+exactly the formulas of this section.
 
 Cost
 ----
@@ -221,6 +228,10 @@ The five non-planar MPMs follow VVC (``mod`` is the non-negative remainder,
 * exactly one of them above 1, with ``b`` that one: ``b, 2+((b+61) mod 64),
   2+((b-1) mod 64), 2+((b+60) mod 64), 2+(b mod 64)``,
 * otherwise: ``1, 50, 18, 46, 54``.
+
+Every read of the mode map finds a unit that was written earlier in the
+same picture, so the map needs no reset and a picture's list never depends on
+an earlier picture.
 
 The far-line slots use the first four of these (the first two with ``LANES``
 of 8). A CU's MPMs can depend on the CU ranked just before it, so the top
