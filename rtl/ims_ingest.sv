@@ -1,0 +1,559 @@
+// Luma ingest: counts beats into CTUs and quadrants, sends quadrant words and stores edge blocks.
+module ims_ingest (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // LUMA IN
+  input  logic [159:0] luma_tdata,
+  input  logic         luma_tvalid,
+  output logic         luma_tready,
+  input  logic         luma_tlast,
+  input  logic         luma_tuser,
+
+  // SETTINGS
+  input  logic [12:0]  cfg_width,
+  input  logic [15:0]  cfg_height,
+  input  logic         cfg_enable,
+  input  logic         cfg_far,
+
+  // FILL BUS
+  output logic         fill_req,
+  input  logic         fill_grant,
+  output logic         fill_bank,
+  output logic [7:0]   fill_addr,
+  output logic [127:0] fill_data,
+
+  // EDGE STORE WRITES
+  output logic         edge_req,
+  input  logic         edge_grant,
+  output logic [7:0]   edge_addr,
+  output logic [63:0]  edge_data,
+
+  // QUADRANT MEMORIES AND EDGE HOLD
+  input  logic [1:0]   bank_release,    // last CU of the quadrant in that memory has returned
+  input  logic         ctu_refs_done,   // last CU of a CTU has read its references
+
+  // RECONSTRUCTED ROWS
+  output logic         row_push,
+  output logic [9:0]   row_width8,
+  output logic         row_first,
+  output logic         row_last,
+  input  logic         row_full,
+  input  logic [1:0]   row_tag,
+
+  // QUADRANT DESCRIPTORS
+  output logic         quad_valid,
+  input  logic         quad_ready,
+  output logic [4:0]   quad_ctu_x,
+  output logic         quad_ctu_y_nz,   // CTU row above exists
+  output logic [1:0]   quad_q,
+  output logic         quad_bank,
+  output logic [9:0]   quad_width8,
+  output logic [4:0]   quad_ctu_w8,     // picture width from the CTU's left edge / 8, held at 24
+  output logic [4:0]   quad_ctu_h8,     // picture height from the CTU's top edge / 8, held at 16
+  output logic         quad_far,
+  output logic         quad_parity,
+  output logic [1:0]   quad_tag,
+  output logic         quad_first_pic,
+  output logic         quad_last_q,
+
+  // STATUS
+  output logic         err_tuser,
+  output logic         err_tlast
+);
+
+  localparam int DEPTH = 2;
+
+  // PORT REGISTERS
+  logic [127:0] in_data;
+  logic         in_tvalid;
+  logic         in_tlast;
+  logic         in_tuser;
+  logic         in_tready;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      in_data[8*i +: 8] <= luma_tdata[10*i + 2 +: 8];
+    end
+    in_tlast <= luma_tlast;
+    in_tuser <= luma_tuser;
+    if (!rst_n) begin
+      in_tvalid <= 1'b0;
+      in_tready <= 1'b0;
+    end else begin
+      in_tvalid <= luma_tvalid;
+      in_tready <= luma_tready;
+    end
+  end
+
+  logic in_valid;
+  assign in_valid = in_tvalid && in_tready;
+
+  // PICTURE POSITION
+  // The counters hold the position of the beat in the input register.
+  logic        pic_active;
+  logic [9:0]  pic_w8;
+  logic [12:0] pic_h8;
+  logic        pic_far;
+  logic [4:0]  ctu_x;
+  logic        ctu_y_nz;
+  logic [9:0]  rem_w8;
+  logic [12:0] rem_h8;
+  logic [1:0]  quad;
+  logic [3:0]  bx;
+  logic [3:0]  by;
+  logic        quad_parity_bit;
+  logic        ctu_parity;
+
+  function automatic logic [4:0] quad_blocks(input logic [12:0] rem8, input logic high);
+    logic [12:0] span;
+    if (!high) begin
+      span = (rem8 > 13'd8) ? 13'd8 : rem8;
+    end else begin
+      span = ((rem8 > 13'd16) ? 13'd16 : rem8) - 13'd8;
+    end
+    quad_blocks = {span[3:0], 1'b0};
+  endfunction
+
+  // Position in use: a picture's first beat takes the ring settings.
+  logic [9:0]  eff_w8;
+  logic [12:0] eff_h8;
+  logic [9:0]  eff_rem_w8;
+  logic [12:0] eff_rem_h8;
+  logic [4:0]  eff_ctu_x;
+  logic        eff_ctu_y_nz;
+  logic [1:0]  eff_quad;
+  logic [3:0]  eff_bx;
+  logic [3:0]  eff_by;
+  logic [4:0]  eff_qbw;
+  logic [4:0]  eff_qbh;
+
+  always_comb begin
+    if (pic_active) begin
+      eff_w8       = pic_w8;
+      eff_h8       = pic_h8;
+      eff_rem_w8   = rem_w8;
+      eff_rem_h8   = rem_h8;
+      eff_ctu_x    = ctu_x;
+      eff_ctu_y_nz = ctu_y_nz;
+      eff_quad     = quad;
+      eff_bx       = bx;
+      eff_by       = by;
+    end else begin
+      eff_w8       = cfg_width[12:3];
+      eff_h8       = cfg_height[15:3];
+      eff_rem_w8   = cfg_width[12:3];
+      eff_rem_h8   = cfg_height[15:3];
+      eff_ctu_x    = '0;
+      eff_ctu_y_nz = 1'b0;
+      eff_quad     = 2'd0;
+      eff_bx       = '0;
+      eff_by       = '0;
+    end
+    eff_qbw = quad_blocks({3'b0, eff_rem_w8}, eff_quad[0]);
+    eff_qbh = quad_blocks(eff_rem_h8, eff_quad[1]);
+  end
+
+  logic q1_exists;
+  logic q2_exists;
+  logic last_bx;
+  logic last_by;
+  logic last_in_quad;
+  logic last_q_of_ctu;
+  logic [1:0] next_quad;
+  logic last_ctu_in_row;
+  logic last_row;
+  logic last_of_ctu;
+  logic last_of_pic;
+  logic first_of_quad;
+  logic first_of_ctu;
+  logic first_of_row;
+
+  always_comb begin
+    q1_exists       = eff_rem_w8 > 10'd8;
+    q2_exists       = eff_rem_h8 > 13'd8;
+    last_bx         = {1'b0, eff_bx} == eff_qbw - 5'd1;
+    last_by         = {1'b0, eff_by} == eff_qbh - 5'd1;
+    last_in_quad    = last_bx && last_by;
+    last_ctu_in_row = eff_rem_w8 <= 10'd16;
+    last_row        = eff_rem_h8 <= 13'd16;
+    next_quad       = 2'd0;
+    last_q_of_ctu   = 1'b1;
+    case (eff_quad)
+      2'd0: begin
+        if (q1_exists) begin
+          next_quad     = 2'd1;
+          last_q_of_ctu = 1'b0;
+        end else if (q2_exists) begin
+          next_quad     = 2'd2;
+          last_q_of_ctu = 1'b0;
+        end
+      end
+      2'd1: begin
+        if (q2_exists) begin
+          next_quad     = 2'd2;
+          last_q_of_ctu = 1'b0;
+        end
+      end
+      2'd2: begin
+        if (q1_exists) begin
+          next_quad     = 2'd3;
+          last_q_of_ctu = 1'b0;
+        end
+      end
+      default: ;
+    endcase
+    last_of_ctu   = last_in_quad && last_q_of_ctu;
+    last_of_pic   = last_of_ctu && last_ctu_in_row && last_row;
+    first_of_quad = (eff_bx == 4'd0) && (eff_by == 4'd0);
+    first_of_ctu  = first_of_quad && (eff_quad == 2'd0);
+    first_of_row  = first_of_ctu && (eff_ctu_x == 5'd0);
+  end
+
+  // Second-to-last beat of the picture, for the enable rule on the next first beat
+  logic second_last_of_pic;
+  assign second_last_of_pic = pic_active && last_q_of_ctu && last_ctu_in_row && last_row && last_by
+                              && ({1'b0, eff_bx} == eff_qbw - 5'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pic_active      <= 1'b0;
+      pic_w8          <= '0;
+      pic_h8          <= '0;
+      pic_far         <= 1'b0;
+      ctu_x           <= '0;
+      ctu_y_nz        <= 1'b0;
+      rem_w8          <= '0;
+      rem_h8          <= '0;
+      quad            <= 2'd0;
+      bx              <= '0;
+      by              <= '0;
+      quad_parity_bit <= 1'b0;
+      ctu_parity      <= 1'b0;
+    end else if (in_valid) begin
+      pic_active <= !last_of_pic;
+      if (!pic_active) begin
+        pic_w8  <= cfg_width[12:3];
+        pic_h8  <= cfg_height[15:3];
+        pic_far <= cfg_far;
+      end
+      ctu_x    <= eff_ctu_x;
+      ctu_y_nz <= eff_ctu_y_nz;
+      rem_w8   <= eff_rem_w8;
+      rem_h8   <= eff_rem_h8;
+      quad     <= eff_quad;
+      if (!last_bx) begin
+        bx <= eff_bx + 4'd1;
+        by <= eff_by;
+      end else if (!last_by) begin
+        bx <= 4'd0;
+        by <= eff_by + 4'd1;
+      end else begin
+        bx <= 4'd0;
+        by <= 4'd0;
+        quad_parity_bit <= !quad_parity_bit;
+        if (!last_q_of_ctu) begin
+          quad <= next_quad;
+        end else begin
+          quad       <= 2'd0;
+          ctu_parity <= !ctu_parity;
+          if (!last_ctu_in_row) begin
+            ctu_x  <= eff_ctu_x + 5'd1;
+            rem_w8 <= eff_rem_w8 - 10'd16;
+          end else begin
+            ctu_x    <= 5'd0;
+            rem_w8   <= eff_w8;
+            rem_h8   <= eff_rem_h8 - 13'd16;
+            ctu_y_nz <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // FRAMING CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_tuser <= 1'b0;
+      err_tlast <= 1'b0;
+    end else if (in_valid) begin
+      if (in_tuser != !pic_active) begin
+        err_tuser <= 1'b1;
+      end
+      if (in_tlast != last_of_ctu) begin
+        err_tlast <= 1'b1;
+      end
+    end
+  end
+
+  // PENDING DESCRIPTORS
+  // Taken when the quadrant's last beat or the row's first beat is counted, and sent when
+  // that beat leaves the buffer. Quadrants and rows are at least four beats long, so the
+  // next capture comes after the send.
+  logic [4:0] pend_ctu_x;
+  logic       pend_ctu_y_nz;
+  logic [1:0] pend_q;
+  logic       pend_bank;
+  logic [9:0] pend_w8;
+  logic [4:0] pend_ctu_w8;
+  logic [4:0] pend_ctu_h8;
+  logic       pend_far;
+  logic       pend_parity;
+  logic       pend_first_pic;
+  logic       pend_last_q;
+  logic [9:0] pend_row_w8;
+  logic       pend_row_first;
+  logic       pend_row_last;
+
+  always_ff @(posedge clk) begin
+    if (in_valid && last_in_quad) begin
+      pend_ctu_x     <= eff_ctu_x;
+      pend_ctu_y_nz  <= eff_ctu_y_nz;
+      pend_q         <= eff_quad;
+      pend_bank      <= quad_parity_bit;
+      pend_w8        <= eff_w8;
+      pend_ctu_w8    <= (eff_rem_w8 > 10'd24) ? 5'd24 : eff_rem_w8[4:0];
+      pend_ctu_h8    <= (eff_rem_h8 > 13'd16) ? 5'd16 : eff_rem_h8[4:0];
+      pend_far       <= pic_active ? pic_far : cfg_far;
+      pend_parity    <= ctu_parity;
+      pend_first_pic <= (eff_ctu_x == 5'd0) && !eff_ctu_y_nz && (eff_quad == 2'd0);
+      pend_last_q    <= last_q_of_ctu;
+    end
+    if (in_valid && first_of_row) begin
+      pend_row_w8    <= eff_w8;
+      pend_row_first <= !eff_ctu_y_nz;
+      pend_row_last  <= last_row;
+    end
+  end
+
+  // BEAT BUFFER
+  typedef struct packed {
+    logic [127:0] data;
+    logic [3:0]   bx;
+    logic [3:0]   by;
+    logic [1:0]   quad;
+    logic         bank;
+    logic         parity;
+    logic         first_of_quad;
+    logic         last_of_quad;
+    logic         first_of_ctu;
+    logic         first_of_row;
+    logic         hold_after;     // last beat of a CTU that has quadrant 1 or 2 but no quadrant 3
+  } beat_t;
+
+  beat_t       buffer [DEPTH];
+  logic [1:0]  buf_count;
+  logic        buf_rd;
+  logic        buf_wr;
+  beat_t       in_beat;
+  beat_t       head;
+  logic        retire;
+
+  always_comb begin
+    in_beat.data          = in_data;
+    in_beat.bx            = eff_bx;
+    in_beat.by            = eff_by;
+    in_beat.quad          = eff_quad;
+    in_beat.bank          = quad_parity_bit;
+    in_beat.parity        = ctu_parity;
+    in_beat.first_of_quad = first_of_quad;
+    in_beat.last_of_quad  = last_in_quad;
+    in_beat.first_of_ctu  = first_of_ctu;
+    in_beat.first_of_row  = first_of_row;
+    in_beat.hold_after    = last_of_ctu && ((eff_quad == 2'd1) || (eff_quad == 2'd2));
+  end
+
+  assign head = buffer[buf_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buf_count <= '0;
+      buf_rd    <= 1'b0;
+      buf_wr    <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        buffer[buf_wr] <= in_beat;
+        buf_wr         <= !buf_wr;
+      end
+      if (retire) begin
+        buf_rd <= !buf_rd;
+      end
+      buf_count <= buf_count + {1'b0, in_valid} - {1'b0, retire};
+    end
+  end
+
+  // READY
+  // One beat may be in the input register and one on the port, so ready needs two free places.
+  logic [1:0] count_next;
+  logic       first_next;
+  logic       last_next;
+  logic       block_first;
+
+  assign count_next  = buf_count + {1'b0, in_valid} - {1'b0, retire};
+  assign first_next  = in_valid ? last_of_pic : !pic_active;
+  assign last_next   = in_valid ? second_last_of_pic : (pic_active && last_of_pic);
+  assign block_first = !cfg_enable && (first_next || (luma_tready && last_next));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      luma_tready <= 1'b0;
+    end else begin
+      luma_tready <= !block_first && ({1'b0, count_next} + {2'b0, luma_tready} < 3'd2);
+    end
+  end
+
+  // QUADRANT MEMORY BOOKKEEPING
+  logic [1:0] bank_busy;
+  logic       edge_hold;
+  logic       head_valid;
+  logic       head_started;
+  logic       start_ok;
+  logic       active;
+
+  assign head_valid = buf_count != 2'd0;
+  assign start_ok   = (!head.first_of_quad || !bank_busy[head.bank])
+                      && (!head.first_of_ctu || !edge_hold)
+                      && (!head.first_of_row || !row_full);
+  assign active     = head_valid && (head_started || start_ok);
+  assign row_push   = head_valid && !head_started && start_ok && head.first_of_row;
+  assign row_width8 = pend_row_w8;
+  assign row_first  = pend_row_first;
+  assign row_last   = pend_row_last;
+
+  // EDGE BLOCKS
+  // Quadrant 0 keeps its right column and bottom row, quadrant 1 its bottom row and
+  // quadrants 1 and 3 their right columns for the next CTU, quadrant 2 its right column.
+  logic       has_a;
+  logic       has_b;
+  logic [7:0] addr_a;
+  logic [7:0] addr_b;
+
+  always_comb begin
+    has_a  = 1'b0;
+    has_b  = 1'b0;
+    addr_a = '0;
+    addr_b = '0;
+    case (head.quad)
+      2'd0: begin
+        has_a  = head.bx == 4'd15;
+        addr_a = 8'd128 + {3'b0, head.by, 1'b0};
+        has_b  = head.by == 4'd15;
+        addr_b = 8'd192 + {3'b0, head.bx, 1'b0};
+      end
+      2'd1: begin
+        has_a  = head.bx == 4'd15;
+        addr_a = {1'b0, !head.parity, 1'b0, head.by, 1'b0};
+        has_b  = head.by == 4'd15;
+        addr_b = 8'd224 + {3'b0, head.bx, 1'b0};
+      end
+      2'd2: begin
+        has_a  = head.bx == 4'd15;
+        addr_a = 8'd160 + {3'b0, head.by, 1'b0};
+      end
+      default: begin
+        has_a  = head.bx == 4'd15;
+        addr_a = {1'b0, !head.parity, 1'b1, head.by, 1'b0};
+      end
+    endcase
+  end
+
+  // Steps 0 and 1 write the two halves of block a, steps 2 and 3 those of block b.
+  logic [1:0] edge_step;
+  logic       edge_done;
+  logic       fill_done;
+  logic [1:0] step_cur;
+  logic       step_last;
+  logic       edge_pending;
+  logic       edge_finished;
+  logic       fill_finished;
+
+  assign step_cur      = head_started ? edge_step : (has_a ? 2'd0 : 2'd2);
+  assign step_last     = step_cur[0] && (step_cur[1] || !has_b);
+  assign edge_pending  = head_started ? !edge_done : (has_a || has_b);
+  assign edge_req      = active && edge_pending;
+  assign edge_addr     = (step_cur[1] ? addr_b : addr_a) + {7'b0, step_cur[0]};
+  assign edge_data     = step_cur[0] ? head.data[127:64] : head.data[63:0];
+  assign edge_finished = !edge_pending || (edge_grant && step_last);
+
+  assign fill_req      = active && !(head_started && fill_done);
+  assign fill_bank     = head.bank;
+  assign fill_addr     = {head.by, head.bx};
+  assign fill_data     = head.data;
+  assign fill_finished = (head_started && fill_done) || fill_grant;
+
+  assign retire = active && fill_finished && edge_finished && (!head.last_of_quad || quad_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_started <= 1'b0;
+      fill_done    <= 1'b0;
+      edge_step    <= 2'd0;
+      edge_done    <= 1'b0;
+      bank_busy    <= 2'b00;
+      edge_hold    <= 1'b0;
+    end else begin
+      if (retire) begin
+        head_started <= 1'b0;
+        fill_done    <= 1'b0;
+        edge_done    <= 1'b0;
+      end else if (active) begin
+        head_started <= 1'b1;
+        if (fill_grant) begin
+          fill_done <= 1'b1;
+        end
+        if (!head_started) begin
+          edge_done <= !(has_a || has_b);
+        end
+        edge_step <= step_cur;
+        if (edge_req && edge_grant) begin
+          if (step_last) begin
+            edge_done <= 1'b1;
+          end else begin
+            edge_step <= (step_cur == 2'd1) ? 2'd2 : step_cur + 2'd1;
+          end
+        end
+      end
+
+      for (int b = 0; b < 2; b++) begin
+        if (bank_release[b]) begin
+          bank_busy[b] <= 1'b0;
+        end
+      end
+      if (head_valid && !head_started && start_ok && head.first_of_quad) begin
+        bank_busy[head.bank] <= 1'b1;
+      end
+
+      if (retire && head.hold_after) begin
+        edge_hold <= 1'b1;
+      end else if (ctu_refs_done) begin
+        edge_hold <= 1'b0;
+      end
+    end
+  end
+
+  // Tag of the latest row handed to the reconstructed-row buffer
+  logic [1:0] row_tag_cur;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_tag_cur <= 2'd0;
+    end else if (row_push) begin
+      row_tag_cur <= row_tag;
+    end
+  end
+
+  // QUADRANT DESCRIPTOR OUT
+  assign quad_valid     = retire && head.last_of_quad;
+  assign quad_ctu_x     = pend_ctu_x;
+  assign quad_ctu_y_nz  = pend_ctu_y_nz;
+  assign quad_q         = pend_q;
+  assign quad_bank      = pend_bank;
+  assign quad_width8    = pend_w8;
+  assign quad_ctu_w8    = pend_ctu_w8;
+  assign quad_ctu_h8    = pend_ctu_h8;
+  assign quad_far       = pend_far;
+  assign quad_parity    = pend_parity;
+  assign quad_tag       = row_tag_cur;
+  assign quad_first_pic = pend_first_pic;
+  assign quad_last_q    = pend_last_q;
+
+endmodule

@@ -1,0 +1,321 @@
+// Reference distribution: reads the top-sourced reference blocks of each CU ahead of dispatch.
+module ims_refdist #(
+  parameter int DEPTH = 20              // staging words
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // CU AT THE REFERENCE POINTER
+  input  logic         cu_valid,
+  output logic         cu_pop,
+  output logic         cu_started,
+  input  logic [3:0]   cu_x,
+  input  logic [3:0]   cu_y,
+  input  logic [1:0]   cu_q,
+  input  logic [4:0]   cu_ctu_x,
+  input  logic         cu_parity,
+  input  logic [1:0]   cu_tag,
+  input  logic         cu_gate,
+  input  logic [9:0]   cu_gate_end,
+  input  logic         cu_corner_load,
+  input  logic         cu_ctu_first,
+  input  logic         cu_ctu_last,
+  input  logic         cu_above_a0,
+  input  logic [5:0]   cu_above_n,
+  input  logic [5:0]   cu_left_n,
+
+  // EDGE STORE READS
+  output logic         edge_rd,
+  output logic [7:0]   edge_rd_addr,
+  input  logic [63:0]  edge_rd_data,
+
+  // RECONSTRUCTED ROW READS AND PROGRESS
+  output logic         recon_rd,
+  output logic [8:0]   recon_rd_word,
+  input  logic [63:0]  recon_rd_data,
+  input  logic [1:0]   recon_tag,       // row being received
+  input  logic [9:0]   recon_beats,     // beats of that row written so far
+  output logic [1:0]   marker_tag,      // latest CTU whose references have started
+  output logic [4:0]   marker_col,
+
+  // STAGING OUT
+  output logic         word_avail,
+  output logic [127:0] word_data,
+  output logic [6:0]   word_tag,
+  input  logic         word_pop,
+
+  // EDGE HOLD RELEASE
+  output logic         ctu_refs_done
+);
+
+  localparam int CW = $clog2(DEPTH + 1);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    GATE,
+    CORNER,
+    BLOCKS,
+    DRAIN
+  } state_t;
+
+  typedef enum logic [1:0] {
+    SRC_EDGE,
+    SRC_RECON,
+    SRC_CORNER_RECON,
+    SRC_CORNER_Q0
+  } source_t;
+
+  state_t state;
+
+  // RECONSTRUCTED ROW GATE
+  logic gate_open;
+  assign gate_open = !cu_gate || (recon_tag == cu_tag)
+                     || ((recon_tag == cu_tag - 2'd1) && (recon_beats > cu_gate_end));
+
+  // BLOCK WALK
+  logic       side;                     // 0 above, 1 left
+  logic [5:0] index;
+  logic [5:0] remaining;
+  logic       half;
+  logic       block_open;
+
+  logic signed [6:0] bc;
+  logic signed [6:0] br;
+  source_t           source;
+  logic [7:0]        edge_addr;
+  logic              capture_q0;
+
+  always_comb begin
+    if (!side) begin
+      bc = $signed({2'b0, cu_x, 1'b0}) - 7'sd1 + $signed({1'b0, index});
+      br = $signed({2'b0, cu_y, 1'b0}) - 7'sd1;
+    end else begin
+      bc = $signed({2'b0, cu_x, 1'b0}) - 7'sd1;
+      br = $signed({2'b0, cu_y, 1'b0}) + $signed({1'b0, index});
+    end
+
+    edge_addr  = '0;
+    capture_q0 = 1'b0;
+    if (!side && cu_y == 4'd0) begin
+      source = (bc < 0) ? SRC_CORNER_RECON : SRC_RECON;
+    end else if (bc < 0) begin
+      source    = SRC_EDGE;
+      edge_addr = {1'b0, cu_parity, br[4:0], 1'b0};
+    end else if (br == 7'sd15 && bc < 7'sd16) begin
+      if (cu_q == 2'd3) begin
+        source = SRC_CORNER_Q0;
+      end else begin
+        source     = SRC_EDGE;
+        edge_addr  = {3'b110, bc[3:0], 1'b0};
+        capture_q0 = bc == 7'sd15;
+      end
+    end else if (br == 7'sd15) begin
+      source    = SRC_EDGE;
+      edge_addr = {3'b111, bc[3:0], 1'b0};
+    end else if (br < 7'sd16) begin
+      source    = SRC_EDGE;
+      edge_addr = {3'b100, br[3:0], 1'b0};
+    end else begin
+      source    = SRC_EDGE;
+      edge_addr = {3'b101, br[3:0], 1'b0};
+    end
+  end
+
+  logic [8:0] recon_block_word;
+  assign recon_block_word = {cu_ctu_x, 4'b0} + {3'b0, bc[6:1]};
+
+  // STAGING FIFO
+  logic [127:0] stage_data [DEPTH];
+  logic [6:0]   stage_tag [DEPTH];
+  logic [CW-1:0] stage_count;
+  logic [CW-1:0] stage_rd;
+  logic [CW-1:0] stage_wr;
+  logic          stage_push;
+  logic [127:0]  push_data;
+  logic [6:0]    push_tag;
+  logic [1:0]    in_flight;             // blocks started but not yet pushed
+
+  assign word_avail = stage_count != '0;
+  assign word_data  = stage_data[stage_rd];
+  assign word_tag   = stage_tag[stage_rd];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_count <= '0;
+      stage_rd    <= '0;
+      stage_wr    <= '0;
+    end else begin
+      if (stage_push) begin
+        stage_wr <= (stage_wr == CW'(DEPTH - 1)) ? '0 : stage_wr + 1'b1;
+      end
+      if (word_pop) begin
+        stage_rd <= (stage_rd == CW'(DEPTH - 1)) ? '0 : stage_rd + 1'b1;
+      end
+      stage_count <= stage_count + CW'(stage_push) - CW'(word_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_push) begin
+      stage_data[stage_wr] <= push_data;
+      stage_tag[stage_wr]  <= push_tag;
+    end
+  end
+
+  // ISSUE
+  logic room;
+  logic issue;
+  logic block_done;
+
+  assign room  = ({1'b0, stage_count} + {{(CW - 1){1'b0}}, in_flight}) < (CW + 1)'(DEPTH);
+  assign issue = (state == BLOCKS) && (remaining != 6'd0) && (block_open || room);
+  assign block_done = issue && ((source != SRC_EDGE) || half);
+
+  assign edge_rd       = issue && (source == SRC_EDGE);
+  assign edge_rd_addr  = edge_addr + {7'b0, half};
+  assign recon_rd      = (issue && source == SRC_RECON) || (state == CORNER);
+  assign recon_rd_word = (state == CORNER) ? {cu_ctu_x, 4'b0} - 9'd1 : recon_block_word;
+
+  // RESPONSE
+  logic          rsp_valid;
+  logic          rsp_last;
+  source_t       rsp_source;
+  logic          rsp_half;
+  logic [6:0]    rsp_tag;
+  logic          rsp_capture;
+  logic          rsp_corner;
+  logic [63:0]   low_half;
+  logic [31:0]   corner_recon;
+  logic [127:0]  corner_q0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid  <= 1'b0;
+      rsp_corner <= 1'b0;
+    end else begin
+      rsp_valid  <= issue;
+      rsp_corner <= state == CORNER;
+    end
+    rsp_last    <= block_done;
+    rsp_source  <= source;
+    rsp_half    <= bc[0];
+    rsp_tag     <= {side, index};
+    rsp_capture <= capture_q0;
+    if (issue && source == SRC_EDGE) begin
+      rsp_half <= half;
+    end
+  end
+
+  always_comb begin
+    unique case (rsp_source)
+      SRC_EDGE:         push_data = {edge_rd_data, low_half};
+      SRC_RECON:        push_data = {rsp_half ? recon_rd_data[63:32] : recon_rd_data[31:0], 96'b0};
+      SRC_CORNER_RECON: push_data = {corner_recon, 96'b0};
+      default:          push_data = corner_q0;
+    endcase
+  end
+
+  assign stage_push = rsp_valid && rsp_last;
+  assign push_tag   = rsp_tag;
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid && rsp_source == SRC_EDGE && !rsp_half) begin
+      low_half <= edge_rd_data;
+    end
+    if (stage_push && rsp_source == SRC_EDGE && rsp_capture) begin
+      corner_q0 <= push_data;
+    end
+    if (rsp_corner) begin
+      corner_recon <= recon_rd_data[63:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 2'd0;
+    end else begin
+      in_flight <= in_flight + {1'b0, issue && !block_open} - {1'b0, stage_push};
+    end
+  end
+
+  // CU SEQUENCE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      side          <= 1'b0;
+      index         <= '0;
+      remaining     <= '0;
+      half          <= 1'b0;
+      block_open    <= 1'b0;
+      marker_tag    <= 2'd0;
+      marker_col    <= 5'd0;
+      cu_started    <= 1'b0;
+      cu_pop        <= 1'b0;
+      ctu_refs_done <= 1'b0;
+    end else begin
+      cu_pop        <= 1'b0;
+      ctu_refs_done <= 1'b0;
+      unique case (state)
+        IDLE: begin
+          if (cu_valid && !cu_pop) begin
+            state <= GATE;
+          end
+        end
+        GATE: begin
+          if (gate_open) begin
+            cu_started <= 1'b1;
+            side       <= cu_above_n == 6'd0;
+            index      <= (cu_above_n == 6'd0) ? 6'd0 : {5'b0, cu_above_a0};
+            remaining  <= (cu_above_n == 6'd0) ? cu_left_n : cu_above_n;
+            half       <= 1'b0;
+            block_open <= 1'b0;
+            if (cu_corner_load) begin
+              state <= CORNER;
+            end else begin
+              state <= BLOCKS;
+              if (cu_ctu_first) begin
+                marker_tag <= cu_tag;
+                marker_col <= cu_ctu_x;
+              end
+            end
+          end
+        end
+        CORNER: begin
+          state      <= BLOCKS;
+          marker_tag <= cu_tag;
+          marker_col <= cu_ctu_x;
+        end
+        BLOCKS: begin
+          if (issue) begin
+            if (source == SRC_EDGE && !half) begin
+              half       <= 1'b1;
+              block_open <= 1'b1;
+            end else begin
+              half       <= 1'b0;
+              block_open <= 1'b0;
+              if (remaining == 6'd1 && !side && cu_left_n != 6'd0) begin
+                side      <= 1'b1;
+                index     <= 6'd0;
+                remaining <= cu_left_n;
+              end else begin
+                index     <= index + 6'd1;
+                remaining <= remaining - 6'd1;
+              end
+            end
+          end else if (remaining == 6'd0) begin
+            state <= DRAIN;
+          end
+        end
+        default: begin
+          if (!rsp_valid && in_flight == 2'd0) begin
+            state         <= IDLE;
+            cu_started    <= 1'b0;
+            cu_pop        <= 1'b1;
+            ctu_refs_done <= cu_ctu_last;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
