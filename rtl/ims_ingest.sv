@@ -71,12 +71,21 @@ module ims_ingest (
   logic         in_tuser;
   logic         in_tready;
 
+  // The settings are sampled with the beat, so a picture takes those in force while its
+  // first beat was on the port.
+  logic [9:0]  cfg_w8;
+  logic [12:0] cfg_h8;
+  logic        cfg_far_q;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
       in_data[8*i +: 8] <= luma_tdata[10*i + 2 +: 8];
     end
-    in_tlast <= luma_tlast;
-    in_tuser <= luma_tuser;
+    in_tlast  <= luma_tlast;
+    in_tuser  <= luma_tuser;
+    cfg_w8    <= cfg_width[12:3];
+    cfg_h8    <= cfg_height[15:3];
+    cfg_far_q <= cfg_far;
     if (!rst_n) begin
       in_tvalid <= 1'b0;
       in_tready <= 1'b0;
@@ -140,10 +149,10 @@ module ims_ingest (
       eff_bx       = bx;
       eff_by       = by;
     end else begin
-      eff_w8       = cfg_width[12:3];
-      eff_h8       = cfg_height[15:3];
-      eff_rem_w8   = cfg_width[12:3];
-      eff_rem_h8   = cfg_height[15:3];
+      eff_w8       = cfg_w8;
+      eff_h8       = cfg_h8;
+      eff_rem_w8   = cfg_w8;
+      eff_rem_h8   = cfg_h8;
       eff_ctu_x    = '0;
       eff_ctu_y_nz = 1'b0;
       eff_quad     = 2'd0;
@@ -233,9 +242,9 @@ module ims_ingest (
     end else if (in_valid) begin
       pic_active <= !last_of_pic;
       if (!pic_active) begin
-        pic_w8  <= cfg_width[12:3];
-        pic_h8  <= cfg_height[15:3];
-        pic_far <= cfg_far;
+        pic_w8  <= cfg_w8;
+        pic_h8  <= cfg_h8;
+        pic_far <= cfg_far_q;
       end
       ctu_x    <= eff_ctu_x;
       ctu_y_nz <= eff_ctu_y_nz;
@@ -314,7 +323,7 @@ module ims_ingest (
       pend_w8        <= eff_w8;
       pend_ctu_w8    <= (eff_rem_w8 > 10'd24) ? 5'd24 : eff_rem_w8[4:0];
       pend_ctu_h8    <= (eff_rem_h8 > 13'd16) ? 5'd16 : eff_rem_h8[4:0];
-      pend_far       <= pic_active ? pic_far : cfg_far;
+      pend_far       <= pic_active ? pic_far : cfg_far_q;
       pend_parity    <= ctu_parity;
       pend_first_pic <= (eff_ctu_x == 5'd0) && !eff_ctu_y_nz && (eff_quad == 2'd0);
       pend_last_q    <= last_q_of_ctu;

@@ -335,8 +335,10 @@ def main():
     for n, item in enumerate(want):
         cu = item["cu"]
         where = f"CU {n} pic {cu['pic']} ({cu['x']},{cu['y']}) size {cu['size']}"
+        # cu_ref_count carries the count modulo 64: a 64x64 CU with 65 words shows 1,
+        # which no 64x64 CU can need
         expected_descriptor = item["descriptor"][:-1] + (item["descriptor"][-1] & 63,)
-        if item["descriptor"][-1] > 63:
+        if item["descriptor"][-1] > 65 or (item["descriptor"][-1] > 63 and cu["size"] != 64):
             fail(f"{where}: {item['descriptor'][-1]} reference words do not fit cu_ref_count")
         got = descriptors.get(n)
         if got != expected_descriptor:

@@ -109,7 +109,7 @@ module ims_part
         end
         slot_valid <= 1;
         slot.n <= n_desc; slot.x <= cx; slot.y <= cy; slot.size <= cs; slot.bank <= cb; slot.far <= cf;
-        slot.need <= crc; slot.got <= 0; slot.ready_at <= cycle + 8;
+        slot.need <= (cs == 2'd3 && crc == 6'd1) ? 65 : int'(crc); slot.got <= 0; slot.ready_at <= cycle + 8;
         n_desc <= n_desc + 1;
         bank_users[cb] <= bank_users[cb] + 1;
         if (log_fd != 0) $fwrite(log_fd, "D %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",

@@ -41,5 +41,10 @@ cases=${*:-workload edges narrow partial flat small}
 for name in $cases; do
   run "$name" +case=tests/cases/$name
 done
-run workload_slow +case=tests/cases/workload +ready=1 +recon_delay=300 +luma_gap=3
+if [ $# -eq 0 ]; then
+  run workload_slow +case=tests/cases/workload +ready=1 +recon_delay=300 +luma_gap=3
+  run edges_early +case=tests/cases/edges +early_settings +ready=1 +luma_gap=40
+  run narrow_slow +case=tests/cases/narrow +recon_delay=2000 +ready=1
+  run partial_stress +case=tests/cases/partial +early_settings +luma_gap=7 +recon_delay=500 +ready=1
+fi
 exit $status

@@ -69,6 +69,7 @@ module ims_top_tb;
   int           recon_delay;
   int           luma_gap;
   int           timeout_cycles;
+  bit           early_settings;
 
   function automatic int pic_w(int p);  return int'(meta[1 + 6 * p]);     endfunction
   function automatic int pic_h(int p);  return int'(meta[1 + 6 * p + 1]); endfunction
@@ -84,6 +85,7 @@ module ims_top_tb;
     if (!$value$plusargs("recon_delay=%d", recon_delay)) recon_delay = 4;
     if (!$value$plusargs("luma_gap=%d", luma_gap)) luma_gap = 0;
     if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 2000000;
+    early_settings = $test$plusargs("early_settings");
     $readmemh({case_dir, "/meta.hex"}, meta);
     $readmemh({case_dir, "/luma.hex"}, luma);
     $readmemh({case_dir, "/recon.hex"}, recon);
@@ -118,10 +120,19 @@ module ims_top_tb;
   int luma_wait = 0;
   bit luma_setup = 1'b1;
 
+  bit early_due = 1'b0;
+
   always @(posedge clk) begin
+    if (early_due) begin
+      dut.u_ring.set_width  = 13'(pic_w(luma_pic + 1));
+      dut.u_ring.set_height = 16'(pic_h(luma_pic + 1));
+      dut.u_ring.set_far    = pic_far(luma_pic + 1) != 0;
+      early_due <= 1'b0;
+    end
     if (rst_n && pictures > 0) begin
       if (luma_tvalid && luma_tready) begin
         luma_tvalid <= 1'b0;
+        early_due <= early_settings && luma_in_pic == 0 && luma_pic + 1 < pictures;
         luma_at     <= luma_at + 1;
         luma_in_pic <= luma_in_pic + 1;
         if (luma_in_pic + 1 == int'(meta[1 + 6 * luma_pic + 3])) begin
