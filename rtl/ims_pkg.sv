@@ -13,7 +13,7 @@ package ims_pkg;
 
   // PARTITION PIPELINE
   localparam int ISSUE_CYCLES = 16 / LANES;   // cycles a (candidate, block) pair
-  localparam int REF_LAG = 1;                 // cycles from an issue to the reference view that serves it
+  localparam int REF_LAG = 2;                 // cycles from an issue to the reference view that serves it
 
   // SCAN
   localparam int PART_SCAN_CHAINS = 2;
