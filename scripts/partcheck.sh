@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Checks ims_part against the reference model on test cases, in each of the four partitions.
+#   scripts/partcheck.sh [-c FIRST[:COUNT]] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]
+# CASE is a folder name of tests/cases (default small). -c limits the run to CUs of the
+# case's list order, -p names partitions ("0 2"), -a passes plusargs to the bench.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+out=build/partcheck
+range=
+parts="0 1 2 3"
+plusargs=
+limit=900
+while getopts "c:p:a:t:" option; do
+  case "$option" in
+    c) range=$OPTARG ;;
+    p) parts=$OPTARG ;;
+    a) plusargs=$OPTARG ;;
+    t) limit=$OPTARG ;;
+    *) echo "usage: $0 [-c FIRST[:COUNT]] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]"; exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+
+cases=("$@")
+[ ${#cases[@]} -eq 0 ] && cases=(small)
+if [ "${cases[0]}" = all ]; then
+  cases=()
+  for folder in tests/cases/*/; do
+    cases+=("$(basename "$folder")")
+  done
+fi
+mkdir -p "$out"
+
+# BUILD
+# Submodules are found by name in rtl, and the kit's clock gate comes from its simulation model.
+echo "building ims_part_model_tb"
+if ! timeout 1200 verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+     --assert --no-stop-fail --timescale 1ns/1ps --top-module ims_part_model_tb \
+     -y rtl -y rtl/models rtl/ims_pkg.sv tb/unit/ims_part_cells.sv tb/unit/ims_part_model_tb.sv \
+     --Mdir "$out/obj" -o sim > "$out/build.log" 2>&1; then
+  tail -20 "$out/build.log"
+  echo "FAIL build, see $out/build.log"
+  exit 1
+fi
+
+# RUNS
+passed=0
+failed=0
+for case in "${cases[@]}"; do
+  name=$case${range:+_${range/:/+}}
+  vectors=$out/$name
+  rm -rf "$vectors"
+  if ! timeout 600 python3 model/part_vectors.py "tests/cases/$case" --out "$vectors" ${range:+--cus "$range"} \
+       > "$out/$name.vectors.log" 2>&1; then
+    tail -5 "$out/$name.vectors.log"
+    echo "FAIL $name: vectors"
+    failed=$((failed + 1))
+    continue
+  fi
+  sed 's/^/  /' "$out/$name.vectors.log"
+
+  for part in $parts; do
+    log=$vectors/p$part.log
+    # shellcheck disable=SC2086
+    timeout "$limit" "$out/obj/sim" +dir="$vectors" +part="$part" $plusargs > "$log" 2>&1
+    status=$?
+    summary=$(grep -m 1 -E '^[0-9]+ passed, [0-9]+ failed$' "$log")
+    if [ $status -eq 0 ] && grep -q '^BENCH PASS$' "$log" \
+       && ! grep -q -e '%Error' -e 'Assertion failed' -e 'TB ERROR' "$log"; then
+      echo "PASS $name p$part: $summary"
+      passed=$((passed + 1))
+    else
+      echo "FAIL $name p$part (exit $status): ${summary:-no summary}, see $log"
+      grep -m 8 -e 'FIRST MISMATCH' -e 'TB ERROR' -e 'STALL' -e 'PROTOCOL' -e '%Error' "$log" | sed 's/^/  /'
+      failed=$((failed + 1))
+    fi
+    grep -e '^PORT' "$log" | tail -1 | sed 's/^/  /'
+  done
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
