@@ -19,7 +19,26 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "ims_tb",
+    "files": ["tb/ims_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=narrow",
+      "+test=partial",
+      "+test=flat",
+      "+test=backpressure +seed=1",
+      "+test=starved +seed=2",
+      "+test=framing",
+      "+test=reset_clk",
+      "+test=reset_ring",
+      "+test=reset_both +seed=3"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/ims_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x28"],

@@ -1,0 +1,467 @@
+// RESETS
+task automatic power_on();
+  rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+  repeat (6) @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+  @(negedge clk);
+  rst_n = 1'b1;
+  repeat (4) @(negedge ring_clk);
+endtask
+
+// Returns at the falling edge that releases rst_n. A job queued before the
+// third rising edge after it is offered in the first cycle that may take it.
+task automatic clk_reset(int cycles);
+  @(negedge clk);
+  rst_n = 1'b0;
+  repeat (cycles) @(negedge clk);
+  rst_n = 1'b1;
+endtask
+
+// Returns at the falling edge that releases ring_rst_n. A frame started after
+// one more falling edge shifts its first bit in the first cycle out of reset.
+task automatic ring_reset(int cycles);
+  @(negedge ring_clk);
+  ring_rst_n = 1'b0;
+  repeat (cycles) @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+endtask
+
+// PICTURES
+task automatic configure(int pic, bit enable = 1'b1);
+  logic [63:0] unused;
+  ring_frame(settings_frame(pic_width[pic], pic_height[pic], enable, pic_far[pic]), unused);
+endtask
+
+// Settings reach the clk side within a few ring cycles of the frame's end.
+task automatic settle();
+  repeat (12) @(negedge ring_clk);
+  @(negedge clk);
+endtask
+
+task automatic queue_luma(luma_job_t job, output int id);
+  job.id = luma_jobs_queued++;
+  id = job.id;
+  luma_queue.push_back(job);
+endtask
+
+task automatic play(input int pic, output int id, input fault_t fault = FAULT_NONE, input int fault_beat = 0);
+  luma_job_t job;
+  int columns = ctu_columns(pic_width[pic]);
+  @(negedge clk);
+  job = luma_job_t'{id: 0, zeros: 1'b0, first: pic_luma_first[pic], count: pic_luma_count[pic], fault: fault,
+          fault_beat: fault_beat, tlast_from: -1, mark_beat: -1, mark_bits: 2'b00};
+  case (fault)
+    FAULT_TUSER_MID: begin
+      job.mark_beat = fault_beat;
+      job.mark_bits = 2'b01;
+    end
+    FAULT_TUSER_MISSING: begin
+      job.mark_beat = 0;
+      job.mark_bits = 2'b01;
+    end
+    FAULT_TLAST_MOVED: begin
+      job.tlast_from = fault_beat;
+      while (!luma_mem[job.first + job.tlast_from][160]) job.tlast_from++;
+      if (job.tlast_from == fault_beat) bench_fail("tlast moved to a beat that already has it");
+      job.mark_beat = fault_beat;
+      job.mark_bits = 2'b10;
+    end
+    default: ;
+  endcase
+  queue_luma(job, id);
+  list_queue.push_back(list_job_t'{first: pic_list_first[pic], count: pic_list_count[pic], pic: pic});
+  for (int row = 0; row < ctu_rows(pic_height[pic]); row++)
+    for (int column = 0; column < columns; column++)
+      recon_queue.push_back(recon_job_t'{zeros: 1'b0,
+                              first: pic_recon_first[pic] + row * pic_width[pic] / 8 + 16 * column,
+                              count: (pic_width[pic] - 128 * column) >= 128 ? 16 : (pic_width[pic] - 128 * column) / 8});
+endtask
+
+task automatic wait_started(int id);
+  while (luma_started_id < id) @(negedge clk);
+endtask
+
+task automatic wait_luma_done(int id, int limit, string what);
+  longint start = cycle;
+  while (luma_done_id < id) begin
+    if (cycle - start > limit) bench_fail(what);
+    @(negedge clk);
+  end
+endtask
+
+task automatic wait_words(int count);
+  while (words_checked < count) @(negedge clk);
+endtask
+
+task automatic wait_idle();
+  while (luma_busy || luma_queue.size() != 0 || list_queue.size() != 0 || recon_queue.size() != 0)
+    @(negedge clk);
+endtask
+
+// Every picture of the case, each one's settings written once the one before has started
+task automatic play_case();
+  int id;
+  configure(0);
+  settle();
+  for (int pic = 0; pic < pictures; pic++) begin
+    play(pic, id);
+    if (pic + 1 < pictures) begin
+      wait_started(id);
+      configure(pic + 1);
+      settle();
+    end
+  end
+  wait_idle();
+endtask
+
+task automatic finish_run(output logic [63:0] status);
+  wait_idle();
+  ready_mode = READY_HIGH;
+  repeat (200) @(negedge clk);
+  expect_status(ctus_since_reset, int'(sticky_tuser_expected), int'(sticky_tlast_expected), -1, status);
+endtask
+
+// PROBES
+// Zero pictures of two sizes with 32 beats each. Only their CU order is
+// checked, which tells the size that the block searched.
+function automatic int probe_width(int size);
+  return size == 0 ? 32 : 16;
+endfunction
+
+function automatic int probe_height(int size);
+  return size == 0 ? 16 : 32;
+endfunction
+
+task automatic write_probe_size(int size);
+  logic [63:0] unused;
+  ring_frame(settings_frame(probe_width(size), probe_height(size), 1'b1, 1'b1), unused);
+endtask
+
+task automatic probe_size(output int found);
+  logic [11:0] layout[$];
+  int id;
+  longint start;
+  @(negedge clk);
+  list_mode = LIST_CAPTURE;
+  captured.delete();
+  queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 32, fault: FAULT_NONE, fault_beat: 0,
+               tlast_from: -1, mark_beat: -1, mark_bits: 2'b00}, id);
+  start = cycle;
+  while (captured.size() == 0 || !captured[captured.size() - 1][121]) begin
+    if (cycle - start > 20000)
+      bench_fail("a 32-beat zero picture listed no complete CTU: the block holds a size that was never written");
+    @(negedge clk);
+  end
+  found = -1;
+  for (int size = 0; size < 2; size++) begin
+    bit same;
+    cu_layout(probe_width(size), probe_height(size), layout);
+    same = layout.size() == captured.size();
+    for (int i = 0; same && i < layout.size(); i++)
+      same = captured[i][121:110] == layout[i] && captured[i][127:122] == 0;
+    if (same) found = size;
+  end
+  if (found < 0) begin
+    foreach (captured[i]) $display("  probe word %0d: %s", i, cu_text(captured[i], 0, 0));
+    bench_fail("zero picture listed in a size that was never written");
+  end
+  list_mode = LIST_CHECK;
+  recon_queue.push_back(recon_job_t'{zeros: 1'b1, first: 0, count: probe_width(found) / 8});
+  while (recon_queue.size() != 0) @(negedge clk);
+endtask
+
+// A zero picture framed as 128x64. Its tlast at beat 512 is a mid-CTU beat
+// at the reset size 1920x1080, so the tlast sticky bit shows that size.
+task automatic probe_reset_size();
+  logic [63:0] status;
+  int id;
+  list_mode = LIST_IGNORE;
+  queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 512, fault: FAULT_NONE, fault_beat: 0,
+               tlast_from: -1, mark_beat: 511, mark_bits: 2'b10}, id);
+  wait_luma_done(id, 40000, "the block took fewer than 512 beats of a picture at the reset size");
+  expect_status(0, 0, 1, -1, status);
+endtask
+
+// RUNS
+task automatic run_workload();
+  logic [63:0] status;
+  longint ctu_cycles;
+  load_case("workload");
+  recon_latency_low = 4;
+  recon_latency_high = 4;
+  play_case();
+  finish_run(status);
+  if (ctu_end_cycle.size() < 4) bench_fail("workload listed fewer than four CTUs");
+  ctu_cycles = ctu_end_cycle[3] - ctu_end_cycle[2];
+  $display("FIGURE ctu_cycles %0d", ctu_cycles);
+  $display("FIGURE far_waits %0d", status[63:52]);
+  if (ctu_cycles > 32768) bench_fail($sformatf("ctu_cycles %0d over the budget of 32768", ctu_cycles));
+  if (status[63:52] != 0) bench_fail("far-line slots waited for their MPM list");
+endtask
+
+// The second picture's settings arrive with enable 0 while the first is
+// searched, and enable follows once the first has finished.
+task automatic run_edges();
+  logic [63:0] status;
+  int first_id, second_id;
+  int recon_done_before;
+  load_case("edges");
+  recon_latency_low = 16;
+  recon_latency_high = 16;
+  configure(0);
+  settle();
+  recon_done_before = recon_jobs_done;
+  play(0, first_id);
+  wait_started(first_id);
+  configure(1, 1'b0);
+  settle();
+  play(1, second_id);
+  while (list_jobs_done < 1 ||
+         recon_jobs_done - recon_done_before < ctu_columns(pic_width[0]) * ctu_rows(pic_height[0]))
+    @(negedge clk);
+  repeat (2000) @(negedge clk);
+  if (luma_started_id >= second_id) bench_fail("first beat of a picture taken while enable is 0");
+  configure(1);
+  wait_idle();
+  finish_run(status);
+endtask
+
+task automatic run_framing();
+  logic [63:0] status;
+  int id;
+  load_case("small");
+  recon_latency_low = 16;
+  recon_latency_high = 16;
+  configure(1);
+  settle();
+  play(1, id, FAULT_TLAST_MOVED, 300);
+  wait_luma_done(id, 100000, "framing picture not taken");
+  expect_status(-1, 0, 1, -1, status);
+  play(1, id, FAULT_TUSER_MISSING);
+  wait_luma_done(id, 100000, "framing picture not taken");
+  expect_status(-1, 1, 1, -1, status);
+  wait_idle();
+  clk_reset(8);
+  expect_status(0, 0, 0, 0, status);
+  configure(1);
+  settle();
+  play(1, id, FAULT_TUSER_MID, 257);
+  wait_luma_done(id, 100000, "framing picture not taken");
+  expect_status(-1, 1, 0, -1, status);
+  finish_run(status);
+endtask
+
+// rst_n after one and after two writes. The reset size shows in the tlast
+// sticky bit, and the written settings stay readable on the ring.
+task automatic run_reset_clk();
+  logic [63:0] status;
+  int id;
+  load_case("small");
+  recon_latency_low = 16;
+  recon_latency_high = 16;
+  configure(1);
+  settle();
+  play(1, id);
+  wait_words(pic_list_count[1] / 3);
+  clk_reset(8);
+  probe_reset_size();
+  clk_reset(8);
+  list_mode = LIST_CHECK;
+  expect_status(0, 0, 0, 0, status);
+
+  configure(0);
+  configure(1);
+  settle();
+  play(1, id);
+  wait_words(words_checked + pic_list_count[1] / 2);
+  clk_reset(8);
+  probe_reset_size();
+  clk_reset(8);
+  list_mode = LIST_CHECK;
+  expect_status(0, 0, 0, 0, status);
+
+  configure(1);
+  settle();
+  play(1, id);
+  finish_run(status);
+endtask
+
+// ring_rst_n in mid-picture after one and after two writes, then in every
+// cycle of a settings transfer. The ring's first frame after each reset
+// starts in the first cycle out of reset.
+task automatic run_reset_ring();
+  logic [63:0] status;
+  logic [63:0] unused;
+  int id, size, found, new_count;
+  load_case("small");
+  recon_latency_low = 16;
+  recon_latency_high = 16;
+  configure(1);
+  settle();
+  play(1, id);
+  wait_words(pic_list_count[1] / 3);
+  ring_reset(4);
+  @(negedge ring_clk);
+  ring_frame(READ_FRAME, unused);
+  ring_frame(READ_FRAME, unused);
+
+  configure(0);
+  configure(1);
+  settle();
+  play(1, id);
+  wait_started(id);
+  wait_words(pic_list_count[1] + pic_list_count[1] / 2);
+  ring_reset(4);
+  @(negedge ring_clk);
+  ring_frame(READ_FRAME, unused);
+  ring_frame(READ_FRAME, unused);
+  wait_idle();
+
+  write_probe_size(0);
+  settle();
+  probe_size(size);
+  if (size != 0) bench_fail("probe size not taken without a ring reset");
+  new_count = 0;
+  for (int offset = -2; offset <= 9; offset++) begin
+    int next = 1 - size;
+    fork
+      ring_frame(settings_frame(probe_width(next), probe_height(next), 1'b1, 1'b1), unused);
+      begin
+        repeat (65 + offset) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    @(negedge ring_clk);
+    fork
+      ring_frame(READ_FRAME, unused);
+      begin
+        settle();
+        probe_size(found);
+      end
+    join
+    $display("ring reset acting %0d ring cycles after the settings frame ends: %s settings",
+             offset + 2, found == next ? "new" : "old");
+    if (offset == -2 && found == next) bench_fail("a frame ending in ring reset was applied");
+    if (found == next) new_count++;
+    size = found;
+  end
+  $display("transfer cut by ring reset: %0d of 12 ended with the new settings", new_count);
+  finish_run(status);
+endtask
+
+// Both resets at their shortest, from seeded traffic on every port
+task automatic run_reset_both();
+  logic [63:0] status;
+  logic [63:0] unused;
+  int id;
+  bit stop_noise = 1'b0;
+  load_case("small");
+  luma_rate = RATE_RANDOM;
+  recon_rate = RATE_RANDOM;
+  ready_mode = READY_RANDOM;
+  recon_latency_low = 0;
+  recon_latency_high = 400;
+  configure(0);
+  settle();
+  play(0, id);
+  fork
+    begin
+      repeat (random_range(1000, 30000)) @(negedge clk);
+      stop_noise = 1'b1;
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      fork
+        begin
+          repeat (8) @(negedge clk);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge ring_clk);
+          @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+      join
+    end
+    while (!stop_noise) begin
+      repeat (random_range(0, 40)) @(negedge ring_clk);
+      if (!stop_noise) ring_frame(64'd0, unused);
+    end
+  join
+  list_mode = LIST_CHECK;
+  repeat (4) @(negedge ring_clk);
+  expect_status(0, 0, 0, 0, status);
+  if (status[31:1] != RESET_SETTINGS) bench_fail("ring settings not at their reset values");
+  configure(1);
+  settle();
+  play(1, id);
+  finish_run(status);
+endtask
+
+// DIRECTOR
+initial begin : director
+  string test;
+  int seed;
+  logic [63:0] status;
+  test = "workload";
+  seed = 1;
+  void'($value$plusargs("test=%s", test));
+  void'($value$plusargs("seed=%d", seed));
+  random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
+  if (random_state == 0) random_state = 1;
+  $display("test %s, seed %0d, clk period %0.4f ns", test, seed, clk_period_ns);
+  power_on();
+  case (test)
+    "workload": run_workload();
+    "edges": run_edges();
+    "narrow": begin
+      load_case("narrow");
+      recon_latency_low = 1500;
+      recon_latency_high = 1500;
+      play_case();
+      finish_run(status);
+    end
+    "partial": begin
+      load_case("partial");
+      recon_latency_low = 0;
+      recon_latency_high = 0;
+      play_case();
+      finish_run(status);
+    end
+    "flat": begin
+      load_case("flat");
+      recon_latency_low = 16;
+      recon_latency_high = 16;
+      play_case();
+      finish_run(status);
+    end
+    "backpressure": begin
+      load_case("small");
+      ready_mode = READY_RANDOM;
+      recon_latency_low = 16;
+      recon_latency_high = 16;
+      play_case();
+      finish_run(status);
+    end
+    "starved": begin
+      load_case("small");
+      luma_rate = RATE_STARVED;
+      recon_latency_low = 300;
+      recon_latency_high = 3000;
+      play_case();
+      finish_run(status);
+    end
+    "framing": run_framing();
+    "reset_clk": run_reset_clk();
+    "reset_ring": run_reset_ring();
+    "reset_both": run_reset_both();
+    default: bench_fail({"unknown test ", test});
+  endcase
+  if (!failed) begin
+    $display("run %s: %0d list words checked in %0d clk cycles", test, words_checked, cycle);
+    $display("BENCH PASS");
+  end
+  $finish;
+end
