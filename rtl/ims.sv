@@ -274,6 +274,7 @@ module ims
   ims_refdist u_refdist (
     .clk            (clk),
     .rst_n          (rst_q),
+    .scan_en        (scan_en),
     .cu_valid       (ref_valid),
     .cu_pop         (ref_pop),
     .cu_started     (ref_started),
@@ -344,25 +345,7 @@ module ims
 
   // FILL BUS
   // Reference words go first, so a partition never waits for its next CU's references.
-  logic         fill_valid_d;
-  logic         fill_ref_d;
-  logic         fill_bank_d;
-  logic [7:0]   fill_addr_d;
-  logic [127:0] fill_data_d;
-
   assign ingest_fill_grant = ingest_fill_req && !word_send;
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      fill_valid_d <= 1'b0;
-    end else begin
-      fill_valid_d <= word_send || ingest_fill_req;
-    end
-    fill_ref_d  <= word_send;
-    fill_bank_d <= ingest_fill_bank;
-    fill_addr_d <= word_send ? {1'b0, word_tag} : ingest_fill_addr;
-    fill_data_d <= word_send ? word_data : ingest_fill_data;
-  end
 
   // MPM
   logic              best_valid;
@@ -387,7 +370,9 @@ module ims
   );
 
   // SPINE REGISTERS OUT
-  // One register stage on every bus to the partitions, shared by all four.
+  // One register stage on every bus to the partitions, shared by all four. Fill words
+  // come from the ingest and staging registers, descriptors and MPM lists from their
+  // dispatch registers.
   logic                fill_valid_s;
   logic                fill_ref_s;
   logic                fill_bank_s;
@@ -413,14 +398,14 @@ module ims
       cu_valid_s   <= 1'b0;
       mpm_valid_s  <= 1'b0;
     end else begin
-      fill_valid_s <= fill_valid_d;
+      fill_valid_s <= word_send || ingest_fill_req;
       cu_valid_s   <= disp_valid;
       mpm_valid_s  <= mpm_valid_d;
     end
-    fill_ref_s       <= fill_ref_d;
-    fill_bank_s      <= fill_bank_d;
-    fill_addr_s      <= fill_addr_d;
-    fill_data_s      <= fill_data_d;
+    fill_ref_s       <= word_send;
+    fill_bank_s      <= ingest_fill_bank;
+    fill_addr_s      <= word_send ? {1'b0, word_tag} : ingest_fill_addr;
+    fill_data_s      <= word_send ? word_data : ingest_fill_data;
     cu_x_s           <= disp_x;
     cu_y_s           <= disp_y;
     cu_size_s        <= disp_size;

@@ -62,44 +62,45 @@ module ims_ingest (
   output logic         err_tlast
 );
 
-  localparam int DEPTH = 2;
-
-  // PORT REGISTERS
-  logic [127:0] in_data;
-  logic         in_tvalid;
-  logic         in_tlast;
-  logic         in_tuser;
-  logic         in_tready;
+  // BEAT REGISTER
+  // The port is taken into a single beat register, which holds the beat until it has gone
+  // to the fill bus and the edge store. Ready is high only in a cycle after which the
+  // register is free, so the register loads whenever ready was high. That accepts at most
+  // every other cycle, far more than a quadrant's 256 beats need in 8,192 cycles.
+  logic [127:0] beat_data;
+  logic         beat_tlast;
+  logic         beat_tuser;
+  logic         beat_valid;
+  logic         retire;
 
   // The settings are sampled with the beat, so a picture takes those in force while its
   // first beat was on the port.
-  logic [9:0]  cfg_w8;
-  logic [12:0] cfg_h8;
-  logic        cfg_far_q;
+  logic [9:0]   cfg_w8;
+  logic [12:0]  cfg_h8;
+  logic         cfg_far_q;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      in_data[8*i +: 8] <= luma_tdata[10*i + 2 +: 8];
+    if (luma_tready) begin
+      for (int i = 0; i < 16; i++) begin
+        beat_data[8*i +: 8] <= luma_tdata[10*i + 2 +: 8];
+      end
+      beat_tlast <= luma_tlast;
+      beat_tuser <= luma_tuser;
+      cfg_w8     <= cfg_width[12:3];
+      cfg_h8     <= cfg_height[15:3];
+      cfg_far_q  <= cfg_far;
     end
-    in_tlast  <= luma_tlast;
-    in_tuser  <= luma_tuser;
-    cfg_w8    <= cfg_width[12:3];
-    cfg_h8    <= cfg_height[15:3];
-    cfg_far_q <= cfg_far;
     if (!rst_n) begin
-      in_tvalid <= 1'b0;
-      in_tready <= 1'b0;
-    end else begin
-      in_tvalid <= luma_tvalid;
-      in_tready <= luma_tready;
+      beat_valid <= 1'b0;
+    end else if (luma_tready) begin
+      beat_valid <= luma_tvalid;
+    end else if (retire) begin
+      beat_valid <= 1'b0;
     end
   end
 
-  logic in_valid;
-  assign in_valid = in_tvalid && in_tready;
-
   // PICTURE POSITION
-  // The counters hold the position of the beat in the input register.
+  // The counters hold the position of the next beat to leave the register.
   logic        pic_active;
   logic [9:0]  pic_w8;
   logic [12:0] pic_h8;
@@ -111,22 +112,22 @@ module ims_ingest (
   logic [1:0]  quad;
   logic [3:0]  bx;
   logic [3:0]  by;
-  logic        quad_parity_bit;
+  logic        bank;
   logic        ctu_parity;
 
   function automatic logic [4:0] quad_blocks(input logic [12:0] rem8, input logic high);
-    logic [12:0] span;
+    logic [3:0] span;
     if (!high) begin
-      span = (rem8 > 13'd8) ? 13'd8 : rem8;
+      span = (rem8 > 13'd8) ? 4'd8 : rem8[3:0];
     end else begin
-      span = ((rem8 > 13'd16) ? 13'd16 : rem8) - 13'd8;
+      span = (rem8 > 13'd16) ? 4'd8 : rem8[3:0] - 4'd8;
     end
-    quad_blocks = {span[3:0], 1'b0};
+    quad_blocks = {span, 1'b0};
   endfunction
 
-  // Position in use: a picture's first beat takes the ring settings.
+  // Position in use: a picture's first beat takes the sampled settings
   logic [9:0]  eff_w8;
-  logic [12:0] eff_h8;
+  logic        eff_far;
   logic [9:0]  eff_rem_w8;
   logic [12:0] eff_rem_h8;
   logic [4:0]  eff_ctu_x;
@@ -140,7 +141,7 @@ module ims_ingest (
   always_comb begin
     if (pic_active) begin
       eff_w8       = pic_w8;
-      eff_h8       = pic_h8;
+      eff_far      = pic_far;
       eff_rem_w8   = rem_w8;
       eff_rem_h8   = rem_h8;
       eff_ctu_x    = ctu_x;
@@ -150,7 +151,7 @@ module ims_ingest (
       eff_by       = by;
     end else begin
       eff_w8       = cfg_w8;
-      eff_h8       = cfg_h8;
+      eff_far      = cfg_far_q;
       eff_rem_w8   = cfg_w8;
       eff_rem_h8   = cfg_h8;
       eff_ctu_x    = '0;
@@ -163,20 +164,20 @@ module ims_ingest (
     eff_qbh = quad_blocks(eff_rem_h8, eff_quad[1]);
   end
 
-  logic q1_exists;
-  logic q2_exists;
-  logic last_bx;
-  logic last_by;
-  logic last_in_quad;
-  logic last_q_of_ctu;
+  logic       q1_exists;
+  logic       q2_exists;
+  logic       last_bx;
+  logic       last_by;
+  logic       last_in_quad;
+  logic       last_q_of_ctu;
   logic [1:0] next_quad;
-  logic last_ctu_in_row;
-  logic last_row;
-  logic last_of_ctu;
-  logic last_of_pic;
-  logic first_of_quad;
-  logic first_of_ctu;
-  logic first_of_row;
+  logic       last_ctu_in_row;
+  logic       last_row;
+  logic       last_of_ctu;
+  logic       last_of_pic;
+  logic       first_of_quad;
+  logic       first_of_ctu;
+  logic       first_of_row;
 
   always_comb begin
     q1_exists       = eff_rem_w8 > 10'd8;
@@ -219,27 +220,22 @@ module ims_ingest (
     first_of_row  = first_of_ctu && (eff_ctu_x == 5'd0);
   end
 
-  // Second-to-last beat of the picture, for the enable rule on the next first beat
-  logic second_last_of_pic;
-  assign second_last_of_pic = pic_active && last_q_of_ctu && last_ctu_in_row && last_row && last_by
-                              && ({1'b0, eff_bx} == eff_qbw - 5'd2);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pic_active      <= 1'b0;
-      pic_w8          <= '0;
-      pic_h8          <= '0;
-      pic_far         <= 1'b0;
-      ctu_x           <= '0;
-      ctu_y_nz        <= 1'b0;
-      rem_w8          <= '0;
-      rem_h8          <= '0;
-      quad            <= 2'd0;
-      bx              <= '0;
-      by              <= '0;
-      quad_parity_bit <= 1'b0;
-      ctu_parity      <= 1'b0;
-    end else if (in_valid) begin
+      pic_active <= 1'b0;
+      pic_w8     <= '0;
+      pic_h8     <= '0;
+      pic_far    <= 1'b0;
+      ctu_x      <= '0;
+      ctu_y_nz   <= 1'b0;
+      rem_w8     <= '0;
+      rem_h8     <= '0;
+      quad       <= 2'd0;
+      bx         <= '0;
+      by         <= '0;
+      bank       <= 1'b0;
+      ctu_parity <= 1'b0;
+    end else if (retire) begin
       pic_active <= !last_of_pic;
       if (!pic_active) begin
         pic_w8  <= cfg_w8;
@@ -258,9 +254,9 @@ module ims_ingest (
         bx <= 4'd0;
         by <= eff_by + 4'd1;
       end else begin
-        bx <= 4'd0;
-        by <= 4'd0;
-        quad_parity_bit <= !quad_parity_bit;
+        bx   <= 4'd0;
+        by   <= 4'd0;
+        bank <= !bank;
         if (!last_q_of_ctu) begin
           quad <= next_quad;
         end else begin
@@ -285,129 +281,31 @@ module ims_ingest (
     if (!rst_n) begin
       err_tuser <= 1'b0;
       err_tlast <= 1'b0;
-    end else if (in_valid) begin
-      if (in_tuser != !pic_active) begin
+    end else if (retire) begin
+      if (beat_tuser != !pic_active) begin
         err_tuser <= 1'b1;
       end
-      if (in_tlast != last_of_ctu) begin
+      if (beat_tlast != last_of_ctu) begin
         err_tlast <= 1'b1;
       end
     end
   end
 
-  // PENDING DESCRIPTORS
-  // Taken when the quadrant's last beat or the row's first beat is counted, and sent when
-  // that beat leaves the buffer. Quadrants and rows are at least four beats long, so the
-  // next capture comes after the send.
-  logic [4:0] pend_ctu_x;
-  logic       pend_ctu_y_nz;
-  logic [1:0] pend_q;
-  logic       pend_bank;
-  logic [9:0] pend_w8;
-  logic [4:0] pend_ctu_w8;
-  logic [4:0] pend_ctu_h8;
-  logic       pend_far;
-  logic       pend_parity;
-  logic       pend_first_pic;
-  logic       pend_last_q;
-  logic [9:0] pend_row_w8;
-  logic       pend_row_first;
-  logic       pend_row_last;
-
-  always_ff @(posedge clk) begin
-    if (in_valid && last_in_quad) begin
-      pend_ctu_x     <= eff_ctu_x;
-      pend_ctu_y_nz  <= eff_ctu_y_nz;
-      pend_q         <= eff_quad;
-      pend_bank      <= quad_parity_bit;
-      pend_w8        <= eff_w8;
-      pend_ctu_w8    <= (eff_rem_w8 > 10'd24) ? 5'd24 : eff_rem_w8[4:0];
-      pend_ctu_h8    <= (eff_rem_h8 > 13'd16) ? 5'd16 : eff_rem_h8[4:0];
-      pend_far       <= pic_active ? pic_far : cfg_far_q;
-      pend_parity    <= ctu_parity;
-      pend_first_pic <= (eff_ctu_x == 5'd0) && !eff_ctu_y_nz && (eff_quad == 2'd0);
-      pend_last_q    <= last_q_of_ctu;
-    end
-    if (in_valid && first_of_row) begin
-      pend_row_w8    <= eff_w8;
-      pend_row_first <= !eff_ctu_y_nz;
-      pend_row_last  <= last_row;
-    end
-  end
-
-  // BEAT BUFFER
-  typedef struct packed {
-    logic [127:0] data;
-    logic [3:0]   bx;
-    logic [3:0]   by;
-    logic [1:0]   quad;
-    logic         bank;
-    logic         parity;
-    logic         first_of_quad;
-    logic         last_of_quad;
-    logic         first_of_ctu;
-    logic         first_of_row;
-    logic         hold_after;     // last beat of a CTU that has quadrant 1 or 2 but no quadrant 3
-  } beat_t;
-
-  beat_t       buffer [DEPTH];
-  logic [1:0]  buf_count;
-  logic        buf_rd;
-  logic        buf_wr;
-  beat_t       in_beat;
-  beat_t       head;
-  logic        retire;
-
-  always_comb begin
-    in_beat.data          = in_data;
-    in_beat.bx            = eff_bx;
-    in_beat.by            = eff_by;
-    in_beat.quad          = eff_quad;
-    in_beat.bank          = quad_parity_bit;
-    in_beat.parity        = ctu_parity;
-    in_beat.first_of_quad = first_of_quad;
-    in_beat.last_of_quad  = last_in_quad;
-    in_beat.first_of_ctu  = first_of_ctu;
-    in_beat.first_of_row  = first_of_row;
-    in_beat.hold_after    = last_of_ctu && ((eff_quad == 2'd1) || (eff_quad == 2'd2));
-  end
-
-  assign head = buffer[buf_rd];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buf_count <= '0;
-      buf_rd    <= 1'b0;
-      buf_wr    <= 1'b0;
-    end else begin
-      if (in_valid) begin
-        buffer[buf_wr] <= in_beat;
-        buf_wr         <= !buf_wr;
-      end
-      if (retire) begin
-        buf_rd <= !buf_rd;
-      end
-      buf_count <= buf_count + {1'b0, in_valid} - {1'b0, retire};
-    end
-  end
-
   // READY
-  // One beat may be in the input register and one on the port, so ready needs two free places.
-  logic [1:0] count_next;
-  logic       first_next;
-  logic       last_next;
-  logic       block_first;
+  // A beat taken now leaves the register at the earliest in the next cycle, so ready
+  // stays low for a cycle after it was high. While enable is 0 a picture's first beat
+  // is never taken.
+  logic first_next;
+  logic block_first;
 
-  assign count_next  = buf_count + {1'b0, in_valid} - {1'b0, retire};
-  assign first_next  = in_valid ? last_of_pic : !pic_active;
-  assign last_next   = in_valid ? second_last_of_pic : (pic_active && last_of_pic);
-  assign block_first = !cfg_enable && (first_next || (luma_tready && last_next));
+  assign first_next  = retire ? last_of_pic : !pic_active;
+  assign block_first = !cfg_enable && first_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       luma_tready <= 1'b0;
     end else begin
-      luma_tready <= !block_first && ({1'b0, count_next} + {2'b0, luma_tready} < 3'd2);
+      luma_tready <= !luma_tready && (!beat_valid || retire) && !block_first;
     end
   end
 
@@ -419,15 +317,15 @@ module ims_ingest (
   logic       start_ok;
   logic       active;
 
-  assign head_valid = buf_count != 2'd0;
-  assign start_ok   = (!head.first_of_quad || !bank_busy[head.bank])
-                      && (!head.first_of_ctu || !edge_hold)
-                      && (!head.first_of_row || !row_full);
+  assign head_valid = beat_valid;
+  assign start_ok   = (!first_of_quad || !bank_busy[bank])
+                      && (!first_of_ctu || !edge_hold)
+                      && (!first_of_row || !row_full);
   assign active     = head_valid && (head_started || start_ok);
-  assign row_push   = head_valid && !head_started && start_ok && head.first_of_row;
-  assign row_width8 = pend_row_w8;
-  assign row_first  = pend_row_first;
-  assign row_last   = pend_row_last;
+  assign row_push   = head_valid && !head_started && start_ok && first_of_row;
+  assign row_width8 = eff_w8;
+  assign row_first  = !eff_ctu_y_nz;
+  assign row_last   = last_row;
 
   // EDGE BLOCKS
   // Quadrant 0 keeps its right column and bottom row, quadrant 1 its bottom row and
@@ -442,26 +340,26 @@ module ims_ingest (
     has_b  = 1'b0;
     addr_a = '0;
     addr_b = '0;
-    case (head.quad)
+    case (eff_quad)
       2'd0: begin
-        has_a  = head.bx == 4'd15;
-        addr_a = 8'd128 + {3'b0, head.by, 1'b0};
-        has_b  = head.by == 4'd15;
-        addr_b = 8'd192 + {3'b0, head.bx, 1'b0};
+        has_a  = eff_bx == 4'd15;
+        addr_a = 8'd128 + {3'b0, eff_by, 1'b0};
+        has_b  = eff_by == 4'd15;
+        addr_b = 8'd192 + {3'b0, eff_bx, 1'b0};
       end
       2'd1: begin
-        has_a  = head.bx == 4'd15;
-        addr_a = {1'b0, !head.parity, 1'b0, head.by, 1'b0};
-        has_b  = head.by == 4'd15;
-        addr_b = 8'd224 + {3'b0, head.bx, 1'b0};
+        has_a  = eff_bx == 4'd15;
+        addr_a = {1'b0, !ctu_parity, 1'b0, eff_by, 1'b0};
+        has_b  = eff_by == 4'd15;
+        addr_b = 8'd224 + {3'b0, eff_bx, 1'b0};
       end
       2'd2: begin
-        has_a  = head.bx == 4'd15;
-        addr_a = 8'd160 + {3'b0, head.by, 1'b0};
+        has_a  = eff_bx == 4'd15;
+        addr_a = 8'd160 + {3'b0, eff_by, 1'b0};
       end
       default: begin
-        has_a  = head.bx == 4'd15;
-        addr_a = {1'b0, !head.parity, 1'b1, head.by, 1'b0};
+        has_a  = eff_bx == 4'd15;
+        addr_a = {1'b0, !ctu_parity, 1'b1, eff_by, 1'b0};
       end
     endcase
   end
@@ -481,16 +379,16 @@ module ims_ingest (
   assign edge_pending  = head_started ? !edge_done : (has_a || has_b);
   assign edge_req      = active && edge_pending;
   assign edge_addr     = (step_cur[1] ? addr_b : addr_a) + {7'b0, step_cur[0]};
-  assign edge_data     = step_cur[0] ? head.data[127:64] : head.data[63:0];
+  assign edge_data     = step_cur[0] ? beat_data[127:64] : beat_data[63:0];
   assign edge_finished = !edge_pending || (edge_grant && step_last);
 
   assign fill_req      = active && !(head_started && fill_done);
-  assign fill_bank     = head.bank;
-  assign fill_addr     = {head.by, head.bx};
-  assign fill_data     = head.data;
+  assign fill_bank     = bank;
+  assign fill_addr     = {eff_by, eff_bx};
+  assign fill_data     = beat_data;
   assign fill_finished = (head_started && fill_done) || fill_grant;
 
-  assign retire = active && fill_finished && edge_finished && (!head.last_of_quad || quad_ready);
+  assign retire = active && fill_finished && edge_finished && (!last_in_quad || quad_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -528,11 +426,11 @@ module ims_ingest (
           bank_busy[b] <= 1'b0;
         end
       end
-      if (head_valid && !head_started && start_ok && head.first_of_quad) begin
-        bank_busy[head.bank] <= 1'b1;
+      if (head_valid && !head_started && start_ok && first_of_quad) begin
+        bank_busy[bank] <= 1'b1;
       end
 
-      if (retire && head.hold_after) begin
+      if (retire && last_of_ctu && (eff_quad == 2'd1 || eff_quad == 2'd2)) begin
         edge_hold <= 1'b1;
       end else if (ctu_refs_done) begin
         edge_hold <= 1'b0;
@@ -551,18 +449,18 @@ module ims_ingest (
   end
 
   // QUADRANT DESCRIPTOR OUT
-  assign quad_valid     = retire && head.last_of_quad;
-  assign quad_ctu_x     = pend_ctu_x;
-  assign quad_ctu_y_nz  = pend_ctu_y_nz;
-  assign quad_q         = pend_q;
-  assign quad_bank      = pend_bank;
-  assign quad_width8    = pend_w8;
-  assign quad_ctu_w8    = pend_ctu_w8;
-  assign quad_ctu_h8    = pend_ctu_h8;
-  assign quad_far       = pend_far;
-  assign quad_parity    = pend_parity;
+  assign quad_valid     = retire && last_in_quad;
+  assign quad_ctu_x     = eff_ctu_x;
+  assign quad_ctu_y_nz  = eff_ctu_y_nz;
+  assign quad_q         = eff_quad;
+  assign quad_bank      = bank;
+  assign quad_width8    = eff_w8;
+  assign quad_ctu_w8    = (eff_rem_w8 > 10'd24) ? 5'd24 : eff_rem_w8[4:0];
+  assign quad_ctu_h8    = (eff_rem_h8 > 13'd16) ? 5'd16 : eff_rem_h8[4:0];
+  assign quad_far       = eff_far;
+  assign quad_parity    = ctu_parity;
   assign quad_tag       = row_tag_cur;
-  assign quad_first_pic = pend_first_pic;
-  assign quad_last_q    = pend_last_q;
+  assign quad_first_pic = (eff_ctu_x == 5'd0) && !eff_ctu_y_nz && (eff_quad == 2'd0);
+  assign quad_last_q    = last_q_of_ctu;
 
 endmodule

@@ -285,13 +285,17 @@ module ims_mpm
   assign map_wdata = wr_word;
 
   // DERIVATION
+  // The neighbour modes are registered before the derivation, so the bypass select is not
+  // in series with its first stage.
   logic [MODE_W-1:0]   mode_left;
   logic [MODE_W-1:0]   mode_above;
-  logic [1:0]          derive_valid;
+  logic [2:0]          derive_valid;
   logic [4*MODE_W-1:0] derived;
 
-  assign mode_left  = head_left_planar ? MODE_PLANAR : cover_a ? bypass_mode : map_a;
-  assign mode_above = b_planar ? MODE_PLANAR : cover_b ? bypass_mode : map_b;
+  always_ff @(posedge clk) begin
+    mode_left  <= head_left_planar ? MODE_PLANAR : cover_a ? bypass_mode : map_a;
+    mode_above <= b_planar ? MODE_PLANAR : cover_b ? bypass_mode : map_b;
+  end
 
   ims_mpm_derive u_derive (
     .clk        (clk),
@@ -302,11 +306,11 @@ module ims_mpm
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      derive_valid <= 2'b00;
+      derive_valid <= '0;
       mpm_valid    <= 1'b0;
     end else begin
-      derive_valid <= {derive_valid[0], mux_now};
-      mpm_valid    <= derive_valid[1];
+      derive_valid <= {derive_valid[1:0], mux_now};
+      mpm_valid    <= derive_valid[2];
     end
     mpm_modes <= derived;
   end

@@ -23,64 +23,34 @@ module ims_recon (
   input  logic [4:0]  marker_col,
 
   // READS
-  input  logic        rd,
+  input  logic        rd,              // data two cycles after the request
   input  logic [8:0]  rd_word,
   output logic [63:0] rd_data
 );
 
-  // PORT REGISTERS
-  logic [63:0] in_data;
-  logic        in_valid_raw;
-  logic        in_ready;
-  logic        in_valid;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      in_data[8*i +: 8] <= recon_data[10*i + 2 +: 8];
-    end
-    if (!rst_n) begin
-      in_valid_raw <= 1'b0;
-      in_ready     <= 1'b0;
-    end else begin
-      in_valid_raw <= recon_valid;
-      in_ready     <= recon_ready;
-    end
-  end
-
-  assign in_valid = in_valid_raw && in_ready;
-
-  // BEAT BUFFER
-  logic [63:0] buffer [2];
-  logic [1:0]  buf_count;
-  logic        buf_rd;
-  logic        buf_wr;
+  // BEAT REGISTER
+  // A single beat register, loaded whenever ready was high. Ready stays low for a cycle
+  // after it was high, so a beat never meets an occupied register.
+  logic [63:0] beat_data;
+  logic        beat_valid;
   logic        take;
-  logic [1:0]  count_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      buf_count <= '0;
-      buf_rd    <= 1'b0;
-      buf_wr    <= 1'b0;
-    end else begin
-      if (in_valid) begin
-        buffer[buf_wr] <= in_data;
-        buf_wr         <= !buf_wr;
+    if (recon_ready) begin
+      for (int i = 0; i < 8; i++) begin
+        beat_data[8*i +: 8] <= recon_data[10*i + 2 +: 8];
       end
-      if (take) begin
-        buf_rd <= !buf_rd;
-      end
-      buf_count <= count_next;
     end
-  end
-
-  assign count_next = buf_count + {1'b0, in_valid} - {1'b0, take};
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_valid  <= 1'b0;
       recon_ready <= 1'b0;
     end else begin
-      recon_ready <= ({1'b0, count_next} + {2'b0, recon_ready}) < 3'd2;
+      if (recon_ready) begin
+        beat_valid <= recon_valid;
+      end else if (take) begin
+        beat_valid <= 1'b0;
+      end
+      recon_ready <= !recon_ready && (!beat_valid || take);
     end
   end
 
@@ -136,7 +106,7 @@ module ims_recon (
   assign corner_safe = ((marker_tag == recon_tag) && (marker_col > beat[8:4]))
                        || (marker_tag == recon_tag + 2'd1);
   assign bank_busy   = rd && (rd_word[0] == beat[0]);
-  assign take        = (buf_count != 2'd0) && row_valid && (!corner_beat || corner_safe)
+  assign take        = beat_valid && row_valid && (!corner_beat || corner_safe)
                        && (last_row || !bank_busy);
   assign write       = take && !last_row;
   assign row_done    = take && (beat == width8 - 10'd1);
@@ -150,29 +120,44 @@ module ims_recon (
   end
 
   // BANKS
+  // The macros' pins are driven from flops, so a read returns two cycles after the request.
   logic [63:0] bank_rdata [2];
+  logic [63:0] beat_data_q;
+  logic        rd_bank_q;
   logic        rd_bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       sel_rd;
     logic       sel_wr;
+    logic       mem_en;
+    logic       mem_write;
+    logic [7:0] mem_addr;
+
     assign sel_rd = rd && (rd_word[0] == b[0]);
     assign sel_wr = write && (beat[0] == b[0]);
 
+    always_ff @(posedge clk) begin
+      mem_en    <= sel_rd || sel_wr;
+      mem_write <= !sel_rd;
+      mem_addr  <= sel_rd ? rd_word[8:1] : beat[8:1];
+    end
+
     ims_sram_256x64 u_sram (
       .clk    (clk),
-      .enable (sel_rd || sel_wr),
-      .write  (!sel_rd && sel_wr),
-      .addr   (sel_rd ? rd_word[8:1] : beat[8:1]),
-      .wdata  (buffer[buf_rd]),
+      .enable (mem_en),
+      .write  (mem_write),
+      .addr   (mem_addr),
+      .wdata  (beat_data_q),
       .rdata  (bank_rdata[b])
     );
   end
 
   always_ff @(posedge clk) begin
+    beat_data_q <= beat_data;
     if (rd) begin
-      rd_bank <= rd_word[0];
+      rd_bank_q <= rd_word[0];
     end
+    rd_bank <= rd_bank_q;
   end
 
   assign rd_data = bank_rdata[rd_bank];

@@ -1,9 +1,10 @@
 // Reference distribution: reads the top-sourced reference blocks of each CU ahead of dispatch.
 module ims_refdist #(
-  parameter int DEPTH = 20              // staging words
+  parameter int DEPTH = 12              // staging words
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // CU AT THE REFERENCE POINTER
   input  logic         cu_valid,
@@ -155,11 +156,27 @@ module ims_refdist #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_push) begin
-      stage_data[stage_wr] <= push_data;
-      stage_tag[stage_wr]  <= push_tag;
+  // Each entry has its own clock gate, which saves a hold multiplexer on every bit.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    ims_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_push && (stage_wr == CW'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [127:0] data_q;
+    logic [6:0]   tag_q;
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= push_data;
+      tag_q  <= push_tag;
     end
+
+    assign stage_data[e] = data_q;
+    assign stage_tag[e]  = tag_q;
   end
 
   // ISSUE
@@ -177,55 +194,63 @@ module ims_refdist #(
   assign recon_rd_word = (state == CORNER) ? {cu_ctu_x, 4'b0} - 9'd1 : recon_block_word;
 
   // RESPONSE
-  logic          rsp_valid;
-  logic          rsp_last;
-  source_t       rsp_source;
-  logic          rsp_half;
-  logic [6:0]    rsp_tag;
-  logic          rsp_capture;
-  logic          rsp_corner;
+  // Memory data returns two cycles after the read. Register-sourced blocks take the same
+  // path, so words reach the staging buffer in order and one at a time.
+  logic          rsp_valid [2];
+  logic          rsp_last [2];
+  source_t       rsp_source [2];
+  logic          rsp_half [2];
+  logic [6:0]    rsp_tag [2];
+  logic          rsp_capture [2];
+  logic          rsp_corner [2];
   logic [63:0]   low_half;
   logic [31:0]   corner_recon;
   logic [127:0]  corner_q0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid  <= 1'b0;
-      rsp_corner <= 1'b0;
+      rsp_valid[0]  <= 1'b0;
+      rsp_valid[1]  <= 1'b0;
+      rsp_corner[0] <= 1'b0;
+      rsp_corner[1] <= 1'b0;
     end else begin
-      rsp_valid  <= issue;
-      rsp_corner <= state == CORNER;
+      rsp_valid[0]  <= issue;
+      rsp_valid[1]  <= rsp_valid[0];
+      rsp_corner[0] <= state == CORNER;
+      rsp_corner[1] <= rsp_corner[0];
     end
-    rsp_last    <= block_done;
-    rsp_source  <= source;
-    rsp_half    <= bc[0];
-    rsp_tag     <= {side, index};
-    rsp_capture <= capture_q0;
-    if (issue && source == SRC_EDGE) begin
-      rsp_half <= half;
-    end
+    rsp_last[0]    <= block_done;
+    rsp_source[0]  <= source;
+    rsp_half[0]    <= (source == SRC_EDGE) ? half : bc[0];
+    rsp_tag[0]     <= {side, index};
+    rsp_capture[0] <= capture_q0;
+    rsp_last[1]    <= rsp_last[0];
+    rsp_source[1]  <= rsp_source[0];
+    rsp_half[1]    <= rsp_half[0];
+    rsp_tag[1]     <= rsp_tag[0];
+    rsp_capture[1] <= rsp_capture[0];
   end
 
   always_comb begin
-    unique case (rsp_source)
+    unique case (rsp_source[1])
       SRC_EDGE:         push_data = {edge_rd_data, low_half};
-      SRC_RECON:        push_data = {rsp_half ? recon_rd_data[63:32] : recon_rd_data[31:0], 96'b0};
+      SRC_RECON:        push_data = {rsp_half[1] ? recon_rd_data[63:32] : recon_rd_data[31:0], 96'b0};
       SRC_CORNER_RECON: push_data = {corner_recon, 96'b0};
       default:          push_data = corner_q0;
     endcase
   end
 
-  assign stage_push = rsp_valid && rsp_last;
-  assign push_tag   = rsp_tag;
+  assign stage_push = rsp_valid[1] && rsp_last[1];
+  assign push_tag   = rsp_tag[1];
 
   always_ff @(posedge clk) begin
-    if (rsp_valid && rsp_source == SRC_EDGE && !rsp_half) begin
+    if (rsp_valid[1] && rsp_source[1] == SRC_EDGE && !rsp_half[1]) begin
       low_half <= edge_rd_data;
     end
-    if (stage_push && rsp_source == SRC_EDGE && rsp_capture) begin
+    if (stage_push && rsp_source[1] == SRC_EDGE && rsp_capture[1]) begin
       corner_q0 <= push_data;
     end
-    if (rsp_corner) begin
+    if (rsp_corner[1]) begin
       corner_recon <= recon_rd_data[63:32];
     end
   end
@@ -307,7 +332,7 @@ module ims_refdist #(
           end
         end
         default: begin
-          if (!rsp_valid && in_flight == 2'd0) begin
+          if (!rsp_valid[0] && !rsp_valid[1] && in_flight == 2'd0) begin
             state         <= IDLE;
             cu_started    <= 1'b0;
             cu_pop        <= 1'b1;

@@ -39,7 +39,9 @@ module ims_part
 
   int log_fd;
   string log_name;
+  int prep;                             // cycles from the last reference word to a CU ready to run
   initial begin
+    if (!$value$plusargs("prep=%d", prep)) prep = 8;
     log_fd = 0;
     if (part_id == 2'd0 && $value$plusargs("partlog=%s", log_name)) begin
       log_fd = $fopen(log_name, "w");
@@ -97,7 +99,7 @@ module ims_part
           errors <= errors + 1;
         end else begin
           slot.got <= slot.got + 1;
-          if (slot.got + 1 == slot.need) slot.ready_at <= cycle + 8;
+          if (slot.got + 1 == slot.need) slot.ready_at <= cycle + prep;
           if (log_fd != 0) $fwrite(log_fd, "R %0d %02x %032x\n", slot.n, fa, fd);
         end
       end
@@ -109,7 +111,7 @@ module ims_part
         end
         slot_valid <= 1;
         slot.n <= n_desc; slot.x <= cx; slot.y <= cy; slot.size <= cs; slot.bank <= cb; slot.far <= cf;
-        slot.need <= (cs == 2'd3 && crc == 6'd1) ? 65 : int'(crc); slot.got <= 0; slot.ready_at <= cycle + 8;
+        slot.need <= (cs == 2'd3 && crc == 6'd1) ? 65 : int'(crc); slot.got <= 0; slot.ready_at <= cycle + prep;
         n_desc <= n_desc + 1;
         bank_users[cb] <= bank_users[cb] + 1;
         if (log_fd != 0) $fwrite(log_fd, "D %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",

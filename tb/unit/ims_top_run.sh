@@ -8,8 +8,8 @@ mkdir -p "$out"
 rtl="rtl/ims_pkg.sv rtl/ims_sync.sv rtl/ims_reset_sync.sv rtl/ims_sram_256x64.sv rtl/ims_sram_64x28.sv
      rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x28.sv rtl/ims_mpm_derive.sv rtl/ims_merge.sv
      rtl/ims_list_fifo.sv rtl/ims_ingest.sv rtl/ims_sched.sv rtl/ims_refdist.sv rtl/ims_recon.sv
-     rtl/ims_edge.sv rtl/ims_mpm.sv rtl/ims.sv"
-models="tb/unit/ims_top_ring_model.sv tb/unit/ims_top_part_model.sv"
+     rtl/ims_edge.sv rtl/ims_mpm.sv rtl/ims_clock_gate.sv rtl/ims.sv"
+models="tb/unit/ims_top_ring_model.sv tb/unit/ims_top_part_model.sv tb/unit/ims_top_cells.sv"
 
 timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module ims_top_tb \
   -Mdir "$out/obj" -o ims_top_tb $rtl $models tb/unit/ims_top_tb.sv > "$out/build.log" 2>&1 \
