@@ -218,16 +218,18 @@ module ims_refstore
   assign fill_done = state == FILL && walk_done && !pf_pending && word_count == b_words;
   assign fill_pass = b_fills & ~(b_fills - 3'd1);
 
+  back_state_t state_filled;                   // next state before a CU start
+
   always_comb begin
-    state_next = state;
+    state_filled = state;
     case (state)
-      EMPTY: if (accept) state_next = FILL;
-      FILL: if (fill_done) state_next = (b_fills != 3'd0) ? SUBST : READY;
-      SUBST: if (b_fills == fill_pass) state_next = READY;
-      READY: if (cu_start) state_next = COPY;
-      COPY: if (copy_en) state_next = EMPTY;
-      default: state_next = EMPTY;
+      EMPTY: if (accept) state_filled = FILL;
+      FILL: if (fill_done) state_filled = (b_fills != 3'd0) ? SUBST : READY;
+      SUBST: if (b_fills == fill_pass) state_filled = READY;
+      COPY: if (copy_en) state_filled = EMPTY;
+      default: ;
     endcase
+    state_next = cu_start ? COPY : state_filled;
     if (state_next == COPY && copy_en) begin
       state_next = EMPTY;
     end
@@ -249,9 +251,18 @@ module ims_refstore
     end
   end
 
-  assign free_next = state_next == EMPTY;
+  // The last write lands in the cycle that completes the lines, and the copy
+  // comes at least one cycle after a start, so a CU may start in that cycle.
+  // A descriptor reaches the input register no sooner than three cycles after
+  // cu_ready rises, so cu_ready rises at the start when the copy is done by then.
+  if (REF_LAG == 0) begin : g_ready_late
+    assign next_ready = state == READY;
+  end else begin : g_ready_early
+    assign next_ready = state_filled == READY;
+  end
+
+  assign free_next = state_next == EMPTY || (REF_LAG <= 3 && state_next == COPY);
   assign next_valid = state == FILL || state == SUBST || state == READY;
-  assign next_ready = state == READY;
   assign next_x = b_x;
   assign next_y = b_y;
   assign next_size = b_size;
@@ -426,57 +437,95 @@ module ims_refstore
     end
   end
 
-  // BACK CLOCK
-  logic back_clk;
-  logic back_write;
-
-  assign back_write = port_normal || state == SUBST || accept;
-
-  ims_clock_gate u_back_gate (
-    .clk       (clk),
-    .enable    (back_write),
-    .scan_en   (scan_en),
-    .gated_clk (back_clk)
-  );
-
   function automatic logic [7:0] sample(input logic [127:0] word, input int c, input int r);
     return word[8 * (4 * r + c) +: 8];
   endfunction
 
-  always_ff @(posedge back_clk) begin
-    // corner block
-    if (above_en[0][0]) begin
-      top1[0] <= sample(write_word, 3, 3);
-    end
-    if (above_en[0][1]) begin
-      top2[0] <= sample(write_word, 2, 2);
-      top2[1] <= sample(write_word, 3, 2);
-      left2[0] <= sample(write_word, 2, 3);
-    end
-    if (above_en[0][2]) begin
-      for (int c = 0; c < 4; c++) begin
-        top4[c] <= sample(write_word, c, 0);
-      end
-      for (int r = 1; r < 4; r++) begin
-        left4[r - 1] <= sample(write_word, 0, r);
-      end
-    end
+  // Row of an above block and column of a left block that hold line 1, 2 or 4
+  function automatic int line_edge(input int line);
+    return (line == 0) ? 3 : (line == 1) ? 2 : 0;
+  endfunction
 
-    // above blocks 1 .. 16
-    for (int a = 1; a < 17; a++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (above_en[a][0]) top1[4 * a - 3 + i] <= sample(write_word, i, 3);
-        if (above_en[a][1]) top2[4 * a - 2 + i] <= sample(write_word, i, 2);
-        if (above_en[a][2]) top4[4 * a + i] <= sample(write_word, i, 0);
+  // Each block slot and line has its own clock gate, so a write needs no hold multiplexer.
+  for (genvar a = 0; a < 17; a++) begin : g_above
+    for (genvar line = 0; line < 3; line++) begin : g_line
+      logic write_clk;
+
+      ims_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (above_en[a][line]),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+      );
+
+      if (a == 0 && line == 0) begin : g_corner
+        logic [7:0] store;
+        always_ff @(posedge write_clk) store <= sample(write_word, 3, 3);
+        assign top1[0] = store;
+      end else if (a == 0 && line == 1) begin : g_corner
+        logic [7:0] store [3];
+        always_ff @(posedge write_clk) begin
+          store[0] <= sample(write_word, 2, 2);
+          store[1] <= sample(write_word, 3, 2);
+          store[2] <= sample(write_word, 2, 3);
+        end
+        assign top2[0] = store[0];
+        assign top2[1] = store[1];
+        assign left2[0] = store[2];
+      end else if (a == 0) begin : g_corner
+        logic [7:0] store [7];
+        always_ff @(posedge write_clk) begin
+          for (int c = 0; c < 4; c++) store[c] <= sample(write_word, c, 0);
+          for (int r = 1; r < 4; r++) store[3 + r] <= sample(write_word, 0, r);
+        end
+        for (genvar i = 0; i < 4; i++) begin : g_top
+          assign top4[i] = store[i];
+        end
+        for (genvar i = 0; i < 3; i++) begin : g_left
+          assign left4[i] = store[4 + i];
+        end
+      end else begin : g_block
+        logic [7:0] store [4];
+        always_ff @(posedge write_clk) begin
+          for (int i = 0; i < 4; i++) store[i] <= sample(write_word, i, line_edge(line));
+        end
+        for (genvar i = 0; i < 4; i++) begin : g_sample
+          if (line == 0) begin : g_one
+            assign top1[4 * a - 3 + i] = store[i];
+          end else if (line == 1) begin : g_two
+            assign top2[4 * a - 2 + i] = store[i];
+          end else begin : g_four
+            assign top4[4 * a + i] = store[i];
+          end
+        end
       end
     end
+  end
 
-    // left blocks 0 .. 15
-    for (int l = 0; l < 16; l++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (left_en[l][0]) left1[4 * l + i] <= sample(write_word, 3, i);
-        if (left_en[l][1]) left2[4 * l + 1 + i] <= sample(write_word, 2, i);
-        if (left_en[l][2]) left4[4 * l + 3 + i] <= sample(write_word, 0, i);
+  for (genvar l = 0; l < 16; l++) begin : g_left
+    for (genvar line = 0; line < 3; line++) begin : g_line
+      logic       write_clk;
+      logic [7:0] store [4];
+
+      ims_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (left_en[l][line]),
+        .scan_en   (scan_en),
+        .gated_clk (write_clk)
+      );
+
+      always_ff @(posedge write_clk) begin
+        for (int i = 0; i < 4; i++) store[i] <= sample(write_word, line_edge(line), i);
+      end
+
+      for (genvar i = 0; i < 4; i++) begin : g_sample
+        if (line == 0) begin : g_one
+          assign left1[4 * l + i] = store[i];
+        end else if (line == 1) begin : g_two
+          assign left2[4 * l + 1 + i] = store[i];
+        end else begin : g_four
+          assign left4[4 * l + 3 + i] = store[i];
+        end
       end
     end
   end
@@ -490,22 +539,25 @@ module ims_refstore
   always_comb begin
     main_block = port_side ? port_index < 6'(2 << b_size) : (port_index != 6'd0 && port_index <= 6'(2 << b_size));
     for (int line = 0; line < 3; line++) begin
-      int lane;
-      lane = (line == 0) ? 3 : (line == 1) ? 2 : 0;
       block_sum[line] = '0;
       for (int i = 0; i < 4; i++) begin
-        block_sum[line] += 10'(port_side ? sample(port_word, lane, i) : sample(port_word, i, lane));
+        block_sum[line] += 10'(port_side ? sample(port_word, line_edge(line), i) : sample(port_word, i, line_edge(line)));
       end
     end
   end
 
-  always_ff @(posedge back_clk) begin
+  logic sum_clk;
+
+  ims_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (accept || (port_normal && main_block)),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     for (int line = 0; line < 3; line++) begin
-      if (accept) begin
-        dc_sum[line] <= '0;
-      end else if (port_normal && main_block) begin
-        dc_sum[line] <= dc_sum[line] + 16'(block_sum[line]);
-      end
+      dc_sum[line] <= accept ? 16'd0 : dc_sum[line] + 16'(block_sum[line]);
     end
   end
 
@@ -588,12 +640,12 @@ module ims_refstore
   end
 
   a_word_count: assert property (@(posedge clk) disable iff (!rst_n)
-    accept |-> d_words == d_available - d_inside);
+    !accept || d_words == d_available - d_inside);
 
   a_descriptor_free: assert property (@(posedge clk) disable iff (!rst_n)
-    desc_valid |-> state == EMPTY);
+    !desc_valid || state == EMPTY);
 
   a_word_expected: assert property (@(posedge clk) disable iff (!rst_n)
-    word_valid |-> state == FILL);
+    !word_valid || state == FILL);
 
 endmodule

@@ -357,12 +357,12 @@ module ims_seq
   end
 
   a_far_list: assert property (@(posedge clk) disable iff (!rst_n)
-    issue_valid && issue_line != 2'd0 |-> 3'(lists_seen - cus_started) <= 3'd1);
+    !(issue_valid && issue_line != 2'd0) || (3'(lists_seen - cus_started) <= 3'd1));
 
   a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> queue_count != 2'd2 || take_queue);
+    !push || queue_count != 2'd2 || take_queue);
 
   a_owed_room: assert property (@(posedge clk) disable iff (!rst_n)
-    owe |-> owed != 4'd15 || drop);
+    !owe || owed != 4'd15 || drop);
 
 endmodule

@@ -35,6 +35,8 @@ module ims_lanes
 
   ims_part_view_check u_check (.*);
 
+  initial lanes_standin = 1'b1;
+
   logic [MODE_W-1:0] slot_mode [PART_SLOTS];
   logic [LINE_W-1:0] slot_line [PART_SLOTS];
   rank_t             pending [$];

@@ -73,6 +73,7 @@ module ims_part_tb;
   string test;
   int    seed;
   bit    far_on;
+  bit    far_mixed;                           // far lines on for a random half of the CUs
   int    mpm_delay_max;                       // cycles from a descriptor to its MPM list
   int    bus_gap_percent;                     // idle fill-bus cycles
   int    ctu_list [$];                        // CTU indices in raster order
@@ -143,6 +144,7 @@ module ims_part_tb;
   int           rank_run;
   int           rank_cu;                      // CU whose entries arrive
   int           last_mpm_due;
+  int           latency_max;                  // cycles from a CU's last issue to its best entry
 
   // cases reached
   int           seen_class [4];               // neither, left only, above only, both
@@ -181,7 +183,7 @@ module ims_part_tb;
     logic [7:0]   addr [$];
     logic [127:0] data [$];
     c.index = dispatched_count;
-    c.far = far_on && c.y0 != c.cy && c.size != 64;
+    c.far = far_on && c.y0 != c.cy && c.size != 64 && (!far_mixed || $urandom_range(0, 1) == 1);
     figures(c);
     for (int e = 0; e < 4; e++) begin
       c.mpm[e] = 7'(2 + $urandom_range(0, 64));
@@ -313,13 +315,27 @@ module ims_part_tb;
       if (rank_valid) begin
         rank_t want;
         ranks_seen++;
-        if (rank_expected.size() == 0) begin
-          fail($sformatf("rank entry at edge %0d that the lanes did not send", edge_count));
-        end else begin
-          want = rank_expected.pop_front();
-          if (rank_first != want.first || rank_cost != want.cost || rank_mode != want.mode
-              || rank_line != want.line || rank_slot != want.slot) begin
-            fail($sformatf("rank entry at edge %0d differs from the lanes' entry", edge_count));
+        if (rank_first) begin
+          // the best entry leaves at most 12 cycles after the CU's last issue
+          if (cu_last_edge.size() == 0) begin
+            fail($sformatf("best entry at edge %0d before the CU's last issue", edge_count));
+          end else begin
+            int latency;
+            latency = edge_count - cu_last_edge.pop_front();
+            if (latency > 12) fail($sformatf("best entry %0d cycles after the CU's last issue", latency));
+            if (latency > latency_max) latency_max = latency;
+          end
+        end
+        // With the real lane datapath the entries themselves are not modelled here.
+        if (lanes_standin) begin
+          if (rank_expected.size() == 0) begin
+            fail($sformatf("rank entry at edge %0d that the lanes did not send", edge_count));
+          end else begin
+            want = rank_expected.pop_front();
+            if (rank_first != want.first || rank_cost != want.cost || rank_mode != want.mode
+                || rank_line != want.line || rank_slot != want.slot) begin
+              fail($sformatf("rank entry at edge %0d differs from the lanes' entry", edge_count));
+            end
           end
         end
         if (rank_first != (rank_run == 0)) begin
@@ -366,6 +382,7 @@ module ims_part_tb;
     void'($urandom(seed));
     part_id = 2'(part);
     far_on = 1'b1;
+    far_mixed = 1'b0;
     mpm_delay_max = 4;
     bus_gap_percent = 0;
     reset_at = 0;
@@ -392,6 +409,14 @@ module ims_part_tb;
         make_picture(256, 256);
         ctu_list = '{3};
         mpm_delay_max = 60;
+        expect_no_bubble = 1'b0;
+      end
+      "mpm_mixed": begin
+        // CUs with and without far lines in turn, lists late enough to come after a CU has finished
+        make_picture(256, 256);
+        ctu_list = '{3};
+        far_mixed = 1'b1;
+        mpm_delay_max = 90;
         expect_no_bubble = 1'b0;
       end
       "far_off": begin
@@ -453,6 +478,8 @@ module ims_part_tb;
              test, part, LANES, cus_finished, issues_seen, views_checked, ranks_seen);
     $display("extra cycles: %0d before CUs, %0d before far-line groups, %0d elsewhere; stat_far_wait high %0d cycles",
              gap_cu, gap_far, gap_other, far_wait_cycles);
+    $display("best entry at most %0d cycles after the last issue; lane datapath %s",
+             latency_max, lanes_standin ? "stand-in" : "ims_lanes");
     $display("CUs by availability: %0d neither, %0d left only, %0d above only, %0d both",
              seen_class[0], seen_class[1], seen_class[2], seen_class[3]);
     $display("CUs by size: %0d, %0d, %0d, %0d; far lines %0d; partial above-right %0d, partial below-left %0d",

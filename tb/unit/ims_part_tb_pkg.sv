@@ -35,6 +35,8 @@ package ims_part_tb_pkg;
   } rank_t;
 
   rank_t rank_expected [$];
+  bit    lanes_standin;                       // the stand-in sets this and fills rank_expected
+  int    cu_last_edge [$];                    // edge of each CU's last issue, for the rank latency
 
   // results of the checker
   int errors;

@@ -93,6 +93,7 @@ module ims_part_view_check
       due_view.delete();
       due_edge.delete();
       current = null;
+      cu_last_edge.delete();
       first_since_reset = 1'b1;
       last_was_cu_end = 1'b0;
     end else begin
@@ -218,6 +219,7 @@ module ims_part_view_check
     position++;
     if (position == order.size()) begin
       quadrant_last[c.quadrant] = edge_count;
+      cu_last_edge.push_back(edge_count);
       quadrant_cycles[c.quadrant] += 8 * (c.size / 4) * (c.size / 4);
       cus_finished++;
       cu_pointer++;
