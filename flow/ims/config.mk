@@ -1,0 +1,71 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ims
+export DESIGN_NICKNAME = ims
+
+IMS_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export IMS_FLOW_DIR = $(IMS_ROOT)/flow
+IMS_SETUP ?= $(IMS_ROOT)/build/setup
+include $(IMS_SETUP)/setup.mk
+include $(IMS_SETUP)/ims.mk
+
+# SOURCES
+# The file list is design.json's. IMS_VERILOG replaces it, for trials on a fixed copy.
+ifdef IMS_VERILOG
+export VERILOG_FILES = $(IMS_VERILOG)
+else
+IMS_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(IMS_ROOT)/design.json)
+export VERILOG_FILES = $(addprefix $(IMS_ROOT)/,$(IMS_FILES))
+endif
+export SDC_FILE = $(IMS_FLOW_DIR)/ims/ims_func.sdc
+export IMS_SDC = $(SDC_FILE)
+export IMS_FLOW = 1
+export ABC_CLOCK_PERIOD_IN_PS = 946.9
+
+# MACROS
+# The partitions come as the views of their placed database; synthesis keeps them as black boxes.
+IMS_PART_VIEWS ?= $(IMS_ROOT)/build/ims_part/views
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(IMS_PART_VIEWS)/ims_part.lef
+IMS_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
+export ADDITIONAL_LIBS = $(IMS_SRAM_LIBS) $(IMS_PART_VIEWS)/ims_part_slow.lib
+export SYNTH_BLACKBOXES = ims_part
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IMS_SRAM_LIBS) $(IMS_PART_VIEWS)/ims_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IMS_SRAM_LIBS) $(IMS_PART_VIEWS)/ims_part_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(IMS_SRAM_LIBS) $(IMS_PART_VIEWS)/ims_part_typical.lib
+
+# SYNTHESIS
+# The stock adder map and ABC's own pass give slow carry chains at this period.
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+export IMS_UTILIZATION = 52
+export IMS_GROWTH = 15
+export IMS_STRIP = 25
+export IMS_CHANNEL = 12
+export IMS_SRAM_GAP = 2.16
+export IMS_PIN_TRACKS = 4
+export PRE_FLOORPLAN_TCL = $(IMS_FLOW_DIR)/ims/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(IMS_FLOW_DIR)/ims/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+# Synthesis buffers go, and placement buffers afresh: before placement the timer knows no wire,
+# and the unbuffered scan enable stalls timing repair.
+export REMOVE_ABC_BUFFERS = 1
+export PDN_TCL = $(IMS_FLOW_DIR)/ims/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

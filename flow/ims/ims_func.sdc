@@ -1,0 +1,57 @@
+# CLOCKS
+create_clock -name clk -period 946.9 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The fakeram views are typical only, so their cells take 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+
+# MODE
+if {![info exists ::env(IMS_FLOW)]} {
+  # Scan enable is held low in function. The flow leaves it free, so that shift paths get their hold repair.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# CLK INTERFACE
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set luma [get_ports {luma_tdata* luma_tvalid luma_tlast luma_tuser}]
+set recon [get_ports {recon_data* recon_valid}]
+set other [get_ports {list_ready scan_en scan_in*}]
+set_input_delay {*}$outside -max 426 $luma
+set_input_delay {*}$outside -max 379 $recon
+set_input_delay {*}$outside -max 426 $other
+set_input_delay {*}$outside -min 0 [concat $luma $recon $other]
+set_output_delay {*}$outside -max 473 [get_ports {luma_tready recon_ready list_data* list_valid scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {luma_tready recon_ready list_data* list_valid scan_out*}]
+
+# RING INTERFACE
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_in ring_in}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_frame_in ring_in}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_out ring_out}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_frame_out ring_out}]
+
+# RESETS
+# Both resets are asynchronous at the pins and enter two-flop synchronizers, so each is bounded by one period of its clock and has no hold check.
+set_max_delay 946.9 -from [get_ports rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -from [get_ports ring_rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# CROSSINGS
+# Settings and status cross between clk and ring_clk over four-phase handshakes into two-flop synchronizers.
+# The held words must settle within one clk period of their request, and the clocks are unrelated, so hold is not checked.
+set_max_delay 946.9 -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay 946.9 -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

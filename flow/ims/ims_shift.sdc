@@ -1,0 +1,52 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The fakeram views are typical only, so their cells take 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+
+# MODE
+# Scan enable is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# CLK INTERFACE
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [get_ports {luma_tdata* luma_tvalid luma_tlast luma_tuser recon_data* recon_valid list_ready scan_en scan_in*}]
+set outputs [get_ports {luma_tready recon_ready list_data* list_valid scan_out*}]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# RING INTERFACE
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_in ring_in}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_frame_in ring_in}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_out ring_out}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_frame_out ring_out}]
+
+# RESETS
+# Both resets are asynchronous at the pins and enter two-flop synchronizers, so each is bounded by one shift period and has no hold check.
+set_max_delay 10000 -from [get_ports rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -from [get_ports ring_rst_n] -ignore_clock_latency
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# CROSSINGS
+# The tester runs clk and ring_clk apart, and their handshakes still cross over two-flop synchronizers.
+# Each crossing is bounded by one shift period, and hold is not checked between the unrelated clocks.
+set_max_delay 10000 -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
+set_max_delay 10000 -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,67 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ims_part
+export DESIGN_NICKNAME = ims_part
+
+IMS_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export IMS_FLOW_DIR = $(IMS_ROOT)/flow
+IMS_SETUP ?= $(IMS_ROOT)/build/setup
+include $(IMS_SETUP)/setup.mk
+include $(IMS_SETUP)/ims_part.mk
+
+# SOURCES
+# The file list is ims_part.json's. IMS_VERILOG replaces it, for trials on a fixed copy.
+ifdef IMS_VERILOG
+export VERILOG_FILES = $(IMS_VERILOG)
+else
+IMS_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(IMS_ROOT)/designs/ims_part.json)
+export VERILOG_FILES = $(addprefix $(IMS_ROOT)/,$(IMS_FILES))
+endif
+export SDC_FILE = $(IMS_FLOW_DIR)/ims_part/ims_part_func.sdc
+export IMS_SDC = $(SDC_FILE)
+export IMS_FLOW = 1
+export ABC_CLOCK_PERIOD_IN_PS = 946.9
+
+# MACROS
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+# CORNERS
+# Synthesis maps at the slow corner, and the later stages repair at slow and fast. The
+# typical list serves the partition's views.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock adder map and ABC's own pass give slow carry chains at this period.
+export SYNTH_HDL_FRONTEND = slang
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+export IMS_UTILIZATION = 48
+export IMS_GROWTH = 15
+export IMS_ASPECT = 1.41
+export IMS_SRAM_CHANNEL = 10
+export IMS_PIN_TRACKS = 4
+export PRE_FLOORPLAN_TCL = $(IMS_FLOW_DIR)/ims_part/pre_floorplan.tcl
+export FOOTPRINT_TCL = $(IMS_FLOW_DIR)/ims_part/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+# Synthesis buffers go, and placement buffers afresh: before placement the timer knows no wire,
+# and the unbuffered scan enable stalls timing repair.
+export REMOVE_ABC_BUFFERS = 1
+export PDN_TCL = $(IMS_FLOW_DIR)/ims_part/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
+
+# REPORTS
+# Our own timing report follows each stage, so the stock metrics are skipped.
+export SKIP_REPORT_METRICS = 1
