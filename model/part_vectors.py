@@ -1,4 +1,5 @@
 import argparse
+import random
 import sys
 from pathlib import Path
 
@@ -14,6 +15,7 @@ QUADRANT = 64
 TAG = 0xA                      # leading digit of every record, so that a short file is caught
 MODE_BITS = 7
 REF_COUNT_PORT = 63            # largest count that the 6-bit cu_ref_count can carry
+NO_SLOT = 0xF                  # expected rank entry without a candidate
 
 # RECORD LAYOUTS
 # Fields are whole hex digits, listed from the most significant end.
@@ -115,11 +117,14 @@ def partition_slots(candidates, part):
 
 
 def partition_rank(candidates, part):
-    """Six best of the partition's own slots 4j + p, by cost and then local slot."""
+    """Six best of the partition's own slots 4j + p, by cost and then local slot.
+    With 8 lanes a partition has four slots, and the two entries after them are
+    marked with slot NO_SLOT and not compared."""
     own = [(candidate.cost, candidate.slot // 4, candidate) for candidate in candidates
            if candidate.slot % 4 == part]
     own.sort(key=lambda entry: (entry[0], entry[1]))
-    return [(cost, candidate.mode, candidate.line, j) for cost, j, candidate in own[:model.LISTED]]
+    ranked = [(cost, candidate.mode, candidate.line, j) for cost, j, candidate in own[:model.LISTED]]
+    return ranked + [(0, 0, 0, NO_SLOT)] * (model.LISTED - len(ranked))
 
 
 # VECTORS
@@ -135,7 +140,7 @@ def cu_range(text, total):
     return first, count
 
 
-def build(folder, selection=None, lanes=None):
+def build(folder, selection=None, lanes=None, order="index", seed=1):
     pictures, _ = read_case(folder)
     lanes = model.read_lanes() if lanes is None else lanes
     results = model.search_detail(pictures, lanes)
@@ -150,6 +155,7 @@ def build(folder, selection=None, lanes=None):
     slots = [[] for _ in range(4)]
     overflow = []
     current = None
+    shuffler = random.Random(seed)
 
     for number, result in enumerate(chosen, first):
         plane = planes[result.picture]
@@ -170,6 +176,10 @@ def build(folder, selection=None, lanes=None):
         figures = result.figures
         recon_row = recons[result.picture][cy // model.CTU - 1] if cy > 0 else None
         words = reference_words(plane, recon_row, x0, y0, size, figures)
+        if order == "reverse":
+            words.reverse()
+        elif order == "shuffle":
+            shuffler.shuffle(words)
         if len(words) > REF_COUNT_PORT:
             overflow.append((number, result, len(words)))
         mpms = 0
@@ -227,9 +237,12 @@ def main():
     parser.add_argument("--cus", metavar="FIRST[:COUNT]",
                         help="CUs of the case's list order to send (default all)")
     parser.add_argument("--lanes", type=int, choices=(8, 16))
+    parser.add_argument("--order", choices=("index", "reverse", "shuffle"), default="index",
+                        help="order of each CU's reference words: above then left by index, reversed, or shuffled")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the shuffled order")
     arguments = parser.parse_args()
 
-    vectors = build(arguments.case, arguments.cus, arguments.lanes)
+    vectors = build(arguments.case, arguments.cus, arguments.lanes, arguments.order, arguments.seed)
     write(vectors, Path(arguments.out))
 
     print(f"{arguments.case}: CUs {vectors['first']} to {vectors['first'] + len(vectors['cus']) - 1}, "

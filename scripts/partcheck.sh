@@ -1,23 +1,30 @@
 #!/usr/bin/env bash
 # Checks ims_part against the reference model on test cases, in each of the four partitions.
-#   scripts/partcheck.sh [-c FIRST[:COUNT]] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]
-# CASE is a folder name of tests/cases (default small). -c limits the run to CUs of the
-# case's list order, -p names partitions ("0 2"), -a passes plusargs to the bench.
+#   scripts/partcheck.sh [-l LANES] [-c FIRST[:COUNT]] [-o ORDER] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]
+# CASE is a folder name of tests/cases (default small). -l builds with a copy of the
+# package set to 8 or 16 lanes (default the package as it is), -c limits the run to CUs of the
+# case's list order, -o sets the order of reference words (index, reverse, shuffle),
+# -p names partitions ("0 2"), -a passes plusargs to the bench (+mpm_lag=N, +word_gap=N,
+# +hold_valid), -t bounds each run in seconds.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 out=build/partcheck
+lanes=
 range=
+order=index
 parts="0 1 2 3"
 plusargs=
 limit=900
-while getopts "c:p:a:t:" option; do
+while getopts "l:c:o:p:a:t:" option; do
   case "$option" in
+    l) lanes=$OPTARG ;;
     c) range=$OPTARG ;;
+    o) order=$OPTARG ;;
     p) parts=$OPTARG ;;
     a) plusargs=$OPTARG ;;
     t) limit=$OPTARG ;;
-    *) echo "usage: $0 [-c FIRST[:COUNT]] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]"; exit 2 ;;
+    *) echo "usage: $0 [-l LANES] [-c FIRST[:COUNT]] [-o ORDER] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]"; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -30,6 +37,17 @@ if [ "${cases[0]}" = all ]; then
     cases+=("$(basename "$folder")")
   done
 fi
+package=rtl/ims_pkg.sv
+if [ -n "$lanes" ]; then
+  out=$out/lanes$lanes
+  mkdir -p "$out"
+  package=$out/ims_pkg.sv
+  sed -E "s/(localparam int LANES = )[0-9]+;/\1$lanes;/" rtl/ims_pkg.sv > "$package"
+  if ! grep -q "localparam int LANES = $lanes;" "$package"; then
+    echo "FAIL the LANES line of rtl/ims_pkg.sv was not found"
+    exit 1
+  fi
+fi
 mkdir -p "$out"
 
 # BUILD
@@ -37,7 +55,7 @@ mkdir -p "$out"
 echo "building ims_part_model_tb"
 if ! timeout 1200 verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
      --assert --no-stop-fail --timescale 1ns/1ps --top-module ims_part_model_tb \
-     -y rtl -y rtl/models rtl/ims_pkg.sv tb/unit/ims_part_cells.sv tb/unit/ims_part_model_tb.sv \
+     -y rtl -y rtl/models "$package" tb/unit/ims_part_cells.sv tb/unit/ims_part_model_tb.sv \
      --Mdir "$out/obj" -o sim > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "FAIL build, see $out/build.log"
@@ -49,9 +67,10 @@ passed=0
 failed=0
 for case in "${cases[@]}"; do
   name=$case${range:+_${range/:/+}}
+  [ "$order" = index ] || name=${name}_$order
   vectors=$out/$name
   rm -rf "$vectors"
-  if ! timeout 600 python3 model/part_vectors.py "tests/cases/$case" --out "$vectors" ${range:+--cus "$range"} \
+  if ! timeout 600 python3 model/part_vectors.py "tests/cases/$case" --out "$vectors" --order "$order" ${range:+--cus "$range"} ${lanes:+--lanes "$lanes"} \
        > "$out/$name.vectors.log" 2>&1; then
     tail -5 "$out/$name.vectors.log"
     echo "FAIL $name: vectors"

@@ -187,6 +187,7 @@ module ims_part_model_tb;
   int  mpm_lag;                               // cycles from rank_first of CU n-1 to the MPM list of CU n
   bit  hold_valid;                            // plain handshake: cu_valid held until cu_ready
   int  watchdog;                              // cycles without a rank entry before the run is stopped
+  int  word_gap;                              // fill cycles after each reference word that carry none
 
   // DRIVER STATE
   int cycle;
@@ -194,8 +195,10 @@ module ims_part_model_tb;
   int quad_word_next;
   int cu_next;                                // next CU to dispatch
   int ref_next, ref_left;                     // reference words of the latest dispatched CU
+  int gap_left;
   int mpm_next;                               // next CU to get its MPM list
-  bit valid_before;                           // cu_valid of the cycle before
+  bit ready_seen;                             // cu_ready through the top's port register
+  int blank;                                  // cycles in which cu_ready is still stale
   bit desc_pending;                           // cu_valid is held for CU cu_next
 
   int desc_cycle [MAX_CUS];
@@ -224,15 +227,21 @@ module ims_part_model_tb;
   endfunction
 
   function automatic string entry_text(logic [43:0] value);
+    if (value[3:0] == 4'hF) return "no candidate";
     return $sformatf("slot %0d (global %0d) mode %2d line %0d cost %0d", value[3:0],
                      4 * int'(value[3:0]) + int'(part_id), value[15:8], value[7:4], value[39:16]);
+  endfunction
+
+  // An expected entry with slot F has no candidate behind it (four slots with 8 lanes) and is not compared.
+  function automatic bit entry_differs(int n, int r);
+    return expect_rec[RANKS * n + r][3:0] != 4'hF && got[r][39:0] != expect_rec[RANKS * n + r][39:0];
   endfunction
 
   task automatic compare_cu(int n);
     bit same;
     same = 1'b1;
     for (int r = 0; r < RANKS; r++) begin
-      if (got[r][39:0] != expect_rec[RANKS * n + r][39:0]) same = 1'b0;
+      if (entry_differs(n, r)) same = 1'b0;
     end
     if (same) begin
       passed++;
@@ -247,8 +256,7 @@ module ims_part_model_tb;
                cu_rec[n][22:16], cu_rec[n][29:23], cu_rec[n][36:30], cu_rec[n][43:37]);
       for (int r = 0; r < RANKS; r++) begin
         $display("  rank %0d expected %s", r, entry_text(expect_rec[RANKS * n + r]));
-        $display("         got      %s%s", entry_text(got[r]),
-                 got[r][39:0] == expect_rec[RANKS * n + r][39:0] ? "" : "   <<");
+        $display("         got      %s%s", entry_text(got[r]), entry_differs(n, r) ? "   <<" : "");
       end
       $display("  model's cost of every own slot:");
       for (int j = 0; j < PART_SLOTS; j++) begin
@@ -256,7 +264,7 @@ module ims_part_model_tb;
       end
     end else if (failed <= 20) begin
       for (int r = 0; r < RANKS; r++) begin
-        if (got[r][39:0] != expect_rec[RANKS * n + r][39:0]) begin
+        if (entry_differs(n, r)) begin
           $display("mismatch %s rank %0d: expected %s, got %s", cu_text(n), r,
                    entry_text(expect_rec[RANKS * n + r]), entry_text(got[r]));
           break;
@@ -362,6 +370,7 @@ module ims_part_model_tb;
         last_word_cycle[cu_next] = cycle;
         ref_next = c_ref_first(cu_next);
         ref_left = c_ref_count(cu_next);
+        gap_left = 0;
         if (ref_left > 63) begin
           $display("PORT cu_ref_count is 6 bits: %s needs %0d reference words, driven as %0d",
                    cu_text(cu_next), ref_left, ref_left % 64);
@@ -375,7 +384,7 @@ module ims_part_model_tb;
       // Reference words of the latest CU go first, quadrant words take the cycles left.
       fill_valid <= 1'b0;
       ref_sent = 1'b0;
-      if (ref_left != 0) begin
+      if (ref_left != 0 && gap_left == 0) begin
         fill_valid <= 1'b1;
         fill_ref <= 1'b1;
         fill_bank <= 1'b0;
@@ -385,8 +394,10 @@ module ims_part_model_tb;
         ref_next++;
         ref_left--;
         ref_sent = 1'b1;
+        gap_left = word_gap;
       end else if (quad_written < quad_total && quadrant_free(quad_written)) begin
         int w;
+        if (gap_left != 0) gap_left--;
         w = q_word_first(quad_written) + quad_word_next;
         fill_valid <= 1'b1;
         fill_ref <= 1'b0;
@@ -398,29 +409,35 @@ module ims_part_model_tb;
           quad_written++;
           quad_word_next = 0;
         end
+      end else if (gap_left != 0) begin
+        gap_left--;
       end
 
       // DISPATCH
       // The next descriptor follows the last reference word of the one before,
-      // and the first CU of a quadrant follows the quadrant's last word.
+      // and the first CU of a quadrant follows the quadrant's last word. With
+      // +hold_valid, cu_valid is held until a cycle with cu_ready high, as a
+      // plain valid and ready handshake allows.
       if (hold_valid) begin
-        if (!desc_pending && !transferred && !ref_sent && cu_next < cu_total
+        if (!desc_pending && !ref_sent && ref_left == 0 && cu_next < cu_total
             && c_quadrant(cu_next) < quad_written) begin
           desc_pending = 1'b1;
           drive_descriptor(cu_next);
         end
         cu_valid <= desc_pending;
-      end else if (!transferred && !ref_sent && cu_next < cu_total && c_quadrant(cu_next) < quad_written
-                   && cu_ready && !cu_valid && !valid_before) begin
-        // cu_ready is registered in the partition and still reads high in the
-        // cycle after a transfer, so a descriptor goes out only when neither of
-        // the two cycles before carried one.
+      end else if (!ref_sent && ref_left == 0 && cu_next < cu_total && c_quadrant(cu_next) < quad_written
+                   && ready_seen && blank == 0) begin
+        // The top takes cu_ready through its own port register, and cu_ready
+        // shows a descriptor only from the second cycle after it, so cu_ready
+        // is ignored for three cycles after each descriptor.
         drive_descriptor(cu_next);
         cu_valid <= 1'b1;
+        blank = 3;
       end else begin
         cu_valid <= 1'b0;
+        if (blank != 0) blank--;
       end
-      valid_before = cu_valid;
+      ready_seen = cu_ready;
 
       // MPM LISTS
       // In dispatch order, after the descriptor, and mpm_lag cycles after the
@@ -447,6 +464,7 @@ module ims_part_model_tb;
     if (!$value$plusargs("mpm_lag=%d", mpm_lag)) mpm_lag = 10;
     hold_valid = $test$plusargs("hold_valid");
     if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 20000;
+    if (!$value$plusargs("word_gap=%d", word_gap)) word_gap = 0;
 
     load_vectors();
     first_fail = -1;
@@ -455,8 +473,8 @@ module ims_part_model_tb;
       first_cycle[n] = 0;
       last_issue_cycle[n] = 0;
     end
-    $display("partition %0d, %0d CUs, %0d quadrants, %0d reference words, MPM lag %0d, %s dispatch",
-             part_id, cu_total, quad_total, ref_word_total, mpm_lag, hold_valid ? "held-valid" : "single-cycle");
+    $display("partition %0d, %0d CUs, %0d quadrants, %0d reference words, MPM lag %0d, word gap %0d, %s dispatch",
+             part_id, cu_total, quad_total, ref_word_total, mpm_lag, word_gap, hold_valid ? "held-valid" : "single-cycle");
 
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
@@ -471,7 +489,7 @@ module ims_part_model_tb;
   // REPORT
   task automatic report();
     int total_budget, spacing, over;
-    int size_count [4], size_min [4], size_max [4], size_sum [4], size_budget [4], size_over [4];
+    int size_count [4], size_min [4], size_max [4], size_sum [4], size_budget [4], size_over [4], size_worst [4];
     int latency_min, latency_max, port_min, port_max;
 
     if (ranked < cu_total) begin
@@ -502,21 +520,47 @@ module ims_part_model_tb;
       size_sum[s] += spacing;
       size_budget[s] += budget(n);
       if (spacing < size_min[s]) size_min[s] = spacing;
-      if (spacing > size_max[s]) size_max[s] = spacing;
+      if (spacing > size_max[s]) begin
+        size_max[s] = spacing;
+        size_worst[s] = n;
+      end
       if (spacing > budget(n)) size_over[s]++;
     end
     $display("cycles a CU (rank_first to rank_first) against 8 (S/4)^2:");
     for (int s = 0; s < 4; s++) begin
       if (size_count[s] == 0) continue;
-      $display("  %2dx%-2d %5d CUs  budget %5d  min %5d  max %5d  mean %0.1f  over budget %0d",
+      $display("  %2dx%-2d %5d CUs  budget %5d  min %5d  max %5d  mean %0.1f  over budget %0d%s",
                8 << s, 8 << s, size_count[s], budget_of(s), size_min[s], size_max[s],
-               real'(size_sum[s]) / size_count[s], size_over[s]);
+               real'(size_sum[s]) / size_count[s], size_over[s],
+               size_over[s] == 0 ? "" : {", worst ", cu_text(size_worst[s])});
       over += size_sum[s] - size_budget[s];
     end
     for (int n = 0; n < ranked && n < cu_total; n++) total_budget += budget(n);
     if (ranked > 1) begin
       $display("  CUs 1 to %0d: %0d cycles for a budget of %0d, %0d extra", ranked - 1,
                first_cycle[ranked - 1] - first_cycle[0], total_budget - budget(0), over);
+    end
+
+    // lead of the reference words: the last word of CU n against rank_first of CU n-1
+    for (int s = 0; s < 4; s++) begin
+      size_min[s] = 1 << 30;
+      size_max[s] = -(1 << 30);
+    end
+    for (int n = 1; n < ranked && n < cu_total; n++) begin
+      int s, lead;
+      s = c_size_code(n);
+      lead = first_cycle[n - 1] - last_word_cycle[n];
+      if (lead < size_min[s]) size_min[s] = lead;
+      if (first_cycle[n] - first_cycle[n - 1] > budget(n) && lead > size_max[s]) size_max[s] = lead;
+    end
+    $display("last reference word of CU n before rank_first of CU n-1 (cycles):");
+    for (int s = 0; s < 4; s++) begin
+      if (size_count[s] == 0) continue;
+      if (size_over[s] == 0) begin
+        $display("  %2dx%-2d least %0d", 8 << s, 8 << s, size_min[s]);
+      end else begin
+        $display("  %2dx%-2d least %0d, most among CUs over budget %0d", 8 << s, 8 << s, size_min[s], size_max[s]);
+      end
     end
 
     // latency
