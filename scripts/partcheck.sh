@@ -4,8 +4,8 @@
 # CASE is a folder name of tests/cases (default small). -l builds with a copy of the
 # package set to 8 or 16 lanes (default the package as it is), -c limits the run to CUs of the
 # case's list order, -o sets the order of reference words (index, reverse, shuffle),
-# -p names partitions ("0 2"), -a passes plusargs to the bench (+mpm_lag=N, +word_gap=N,
-# +hold_valid), -t bounds each run in seconds.
+# -p names partitions ("0 2"), -a passes plusargs to the bench (+mpm_lag=N, +mpm_early,
+# +word_gap=N, +hold_valid), -t bounds each run in seconds.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 

@@ -186,6 +186,7 @@ module ims_part_model_tb;
   // RUN SETTINGS
   int  mpm_lag;                               // cycles from rank_first of CU n-1 to the MPM list of CU n
   bit  hold_valid;                            // plain handshake: cu_valid held until cu_ready
+  bit  mpm_early;                             // MPM lists without waiting for the CU before
   int  watchdog;                              // cycles without a rank entry before the run is stopped
   int  word_gap;                              // fill cycles after each reference word that carry none
 
@@ -312,6 +313,11 @@ module ims_part_model_tb;
           if (entry != 0) begin
             $display("PROTOCOL rank_first after %0d entries of %s", entry, cu_text(ranked));
             protocol_errors++;
+            if (ranked < cu_total) begin
+              failed++;
+              if (first_fail < 0) first_fail = ranked;
+            end
+            ranked++;
             entry = 0;
           end
           if (first_seen >= cu_total) begin
@@ -441,10 +447,11 @@ module ims_part_model_tb;
 
       // MPM LISTS
       // In dispatch order, after the descriptor, and mpm_lag cycles after the
-      // rank return of the CU before, as the top's MPM loop allows.
+      // rank return of the CU before, as the top's MPM loop allows. With
+      // +mpm_early a list follows its descriptor at once.
       mpm_valid <= 1'b0;
-      if (mpm_next < cu_next
-          && (mpm_next == 0 || (first_seen >= mpm_next && first_cycle[mpm_next - 1] + mpm_lag <= cycle + 1))) begin
+      if (mpm_next < cu_next && (mpm_next == 0 || mpm_early
+                                 || (first_seen >= mpm_next && first_cycle[mpm_next - 1] + mpm_lag <= cycle + 1))) begin
         mpm_valid <= 1'b1;
         mpm_modes <= cu_rec[mpm_next][43:16];
         mpm_cycle[mpm_next] = cycle + 1;
@@ -463,6 +470,7 @@ module ims_part_model_tb;
     part_id = 2'(value);
     if (!$value$plusargs("mpm_lag=%d", mpm_lag)) mpm_lag = 10;
     hold_valid = $test$plusargs("hold_valid");
+    mpm_early = $test$plusargs("mpm_early");
     if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 20000;
     if (!$value$plusargs("word_gap=%d", word_gap)) word_gap = 0;
 
@@ -473,8 +481,9 @@ module ims_part_model_tb;
       first_cycle[n] = 0;
       last_issue_cycle[n] = 0;
     end
-    $display("partition %0d, %0d CUs, %0d quadrants, %0d reference words, MPM lag %0d, word gap %0d, %s dispatch",
-             part_id, cu_total, quad_total, ref_word_total, mpm_lag, word_gap, hold_valid ? "held-valid" : "single-cycle");
+    $display("partition %0d, %0d CUs, %0d quadrants, %0d reference words, MPM %s, word gap %0d, %s dispatch",
+             part_id, cu_total, quad_total, ref_word_total,
+             mpm_early ? "at once" : $sformatf("lag %0d", mpm_lag), word_gap, hold_valid ? "held-valid" : "single-cycle");
 
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
