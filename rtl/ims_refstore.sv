@@ -76,7 +76,6 @@ module ims_refstore
   assign accept = desc_valid && state == EMPTY;
 
   // Availability and in-quadrant ranges of the descriptor
-  logic [2:0] d_qx, d_qy;
   logic [4:0] d_quarter;                       // S/4
   logic [5:0] d_half;                          // S/2
   logic [5:0] d_above_end, d_left_end;
@@ -86,23 +85,21 @@ module ims_refstore
   logic [6:0] d_words;
 
   always_comb begin
-    d_qx = desc_x;
-    d_qy = desc_y;
     d_quarter = 5'd2 << desc_size;
     d_half = 6'd4 << desc_size;
     d_above_end = desc_above ? 6'(d_quarter) + {1'b0, desc_ar, 1'b0} : 6'd0;
     d_left_end = desc_left ? 6'(d_quarter) + {1'b0, desc_bl, 1'b0} : 6'd0;
 
     // above row inside the quadrant, corner only when the column is too
-    d_up_first = (desc_left && desc_above && d_qx != 3'd0) ? 5'd0 : 5'd1;
-    d_up_edge = 5'd16 - {1'b0, d_qx, 1'b0};
+    d_up_first = (desc_left && desc_above && desc_x != 3'd0) ? 5'd0 : 5'd1;
+    d_up_edge = 5'd16 - {1'b0, desc_x, 1'b0};
     d_up_last = (d_above_end < 6'(d_up_edge)) ? d_above_end[4:0] : d_up_edge;
-    d_up_read = desc_above && d_qy != 3'd0 && d_up_first <= d_up_last;
+    d_up_read = desc_above && desc_y != 3'd0 && d_up_first <= d_up_last;
 
     // left column inside the quadrant
-    d_side_edge = 5'd16 - {1'b0, d_qy, 1'b0};
+    d_side_edge = 5'd16 - {1'b0, desc_y, 1'b0};
     d_side_end = (d_left_end < 6'(d_side_edge)) ? d_left_end[4:0] : d_side_edge;
-    d_side_read = desc_left && d_qx != 3'd0;
+    d_side_read = desc_left && desc_x != 3'd0;
 
     // A 64x64 CU never has exactly one top-sourced word, so a count of 1 stands for 65.
     d_words = (desc_size == 2'd3 && desc_ref_count == 6'd1) ? 7'd65 : {1'b0, desc_ref_count};
@@ -296,7 +293,7 @@ module ims_refstore
   logic [7:0] left4 [67];
   logic [15:0] dc_sum [3];
 
-  // Fill values of each line: f after the last available above sample, g for the left part
+  // Fill values of each line for unavailable above and left blocks
   logic        wide;
   logic [3:0]  above_tail, left_tail;          // tail sample is 8 x (tail + 1) - 1
   logic [7:0]  up_fill [3];

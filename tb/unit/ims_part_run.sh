@@ -53,7 +53,7 @@ for config in "${CONFIGS[@]}"; do
   case $config in
     lanes16|real16)
       package=$RTL/ims_pkg.sv
-      runs=("+test=quadrant +part=0" "+test=edges +part=1" "+test=mpm_wait +part=2"
+      runs=("+test=quadrant +part=0" "+test=quadrant +part=2 +top_stages=3" "+test=edges +part=1" "+test=mpm_wait +part=2"
             "+test=mpm_mixed +part=3 +seed=2" "+test=far_off +part=3" "+test=reset +part=0 +seed=3")
       ;;
     lanes8|real8)
@@ -65,7 +65,8 @@ for config in "${CONFIGS[@]}"; do
         failed=$((failed + 1))
         continue
       fi
-      runs=("+test=quadrant +part=1" "+test=edges +part=2" "+test=mpm_wait +part=3" "+test=far_off +part=0")
+      runs=("+test=quadrant +part=1" "+test=quadrant +part=3 +top_stages=3" "+test=edges +part=2"
+            "+test=mpm_wait +part=3" "+test=far_off +part=0")
       ;;
     *)
       echo "FAIL unknown configuration $config"

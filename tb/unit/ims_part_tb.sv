@@ -34,29 +34,58 @@ module ims_part_tb;
   logic                stat_far_wait;
   logic [PART_SCAN_CHAINS-1:0] scan_out;
 
+  // Inputs pass through top_stages more registers, as the spine adds them in the top.
+  typedef struct packed {
+    logic                fill_valid, fill_ref, fill_bank;
+    logic [7:0]          fill_addr;
+    logic [127:0]        fill_data;
+    logic                cu_valid;
+    logic [3:0]          cu_x, cu_y;
+    logic [1:0]          cu_size;
+    logic                cu_bank, cu_far, cu_left_avail, cu_above_avail;
+    logic [3:0]          cu_ar_count, cu_bl_count;
+    logic [5:0]          cu_ref_count;
+    logic                mpm_valid;
+    logic [4*MODE_W-1:0] mpm_modes;
+  } inputs_t;
+
+  int      top_stages;
+  inputs_t early, late;
+  inputs_t delay [4];
+
+  assign early = '{fill_valid, fill_ref, fill_bank, fill_addr, fill_data, cu_valid, cu_x, cu_y, cu_size,
+                   cu_bank, cu_far, cu_left_avail, cu_above_avail, cu_ar_count, cu_bl_count, cu_ref_count,
+                   mpm_valid, mpm_modes};
+  assign late = (top_stages == 0) ? early : delay[top_stages - 1];
+
+  always @(posedge clk) begin
+    delay[0] <= early;
+    for (int i = 1; i < 4; i++) delay[i] <= delay[i - 1];
+  end
+
   ims_part dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .part_id        (part_id),
-    .fill_valid     (fill_valid),
-    .fill_ref       (fill_ref),
-    .fill_bank      (fill_bank),
-    .fill_addr      (fill_addr),
-    .fill_data      (fill_data),
-    .cu_valid       (cu_valid),
+    .fill_valid     (late.fill_valid),
+    .fill_ref       (late.fill_ref),
+    .fill_bank      (late.fill_bank),
+    .fill_addr      (late.fill_addr),
+    .fill_data      (late.fill_data),
+    .cu_valid       (late.cu_valid),
     .cu_ready       (cu_ready),
-    .cu_x           (cu_x),
-    .cu_y           (cu_y),
-    .cu_size        (cu_size),
-    .cu_bank        (cu_bank),
-    .cu_far         (cu_far),
-    .cu_left_avail  (cu_left_avail),
-    .cu_above_avail (cu_above_avail),
-    .cu_ar_count    (cu_ar_count),
-    .cu_bl_count    (cu_bl_count),
-    .cu_ref_count   (cu_ref_count),
-    .mpm_valid      (mpm_valid),
-    .mpm_modes      (mpm_modes),
+    .cu_x           (late.cu_x),
+    .cu_y           (late.cu_y),
+    .cu_size        (late.cu_size),
+    .cu_bank        (late.cu_bank),
+    .cu_far         (late.cu_far),
+    .cu_left_avail  (late.cu_left_avail),
+    .cu_above_avail (late.cu_above_avail),
+    .cu_ar_count    (late.cu_ar_count),
+    .cu_bl_count    (late.cu_bl_count),
+    .cu_ref_count   (late.cu_ref_count),
+    .mpm_valid      (late.mpm_valid),
+    .mpm_modes      (late.mpm_modes),
     .rank_valid     (rank_valid),
     .rank_first     (rank_first),
     .rank_cost      (rank_cost),
@@ -262,7 +291,7 @@ module ims_part_tb;
         end
       end
 
-      // Dispatch: the registered cu_ready is stale for three cycles after a descriptor.
+      // Dispatch: the registered cu_ready is stale for three cycles after a descriptor, more with more stages.
       if (blackout != 0) begin
         blackout--;
       end else if (ready_now && ref_addr.size() == 0 && quad_dispatch < quads.size()
@@ -290,7 +319,7 @@ module ims_part_tb;
         cu_ar_count <= 4'(c.ar / 8);
         cu_bl_count <= 4'(c.bl / 8);
         cu_ref_count <= 6'(c.ref_count);
-        blackout = 3;
+        blackout = 3 + top_stages;
         c.dispatch_cycle = edge_count;
         mpm_queue.push_back(c);
         last_mpm_due = (last_mpm_due > edge_count ? last_mpm_due : edge_count) + $urandom_range(0, mpm_delay_max);
@@ -379,6 +408,11 @@ module ims_part_tb;
     if (!$value$plusargs("test=%s", test)) test = "quadrant";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("part=%d", part)) part = 0;
+    if (!$value$plusargs("top_stages=%d", top_stages)) top_stages = 0;
+    if (top_stages < 0 || top_stages > 4) begin
+      $display("BENCH FAIL: top_stages must be 0 to 4");
+      $finish;
+    end
     void'($urandom(seed));
     part_id = 2'(part);
     far_on = 1'b1;
@@ -474,6 +508,7 @@ module ims_part_tb;
   task automatic finish_test();
     int cus;
     cus = total_cus();
+    $display("top stages %0d", top_stages);
     $display("test %s, part %0d, LANES %0d: %0d CUs, %0d issues, %0d views checked, %0d rank entries",
              test, part, LANES, cus_finished, issues_seen, views_checked, ranks_seen);
     $display("extra cycles: %0d before CUs, %0d before far-line groups, %0d elsewhere; stat_far_wait high %0d cycles",
