@@ -40,20 +40,15 @@ module ims
   localparam int FREE_W = $clog2(LIST_DEPTH + 1);
 
   // RESET
-  // The synchronized reset is registered once more and then reaches every clk-domain unit
-  // and the partitions.
-  logic rst_sync;
+  // The synchronizer's output acts directly on every clk-domain flop and the partitions,
+  // so the ports close on the third edge after rst_n is sampled low.
   logic rst_q;
 
   ims_reset_sync u_reset_sync (
     .clk        (clk),
     .pin_rst_n  (rst_n),
-    .sync_rst_n (rst_sync)
+    .sync_rst_n (rst_q)
   );
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst_sync;
-  end
 
   // REGISTER RING
   logic [12:0] cfg_width;
@@ -170,7 +165,6 @@ module ims
   logic        ref_started;
   logic [3:0]  ref_x;
   logic [3:0]  ref_y;
-  logic [1:0]  ref_size;
   logic [1:0]  ref_q;
   logic [4:0]  ref_ctu_x;
   logic        ref_parity;
@@ -195,7 +189,9 @@ module ims
   logic        disp_above_avail;
   logic [3:0]  disp_ar_count;
   logic [3:0]  disp_bl_count;
-  logic [6:0]  disp_ref_count;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]  disp_ref_count;          // 65 goes out as 1, see below
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        disp_first_pic;
   logic        disp_last_q;
   logic        disp_last_ctu;
@@ -224,7 +220,6 @@ module ims
     .ref_started     (ref_started),
     .ref_x           (ref_x),
     .ref_y           (ref_y),
-    .ref_size        (ref_size),
     .ref_q           (ref_q),
     .ref_ctu_x       (ref_ctu_x),
     .ref_parity      (ref_parity),
@@ -415,6 +410,7 @@ module ims
     cu_above_avail_s <= disp_above_avail;
     cu_ar_count_s    <= disp_ar_count;
     cu_bl_count_s    <= disp_bl_count;
+    // A 64x64 CU can need 65 words, which the partition reads from a count of 1
     cu_ref_count_s   <= disp_ref_count[5:0];
     mpm_modes_s      <= mpm_modes_d;
   end
@@ -571,6 +567,11 @@ module ims
 
   // The top's own chains are stitched after synthesis
   assign scan_out[SCAN_CHAINS-1:4*PART_SCAN_CHAINS] = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic scan_in_top;
+  assign scan_in_top = ^scan_in[SCAN_CHAINS-1:4*PART_SCAN_CHAINS];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // SPINE REGISTERS IN
   logic [3:0]          rank_valid_s;

@@ -11,8 +11,10 @@ module ims_ingest (
   input  logic         luma_tuser,
 
   // SETTINGS
-  input  logic [12:0]  cfg_width,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [12:0]  cfg_width,      // multiples of 8
   input  logic [15:0]  cfg_height,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         cfg_enable,
   input  logic         cfg_far,
 
@@ -71,6 +73,7 @@ module ims_ingest (
   logic         beat_tlast;
   logic         beat_tuser;
   logic         beat_valid;
+  logic         beat_aged;              // in the register for a cycle, its decode is ready
   logic         retire;
 
   // The settings are sampled with the beat, so a picture takes those in force while its
@@ -92,10 +95,14 @@ module ims_ingest (
     end
     if (!rst_n) begin
       beat_valid <= 1'b0;
-    end else if (luma_tready) begin
-      beat_valid <= luma_tvalid;
-    end else if (retire) begin
-      beat_valid <= 1'b0;
+      beat_aged  <= 1'b0;
+    end else begin
+      if (luma_tready) begin
+        beat_valid <= luma_tvalid;
+      end else if (retire) begin
+        beat_valid <= 1'b0;
+      end
+      beat_aged <= beat_valid && !retire && !luma_tready;
     end
   end
 
@@ -103,7 +110,6 @@ module ims_ingest (
   // The counters hold the position of the next beat to leave the register.
   logic        pic_active;
   logic [9:0]  pic_w8;
-  logic [12:0] pic_h8;
   logic        pic_far;
   logic [4:0]  ctu_x;
   logic        ctu_y_nz;
@@ -164,8 +170,18 @@ module ims_ingest (
     eff_qbh = quad_blocks(eff_rem_h8, eff_quad[1]);
   end
 
+  // POSITION DECODE
+  // The decode is registered. The counters change only when a beat leaves, and a beat is
+  // processed only after a cycle in the register, so the registered flags always belong
+  // to the beat in the register.
   logic       q1_exists;
   logic       q2_exists;
+  logic       d_last_bx;
+  logic       d_last_by;
+  logic [1:0] d_next_quad;
+  logic       d_last_q_of_ctu;
+  logic       d_last_ctu_in_row;
+  logic       d_last_row;
   logic       last_bx;
   logic       last_by;
   logic       last_in_quad;
@@ -180,39 +196,51 @@ module ims_ingest (
   logic       first_of_row;
 
   always_comb begin
-    q1_exists       = eff_rem_w8 > 10'd8;
-    q2_exists       = eff_rem_h8 > 13'd8;
-    last_bx         = {1'b0, eff_bx} == eff_qbw - 5'd1;
-    last_by         = {1'b0, eff_by} == eff_qbh - 5'd1;
-    last_in_quad    = last_bx && last_by;
-    last_ctu_in_row = eff_rem_w8 <= 10'd16;
-    last_row        = eff_rem_h8 <= 13'd16;
-    next_quad       = 2'd0;
-    last_q_of_ctu   = 1'b1;
+    q1_exists         = eff_rem_w8 > 10'd8;
+    q2_exists         = eff_rem_h8 > 13'd8;
+    d_last_bx         = {1'b0, eff_bx} == eff_qbw - 5'd1;
+    d_last_by         = {1'b0, eff_by} == eff_qbh - 5'd1;
+    d_last_ctu_in_row = eff_rem_w8 <= 10'd16;
+    d_last_row        = eff_rem_h8 <= 13'd16;
+    d_next_quad       = 2'd0;
+    d_last_q_of_ctu   = 1'b1;
     case (eff_quad)
       2'd0: begin
         if (q1_exists) begin
-          next_quad     = 2'd1;
-          last_q_of_ctu = 1'b0;
+          d_next_quad     = 2'd1;
+          d_last_q_of_ctu = 1'b0;
         end else if (q2_exists) begin
-          next_quad     = 2'd2;
-          last_q_of_ctu = 1'b0;
+          d_next_quad     = 2'd2;
+          d_last_q_of_ctu = 1'b0;
         end
       end
       2'd1: begin
         if (q2_exists) begin
-          next_quad     = 2'd2;
-          last_q_of_ctu = 1'b0;
+          d_next_quad     = 2'd2;
+          d_last_q_of_ctu = 1'b0;
         end
       end
       2'd2: begin
         if (q1_exists) begin
-          next_quad     = 2'd3;
-          last_q_of_ctu = 1'b0;
+          d_next_quad     = 2'd3;
+          d_last_q_of_ctu = 1'b0;
         end
       end
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    last_bx         <= d_last_bx;
+    last_by         <= d_last_by;
+    next_quad       <= d_next_quad;
+    last_q_of_ctu   <= d_last_q_of_ctu;
+    last_ctu_in_row <= d_last_ctu_in_row;
+    last_row        <= d_last_row;
+  end
+
+  always_comb begin
+    last_in_quad  = last_bx && last_by;
     last_of_ctu   = last_in_quad && last_q_of_ctu;
     last_of_pic   = last_of_ctu && last_ctu_in_row && last_row;
     first_of_quad = (eff_bx == 4'd0) && (eff_by == 4'd0);
@@ -224,7 +252,6 @@ module ims_ingest (
     if (!rst_n) begin
       pic_active <= 1'b0;
       pic_w8     <= '0;
-      pic_h8     <= '0;
       pic_far    <= 1'b0;
       ctu_x      <= '0;
       ctu_y_nz   <= 1'b0;
@@ -239,7 +266,6 @@ module ims_ingest (
       pic_active <= !last_of_pic;
       if (!pic_active) begin
         pic_w8  <= cfg_w8;
-        pic_h8  <= cfg_h8;
         pic_far <= cfg_far_q;
       end
       ctu_x    <= eff_ctu_x;
@@ -317,7 +343,7 @@ module ims_ingest (
   logic       start_ok;
   logic       active;
 
-  assign head_valid = beat_valid;
+  assign head_valid = beat_aged;
   assign start_ok   = (!first_of_quad || !bank_busy[bank])
                       && (!first_of_ctu || !edge_hold)
                       && (!first_of_row || !row_full);

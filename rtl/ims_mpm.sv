@@ -211,8 +211,10 @@ module ims_mpm
   // A CU writes every map word it covers. An 8x8 CU fills one lane of its 2x2 word; the
   // other lanes come from a copy of the word, which holds the earlier 8x8 CUs of the same
   // 16x16 area. Stale lanes belong to units that are rewritten before any CU reads them.
-  logic [3:0]          wr_x;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]          wr_x;            // a word covers two units each way
   logic [3:0]          wr_y;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]          wr_size;
   logic [MODE_W-1:0]   wr_mode;
   logic [1:0]          wr_i;

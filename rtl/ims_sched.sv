@@ -27,7 +27,6 @@ module ims_sched #(
   input  logic        ref_started,     // references of that CU may go out
   output logic [3:0]  ref_x,
   output logic [3:0]  ref_y,
-  output logic [1:0]  ref_size,
   output logic [1:0]  ref_q,
   output logic [4:0]  ref_ctu_x,
   output logic        ref_parity,
@@ -73,7 +72,7 @@ module ims_sched #(
     logic [9:0] width8;
     logic [4:0] ctu_w8;
     logic [4:0] ctu_h8;
-    logic       far;
+    logic       far_lines;
     logic       parity;
     logic [1:0] tag;
     logic       first_pic;
@@ -88,7 +87,7 @@ module ims_sched #(
   quad_t      cur;
 
   assign quad_in = '{ctu_x: quad_ctu_x, ctu_y_nz: quad_ctu_y_nz, q: quad_q, bank: quad_bank,
-                     width8: quad_width8, ctu_w8: quad_ctu_w8, ctu_h8: quad_ctu_h8, far: quad_far,
+                     width8: quad_width8, ctu_w8: quad_ctu_w8, ctu_h8: quad_ctu_h8, far_lines: quad_far,
                      parity: quad_parity, tag: quad_tag, first_pic: quad_first_pic,
                      last_q: quad_last_q};
   assign quad_ready = (quad_wr - quad_rd) != 2'd2;
@@ -159,7 +158,6 @@ module ims_sched #(
     cand_inside = ({1'b0, cand_xq} + cand_s8 <= quad_w8) && ({1'b0, cand_yq} + cand_s8 <= quad_h8);
   end
 
-  logic quad_has_room;
   logic walk_step;
   logic walk_end;
 
@@ -268,6 +266,7 @@ module ims_sched #(
   logic              s1_bl_later;
   logic [3:0]        s1_ar;
   logic [3:0]        s1_bl;
+  logic [9:0]        s1_gate_x;
 
   always_comb begin
     s1_s8      = 4'd1 << s1_size;
@@ -275,6 +274,7 @@ module ims_sched #(
     s1_above   = s1_quad.ctu_y_nz || (s1_y != 4'd0);
     s1_w_span  = $signed({2'b0, s1_quad.ctu_w8}) - $signed({3'b0, s1_x}) - $signed({3'b0, s1_s8});
     s1_h_span  = $signed({2'b0, s1_quad.ctu_h8}) - $signed({3'b0, s1_y}) - $signed({3'b0, s1_s8});
+    s1_gate_x  = {1'b0, s1_quad.ctu_x, 4'b0} + {6'b0, s1_x} + {5'b0, s1_s8, 1'b0} - 10'd1;
     s1_x_right = {1'b0, s1_x} + {1'b0, s1_s8};
     s1_y_below = {1'b0, s1_y} + {1'b0, s1_s8};
     s1_ar_later = morton(s1_x_right[3:0], s1_y - s1_s8) > morton(s1_x, s1_y);
@@ -309,7 +309,10 @@ module ims_sched #(
   logic       s2_above;
   logic [3:0] s2_ar;
   logic [3:0] s2_bl;
-  quad_t      s2_quad;
+  logic [9:0] s2_gate_x;
+  /* verilator lint_off UNUSEDSIGNAL */
+  quad_t      s2_quad;                  // geometry fields are used in stage 1 only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,6 +330,7 @@ module ims_sched #(
       s2_above  <= s1_above;
       s2_ar     <= s1_ar;
       s2_bl     <= s1_bl;
+      s2_gate_x <= s1_gate_x;
       s2_quad   <= s1_quad;
     end
   end
@@ -340,7 +344,7 @@ module ims_sched #(
     logic [1:0] size;
     logic [1:0] q;
     logic       bank;
-    logic       far;
+    logic       far_lines;
     logic       left;
     logic       above;
     logic [3:0] ar;
@@ -366,21 +370,19 @@ module ims_sched #(
   logic       s2_top_edge;
   logic       s2_left_edge;
   logic       s2_corner;
-  logic [9:0] s2_gate_x;
 
   always_comb begin
     s2_s8        = 4'd1 << s2_size;
     s2_top_edge  = s2_y[2:0] == 3'd0;
     s2_left_edge = s2_x[2:0] == 3'd0;
     s2_corner    = s2_left && s2_above;
-    s2_gate_x    = {1'b0, s2_quad.ctu_x, 4'b0} + {6'b0, s2_x} + {5'b0, s2_s8, 1'b0} - 10'd1;
 
     s2_cu.x     = s2_x;
     s2_cu.y     = s2_y;
     s2_cu.size  = s2_size;
     s2_cu.q     = s2_quad.q;
     s2_cu.bank  = s2_quad.bank;
-    s2_cu.far   = s2_quad.far && (s2_y != 4'd0) && (s2_size != 2'd3);
+    s2_cu.far_lines = s2_quad.far_lines && (s2_y != 4'd0) && (s2_size != 2'd3);
     s2_cu.left  = s2_left;
     s2_cu.above = s2_above;
     s2_cu.ar    = s2_ar;
@@ -397,7 +399,7 @@ module ims_sched #(
     end else begin
       s2_cu.left_n = 6'd0;
     end
-    s2_cu.ref_count   = {1'b0, s2_cu.above_n} + {1'b0, s2_cu.left_n};
+    s2_cu.ref_count   = '0;
     s2_cu.ctu_x       = s2_quad.ctu_x;
     s2_cu.parity      = s2_quad.parity;
     s2_cu.tag         = s2_quad.tag;
@@ -451,14 +453,17 @@ module ims_sched #(
   logic [2:0] q_ref;
   logic [2:0] q_disp;
   cu_t        push_cu;
-  cu_t        ref_cu;
+  /* verilator lint_off UNUSEDSIGNAL */
+  cu_t        ref_cu;                   // each pointer reads the fields its consumer needs
   cu_t        disp_cu;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       dispatch;
 
   always_comb begin
-    push_cu          = held;
-    push_cu.last_q   = held_final;
-    push_cu.last_ctu = held_final && held_last_ctu;
+    push_cu           = held;
+    push_cu.ref_count = {1'b0, held.above_n} + {1'b0, held.left_n};
+    push_cu.last_q    = held_final;
+    push_cu.last_ctu  = held_final && held_last_ctu;
   end
 
   // The dispatch pointer passes the reference pointer by one when a CU goes out while its
@@ -494,7 +499,6 @@ module ims_sched #(
   assign ref_valid       = q_ref != q_wr;
   assign ref_x           = ref_cu.x;
   assign ref_y           = ref_cu.y;
-  assign ref_size        = ref_cu.size;
   assign ref_q           = ref_cu.q;
   assign ref_ctu_x       = ref_cu.ctu_x;
   assign ref_parity      = ref_cu.parity;
@@ -547,7 +551,7 @@ module ims_sched #(
       cu_y           <= disp_cu.y;
       cu_size        <= disp_cu.size;
       cu_bank        <= disp_cu.bank;
-      cu_far         <= disp_cu.far;
+      cu_far         <= disp_cu.far_lines;
       cu_left_avail  <= disp_cu.left;
       cu_above_avail <= disp_cu.above;
       cu_ar_count    <= disp_cu.ar;
