@@ -1,11 +1,4 @@
 #!/usr/bin/env bash
-# Checks ims_part against the reference model on test cases, in each of the four partitions.
-#   scripts/partcheck.sh [-l LANES] [-c FIRST[:COUNT]] [-o ORDER] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]
-# CASE is a folder name of tests/cases (default small). -l builds with a copy of the
-# package set to 8 or 16 lanes (default the package as it is), -c limits the run to CUs of the
-# case's list order, -o sets the order of reference words (index, reverse, shuffle),
-# -p names partitions ("0 2"), -a passes plusargs to the bench (+mpm_lag=N, +mpm_early,
-# +word_gap=N, +hold_valid), -t bounds each run in seconds.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,6 +9,20 @@ order=index
 parts="0 1 2 3"
 plusargs=
 limit=900
+
+usage() {
+  cat <<'EOF'
+usage: scripts/partcheck.sh [-l LANES] [-c FIRST[:COUNT]] [-o ORDER] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]
+  CASE       folder of tests/cases, default small
+  -l LANES   build with a copy of the package set to 8 or 16 lanes
+  -c RANGE   only these CUs of the case's list order
+  -o ORDER   reference words of a CU by index (default), reverse or shuffle
+  -p PARTS   partitions to run, default "0 1 2 3"
+  -a ARGS    bench plusargs: +mpm_lag=N, +mpm_early, +word_gap=N, +hold_valid
+  -t SECONDS limit of each run, default 900
+EOF
+}
+
 while getopts "l:c:o:p:a:t:" option; do
   case "$option" in
     l) lanes=$OPTARG ;;
@@ -24,7 +31,7 @@ while getopts "l:c:o:p:a:t:" option; do
     p) parts=$OPTARG ;;
     a) plusargs=$OPTARG ;;
     t) limit=$OPTARG ;;
-    *) echo "usage: $0 [-l LANES] [-c FIRST[:COUNT]] [-o ORDER] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]"; exit 2 ;;
+    *) usage; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
