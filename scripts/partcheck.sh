@@ -13,7 +13,7 @@ limit=900
 usage() {
   cat <<'EOF'
 usage: scripts/partcheck.sh [-l LANES] [-c FIRST[:COUNT]] [-o ORDER] [-p PARTS] [-a PLUSARGS] [-t SECONDS] [CASE ... | all]
-  CASE       folder of tests/cases, default small
+  CASE       folder name in tests/cases, or a path to another case folder, default small
   -l LANES   build with a copy of the package set to 8 or 16 lanes
   -c RANGE   only these CUs of the case's list order
   -o ORDER   reference words of a CU by index (default), reverse or shuffle
@@ -73,11 +73,13 @@ fi
 passed=0
 failed=0
 for case in "${cases[@]}"; do
-  name=$case${range:+_${range/:/+}}
+  folder=tests/cases/$case
+  case $case in */*) folder=$case ;; esac
+  name=$(basename "$case")${range:+_${range/:/+}}
   [ "$order" = index ] || name=${name}_$order
   vectors=$out/$name
   rm -rf "$vectors"
-  if ! timeout 600 python3 model/part_vectors.py "tests/cases/$case" --out "$vectors" --order "$order" ${range:+--cus "$range"} ${lanes:+--lanes "$lanes"} \
+  if ! timeout 600 python3 model/part_vectors.py "$folder" --out "$vectors" --order "$order" ${range:+--cus "$range"} ${lanes:+--lanes "$lanes"} \
        > "$out/$name.vectors.log" 2>&1; then
     tail -5 "$out/$name.vectors.log"
     echo "FAIL $name: vectors"
