@@ -317,15 +317,22 @@ module ims_ingest (
     end
   end
 
+  logic edge_hold;                      // next CTU waits for the edge store
+
   // READY
   // A beat taken now leaves the register at the earliest in the next cycle, so ready
   // stays low for a cycle after it was high. While enable is 0 a picture's first beat
-  // is never taken.
+  // is never taken, nor a CTU's first beat while the edge store is held.
   logic first_next;
+  logic ctu_first_next;
+  logic hold_after;
   logic block_first;
 
-  assign first_next  = retire ? last_of_pic : !pic_active;
-  assign block_first = !cfg_enable && first_next;
+  assign first_next     = retire ? last_of_pic : !pic_active;
+  assign ctu_first_next = retire ? last_of_ctu : first_of_ctu;
+  assign hold_after     = last_of_ctu && ((eff_quad == 2'd1) || (eff_quad == 2'd2));
+  assign block_first    = (!cfg_enable && first_next)
+                          || (ctu_first_next && ((edge_hold && !ctu_refs_done) || (retire && hold_after)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -337,7 +344,6 @@ module ims_ingest (
 
   // QUADRANT MEMORY BOOKKEEPING
   logic [1:0] bank_busy;
-  logic       edge_hold;
   logic       head_valid;
   logic       head_started;
   logic       start_ok;
@@ -456,7 +462,7 @@ module ims_ingest (
         bank_busy[bank] <= 1'b1;
       end
 
-      if (retire && last_of_ctu && (eff_quad == 2'd1 || eff_quad == 2'd2)) begin
+      if (retire && hold_after) begin
         edge_hold <= 1'b1;
       end else if (ctu_refs_done) begin
         edge_hold <= 1'b0;

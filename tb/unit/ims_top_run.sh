@@ -46,5 +46,6 @@ if [ $# -eq 0 ]; then
   run edges_early +case=tests/cases/edges +early_settings +ready=1 +luma_gap=40
   run narrow_slow +case=tests/cases/narrow +recon_delay=2000 +ready=1
   run partial_stress +case=tests/cases/partial +early_settings +luma_gap=7 +recon_delay=500 +ready=1
+  run edges_enable +case=tests/cases/edges +enable_hold=200
 fi
 exit $status

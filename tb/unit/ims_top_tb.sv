@@ -70,6 +70,8 @@ module ims_top_tb;
   int           luma_gap;
   int           timeout_cycles;
   bit           early_settings;
+  int           enable_hold;
+  int           enable_errors = 0;
 
   function automatic int pic_w(int p);  return int'(meta[1 + 6 * p]);     endfunction
   function automatic int pic_h(int p);  return int'(meta[1 + 6 * p + 1]); endfunction
@@ -86,6 +88,7 @@ module ims_top_tb;
     if (!$value$plusargs("luma_gap=%d", luma_gap)) luma_gap = 0;
     if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 2000000;
     early_settings = $test$plusargs("early_settings");
+    if (!$value$plusargs("enable_hold=%d", enable_hold)) enable_hold = 0;
     $readmemh({case_dir, "/meta.hex"}, meta);
     $readmemh({case_dir, "/luma.hex"}, luma);
     $readmemh({case_dir, "/recon.hex"}, recon);
@@ -121,8 +124,13 @@ module ims_top_tb;
   bit luma_setup = 1'b1;
 
   bit early_due = 1'b0;
+  int enable_left = 0;
 
   always @(posedge clk) begin
+    if (luma_tvalid && enable_left > 0) begin
+      if (enable_left == 1) dut.u_ring.set_enable = 1'b1;
+      enable_left <= enable_left - 1;
+    end
     if (early_due) begin
       dut.u_ring.set_width  = 13'(pic_w(luma_pic + 1));
       dut.u_ring.set_height = 16'(pic_h(luma_pic + 1));
@@ -131,6 +139,10 @@ module ims_top_tb;
     end
     if (rst_n && pictures > 0) begin
       if (luma_tvalid && luma_tready) begin
+        if (luma_in_pic == 0 && enable_left > 1) begin
+          $display("TB FAIL: a picture's first beat was taken while enable was 0");
+          enable_errors++;
+        end
         luma_tvalid <= 1'b0;
         early_due <= early_settings && luma_in_pic == 0 && luma_pic + 1 < pictures;
         luma_at     <= luma_at + 1;
@@ -149,6 +161,11 @@ module ims_top_tb;
           dut.u_ring.set_far    = pic_far(luma_pic) != 0;
           luma_wait  <= 3;
           luma_setup <= 1'b0;
+          if (enable_hold > 0) begin
+            // Enable is low while the first beat is offered, which must not be taken
+            dut.u_ring.set_enable = 1'b0;
+            enable_left <= enable_hold;
+          end
         end
       end else if (luma_wait > 0) begin
         luma_wait <= luma_wait - 1;
@@ -234,6 +251,9 @@ module ims_top_tb;
     while (!(listed == list_total && recon_sent == recon_total) && cycle < timeout_cycles) @(posedge clk);
     repeat (50) @(posedge clk);
     $fclose(log_fd);
+    if (enable_errors > 0) begin
+      $display("TB FAIL: %0d first beats taken while enable was 0", enable_errors);
+    end
     if (cycle >= timeout_cycles) begin
       $display("TB FAIL: timeout, %0d of %0d list words, %0d of %0d recon beats",
                listed, list_total, recon_sent, recon_total);
