@@ -12,8 +12,8 @@ module ims_list_fifo #(
   input  logic                       list_ready
 );
 
-  // The two oldest words wait in head registers, the others in the store
-  localparam int STORE = DEPTH - 2;
+  // The oldest word waits in list_data, the others in the store
+  localparam int STORE = DEPTH - 1;
   localparam int POINTER_W = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
@@ -22,19 +22,16 @@ module ims_list_fifo #(
   endfunction
 
   // PORT
-  // The word shown in the last cycle was taken if ready_q and shown_q are both high. The port
-  // then shows the second head at once, so list_valid stays high until a word is taken and a
-  // word can leave in every cycle. This costs one 2:1 mux behind the head flops.
-  logic         ready_q;
-  logic         shown_q;
-  logic         pop;
-  logic [127:0] head [2];
-  logic         have_one;
-  logic         have_two;
+  // A transfer is seen a cycle late in ready_q, too late to change list_data in the next
+  // cycle. list_valid is therefore dropped for one cycle after each transfer, and held
+  // while the word waits. A word leaves at most every second cycle.
+  logic ready_q;
+  logic shown_q;
+  logic taken;
+  logic head_full;
 
-  assign pop = shown_q && ready_q;
-  assign list_valid = pop ? have_two : have_one;
-  assign list_data = pop ? head[1] : head[0];
+  assign taken = shown_q && ready_q;
+  assign list_valid = head_full && !taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,50 +43,43 @@ module ims_list_fifo #(
     end
   end
 
-  // QUEUE
-  logic [COUNT_W-1:0]   count;
-  logic [COUNT_W-1:0]   remaining;
-  logic [COUNT_W-1:0]   count_next;
-  logic                 accept;
+  // STORE
   logic [127:0]         store [STORE];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic                 to_head0;
-  logic                 to_head1;
-  logic                 to_store;
-  logic                 from_store;
+  logic [COUNT_W-1:0]   store_count;
+  logic                 head_busy;
+  logic                 accept;
+  logic                 load_store;
+  logic                 load_push;
+  logic                 write_store;
 
-  assign count = COUNT_W'(DEPTH) - free;
-  assign remaining = count - COUNT_W'(pop);
+  assign head_busy = head_full && !taken;
   assign accept = push && free != '0;
-  assign count_next = remaining + COUNT_W'(accept);
-  assign to_head0 = accept && remaining == '0;
-  assign to_head1 = accept && remaining == COUNT_W'(1);
-  assign to_store = accept && remaining > COUNT_W'(1);
-  assign from_store = pop && remaining > COUNT_W'(1);
+  assign load_store = !head_busy && store_count != '0;
+  assign load_push = !head_busy && store_count == '0 && accept;
+  assign write_store = accept && !load_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free <= COUNT_W'(DEPTH);
-      have_one <= 1'b0;
-      have_two <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
+      store_count <= '0;
+      head_full <= 1'b0;
+      free <= COUNT_W'(DEPTH);
     end else begin
-      free <= COUNT_W'(DEPTH) - count_next;
-      have_one <= count_next != '0;
-      have_two <= count_next > COUNT_W'(1);
-      if (to_store) write_pointer <= advance(write_pointer);
-      if (from_store) read_pointer <= advance(read_pointer);
+      if (write_store) write_pointer <= advance(write_pointer);
+      if (load_store) read_pointer <= advance(read_pointer);
+      store_count <= store_count + COUNT_W'(write_store) - COUNT_W'(load_store);
+      head_full <= head_busy || load_store || load_push;
+      free <= free - COUNT_W'(accept) + COUNT_W'(taken);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (to_head0) head[0] <= push_data;
-    else if (pop) head[0] <= head[1];
-    if (to_head1) head[1] <= push_data;
-    else if (pop) head[1] <= store[read_pointer];
-    if (to_store) store[write_pointer] <= push_data;
+    if (write_store) store[write_pointer] <= push_data;
+    if (load_store) list_data <= store[read_pointer];
+    else if (load_push) list_data <= push_data;
   end
 
 endmodule
