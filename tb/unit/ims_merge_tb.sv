@@ -61,6 +61,8 @@ module ims_merge_tb;
   int      latency_high = 0;
   int      from_one = 0;
   int      saturated = 0;
+  int      at_limit = 0;
+  int      past_limit = 0;
   bit      checking = 1'b1;
 
   function automatic bit earlier(entry_t a, entry_t b);
@@ -75,7 +77,8 @@ module ims_merge_tb;
       2: return $urandom_range(0, 2 ** COST_W - 1);
       3: return (part == favoured) ? $urandom_range(0, 40) : $urandom_range(41, 200);
       4: return 1000;
-      default: return $urandom_range(2 ** COST_W - 200, 2 ** COST_W - 1);
+      5: return $urandom_range(2 ** COST_W - 200, 2 ** COST_W - 1);
+      default: return (part == favoured && $urandom_range(0, 5) == 0) ? 5000 : 5000 + $urandom_range(124, 132);
     endcase
   endfunction
 
@@ -86,7 +89,7 @@ module ims_merge_tb;
     int     favoured;
     int     count;
     int     first_part;
-    style = $urandom_range(0, 5);
+    style = $urandom_range(0, 6);
     favoured = $urandom_range(0, 3);
 
     for (int p = 0; p < 4; p++) begin
@@ -139,6 +142,8 @@ module ims_merge_tb;
     for (int r = 1; r < 6; r++) begin
       int gap;
       gap = all[r].cost - all[0].cost;
+      if (gap == 127) at_limit++;
+      if (gap == 128) past_limit++;
       if (gap > 127) begin
         gap = 127;
         saturated++;
@@ -282,12 +287,13 @@ module ims_merge_tb;
       errors++;
       $display("BENCH FAIL %0d of %0d lists checked", lists_checked, CU_COUNT + 50);
     end
-    if (from_one == 0 || saturated == 0) begin
+    if (from_one == 0 || saturated == 0 || at_limit == 0 || past_limit == 0) begin
       errors++;
-      $display("BENCH FAIL the draw missed a case: %0d lists from one partition, %0d saturated", from_one, saturated);
+      $display("BENCH FAIL the draw missed a case: %0d lists from one partition, %0d saturated, %0d at 127, %0d at 128",
+               from_one, saturated, at_limit, past_limit);
     end
-    $display("lists %0d, from one partition %0d, saturated differences %0d, latency %0d to %0d cycles, errors %0d",
-             lists_checked, from_one, saturated, latency_low, latency_high, errors);
+    $display("lists %0d, from one partition %0d, saturated differences %0d (%0d of 127, %0d of 128), latency %0d to %0d cycles, errors %0d",
+             lists_checked, from_one, saturated, at_limit, past_limit, latency_low, latency_high, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
