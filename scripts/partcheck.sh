@@ -18,7 +18,7 @@ usage: scripts/partcheck.sh [-l LANES] [-c FIRST[:COUNT]] [-o ORDER] [-p PARTS] 
   -c RANGE   only these CUs of the case's list order
   -o ORDER   reference words of a CU by index (default), reverse or shuffle
   -p PARTS   partitions to run, default "0 1 2 3"
-  -a ARGS    bench plusargs: +mpm_lag=N, +mpm_early, +word_gap=N, +hold_valid
+  -a ARGS    bench plusargs: +mpm_lag=N, +mpm_early, +word_gap=N, +hold_valid, +trace
   -t SECONDS limit of each run, default 900
 EOF
 }

@@ -187,6 +187,7 @@ module ims_part_model_tb;
   int  mpm_lag;                               // cycles from rank_first of CU n-1 to the MPM list of CU n
   bit  hold_valid;                            // plain handshake: cu_valid held until cu_ready
   bit  mpm_early;                             // MPM lists without waiting for the CU before
+  bit  trace;                                 // a line of cycles for every CU in the report
   int  watchdog;                              // cycles without a rank entry before the run is stopped
   int  word_gap;                              // fill cycles after each reference word that carry none
 
@@ -471,6 +472,7 @@ module ims_part_model_tb;
     if (!$value$plusargs("mpm_lag=%d", mpm_lag)) mpm_lag = 10;
     hold_valid = $test$plusargs("hold_valid");
     mpm_early = $test$plusargs("mpm_early");
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 20000;
     if (!$value$plusargs("word_gap=%d", word_gap)) word_gap = 0;
 
@@ -594,6 +596,13 @@ module ims_part_model_tb;
       $display("last issue to rank_first (internal issue_cu_last): %0d to %0d cycles, limit 12", latency_min, latency_max);
     end
     $display("far-line waits (stat_far_wait): %0d cycles in %0d runs", far_wait_cycles, far_wait_runs);
+    if (trace) begin
+      $display("CU trace: descriptor, last reference word, MPM list, rank_first, cycles since the CU before");
+      for (int n = 0; n < ranked && n < cu_total; n++) begin
+        $display("  %s  %0d %0d %0d %0d %0d", cu_text(n), desc_cycle[n], last_word_cycle[n], mpm_cycle[n],
+                 first_cycle[n], n == 0 ? 0 : first_cycle[n] - first_cycle[n - 1]);
+      end
+    end
     if (overflow_cus != 0) begin
       $display("PORT %0d CUs needed more than 63 reference words, cu_ref_count carried the count modulo 64", overflow_cus);
     end
