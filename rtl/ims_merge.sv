@@ -43,7 +43,7 @@ module ims_merge
     return less[0];
   endfunction
 
-  // Entry of a lower partition against one of a higher partition
+  // True when the entry of the lower partition goes first
   function automatic logic goes_first(input logic [KEY_W-1:0] lower, input logic [KEY_W-1:0] upper);
     return !key_less(upper, lower);
   endfunction
