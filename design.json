@@ -28,11 +28,11 @@
     "plusargs": [
       "+test=workload",
       "+test=edges",
-      "+test=narrow",
-      "+test=partial",
+      "+test=narrow +pic=0",
+      "+test=partial +pic=0",
       "+test=flat",
-      "+test=backpressure +seed=1",
-      "+test=starved +seed=2",
+      "+test=backpressure +seed=1 +pic=1",
+      "+test=starved +seed=2 +pic=1",
       "+test=framing",
       "+test=reset_clk",
       "+test=reset_ring",

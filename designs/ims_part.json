@@ -12,7 +12,37 @@
     {"port": "clk", "period_ns": 0.9469, "target_ns": 0.9469}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "ims_tb",
+    "files": [
+      "rtl/ims_sync.sv",
+      "rtl/ims_reset_sync.sv",
+      "rtl/ims_sram_256x64.sv",
+      "rtl/ims_sram_64x28.sv",
+      "rtl/ims_ring.sv",
+      "rtl/ims_ingest.sv",
+      "rtl/ims_sched.sv",
+      "rtl/ims_refdist.sv",
+      "rtl/ims_edge.sv",
+      "rtl/ims_recon.sv",
+      "rtl/ims_mpm_derive.sv",
+      "rtl/ims_mpm.sv",
+      "rtl/ims_merge.sv",
+      "rtl/ims_list_fifo.sv",
+      "rtl/ims.sv",
+      "tb/ims_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "instance": "dut.u_part0",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=partial +pic=0",
+      "+test=reset_clk"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/ims_model.py",
   "macros": ["fakeram_256x128"],

@@ -15,7 +15,7 @@ shift $((OPTIND - 1))
 mkdir -p "$out"
 
 # BUILD
-# The memory models stand in for the macros, as the sign-off configuration's macro entries do.
+# Memory and cell models stand in for the macros and kit cells that sign-off supplies.
 python3 - "$design" > "$out/bench.env" <<'EOF' || { echo "cannot read $design"; exit 2; }
 import json, shlex, sys
 design = json.load(open(sys.argv[1]))
@@ -35,7 +35,7 @@ source "$out/bench.env"
 
 echo "building $top"
 if ! timeout 1200 verilator --binary --timing -j 2 -Wno-fatal --timescale "$timescale" \
-     --top-module "$top" "${incs[@]}" "${files[@]}" rtl/models/*.sv \
+     --top-module "$top" "${incs[@]}" "${files[@]}" rtl/models/*.sv tb/ims_tb_cells.sv \
      --Mdir "$out/obj" -o "$top" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "0 passed, ${#runs[@]} failed"

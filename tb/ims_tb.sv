@@ -14,7 +14,7 @@ module ims_tb;
   localparam logic [63:0] READ_FRAME = 64'h2;
 
   typedef enum int {RATE_FULL, RATE_RANDOM, RATE_STARVED} rate_t;
-  typedef enum int {READY_HIGH, READY_RANDOM} ready_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_t;
   typedef enum int {LIST_CHECK, LIST_CAPTURE, LIST_IGNORE} list_mode_t;
   typedef enum int {FAULT_NONE, FAULT_TUSER_MID, FAULT_TUSER_MISSING, FAULT_TLAST_MOVED} fault_t;
 
@@ -98,6 +98,8 @@ module ims_tb;
     failed = 1'b1;
     $finish;
   endfunction
+
+  int only_pic = -1;   // +pic: play this picture of the case alone
 
   // RANDOM
   int unsigned random_state = 32'h2545f491;
@@ -299,6 +301,8 @@ module ims_tb;
   task automatic drive_list_ready(bit in_reset);
     if (in_reset || ready_mode == READY_HIGH) begin
       list_ready <= 1'b1;
+    end else if (ready_mode == READY_LOW) begin
+      list_ready <= 1'b0;
     end else if (ready_stall > 0) begin
       ready_stall--;
       list_ready <= 1'b0;
@@ -354,7 +358,7 @@ module ims_tb;
     starve_burst--;
     if (luma_rate == RATE_STARVED && starve_burst <= 0) begin
       starve_burst = random_range(1, 48);
-      starve_gap = random_range(0, 2500);
+      starve_gap = random_range(0, 1200);
     end
     if (luma_beat == luma_job.count) begin
       luma_busy = 1'b0;

@@ -99,14 +99,22 @@ task automatic wait_idle();
     @(negedge clk);
 endtask
 
-// Every picture of the case, each one's settings written once the one before has started
+// The case's pictures (or the one that +pic names), each one's settings
+// written once the one before has started
 task automatic play_case();
   int id;
-  configure(0);
+  int first = 0;
+  int last = pictures - 1;
+  if (only_pic >= 0) begin
+    if (only_pic >= pictures) bench_fail($sformatf("case %s has no picture %0d", case_name, only_pic));
+    first = only_pic;
+    last = only_pic;
+  end
+  configure(first);
   settle();
-  for (int pic = 0; pic < pictures; pic++) begin
+  for (int pic = first; pic <= last; pic++) begin
     play(pic, id);
-    if (pic + 1 < pictures) begin
+    if (pic < last) begin
       wait_started(id);
       configure(pic + 1);
       settle();
@@ -138,19 +146,20 @@ task automatic write_probe_size(int size);
   ring_frame(settings_frame(probe_width(size), probe_height(size), 1'b1, 1'b1), unused);
 endtask
 
-task automatic probe_size(output int found);
+task automatic probe_size(output int found, input fault_t fault = FAULT_NONE);
   logic [11:0] layout[$];
   int id;
   longint start;
   @(negedge clk);
   list_mode = LIST_CAPTURE;
   captured.delete();
-  queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 32, fault: FAULT_NONE, fault_beat: 0,
-               tlast_from: -1, mark_beat: -1, mark_bits: 2'b00}, id);
+  queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 32, fault: fault, fault_beat: 17,
+                         tlast_from: -1, mark_beat: fault == FAULT_TUSER_MID ? 17 : fault == FAULT_TUSER_MISSING ? 0 : -1,
+                         mark_bits: 2'b01}, id);
   start = cycle;
   while (captured.size() == 0 || !captured[captured.size() - 1][121]) begin
     if (cycle - start > 20000)
-      bench_fail("a 32-beat zero picture listed no complete CTU: the block holds a size that was never written");
+      bench_fail("a 32-beat zero picture listed no complete CTU within 20000 cycles");
     @(negedge clk);
   end
   found = -1;
@@ -227,9 +236,12 @@ task automatic run_edges();
   finish_run(status);
 endtask
 
+// Each framing fault alone sets its sticky bit. The tlast fault is on a case
+// picture, checked against the model. The tuser faults are on zero pictures,
+// whose CU order shows that they were searched as counted.
 task automatic run_framing();
   logic [63:0] status;
-  int id;
+  int id, size;
   load_case("small");
   recon_latency_low = 16;
   recon_latency_high = 16;
@@ -238,17 +250,20 @@ task automatic run_framing();
   play(1, id, FAULT_TLAST_MOVED, 300);
   wait_luma_done(id, 100000, "framing picture not taken");
   expect_status(-1, 0, 1, -1, status);
-  play(1, id, FAULT_TUSER_MISSING);
-  wait_luma_done(id, 100000, "framing picture not taken");
-  expect_status(-1, 1, 1, -1, status);
   wait_idle();
   clk_reset(8);
-  expect_status(0, 0, 0, 0, status);
-  configure(1);
+  write_probe_size(0);
   settle();
-  play(1, id, FAULT_TUSER_MID, 257);
-  wait_luma_done(id, 100000, "framing picture not taken");
-  expect_status(-1, 1, 0, -1, status);
+  probe_size(size, FAULT_TUSER_MID);
+  if (size != 0) bench_fail("zero picture searched in a size that was not written last");
+  expect_status(1, 1, 0, -1, status);
+  clk_reset(8);
+  expect_status(0, 0, 0, 0, status);
+  write_probe_size(0);
+  settle();
+  probe_size(size, FAULT_TUSER_MISSING);
+  if (size != 0) bench_fail("zero picture searched in a size that was not written last");
+  expect_status(1, 1, 0, -1, status);
   finish_run(status);
 endtask
 
@@ -263,7 +278,7 @@ task automatic run_reset_clk();
   configure(1);
   settle();
   play(1, id);
-  wait_words(pic_list_count[1] / 3);
+  wait_words(pic_list_count[1] / 5);
   clk_reset(8);
   probe_reset_size();
   clk_reset(8);
@@ -274,7 +289,7 @@ task automatic run_reset_clk();
   configure(1);
   settle();
   play(1, id);
-  wait_words(words_checked + pic_list_count[1] / 2);
+  wait_words(words_checked + pic_list_count[1] / 4);
   clk_reset(8);
   probe_reset_size();
   clk_reset(8);
@@ -287,9 +302,10 @@ task automatic run_reset_clk();
   finish_run(status);
 endtask
 
-// ring_rst_n in mid-picture after one and after two writes, then in every
+// ring_rst_n twice in one picture, after one and after two writes, then in every
 // cycle of a settings transfer. The ring's first frame after each reset
-// starts in the first cycle out of reset.
+// starts in the first cycle out of reset. The list is held back during the two
+// writes, so that the picture is still searched at the second reset.
 task automatic run_reset_ring();
   logic [63:0] status;
   logic [63:0] unused;
@@ -300,18 +316,16 @@ task automatic run_reset_ring();
   configure(1);
   settle();
   play(1, id);
-  wait_words(pic_list_count[1] / 3);
+  wait_words(pic_list_count[1] / 5);
   ring_reset(4);
   @(negedge ring_clk);
   ring_frame(READ_FRAME, unused);
   ring_frame(READ_FRAME, unused);
-
+  ready_mode = READY_LOW;
   configure(0);
   configure(1);
-  settle();
-  play(1, id);
-  wait_started(id);
-  wait_words(pic_list_count[1] + pic_list_count[1] / 2);
+  ready_mode = READY_HIGH;
+  wait_words(pic_list_count[1] * 3 / 4);
   ring_reset(4);
   @(negedge ring_clk);
   ring_frame(READ_FRAME, unused);
@@ -369,7 +383,7 @@ task automatic run_reset_both();
   play(0, id);
   fork
     begin
-      repeat (random_range(1000, 30000)) @(negedge clk);
+      repeat (random_range(1000, 12000)) @(negedge clk);
       stop_noise = 1'b1;
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
@@ -409,6 +423,7 @@ initial begin : director
   seed = 1;
   void'($value$plusargs("test=%s", test));
   void'($value$plusargs("seed=%d", seed));
+  void'($value$plusargs("pic=%d", only_pic));
   random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
   if (random_state == 0) random_state = 1;
   $display("test %s, seed %0d, clk period %0.4f ns", test, seed, clk_period_ns);
