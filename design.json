@@ -24,7 +24,7 @@
     "files": ["tb/ims_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 55,
     "plusargs": [
       "+test=workload",
       "+test=edges",

@@ -146,7 +146,8 @@ module ims_tb;
   int         clk_resets = 0;
 
   luma_job_t  luma_queue[$];
-  luma_job_t  luma_job;
+  luma_job_t  luma_job = '{id: -1, zeros: 1'b0, first: 0, count: 0, fault: FAULT_NONE, fault_beat: 0,
+                            tlast_from: -1, mark_beat: -1, mark_bits: 2'b00};
   bit         luma_busy = 1'b0;
   bit         luma_hold = 1'b0;
   int         luma_beat = 0;
