@@ -4,11 +4,13 @@ cd "$(dirname "$0")/.."
 
 design=design.json
 out=build/bench
-while getopts "d:o:" option; do
+build=1
+while getopts "d:o:n" option; do
   case "$option" in
     d) design=$OPTARG ;;
     o) out=$OPTARG ;;
-    *) echo "usage: $0 [-d design.json] [-o folder] [text that selects runs ...]"; exit 2 ;;
+    n) build=0 ;;
+    *) echo "usage: $0 [-d design.json] [-o folder] [-n: no rebuild] [text that selects runs ...]"; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -33,8 +35,9 @@ print("timescale=" + shlex.quote(bench.get("timescale", "1ns/1ps")))
 EOF
 source "$out/bench.env"
 
-echo "building $top"
-if ! timeout 1200 verilator --binary --timing -j 2 -Wno-fatal --timescale "$timescale" \
+if [ $build -eq 0 ] && [ -x "$out/obj/$top" ]; then
+  echo "running the existing build of $top"
+elif echo "building $top" && ! timeout 1200 verilator --binary --timing -j 2 -Wno-fatal --timescale "$timescale" \
      --top-module "$top" "${incs[@]}" "${files[@]}" rtl/models/*.sv tb/ims_tb_cells.sv \
      --Mdir "$out/obj" -o "$top" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
@@ -69,5 +72,9 @@ for run in "${runs[@]}"; do
     printf 'FAIL  %-30s %4d.%d s  %s\n' "$name" $((tenths / 10)) $((tenths % 10)) "$(grep -m1 -E 'BENCH FAIL|%Error' "$log" || echo "exit $code: $last")"
   fi
 done
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "no run of $design matches: $*"
+  exit 1
+fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
