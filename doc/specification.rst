@@ -324,8 +324,8 @@ A 4x4 block travels as 128 bits, with sample ``(c, r)`` (column, row) at bits
      - reference word of the latest dispatched CU
      - bit 6: 0 above, 1 left; bits 5 .. 0: index
 
-Reference blocks are named in 4x4 block units of the CTU, which may be -1 or
-32 at the edges. Above index ``a = 0 .. S/2`` is the block at column
+Reference blocks are named in 4x4 block units of the CTU, from -1 up to 47
+(the above-right blocks of quadrant 1's 64x64 CU). Above index ``a = 0 .. S/2`` is the block at column
 ``x0/4 - 1 + a`` of block row ``y0/4 - 1``, so index 0 is the corner block.
 Left index ``l = 0 .. S/2 - 1`` is the block at row ``y0/4 + l`` of block
 column ``x0/4 - 1``. Together they hold every sample of lines 1, 2 and 4.
@@ -337,8 +337,10 @@ them, in any order. For a block of the row above the CTU only row 3 carries
 samples (the reconstructed row) and rows 0 to 2 are zero. A partition reads no
 sample that its availability flags mark unavailable, whatever a word holds.
 
-Dispatch is a valid and ready handshake. ``cu_ready`` is high while the idle
-half of the partition's reference store can take a new CU. After a descriptor
+Dispatch is a valid and ready handshake with a lag. ``cu_ready`` is high
+while the idle half of the partition's reference store can take a new CU, but
+it shows an accepted descriptor only from the third cycle after it, so the
+top sends no descriptor in the six cycles after the previous one. After a descriptor
 the top sends that CU's reference words, and it sends the next descriptor
 only after the last of them. The top sends exactly one MPM list
 (``mpm_valid``) for every dispatched CU, in dispatch order and never before
@@ -349,7 +351,9 @@ ignores its list.
 A partition evaluates its fixed slots first and its far-line slots last,
 without a bubble between CUs. After its last issue for a CU it returns its
 six best on six consecutive cycles with ``rank_first`` on the first, in
-rank order. The best entry leaves the partition at most 12 cycles after the
+rank order. With ``LANES`` of 8 a partition has four slots, and its last two
+entries are empty: cost all ones, mode 0, line 0, slot 0. No real cost
+reaches that value, so an empty entry is never listed. The best entry leaves the partition at most 12 cycles after the
 CU's last issue. ``rank_slot`` is the local slot ``j``.
 
 The top writes a quadrant into a partition memory only when no dispatched CU
