@@ -76,12 +76,6 @@ module ims_ingest (
   logic         beat_aged;              // in the register for a cycle, its decode is ready
   logic         retire;
 
-  // The settings are sampled with the beat, so a picture takes those in force while its
-  // first beat was on the port.
-  logic [9:0]   cfg_w8;
-  logic [12:0]  cfg_h8;
-  logic         cfg_far_q;
-
   always_ff @(posedge clk) begin
     if (luma_tready) begin
       for (int i = 0; i < 16; i++) begin
@@ -89,9 +83,6 @@ module ims_ingest (
       end
       beat_tlast <= luma_tlast;
       beat_tuser <= luma_tuser;
-      cfg_w8     <= cfg_width[12:3];
-      cfg_h8     <= cfg_height[15:3];
-      cfg_far_q  <= cfg_far;
     end
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -131,44 +122,11 @@ module ims_ingest (
     quad_blocks = {span, 1'b0};
   endfunction
 
-  // Position in use: a picture's first beat takes the sampled settings
-  logic [9:0]  eff_w8;
-  logic        eff_far;
-  logic [9:0]  eff_rem_w8;
-  logic [12:0] eff_rem_h8;
-  logic [4:0]  eff_ctu_x;
-  logic        eff_ctu_y_nz;
-  logic [1:0]  eff_quad;
-  logic [3:0]  eff_bx;
-  logic [3:0]  eff_by;
-  logic [4:0]  eff_qbw;
-  logic [4:0]  eff_qbh;
+  logic [4:0] quad_bw;
+  logic [4:0] quad_bh;
 
-  always_comb begin
-    if (pic_active) begin
-      eff_w8       = pic_w8;
-      eff_far      = pic_far;
-      eff_rem_w8   = rem_w8;
-      eff_rem_h8   = rem_h8;
-      eff_ctu_x    = ctu_x;
-      eff_ctu_y_nz = ctu_y_nz;
-      eff_quad     = quad;
-      eff_bx       = bx;
-      eff_by       = by;
-    end else begin
-      eff_w8       = cfg_w8;
-      eff_far      = cfg_far_q;
-      eff_rem_w8   = cfg_w8;
-      eff_rem_h8   = cfg_h8;
-      eff_ctu_x    = '0;
-      eff_ctu_y_nz = 1'b0;
-      eff_quad     = 2'd0;
-      eff_bx       = '0;
-      eff_by       = '0;
-    end
-    eff_qbw = quad_blocks({3'b0, eff_rem_w8}, eff_quad[0]);
-    eff_qbh = quad_blocks(eff_rem_h8, eff_quad[1]);
-  end
+  assign quad_bw = quad_blocks({3'b0, rem_w8}, quad[0]);
+  assign quad_bh = quad_blocks(rem_h8, quad[1]);
 
   // POSITION DECODE
   // The decode is registered. The counters change only when a beat leaves, and a beat is
@@ -196,15 +154,15 @@ module ims_ingest (
   logic       first_of_row;
 
   always_comb begin
-    q1_exists         = eff_rem_w8 > 10'd8;
-    q2_exists         = eff_rem_h8 > 13'd8;
-    d_last_bx         = {1'b0, eff_bx} == eff_qbw - 5'd1;
-    d_last_by         = {1'b0, eff_by} == eff_qbh - 5'd1;
-    d_last_ctu_in_row = eff_rem_w8 <= 10'd16;
-    d_last_row        = eff_rem_h8 <= 13'd16;
+    q1_exists         = rem_w8 > 10'd8;
+    q2_exists         = rem_h8 > 13'd8;
+    d_last_bx         = {1'b0, bx} == quad_bw - 5'd1;
+    d_last_by         = {1'b0, by} == quad_bh - 5'd1;
+    d_last_ctu_in_row = rem_w8 <= 10'd16;
+    d_last_row        = rem_h8 <= 13'd16;
     d_next_quad       = 2'd0;
     d_last_q_of_ctu   = 1'b1;
-    case (eff_quad)
+    case (quad)
       2'd0: begin
         if (q1_exists) begin
           d_next_quad     = 2'd1;
@@ -243,11 +201,13 @@ module ims_ingest (
     last_in_quad  = last_bx && last_by;
     last_of_ctu   = last_in_quad && last_q_of_ctu;
     last_of_pic   = last_of_ctu && last_ctu_in_row && last_row;
-    first_of_quad = (eff_bx == 4'd0) && (eff_by == 4'd0);
-    first_of_ctu  = first_of_quad && (eff_quad == 2'd0);
-    first_of_row  = first_of_ctu && (eff_ctu_x == 5'd0);
+    first_of_quad = (bx == 4'd0) && (by == 4'd0);
+    first_of_ctu  = first_of_quad && (quad == 2'd0);
+    first_of_row  = first_of_ctu && (ctu_x == 5'd0);
   end
 
+  // Between pictures the counters follow the ring settings while ready is high, so a
+  // picture takes the settings in force while its first beat was on the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pic_active <= 1'b0;
@@ -264,21 +224,11 @@ module ims_ingest (
       ctu_parity <= 1'b0;
     end else if (retire) begin
       pic_active <= !last_of_pic;
-      if (!pic_active) begin
-        pic_w8  <= cfg_w8;
-        pic_far <= cfg_far_q;
-      end
-      ctu_x    <= eff_ctu_x;
-      ctu_y_nz <= eff_ctu_y_nz;
-      rem_w8   <= eff_rem_w8;
-      rem_h8   <= eff_rem_h8;
-      quad     <= eff_quad;
       if (!last_bx) begin
-        bx <= eff_bx + 4'd1;
-        by <= eff_by;
+        bx <= bx + 4'd1;
       end else if (!last_by) begin
         bx <= 4'd0;
-        by <= eff_by + 4'd1;
+        by <= by + 4'd1;
       end else begin
         bx   <= 4'd0;
         by   <= 4'd0;
@@ -289,16 +239,26 @@ module ims_ingest (
           quad       <= 2'd0;
           ctu_parity <= !ctu_parity;
           if (!last_ctu_in_row) begin
-            ctu_x  <= eff_ctu_x + 5'd1;
-            rem_w8 <= eff_rem_w8 - 10'd16;
+            ctu_x  <= ctu_x + 5'd1;
+            rem_w8 <= rem_w8 - 10'd16;
           end else begin
             ctu_x    <= 5'd0;
-            rem_w8   <= eff_w8;
-            rem_h8   <= eff_rem_h8 - 13'd16;
+            rem_w8   <= pic_w8;
+            rem_h8   <= rem_h8 - 13'd16;
             ctu_y_nz <= 1'b1;
           end
         end
       end
+    end else if (!pic_active && luma_tready) begin
+      pic_w8   <= cfg_width[12:3];
+      pic_far  <= cfg_far;
+      rem_w8   <= cfg_width[12:3];
+      rem_h8   <= cfg_height[15:3];
+      ctu_x    <= '0;
+      ctu_y_nz <= 1'b0;
+      quad     <= 2'd0;
+      bx       <= '0;
+      by       <= '0;
     end
   end
 
@@ -330,7 +290,7 @@ module ims_ingest (
 
   assign first_next     = retire ? last_of_pic : !pic_active;
   assign ctu_first_next = retire ? last_of_ctu : first_of_ctu;
-  assign hold_after     = last_of_ctu && ((eff_quad == 2'd1) || (eff_quad == 2'd2));
+  assign hold_after     = last_of_ctu && ((quad == 2'd1) || (quad == 2'd2));
   assign block_first    = (!cfg_enable && first_next)
                           || (ctu_first_next && ((edge_hold && !ctu_refs_done) || (retire && hold_after)));
 
@@ -355,8 +315,8 @@ module ims_ingest (
                       && (!first_of_row || !row_full);
   assign active     = head_valid && (head_started || start_ok);
   assign row_push   = head_valid && !head_started && start_ok && first_of_row;
-  assign row_width8 = eff_w8;
-  assign row_first  = !eff_ctu_y_nz;
+  assign row_width8 = pic_w8;
+  assign row_first  = !ctu_y_nz;
   assign row_last   = last_row;
 
   // EDGE BLOCKS
@@ -367,60 +327,71 @@ module ims_ingest (
   logic [7:0] addr_a;
   logic [7:0] addr_b;
 
+  logic       d_has_a;
+  logic       d_has_b;
+  logic [7:0] d_addr_a;
+  logic [7:0] d_addr_b;
+
+  always_ff @(posedge clk) begin
+    has_a  <= d_has_a;
+    has_b  <= d_has_b;
+    addr_a <= d_addr_a;
+    addr_b <= d_addr_b;
+  end
+
   always_comb begin
-    has_a  = 1'b0;
-    has_b  = 1'b0;
-    addr_a = '0;
-    addr_b = '0;
-    case (eff_quad)
+    d_has_a  = 1'b0;
+    d_has_b  = 1'b0;
+    d_addr_a = '0;
+    d_addr_b = '0;
+    case (quad)
       2'd0: begin
-        has_a  = eff_bx == 4'd15;
-        addr_a = 8'd128 + {3'b0, eff_by, 1'b0};
-        has_b  = eff_by == 4'd15;
-        addr_b = 8'd192 + {3'b0, eff_bx, 1'b0};
+        d_has_a  = bx == 4'd15;
+        d_addr_a = 8'd128 + {3'b0, by, 1'b0};
+        d_has_b  = by == 4'd15;
+        d_addr_b = 8'd192 + {3'b0, bx, 1'b0};
       end
       2'd1: begin
-        has_a  = eff_bx == 4'd15;
-        addr_a = {1'b0, !ctu_parity, 1'b0, eff_by, 1'b0};
-        has_b  = eff_by == 4'd15;
-        addr_b = 8'd224 + {3'b0, eff_bx, 1'b0};
+        d_has_a  = bx == 4'd15;
+        d_addr_a = {1'b0, !ctu_parity, 1'b0, by, 1'b0};
+        d_has_b  = by == 4'd15;
+        d_addr_b = 8'd224 + {3'b0, bx, 1'b0};
       end
       2'd2: begin
-        has_a  = eff_bx == 4'd15;
-        addr_a = 8'd160 + {3'b0, eff_by, 1'b0};
+        d_has_a  = bx == 4'd15;
+        d_addr_a = 8'd160 + {3'b0, by, 1'b0};
       end
       default: begin
-        has_a  = eff_bx == 4'd15;
-        addr_a = {1'b0, !ctu_parity, 1'b1, eff_by, 1'b0};
+        d_has_a  = bx == 4'd15;
+        d_addr_a = {1'b0, !ctu_parity, 1'b1, by, 1'b0};
       end
     endcase
   end
 
-  // Steps 0 and 1 write the two halves of block a, steps 2 and 3 those of block b.
+  // Steps 0 and 1 write the two halves of block a, steps 2 and 3 those of block b. A beat
+  // leaves a cycle after its last grant, from registered flags, so the grants of the fill
+  // bus and the edge store do not reach the position counters in the same cycle.
   logic [1:0] edge_step;
   logic       edge_done;
   logic       fill_done;
+  logic       has_edge;
   logic [1:0] step_cur;
   logic       step_last;
-  logic       edge_pending;
-  logic       edge_finished;
-  logic       fill_finished;
 
-  assign step_cur      = head_started ? edge_step : (has_a ? 2'd0 : 2'd2);
-  assign step_last     = step_cur[0] && (step_cur[1] || !has_b);
-  assign edge_pending  = head_started ? !edge_done : (has_a || has_b);
-  assign edge_req      = active && edge_pending;
-  assign edge_addr     = (step_cur[1] ? addr_b : addr_a) + {7'b0, step_cur[0]};
-  assign edge_data     = step_cur[0] ? beat_data[127:64] : beat_data[63:0];
-  assign edge_finished = !edge_pending || (edge_grant && step_last);
+  assign has_edge  = has_a || has_b;
+  assign step_cur  = head_started ? edge_step : (has_a ? 2'd0 : 2'd2);
+  assign step_last = step_cur[0] && (step_cur[1] || !has_b);
+  assign edge_req  = active && has_edge && !edge_done;
+  assign edge_addr = (step_cur[1] ? addr_b : addr_a) + {7'b0, step_cur[0]};
+  assign edge_data = step_cur[0] ? beat_data[127:64] : beat_data[63:0];
 
-  assign fill_req      = active && !(head_started && fill_done);
-  assign fill_bank     = bank;
-  assign fill_addr     = {eff_by, eff_bx};
-  assign fill_data     = beat_data;
-  assign fill_finished = (head_started && fill_done) || fill_grant;
+  assign fill_req  = active && !fill_done;
+  assign fill_bank = bank;
+  assign fill_addr = {by, bx};
+  assign fill_data = beat_data;
 
-  assign retire = active && fill_finished && edge_finished && (!last_in_quad || quad_ready);
+  assign retire = head_started && fill_done && (edge_done || !has_edge)
+                  && (!last_in_quad || quad_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -439,9 +410,6 @@ module ims_ingest (
         head_started <= 1'b1;
         if (fill_grant) begin
           fill_done <= 1'b1;
-        end
-        if (!head_started) begin
-          edge_done <= !(has_a || has_b);
         end
         edge_step <= step_cur;
         if (edge_req && edge_grant) begin
@@ -482,17 +450,17 @@ module ims_ingest (
 
   // QUADRANT DESCRIPTOR OUT
   assign quad_valid     = retire && last_in_quad;
-  assign quad_ctu_x     = eff_ctu_x;
-  assign quad_ctu_y_nz  = eff_ctu_y_nz;
-  assign quad_q         = eff_quad;
+  assign quad_ctu_x     = ctu_x;
+  assign quad_ctu_y_nz  = ctu_y_nz;
+  assign quad_q         = quad;
   assign quad_bank      = bank;
-  assign quad_width8    = eff_w8;
-  assign quad_ctu_w8    = (eff_rem_w8 > 10'd24) ? 5'd24 : eff_rem_w8[4:0];
-  assign quad_ctu_h8    = (eff_rem_h8 > 13'd16) ? 5'd16 : eff_rem_h8[4:0];
-  assign quad_far       = eff_far;
+  assign quad_width8    = pic_w8;
+  assign quad_ctu_w8    = (rem_w8 > 10'd24) ? 5'd24 : rem_w8[4:0];
+  assign quad_ctu_h8    = (rem_h8 > 13'd16) ? 5'd16 : rem_h8[4:0];
+  assign quad_far       = pic_far;
   assign quad_parity    = ctu_parity;
   assign quad_tag       = row_tag_cur;
-  assign quad_first_pic = (eff_ctu_x == 5'd0) && !eff_ctu_y_nz && (eff_quad == 2'd0);
+  assign quad_first_pic = (ctu_x == 5'd0) && !ctu_y_nz && (quad == 2'd0);
   assign quad_last_q    = last_q_of_ctu;
 
 endmodule

@@ -68,10 +68,48 @@ module ims_refdist #(
 
   state_t state;
 
+  // CU IN WORK
+  // The CU is copied when its reads start, so the block plan does not hang on the
+  // scheduler's queue multiplexer.
+  logic [3:0]  cur_x;
+  logic [3:0]  cur_y;
+  logic [1:0]  cur_q;
+  logic [4:0]  cur_ctu_x;
+  logic        cur_parity;
+  logic [1:0]  cur_tag;
+  logic        cur_gate;
+  logic [9:0]  cur_gate_end;
+  logic        cur_corner_load;
+  logic        cur_ctu_first;
+  logic        cur_ctu_last;
+  logic        cur_above_a0;
+  logic [5:0]  cur_above_n;
+  logic [5:0]  cur_left_n;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      cur_x            <= cu_x;
+      cur_y            <= cu_y;
+      cur_q            <= cu_q;
+      cur_ctu_x        <= cu_ctu_x;
+      cur_parity       <= cu_parity;
+      cur_tag          <= cu_tag;
+      cur_gate         <= cu_gate;
+      cur_gate_end     <= cu_gate_end;
+      cur_corner_load  <= cu_corner_load;
+      cur_ctu_first    <= cu_ctu_first;
+      cur_ctu_last     <= cu_ctu_last;
+      cur_above_a0     <= cu_above_a0;
+      cur_above_n      <= cu_above_n;
+      cur_left_n       <= cu_left_n;
+    end
+  end
+  logic   at_gate;                      // copy of state == GATE for the block plan
+
   // RECONSTRUCTED ROW GATE
   logic gate_open;
-  assign gate_open = !cu_gate || (recon_tag == cu_tag)
-                     || ((recon_tag == cu_tag - 2'd1) && (recon_beats > cu_gate_end));
+  assign gate_open = !cur_gate || (recon_tag == cur_tag)
+                     || ((recon_tag == cur_tag - 2'd1) && (recon_beats > cur_gate_end));
 
   // BLOCK WALK
   logic       side;                     // 0 above, 1 left
@@ -79,51 +117,75 @@ module ims_refdist #(
   logic [5:0] remaining;
   logic       half;
   logic       block_open;
+  logic       next_side;
+  logic [5:0] next_index;
 
+  // The source and address of a block are worked out a cycle ahead and registered, so the
+  // memory requests come from flops.
   logic signed [6:0] bc;
   logic signed [6:0] br;
+  source_t           plan_source;
+  logic [7:0]        plan_edge_addr;
+  logic              plan_capture;
+  logic [8:0]        plan_recon_word;
+  logic              plan_recon_half;
   source_t           source;
   logic [7:0]        edge_addr;
   logic              capture_q0;
+  logic [8:0]        recon_block_word;
+  logic              recon_half;
 
   always_comb begin
-    if (!side) begin
-      bc = $signed({2'b0, cu_x, 1'b0}) - 7'sd1 + $signed({1'b0, index});
-      br = $signed({2'b0, cu_y, 1'b0}) - 7'sd1;
+    if (!next_side) begin
+      bc = $signed({2'b0, cur_x, 1'b0}) - 7'sd1 + $signed({1'b0, next_index});
+      br = $signed({2'b0, cur_y, 1'b0}) - 7'sd1;
     end else begin
-      bc = $signed({2'b0, cu_x, 1'b0}) - 7'sd1;
-      br = $signed({2'b0, cu_y, 1'b0}) + $signed({1'b0, index});
+      bc = $signed({2'b0, cur_x, 1'b0}) - 7'sd1;
+      br = $signed({2'b0, cur_y, 1'b0}) + $signed({1'b0, next_index});
     end
 
-    edge_addr  = '0;
-    capture_q0 = 1'b0;
-    if (!side && cu_y == 4'd0) begin
-      source = (bc < 0) ? SRC_CORNER_RECON : SRC_RECON;
+    plan_edge_addr  = '0;
+    plan_capture    = 1'b0;
+    plan_recon_word = {cur_ctu_x, 4'b0} + {3'b0, bc[6:1]};
+    plan_recon_half = bc[0];
+    if (!next_side && cur_y == 4'd0) begin
+      plan_source = (bc < 0) ? SRC_CORNER_RECON : SRC_RECON;
     end else if (bc < 0) begin
-      source    = SRC_EDGE;
-      edge_addr = {1'b0, cu_parity, br[4:0], 1'b0};
+      plan_source    = SRC_EDGE;
+      plan_edge_addr = {1'b0, cur_parity, br[4:0], 1'b0};
     end else if (br == 7'sd15 && bc < 7'sd16) begin
-      if (cu_q == 2'd3) begin
-        source = SRC_CORNER_Q0;
+      if (cur_q == 2'd3) begin
+        plan_source = SRC_CORNER_Q0;
       end else begin
-        source     = SRC_EDGE;
-        edge_addr  = {3'b110, bc[3:0], 1'b0};
-        capture_q0 = bc == 7'sd15;
+        plan_source    = SRC_EDGE;
+        plan_edge_addr = {3'b110, bc[3:0], 1'b0};
+        plan_capture   = bc == 7'sd15;
       end
     end else if (br == 7'sd15) begin
-      source    = SRC_EDGE;
-      edge_addr = {3'b111, bc[3:0], 1'b0};
+      plan_source    = SRC_EDGE;
+      plan_edge_addr = {3'b111, bc[3:0], 1'b0};
     end else if (br < 7'sd16) begin
-      source    = SRC_EDGE;
-      edge_addr = {3'b100, br[3:0], 1'b0};
+      plan_source    = SRC_EDGE;
+      plan_edge_addr = {3'b100, br[3:0], 1'b0};
     end else begin
-      source    = SRC_EDGE;
-      edge_addr = {3'b101, br[3:0], 1'b0};
+      plan_source    = SRC_EDGE;
+      plan_edge_addr = {3'b101, br[3:0], 1'b0};
     end
   end
 
-  logic [8:0] recon_block_word;
-  assign recon_block_word = {cu_ctu_x, 4'b0} + {3'b0, bc[6:1]};
+  // The plan is taken for the first block while the gate is checked, and for the next
+  // block whenever a block is issued in full.
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (at_gate || advance) begin
+      source           <= plan_source;
+      edge_addr        <= plan_edge_addr;
+      capture_q0       <= plan_capture;
+      recon_block_word <= plan_recon_word;
+      recon_half       <= plan_recon_half;
+    end
+  end
 
   // STAGING FIFO
   logic [127:0] stage_data [DEPTH];
@@ -191,7 +253,7 @@ module ims_refdist #(
   assign edge_rd       = issue && (source == SRC_EDGE);
   assign edge_rd_addr  = edge_addr + {7'b0, half};
   assign recon_rd      = (issue && source == SRC_RECON) || (state == CORNER);
-  assign recon_rd_word = (state == CORNER) ? {cu_ctu_x, 4'b0} - 9'd1 : recon_block_word;
+  assign recon_rd_word = (state == CORNER) ? {cur_ctu_x, 4'b0} - 9'd1 : recon_block_word;
 
   // RESPONSE
   // Memory data returns two cycles after the read. Register-sourced blocks take the same
@@ -221,7 +283,7 @@ module ims_refdist #(
     end
     rsp_last[0]    <= block_done;
     rsp_source[0]  <= source;
-    rsp_half[0]    <= (source == SRC_EDGE) ? half : bc[0];
+    rsp_half[0]    <= (source == SRC_EDGE) ? half : recon_half;
     rsp_tag[0]     <= {side, index};
     rsp_capture[0] <= capture_q0;
     rsp_last[1]    <= rsp_last[0];
@@ -264,6 +326,30 @@ module ims_refdist #(
   end
 
   // CU SEQUENCE
+  // Block that follows the current one, or the CU's first block while the gate is checked
+  always_comb begin
+    if (at_gate) begin
+      next_side  = cur_above_n == 6'd0;
+      next_index = (cur_above_n == 6'd0) ? 6'd0 : {5'b0, cur_above_a0};
+    end else if (remaining == 6'd1 && !side && cur_left_n != 6'd0) begin
+      next_side  = 1'b1;
+      next_index = 6'd0;
+    end else begin
+      next_side  = side;
+      next_index = index + 6'd1;
+    end
+  end
+
+  assign advance = issue && !(source == SRC_EDGE && !half);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_gate <= 1'b0;
+    end else begin
+      at_gate <= (state == IDLE && cu_valid && !cu_pop) || (state == GATE && !gate_open);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -289,26 +375,26 @@ module ims_refdist #(
         GATE: begin
           if (gate_open) begin
             cu_started <= 1'b1;
-            side       <= cu_above_n == 6'd0;
-            index      <= (cu_above_n == 6'd0) ? 6'd0 : {5'b0, cu_above_a0};
-            remaining  <= (cu_above_n == 6'd0) ? cu_left_n : cu_above_n;
+            side       <= cur_above_n == 6'd0;
+            index      <= (cur_above_n == 6'd0) ? 6'd0 : {5'b0, cur_above_a0};
+            remaining  <= (cur_above_n == 6'd0) ? cur_left_n : cur_above_n;
             half       <= 1'b0;
             block_open <= 1'b0;
-            if (cu_corner_load) begin
+            if (cur_corner_load) begin
               state <= CORNER;
             end else begin
               state <= BLOCKS;
-              if (cu_ctu_first) begin
-                marker_tag <= cu_tag;
-                marker_col <= cu_ctu_x;
+              if (cur_ctu_first) begin
+                marker_tag <= cur_tag;
+                marker_col <= cur_ctu_x;
               end
             end
           end
         end
         CORNER: begin
           state      <= BLOCKS;
-          marker_tag <= cu_tag;
-          marker_col <= cu_ctu_x;
+          marker_tag <= cur_tag;
+          marker_col <= cur_ctu_x;
         end
         BLOCKS: begin
           if (issue) begin
@@ -318,10 +404,10 @@ module ims_refdist #(
             end else begin
               half       <= 1'b0;
               block_open <= 1'b0;
-              if (remaining == 6'd1 && !side && cu_left_n != 6'd0) begin
+              if (remaining == 6'd1 && !side && cur_left_n != 6'd0) begin
                 side      <= 1'b1;
                 index     <= 6'd0;
-                remaining <= cu_left_n;
+                remaining <= cur_left_n;
               end else begin
                 index     <= index + 6'd1;
                 remaining <= remaining - 6'd1;
@@ -336,7 +422,7 @@ module ims_refdist #(
             state         <= IDLE;
             cu_started    <= 1'b0;
             cu_pop        <= 1'b1;
-            ctu_refs_done <= cu_ctu_last;
+            ctu_refs_done <= cur_ctu_last;
           end
         end
       endcase

@@ -90,14 +90,16 @@ module ims_sched #(
                      width8: quad_width8, ctu_w8: quad_ctu_w8, ctu_h8: quad_ctu_h8, far_lines: quad_far,
                      parity: quad_parity, tag: quad_tag, first_pic: quad_first_pic,
                      last_q: quad_last_q};
-  assign quad_ready = (quad_wr - quad_rd) != 2'd2;
-  assign cur        = quads[quad_rd[0]];
+  assign cur = quads[quad_rd[0]];
 
+  // Ready is registered from the next pointers, since it gates the ingest's position update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quad_wr <= '0;
-      quad_rd <= '0;
+      quad_wr    <= '0;
+      quad_rd    <= '0;
+      quad_ready <= 1'b0;
     end else begin
+      quad_ready <= ((quad_wr + {1'b0, quad_valid && quad_ready}) - (quad_rd + {1'b0, quad_pop})) != 2'd2;
       if (quad_valid && quad_ready) begin
         quads[quad_wr[0]] <= quad_in;
         quad_wr           <= quad_wr + 2'd1;
@@ -467,13 +469,29 @@ module ims_sched #(
   end
 
   // The dispatch pointer passes the reference pointer by one when a CU goes out while its
-  // references are still being read, so the older of the two guards the queue.
+  // references are still being read, so the older of the two guards the queue. The full
+  // flag is worked out from the next pointers and registered, since it stalls the walk.
   logic [2:0] ref_lead;
-  logic [2:0] q_oldest;
+  logic [2:0] wr_next;
+  logic [2:0] ref_next;
+  logic [2:0] disp_next;
+  logic [2:0] lead_next;
+  logic [2:0] oldest_next;
 
-  assign ref_lead   = q_ref - q_disp;
-  assign q_oldest   = (ref_lead == 3'd7) ? q_ref : q_disp;
-  assign queue_full = (q_wr - q_oldest) == 3'(QDEPTH);
+  assign ref_lead    = q_ref - q_disp;
+  assign wr_next     = q_wr + {2'b0, push};
+  assign ref_next    = q_ref + {2'b0, ref_pop};
+  assign disp_next   = q_disp + {2'b0, dispatch};
+  assign lead_next   = ref_next - disp_next;
+  assign oldest_next = (lead_next == 3'd7) ? ref_next : disp_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_full <= 1'b0;
+    end else begin
+      queue_full <= (wr_next - oldest_next) == 3'(QDEPTH);
+    end
+  end
   assign ref_cu     = queue[q_ref[1:0]];
   assign disp_cu    = queue[q_disp[1:0]];
 
@@ -515,13 +533,22 @@ module ims_sched #(
   // DISPATCH
   // A CU goes out once the partitions can take it, its reference reads have started and
   // every word of the previous CU has been sent.
+  // The started check is registered. It can only lag by turning true a cycle late, or
+  // refer to the entry just dispatched, which the blank after a dispatch covers.
   logic [2:0] blank;
   logic [6:0] words_left;
   logic       disp_started;
 
-  assign disp_started = ((ref_lead != 3'd0) && (ref_lead != 3'd7)) || ((ref_lead == 3'd0) && ref_started);
-  assign dispatch     = (q_disp != q_wr) && disp_started && cu_ready_all && room
-                        && (blank == 3'd0) && (words_left == 7'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      disp_started <= 1'b0;
+    end else begin
+      disp_started <= ((ref_lead != 3'd0) && (ref_lead != 3'd7)) || ((ref_lead == 3'd0) && ref_started);
+    end
+  end
+
+  assign dispatch = (q_disp != q_wr) && disp_started && cu_ready_all && room
+                    && (blank == 3'd0) && (words_left == 7'd0);
   assign word_send    = (words_left != 7'd0) && word_avail && !cu_valid;
 
   always_ff @(posedge clk) begin
@@ -545,22 +572,21 @@ module ims_sched #(
     end
   end
 
+  // The descriptor registers follow the queue head and count only with cu_valid
   always_ff @(posedge clk) begin
-    if (dispatch) begin
-      cu_x           <= disp_cu.x;
-      cu_y           <= disp_cu.y;
-      cu_size        <= disp_cu.size;
-      cu_bank        <= disp_cu.bank;
-      cu_far         <= disp_cu.far_lines;
-      cu_left_avail  <= disp_cu.left;
-      cu_above_avail <= disp_cu.above;
-      cu_ar_count    <= disp_cu.ar;
-      cu_bl_count    <= disp_cu.bl;
-      cu_ref_count   <= disp_cu.ref_count;
-      cu_first_pic   <= disp_cu.first_pic;
-      cu_last_q      <= disp_cu.last_q;
-      cu_last_ctu    <= disp_cu.last_ctu;
-    end
+    cu_x           <= disp_cu.x;
+    cu_y           <= disp_cu.y;
+    cu_size        <= disp_cu.size;
+    cu_bank        <= disp_cu.bank;
+    cu_far         <= disp_cu.far_lines;
+    cu_left_avail  <= disp_cu.left;
+    cu_above_avail <= disp_cu.above;
+    cu_ar_count    <= disp_cu.ar;
+    cu_bl_count    <= disp_cu.bl;
+    cu_ref_count   <= disp_cu.ref_count;
+    cu_first_pic   <= disp_cu.first_pic;
+    cu_last_q      <= disp_cu.last_q;
+    cu_last_ctu    <= disp_cu.last_ctu;
   end
 
 endmodule
