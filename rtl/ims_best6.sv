@@ -5,6 +5,10 @@ module ims_best6
   input  logic                clk,
   input  logic                rst_n,
 
+  // SUM STAGE, one cycle ahead
+  input  logic [SLOT_W-1:0]   sum_slot,
+
+  // RANKING STAGE
   input  logic                block_valid,
   input  logic                block_first,
   input  logic                block_last,
@@ -24,20 +28,27 @@ module ims_best6
 
   localparam int ENTRY_W = COST_W + MODE_W + LINE_W + SLOT_W;
   localparam logic [ENTRY_W-1:0] EMPTY = {{COST_W{1'b1}}, {(ENTRY_W-COST_W){1'b0}}};
-
-  // SLOT SUMS
   localparam int INDEX_W = $clog2(PART_SLOTS);
 
-  logic [COST_W-1:0]  sum [PART_SLOTS];
-  logic [COST_W-1:0]  total;
-  logic [INDEX_W-1:0] index;
+  // SLOT SUMS
+  // The sum of the next block's slot is read a cycle early, taking the total of
+  // this cycle when both blocks are of the same slot.
+  logic [COST_W-1:0] sum [PART_SLOTS];
+  logic [COST_W-1:0] held;
+  logic [COST_W-1:0] prior;
+  logic [COST_W-1:0] total;
 
-  assign index = block_slot[INDEX_W-1:0];
-  assign total = (block_first ? '0 : sum[index]) + COST_W'(block_cost);
+  assign prior = block_first ? '0 : held;
+  assign total = prior + COST_W'(block_cost);
 
   always_ff @(posedge clk) begin
     if (block_valid && !block_last) begin
-      sum[index] <= total;
+      sum[block_slot[INDEX_W-1:0]] <= total;
+    end
+    if (block_valid && !block_last && block_slot == sum_slot) begin
+      held <= total;
+    end else begin
+      held <= sum[sum_slot[INDEX_W-1:0]];
     end
   end
 
@@ -56,7 +67,9 @@ module ims_best6
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      ahead[i] = total < entry[i][ENTRY_W-1 -: COST_W];
+      logic [COST_W+1:0] margin;
+      margin = (COST_W+2)'(prior) + (COST_W+2)'(block_cost) - (COST_W+2)'(entry[i][ENTRY_W-1 -: COST_W]);
+      ahead[i] = margin[COST_W+1];
     end
     for (int i = 0; i < 6; i++) begin
       if (remaining != 0) begin

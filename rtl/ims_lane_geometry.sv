@@ -23,23 +23,15 @@ module ims_lane_geometry
   output logic [3:0]              geo_bx,            // block in the main-along-x frame
   output logic [3:0]              geo_by,
   output logic signed [8:0]       geo_base,          // K, main index of window position 0
-  output logic signed [8:0]       geo_nmax,          // -(K + d)
-  output logic [7:0]              geo_shift,         // main window start in the padded array
+  output logic [6:0]              geo_nmax,          // -(K + d) of a negative angle
+  output logic [5:0]              geo_side_shift,    // side window start, from 21 below side sample 0
   output logic [4*2-1:0]          geo_row_offset,    // i of each row minus the smallest
   output logic [4*5-1:0]          geo_row_frac       // f of each row
 );
 
-  // ISSUE CAPTURE
-  logic                 cap_planar;
-  logic                 cap_dc;
-  logic                 cap_vertical;
-  logic                 cap_smooth;
-  logic signed [6:0]    cap_angle;
-  logic [LINE_W-1:0]    cap_line;
-  logic [1:0]           cap_size;
-  logic [3:0]           cap_bx;
-  logic [3:0]           cap_by;
-
+  // ISSUE DECODE
+  // The issue ports come straight from the sequencer's flops, so the decode
+  // shares the issue cycle.
   function automatic logic smoothing(input logic [MODE_W-1:0] mode, input logic [1:0] size,
                                      input logic [LINE_W-1:0] line);
     logic [6:0] from_ver;
@@ -61,75 +53,26 @@ module ims_lane_geometry
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    cap_planar <= issue_mode == MODE_PLANAR;
-    cap_dc <= issue_mode == MODE_DC;
-    cap_vertical <= issue_mode >= 7'd34 || issue_mode == MODE_PLANAR;
-    cap_smooth <= smoothing(issue_mode, issue_size, issue_line);
-    cap_angle <= pred_angle(issue_mode);
-    cap_line <= issue_line;
-    cap_size <= issue_size;
-    cap_bx <= issue_bx;
-    cap_by <= issue_by;
-  end
+  logic signed [6:0] angle;
+  logic              vertical;
+  logic              negative;
+  logic [5:0]        magnitude;
+  logic [2:0]        distance;
+  logic [3:0]        bx;
+  logic [3:0]        by;
 
-  // ROW GEOMETRY
-  // Horizontal modes swap bx and by, so rows always step away from the main array.
-  logic [3:0]           bx;
-  logic [3:0]           by;
-  logic [2:0]           distance;
-  logic signed [13:0]   row_t [4];
-  logic signed [8:0]    row_i [4];
-  logic signed [8:0]    min_i;
-  logic signed [8:0]    base;
-  logic [8:0]           main_x;
-  logic signed [8:0]    shift_raw;
-  logic [4*2-1:0]       row_offset;
-  logic [4*5-1:0]       row_frac;
+  assign angle = pred_angle(issue_mode);
+  assign vertical = issue_mode >= 7'd34 || issue_mode == MODE_PLANAR;
+  assign negative = angle[6];
+  assign magnitude = negative ? 6'(-angle) : 6'(angle);
+  assign distance = (issue_line == 2'd0) ? 3'd1 : (issue_line == 2'd1) ? 3'd2 : 3'd4;
+  assign bx = vertical ? issue_bx : issue_by;
+  assign by = vertical ? issue_by : issue_bx;
 
-  assign bx = cap_vertical ? cap_bx : cap_by;
-  assign by = cap_vertical ? cap_by : cap_bx;
-  assign distance = (cap_line == 2'd0) ? 3'd1 : (cap_line == 2'd1) ? 3'd2 : 3'd4;
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      row_t[r] = $signed({1'b0, 7'({by, 2'(r)}) + 7'(distance)}) * cap_angle;
-      row_i[r] = 9'(row_t[r] >>> 5);
-    end
-  end
-
-  assign min_i = cap_angle[6] ? row_i[3] : row_i[0];
-  assign main_x = {3'b000, bx, 2'b00};
-  assign base = $signed(main_x) + min_i;
-  assign shift_raw = $signed(main_x) + min_i + $signed({6'd0, distance}) + 9'sd9;
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      row_offset[2*r +: 2] = 2'(row_i[r] - min_i);
-      row_frac[5*r +: 5] = row_t[r][4:0];
-    end
-  end
-
-  // MODE CLASSES OF NEGATIVE ANGLES
-  logic [5:0]  magnitude;
-  logic        wide;
-  logic        narrow;
-  logic [2:0]  narrow_code;
   logic [10:0] inv;
-
-  assign magnitude = 6'(-cap_angle);
-  assign wide = cap_angle[6] && magnitude >= 6'd10;
-  assign narrow = cap_angle[6] && magnitude <= 6'd8;
+  logic [2:0]  narrow_code;
 
   always_comb begin
-    case (magnitude)
-      6'd8: narrow_code = 3'd0;
-      6'd6: narrow_code = 3'd1;
-      6'd4: narrow_code = 3'd2;
-      6'd3: narrow_code = 3'd3;
-      6'd2: narrow_code = 3'd4;
-      default: narrow_code = 3'd5;
-    endcase
     case (magnitude)
       6'd10: inv = 11'd1638;
       6'd12: inv = 11'd1365;
@@ -142,6 +85,114 @@ module ims_lane_geometry
       6'd29: inv = 11'd565;
       default: inv = 11'd512;
     endcase
+    case (magnitude)
+      6'd8: narrow_code = 3'd0;
+      6'd6: narrow_code = 3'd1;
+      6'd4: narrow_code = 3'd2;
+      6'd3: narrow_code = 3'd3;
+      6'd2: narrow_code = 3'd4;
+      default: narrow_code = 3'd5;
+    endcase
+  end
+
+  logic              cap_planar;
+  logic              cap_dc;
+  logic              cap_vertical;
+  logic              cap_smooth;
+  logic              cap_negative;
+  logic              cap_wide;
+  logic              cap_narrow;
+  logic [2:0]        cap_narrow_code;
+  logic [5:0]        cap_magnitude;
+  logic [6:0]        cap_magnitude3;
+  logic [10:0]       cap_inv;
+  logic [LINE_W-1:0] cap_line;
+  logic [1:0]        cap_size;
+  logic [2:0]        cap_distance;
+  logic [3:0]        cap_bx;
+  logic [3:0]        cap_by;
+  logic [6:0]        cap_y;              // distance of the base row: 4by + d, plus 3 for negative angles
+
+  always_ff @(posedge clk) begin
+    cap_planar <= issue_mode == MODE_PLANAR;
+    cap_dc <= issue_mode == MODE_DC;
+    cap_vertical <= vertical;
+    cap_smooth <= smoothing(issue_mode, issue_size, issue_line);
+    cap_negative <= negative;
+    cap_wide <= negative && magnitude >= 6'd10;
+    cap_narrow <= negative && magnitude <= 6'd8;
+    cap_narrow_code <= narrow_code;
+    cap_magnitude <= magnitude;
+    cap_magnitude3 <= 7'(magnitude) + 7'({magnitude, 1'b0});
+    cap_inv <= inv;
+    cap_line <= issue_line;
+    cap_size <= issue_size;
+    cap_distance <= distance;
+    cap_bx <= bx;
+    cap_by <= by;
+    cap_y <= {1'b0, by, 2'b00} + 7'(distance) + (negative ? 7'd3 : 7'd0);
+  end
+
+  // BASE ROW
+  // One product gives K and the base row's fraction, and the other rows add
+  // multiples of |A|. For a negative angle i = ~((Y|A| - 1) >> 5).
+  logic [12:0]       product;
+  logic signed [13:0] along;
+  logic signed [13:0] along_nmax;
+  logic signed [8:0] base;
+  logic [4:0]        base_frac;
+
+  assign product = 13'(cap_y) * 13'(cap_magnitude);
+  assign along = cap_negative ? $signed({1'b0, product}) - 14'sd1 - $signed({3'b000, cap_bx, 7'd0})
+                              : $signed({1'b0, product}) + $signed({3'b000, cap_bx, 7'd0});
+  assign along_nmax = $signed({1'b0, product}) - 14'sd1 - $signed({3'b000, cap_bx, 7'd0})
+                    + 14'sd32 - $signed({6'd0, cap_distance, 5'd0});
+  assign base = cap_negative ? ~9'(along >>> 5) : 9'(along >>> 5);
+  assign base_frac = cap_negative ? ~along[4:0] : along[4:0];
+
+  logic [4*2-1:0] row_offset;
+  logic [4*5-1:0] row_frac;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [1:0] steps;
+      logic [6:0] stepped;
+      steps = cap_negative ? 2'(3 - r) : 2'(r);
+      case (steps)
+        2'd0: stepped = 7'(base_frac);
+        2'd1: stepped = 7'(base_frac) + 7'(cap_magnitude);
+        2'd2: stepped = 7'(base_frac) + {cap_magnitude, 1'b0};
+        default: stepped = 7'(base_frac) + cap_magnitude3;
+      endcase
+      row_offset[2*r +: 2] = stepped[6:5];
+      row_frac[5*r +: 5] = stepped[4:0];
+    end
+  end
+
+  // SIDE WINDOW START
+  // A wide angle projects window position 0 to about Y - (4bx + d) invAngle / 512.
+  // The window starts three samples lower than floor(Y - (4bx + d) invAngle / 512)
+  // minus 18, which leaves the exact projection to the next stage.
+  logic signed [18:0] side_estimate;
+  logic signed [9:0]  side_start;
+  logic [5:0]         side_shift;
+  logic [6:0]         planar_start;
+
+  assign side_estimate = $signed({3'b000, cap_y + 7'd3, 9'd0})
+                       - $signed(19'(7'({cap_bx, 2'b00}) + 7'(cap_distance)) * 19'(cap_inv));
+  assign side_start = 10'(side_estimate >>> 9);
+  assign planar_start = {1'b0, cap_by, 2'b00} + 7'd8;
+
+  always_comb begin
+    if (cap_planar) begin
+      side_shift = (planar_start > 7'd63) ? 6'd63 : planar_start[5:0];
+    end else if (side_start < 0) begin
+      side_shift = 6'd0;
+    end else if (side_start > 10'sd63) begin
+      side_shift = 6'd63;
+    end else begin
+      side_shift = side_start[5:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -149,17 +200,17 @@ module ims_lane_geometry
     geo_dc <= cap_dc;
     geo_vertical <= cap_vertical;
     geo_smooth <= cap_smooth;
-    geo_wide <= wide;
-    geo_narrow <= narrow;
-    geo_narrow_code <= narrow_code;
-    geo_inv <= inv;
+    geo_wide <= cap_wide;
+    geo_narrow <= cap_narrow;
+    geo_narrow_code <= cap_narrow_code;
+    geo_inv <= cap_inv;
     geo_line <= cap_line;
     geo_size <= cap_size;
-    geo_bx <= bx;
-    geo_by <= by;
+    geo_bx <= cap_bx;
+    geo_by <= cap_by;
     geo_base <= base;
-    geo_nmax <= -(base + $signed({6'd0, distance}));
-    geo_shift <= shift_raw[8] ? 8'd0 : shift_raw[7:0];
+    geo_nmax <= (cap_negative && !along_nmax[13]) ? 7'(along_nmax >>> 5) : 7'd0;
+    geo_side_shift <= side_shift;
     geo_row_offset <= row_offset;
     geo_row_frac <= row_frac;
   end

@@ -14,8 +14,8 @@ module ims_lane_window
   input  logic [1:0]              geo_size,
   input  logic [3:0]              geo_by,
   input  logic signed [8:0]       geo_base,
-  input  logic signed [8:0]       geo_nmax,
-  input  logic [7:0]              geo_shift,
+  input  logic [6:0]              geo_nmax,
+  input  logic [5:0]              geo_side_shift,
 
   input  logic [129*8-1:0]        ref_top0,
   input  logic [129*8-1:0]        ref_left0,
@@ -26,104 +26,147 @@ module ims_lane_window
   input  logic [3*8-1:0]          ref_dc,
 
   output logic [10*8-1:0]         win_main,          // main samples K-1 .. K+8
-  output logic [19*8-1:0]         win_side,          // side window, projected taps and planar left
+  output logic [23*8-1:0]         win_side,          // side samples from geo_side_shift - 20
   output logic [6*24-1:0]         win_narrow,        // projected triples of narrow angles
-  output logic [8*5-1:0]          win_offset,        // side window offset of each position
+  output logic [2:0]              win_fine,          // side window index of the projection of position 0, minus 18
+  output logic [8*5-1:0]          win_step,          // whole samples from position 0's projection to position w's
+  output logic [7:0]              win_carry,         // one more sample for position w
   output logic [8*2-1:0]          win_source,        // 0 main, 1 side window, 2 narrow
   output logic [7:0]              win_clamp,         // position lies at or past 2S-1
   output logic [7:0]              win_end,           // main sample 2S-1
-  output logic [23:0]             win_planar_top,    // top 0 at S-1 .. S+1
-  output logic [23:0]             win_planar_left,   // left 0 at S-1 .. S+1
+  output logic [7:0]              win_planar_top,    // smoothed top S
+  output logic [7:0]              win_planar_left,   // smoothed left S
   output logic [7:0]              win_dc
 );
 
   localparam int MAIN_LEN = 129;
   localparam int SIDE_LEN = 67;
-  localparam int MAIN_PAD = 10;
-  localparam int SIDE_PAD = 17;
+  localparam int MAIN_PAD = 6;
+  localparam int SIDE_PAD = 20;
+
+  function automatic logic [7:0] filter(input logic [23:0] triple);
+    filter = 8'((10'(triple[7:0]) + 10'(triple[23:16]) + {1'b0, triple[15:8], 1'b0} + 10'd2) >> 2);
+  endfunction
 
   // LINE AND ORIENTATION
+  // The line is chosen once for top and left, then the pair is swapped for
+  // horizontal modes, so the main and side arrays share the line select.
+  logic [MAIN_LEN*8-1:0] top_line;
+  logic [MAIN_LEN*8-1:0] left_line;
   logic [MAIN_LEN*8-1:0] main_line;
   logic [SIDE_LEN*8-1:0] side_line;
 
   always_comb begin
-    main_line = '0;
-    side_line = '0;
+    top_line = '0;
+    left_line = '0;
     case (geo_line)
       2'd0: begin
-        main_line = geo_vertical ? ref_top0 : ref_left0;
-        side_line = geo_vertical ? ref_left0[SIDE_LEN*8-1:0] : ref_top0[SIDE_LEN*8-1:0];
+        top_line = ref_top0;
+        left_line = ref_left0;
       end
       2'd1: begin
-        main_line[66*8-1:0] = geo_vertical ? ref_top1 : ref_left1;
-        side_line[66*8-1:0] = geo_vertical ? ref_left1 : ref_top1;
+        top_line[66*8-1:0] = ref_top1;
+        left_line[66*8-1:0] = ref_left1;
       end
       default: begin
-        main_line[68*8-1:0] = geo_vertical ? ref_top2 : ref_left2;
-        side_line = geo_vertical ? ref_left2[SIDE_LEN*8-1:0] : ref_top2[SIDE_LEN*8-1:0];
+        top_line[68*8-1:0] = ref_top2;
+        left_line[68*8-1:0] = ref_left2;
       end
     endcase
   end
 
+  assign main_line = geo_vertical ? top_line : left_line;
+  assign side_line = geo_vertical ? left_line[SIDE_LEN*8-1:0] : top_line[SIDE_LEN*8-1:0];
+
   // MAIN WINDOW
-  // Entry MAIN_PAD - 1 holds side sample 1 (left 0 of line 0) for the corner's smoothing.
+  // Entry MAIN_PAD - 1 holds side sample 1 (left 0 of line 0) for the corner's
+  // smoothing. A window that starts below the pad still has main positions when
+  // it is at most two entries low; those read the unshifted window moved up.
   localparam int MAIN_ENTRIES = MAIN_PAD + MAIN_LEN + 2;
 
   logic [MAIN_ENTRIES*8-1:0] main_padded;
+  logic signed [9:0]         main_start;
+  logic [6:0]                main_shift;
+  logic [1:0]                main_low;
   logic [10*8-1:0]           main_window;
 
-  assign main_padded = {16'd0, main_line, side_line[15:8], 72'd0};
+  assign main_padded = {16'd0, main_line, side_line[15:8], 40'd0};
+  assign main_start = 10'(geo_base) + 10'($signed({1'b0, geo_line == 2'd0 ? 3'd1 : geo_line == 2'd1 ? 3'd2 : 3'd4}))
+                    + 10'sd5;
+  assign main_shift = main_start[9] ? 7'd0 : main_start[6:0];
+  assign main_low = !main_start[9] ? 2'd0 : (main_start == -10'sd1) ? 2'd1 : 2'd2;
 
   ims_lane_shift #(
     .ENTRIES (MAIN_ENTRIES),
     .WIDTH   (8),
     .OUTS    (10),
-    .SHIFT_W (8)
+    .SHIFT_W (7)
   ) u_main_shift (
     .data  (main_padded),
-    .shift (geo_shift),
+    .shift (main_shift),
     .out   (main_window)
   );
 
+  logic [10*8-1:0] main_value;
+
+  always_comb begin
+    main_value = main_window;
+    for (int j = 2; j < 10; j++) begin
+      if (main_low == 2'd1) begin
+        main_value[8*j +: 8] = main_window[8*(j-1) +: 8];
+      end else if (main_low == 2'd2) begin
+        main_value[8*j +: 8] = main_window[8*(j-2) +: 8];
+      end
+    end
+  end
+
   // SIDE WINDOW
-  // For a wide negative angle the window ends one sample past the projection of
-  // position 0. For planar it starts at left sample 4by - 1.
-  localparam int SIDE_ENTRIES = SIDE_PAD + SIDE_LEN + 12;
+  localparam int SIDE_ENTRIES = SIDE_PAD + SIDE_LEN;
 
-  logic [15:0]  product;
-  logic [6:0]   side_top;
-  logic [8:0]   fraction;
-  logic [6:0]   side_shift;
   logic [SIDE_ENTRIES*8-1:0] side_padded;
-  logic [19*8-1:0]           side_window;
+  logic [23*8-1:0]           side_window;
 
-  assign product = 16'(geo_nmax[6:0]) * 16'(geo_inv) + 16'd256;
-  assign side_top = product[15:9];
-  assign fraction = product[8:0];
-  assign side_shift = geo_planar ? 7'({geo_by, 2'b00}) + 7'(SIDE_PAD) : side_top;
-  assign side_padded = {96'd0, side_line, 136'd0};
+  assign side_padded = {side_line, 160'd0};
 
   ims_lane_shift #(
     .ENTRIES (SIDE_ENTRIES),
     .WIDTH   (8),
-    .OUTS    (19),
-    .SHIFT_W (7)
+    .OUTS    (23),
+    .SHIFT_W (6)
   ) u_side_shift (
     .data  (side_padded),
-    .shift (side_shift),
+    .shift (geo_side_shift),
     .out   (side_window)
   );
 
-  logic [8*5-1:0] offset;
+  // PROJECTION OF A WIDE ANGLE
+  // Position w projects to q(n - w) = q(n) - floor(w invAngle / 512) - carry, with
+  // q(n) = (n invAngle + 256) >> 9 for n = -(K + d).
+  logic [15:0] product;
+  logic [6:0]  side_top;
+  logic [8:0]  fraction;
+  logic [6:0]  planar_start;
+  logic [2:0]  fine;
+
+  assign product = 16'(geo_nmax) * 16'(geo_inv) + 16'd256;
+  assign side_top = product[15:9];
+  assign fraction = product[8:0];
+  assign planar_start = {1'b0, geo_by, 2'b00} + 7'd8;
+  assign fine = geo_planar ? 3'(planar_start - 7'(geo_side_shift)) : 3'(side_top + 7'd3 - 7'(geo_side_shift));
+
+  logic [8*5-1:0] step;
+  logic [7:0]     carry;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      logic [13:0] step;
-      step = 14'(w) * 14'(geo_inv);
+      logic [13:0] span;
+      span = 14'(w) * 14'(geo_inv);
       if (geo_planar) begin
-        offset[5*w +: 5] = 5'(20 - w);
+        step[5*w +: 5] = (w >= 4) ? 5'(8 - w) : 5'd0;
+        carry[w] = 1'b0;
       end else begin
-        offset[5*w +: 5] = 5'(step[13:9]) + 5'(fraction < step[8:0]);
+        step[5*w +: 5] = span[13:9];
+        carry[w] = fraction < span[8:0];
       end
     end
   end
@@ -131,21 +174,18 @@ module ims_lane_window
   // NARROW ANGLES
   // Projections of |A| <= 8 fall on a few fixed side positions, so the triples are
   // gathered by n first and then shifted into place.
-  function automatic logic [6:0] narrow_position(input logic [2:0] code, input int n);
+  function automatic logic [6:0] narrow_position(input int code, input int n);
     int inv;
     case (code)
-      3'd0: inv = 2048;
-      3'd1: inv = 2731;
-      3'd2: inv = 4096;
-      3'd3: inv = 5461;
-      3'd4: inv = 8192;
+      0: inv = 2048;
+      1: inv = 2731;
+      2: inv = 4096;
+      3: inv = 5461;
+      4: inv = 8192;
       default: inv = 16384;
     endcase
     narrow_position = 7'((n * inv + 256) >>> 9);
   endfunction
-
-  localparam int NARROW_N = 15;
-  localparam int NARROW_TAPS = 6;
 
   function automatic int narrow_count(input int code);
     case (code)
@@ -158,6 +198,9 @@ module ims_lane_window
     endcase
   endfunction
 
+  localparam int NARROW_N = 15;
+  localparam int NARROW_TAPS = 6;
+
   logic [16*24-1:0]          narrow_reversed;
   logic [NARROW_TAPS*24-1:0] narrow_taps;
   logic [3:0]                narrow_shift;
@@ -167,7 +210,7 @@ module ims_lane_window
     for (int n = 1; n <= NARROW_N; n++) begin
       for (int code = 0; code < 6; code++) begin
         if (geo_narrow_code == 3'(code) && n <= narrow_count(code)) begin
-          narrow_reversed[24*(15-n) +: 24] = side_line[8*(narrow_position(3'(code), n) - 1) +: 24];
+          narrow_reversed[24*(15-n) +: 24] = side_line[8*(narrow_position(code, n) - 1) +: 24];
         end
       end
     end
@@ -196,7 +239,7 @@ module ims_lane_window
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       logic projected;
-      projected = (geo_wide || geo_narrow) && geo_nmax > $signed(9'(w));
+      projected = (geo_wide || geo_narrow) && geo_nmax > 7'(w);
       if (geo_planar) begin
         source[2*w +: 2] = (w >= 4) ? 2'd1 : 2'd0;
       end else if (projected) begin
@@ -254,15 +297,17 @@ module ims_lane_window
   end
 
   always_ff @(posedge clk) begin
-    win_main <= main_window;
+    win_main <= main_value;
     win_side <= side_window;
     win_narrow <= narrow_taps;
-    win_offset <= offset;
+    win_fine <= fine;
+    win_step <= step;
+    win_carry <= carry;
     win_source <= source;
     win_clamp <= clamp;
     win_end <= end_sample;
-    win_planar_top <= planar_top;
-    win_planar_left <= planar_left;
+    win_planar_top <= filter(planar_top);
+    win_planar_left <= filter(planar_left);
     win_dc <= dc;
   end
 

@@ -116,8 +116,8 @@ module ims_lanes
   logic [3:0]          geo_bx;
   logic [3:0]          geo_by;
   logic signed [8:0]   geo_base;
-  logic signed [8:0]   geo_nmax;
-  logic [7:0]          geo_shift;
+  logic [6:0]          geo_nmax;
+  logic [5:0]          geo_side_shift;
   logic [4*2-1:0]      geo_row_offset;
   logic [4*5-1:0]      geo_row_frac;
 
@@ -142,21 +142,23 @@ module ims_lanes
     .geo_by          (geo_by),
     .geo_base        (geo_base),
     .geo_nmax        (geo_nmax),
-    .geo_shift       (geo_shift),
+    .geo_side_shift  (geo_side_shift),
     .geo_row_offset  (geo_row_offset),
     .geo_row_frac    (geo_row_frac)
   );
 
   // REFERENCE VIEW
   logic [10*8-1:0]   win_main;
-  logic [19*8-1:0]   win_side;
+  logic [23*8-1:0]   win_side;
   logic [6*24-1:0]   win_narrow;
-  logic [8*5-1:0]    win_offset;
+  logic [2:0]        win_fine;
+  logic [8*5-1:0]    win_step;
+  logic [7:0]        win_carry;
   logic [8*2-1:0]    win_source;
   logic [7:0]        win_clamp;
   logic [7:0]        win_end;
-  logic [23:0]       win_planar_top;
-  logic [23:0]       win_planar_left;
+  logic [7:0]        win_planar_top;
+  logic [7:0]        win_planar_left;
   logic [7:0]        win_dc;
 
   ims_lane_window u_window (
@@ -172,7 +174,7 @@ module ims_lanes
     .geo_by          (geo_by),
     .geo_base        (geo_base),
     .geo_nmax        (geo_nmax),
-    .geo_shift       (geo_shift),
+    .geo_side_shift  (geo_side_shift),
     .ref_top0        (ref_top0),
     .ref_left0       (ref_left0),
     .ref_top1        (ref_top1),
@@ -183,7 +185,9 @@ module ims_lanes
     .win_main        (win_main),
     .win_side        (win_side),
     .win_narrow      (win_narrow),
-    .win_offset      (win_offset),
+    .win_fine        (win_fine),
+    .win_step        (win_step),
+    .win_carry       (win_carry),
     .win_source      (win_source),
     .win_clamp       (win_clamp),
     .win_end         (win_end),
@@ -196,45 +200,67 @@ module ims_lanes
   typedef struct packed {
     logic              planar;
     logic              dc;
-    logic [1:0]        size;
-    logic [3:0]        bx;
-    logic [3:0]        by;
     logic [4*2-1:0]    row_offset;
     logic [4*5-1:0]    row_frac;
   } shape_t;
 
-  shape_t shape_window;
-  shape_t shape_smooth;
+  shape_t     shape_window;
+  shape_t     shape_smooth;
   logic       smooth_window;
+  logic [1:0] size_window;
+  logic [3:0] bx_window;
+  logic [3:0] by_window;
   logic [7:0] dc_smooth;
 
   always_ff @(posedge clk) begin
-    shape_window <= '{geo_planar, geo_dc, geo_size, geo_bx, geo_by, geo_row_offset, geo_row_frac};
+    shape_window <= '{geo_planar, geo_dc, geo_row_offset, geo_row_frac};
     smooth_window <= geo_smooth;
+    size_window <= geo_size;
+    bx_window <= geo_bx;
+    by_window <= geo_by;
     shape_smooth <= shape_window;
     dc_smooth <= win_dc;
   end
 
   // SMOOTHING
   logic [8*8-1:0] sample;
-  logic [7:0]     planar_top;
-  logic [7:0]     planar_left;
 
   ims_lane_smooth u_smooth (
-    .clk             (clk),
-    .smooth          (smooth_window),
-    .win_main        (win_main),
-    .win_side        (win_side),
-    .win_narrow      (win_narrow),
-    .win_offset      (win_offset),
-    .win_source      (win_source),
-    .win_clamp       (win_clamp),
-    .win_end         (win_end),
-    .win_planar_top  (win_planar_top),
-    .win_planar_left (win_planar_left),
-    .sample          (sample),
-    .planar_top      (planar_top),
-    .planar_left     (planar_left)
+    .clk        (clk),
+    .smooth     (smooth_window),
+    .win_main   (win_main),
+    .win_side   (win_side),
+    .win_narrow (win_narrow),
+    .win_fine   (win_fine),
+    .win_step   (win_step),
+    .win_carry  (win_carry),
+    .win_source (win_source),
+    .win_clamp  (win_clamp),
+    .win_end    (win_end),
+    .sample     (sample)
+  );
+
+  // PLANAR TERMS
+  logic [4*15-1:0] column_base;
+  logic [4*15-1:0] row_base;
+  logic [4*12-1:0] column_step;
+  logic [4*12-1:0] row_step;
+
+  ims_lane_planar #(
+    .ROWS (ROWS)
+  ) u_planar (
+    .clk         (clk),
+    .size        (size_window),
+    .bx          (bx_window),
+    .by          (by_window),
+    .top_corner  (win_planar_top),
+    .left_corner (win_planar_left),
+    .load        (control[SMOOTH_STAGE].valid),
+    .sample      (sample),
+    .column_base (column_base),
+    .row_base    (row_base),
+    .column_step (column_step),
+    .row_step    (row_step)
   );
 
   // PREDICTION
@@ -249,16 +275,15 @@ module ims_lanes
     .clk         (clk),
     .load        (control[SMOOTH_STAGE].valid),
     .sample      (sample),
-    .planar_top  (planar_top),
-    .planar_left (planar_left),
     .planar      (shape_smooth.planar),
     .dc          (shape_smooth.dc),
     .dc_value    (dc_smooth),
-    .size        (shape_smooth.size),
-    .bx          (shape_smooth.bx),
-    .by          (shape_smooth.by),
     .row_offset  (shape_smooth.row_offset),
     .row_frac    (shape_smooth.row_frac),
+    .column_base (column_base),
+    .row_base    (row_base),
+    .column_step (column_step),
+    .row_step    (row_step),
     .half        (half),
     .pred        (pred)
   );
@@ -302,6 +327,7 @@ module ims_lanes
   ims_best6 u_best6 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .sum_slot      (control[STAGES-2].slot),
     .block_valid   (control[STAGES-1].valid),
     .block_first   (control[STAGES-1].first),
     .block_last    (control[STAGES-1].last),

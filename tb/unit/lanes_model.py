@@ -257,6 +257,21 @@ def view_word(view, line, name):
     return value
 
 
+def exhaustive_plan(lanes):
+    """(size, candidates) of CUs that put every mode on every size and line."""
+    slots = lanes // 2
+    plan = []
+    for size in (8, 16, 32, 64):
+        for line in ((0,) if size == 64 else (0, 1, 2)):
+            modes = list(range(67)) if line == 0 else list(range(1, 67))
+            for first in range(0, len(modes), slots):
+                group = modes[first:first + slots]
+                spare = [mode for mode in modes if mode not in group]
+                group += spare[:slots - len(group)]
+                plan.append((size, [(mode, line) for mode in group]))
+    return plan
+
+
 def generate(args):
     rng = random.Random(args.seed)
     lanes = args.lanes or read_lanes(args.pkg)
@@ -269,16 +284,23 @@ def generate(args):
     listing = []
     coverage = {}
     sizes = [8, 16, 32, 64]
-    for cu in range(args.cus):
-        size = rng.choices(sizes, weights=[5, 4, 2, 1])[0]
-        if args.max_size:
-            size = min(size, args.max_size)
+    plan = exhaustive_plan(lanes) if args.exhaustive else [None] * args.cus
+    for cu, planned in enumerate(plan):
+        if planned:
+            size, picks = planned
+        else:
+            size = rng.choices(sizes, weights=[5, 4, 2, 1])[0]
+            if args.max_size:
+                size = min(size, args.max_size)
         style = rng.choices(['random', 'flat', 'ramp'], weights=[6, 1, 2])[0]
+        if planned:
+            style = 'random'
         view = random_view(rng, style)
         view['dc'] = [line_dc(view, size, line) if line == 0 or size < 64
                       else rng.randrange(256) for line in range(3)]
         views.append(view)
-        picks = candidates(rng, size, lanes)
+        if not planned:
+            picks = candidates(rng, size, lanes)
         order = issue_order(rng, size, lanes, picks)
         totals = [0] * len(picks)
         for n, (j, bx, by) in enumerate(order):
@@ -382,6 +404,8 @@ def main():
         'ims_pkg.sv'))
     parser.add_argument('--gap', type=float, default=0.05)
     parser.add_argument('--max-size', type=int, choices=[8, 16, 32, 64])
+    parser.add_argument('--exhaustive', action='store_true',
+                        help='every mode on every size, line and block')
     generate(parser.parse_args())
 
 

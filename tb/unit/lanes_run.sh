@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Lint, build and run the ims_lanes unit testbench for LANES 16 and 8.
+# Lint, build and run the ims_lanes unit testbench for LANES 16 and 8: one run
+# that puts every mode on every size, line and block, then random runs.
 # Usage: tb/unit/lanes_run.sh [seed ...]
 set -euo pipefail
 
@@ -10,7 +11,7 @@ if [ ${#seeds[@]} -eq 0 ]; then
   seeds=(1 2 3)
 fi
 
-rtl=(ims_lane_shift.sv ims_lane_geometry.sv ims_lane_window.sv ims_lane_smooth.sv
+rtl=(ims_lane_shift.sv ims_lane_geometry.sv ims_lane_window.sv ims_lane_smooth.sv ims_lane_planar.sv
      ims_lane_interp.sv ims_satd.sv ims_best6.sv ims_lanes.sv)
 
 mkdir -p "$out"
@@ -34,9 +35,13 @@ for lanes in 16 8; do
     "${files[@]}" "$root/tb/unit/ims_lanes_tb.sv" > "$work/build.log" 2>&1 \
     || { echo "lanes_run: LANES $lanes build failed, see $work/build.log"; exit 1; }
 
-  for seed in "${seeds[@]}"; do
+  for seed in exhaustive "${seeds[@]}"; do
     vectors=$work/seed$seed
-    python3 "$root/tb/unit/lanes_model.py" --out "$vectors" --seed "$seed" --lanes "$lanes"
+    if [ "$seed" = exhaustive ]; then
+      python3 "$root/tb/unit/lanes_model.py" --out "$vectors" --seed 100 --lanes "$lanes" --exhaustive
+    else
+      python3 "$root/tb/unit/lanes_model.py" --out "$vectors" --seed "$seed" --lanes "$lanes"
+    fi
     if timeout 1800 "$work/obj/sim" +dir="$vectors" > "$vectors/sim.log" 2>&1 \
        && grep -q "ims_lanes_tb: PASS" "$vectors/sim.log"; then
       grep "ims_lanes_tb:" "$vectors/sim.log"
