@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Checks a unit run of the top against the specification's rules.
-
-The partition stand-in logs every descriptor, reference word and MPM list that
-partition 0 receives, and the testbench logs the CU list words. This script
-rebuilds the pictures from the case folder, works out the CU order,
-availability figures, top-sourced reference blocks, MPM lists and list words
-on its own, and compares. Rankings are those of the stand-in (entry_cost and
-entry_mode below mirror it).
-"""
-
 import argparse
 import sys
 
@@ -228,7 +218,8 @@ def mpm_list(a_mode, b_mode):
     return [1, 50, 18, 46, 54]
 
 
-# STAND-IN RANKINGS
+# PARTITION MODEL RANKINGS
+# These mirror entry_cost and the mode and line formulas of ims_top_part_model.sv.
 
 def entry_cost(n, part, r):
     cost = 100 + (n * 37) % 900 + 6 * r + (n + 3 * part + r) % 4

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds the top's unit testbench with the partition and ring models and checks each case run.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=build/top/unit
