@@ -4,14 +4,32 @@
     "rtl/ims_pkg.sv",
     "rtl/ims_clock_gate.sv",
     "rtl/ims_sram_256x128.sv",
+    "rtl/ims_lane_geometry.sv",
+    "rtl/ims_lane_shift.sv",
+    "rtl/ims_lane_window.sv",
+    "rtl/ims_lane_smooth.sv",
+    "rtl/ims_lane_interp.sv",
+    "rtl/ims_lane_planar.sv",
+    "rtl/ims_satd.sv",
+    "rtl/ims_best6.sv",
     "rtl/ims_lanes.sv",
+    "rtl/ims_refstore.sv",
+    "rtl/ims_seq.sv",
     "rtl/ims_part.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9469, "target_ns": 0.9469}
+    {
+      "port": "clk",
+      "period_ns": 0.9469,
+      "target_ns": 0.9469
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ims_tb",
     "files": [
@@ -32,8 +50,12 @@
       "rtl/ims.sv",
       "tb/ims_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_part0",
     "seconds": 30,
     "plusargs": [
@@ -45,9 +67,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ims_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ims_part/config.mk", "sdc": ["flow/ims_part/ims_part_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ims_part/config.mk",
+    "sdc": [
+      "flow/ims_part/ims_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
