@@ -546,7 +546,7 @@ spine's stages in the floorplan chapter.
      - available above-right and below-left samples, in units of 8
    * - ``cu_ref_count``
      - in
-     - 6
+     - 7
      - reference words the top will send for this CU
    * - ``mpm_valid``
      - in
@@ -605,6 +605,5 @@ short:
   the fill bus have no ready, so each receiver takes every word it is sent.
 
 The 64x64 CU of quadrant 0 in a CTU away from the picture's edges has 65
-top-sourced reference words (33 above, 32 left), while
-``cu_ref_count`` is 6 bits wide and counts to 63 only. The port needs a
-seventh bit.
+top-sourced reference words (33 above, 32 left), so ``cu_ref_count`` is 7 bits
+wide.

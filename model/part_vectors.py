@@ -14,7 +14,7 @@ BLOCK = 4
 QUADRANT = 64
 TAG = 0xA                      # leading digit of every record, so that a short file is caught
 MODE_BITS = 7
-REF_COUNT_PORT = 63            # largest count that the 6-bit cu_ref_count can carry
+REF_COUNT_PORT = 127           # largest count that the 7-bit cu_ref_count can carry
 NO_SLOT = 0xF                  # expected rank entry without a candidate
 
 # RECORD LAYOUTS
@@ -250,7 +250,7 @@ def main():
           f"{len(vectors['ref_words'])} reference words")
     for number, result, count in vectors["overflow"]:
         print(f"note: CU {number} ({result.x0}, {result.y0}) {result.size}x{result.size} "
-              f"needs {count} reference words, more than cu_ref_count's 6 bits carry")
+              f"needs {count} reference words, more than cu_ref_count's 7 bits carry")
 
 
 if __name__ == "__main__":

@@ -189,9 +189,7 @@ module ims
   logic        disp_above_avail;
   logic [3:0]  disp_ar_count;
   logic [3:0]  disp_bl_count;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [6:0]  disp_ref_count;          // 65 goes out as 1, see below
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]  disp_ref_count;
   logic        disp_first_pic;
   logic        disp_last_q;
   logic        disp_last_ctu;
@@ -383,7 +381,7 @@ module ims
   logic                cu_above_avail_s;
   logic [3:0]          cu_ar_count_s;
   logic [3:0]          cu_bl_count_s;
-  logic [5:0]          cu_ref_count_s;
+  logic [6:0]          cu_ref_count_s;
   logic                mpm_valid_s;
   logic [4*MODE_W-1:0] mpm_modes_s;
 
@@ -410,8 +408,7 @@ module ims
     cu_above_avail_s <= disp_above_avail;
     cu_ar_count_s    <= disp_ar_count;
     cu_bl_count_s    <= disp_bl_count;
-    // A 64x64 CU can need 65 words, which the partition reads from a count of 1
-    cu_ref_count_s   <= disp_ref_count[5:0];
+    cu_ref_count_s   <= disp_ref_count;
     mpm_modes_s      <= mpm_modes_d;
   end
 

@@ -25,7 +25,7 @@ module ims_part
   input  logic                        cu_above_avail,
   input  logic [3:0]                  cu_ar_count,      // available above-right samples / 8
   input  logic [3:0]                  cu_bl_count,      // available below-left samples / 8
-  input  logic [5:0]                  cu_ref_count,     // reference words the top will send
+  input  logic [6:0]                  cu_ref_count,     // reference words the top will send
 
   // MPM LIST
   input  logic                        mpm_valid,
@@ -60,7 +60,7 @@ module ims_part
   logic [1:0]          cu_size_q;
   logic                cu_bank_q, cu_far_q, cu_left_avail_q, cu_above_avail_q;
   logic [3:0]          cu_ar_count_q, cu_bl_count_q;
-  logic [5:0]          cu_ref_count_q;
+  logic [6:0]          cu_ref_count_q;
   logic                mpm_valid_q;
   logic [4*MODE_W-1:0] mpm_modes_q;
 

@@ -17,7 +17,7 @@ module ims_refstore
   input  logic               desc_above,
   input  logic [3:0]         desc_ar,
   input  logic [3:0]         desc_bl,
-  input  logic [5:0]         desc_ref_count,
+  input  logic [6:0]         desc_ref_count,
   output logic               free_next,        // the back half takes a descriptor in the next cycle
 
   // REFERENCE WORDS FROM THE TOP
@@ -101,8 +101,7 @@ module ims_refstore
     d_side_end = (d_left_end < 6'(d_side_edge)) ? d_left_end[4:0] : d_side_edge;
     d_side_read = desc_left && desc_x != 3'd0;
 
-    // A 64x64 CU never has exactly one top-sourced word, so a count of 1 stands for 65.
-    d_words = (desc_size == 2'd3 && desc_ref_count == 6'd1) ? 7'd65 : {1'b0, desc_ref_count};
+    d_words = desc_ref_count;
   end
 
   always_ff @(posedge clk) begin

@@ -33,7 +33,7 @@ module ims_part_model_tb;
   logic                        cu_bank = 1'b0, cu_far = 1'b0;
   logic                        cu_left_avail = 1'b0, cu_above_avail = 1'b0;
   logic [3:0]                  cu_ar_count = '0, cu_bl_count = '0;
-  logic [5:0]                  cu_ref_count = '0;
+  logic [6:0]                  cu_ref_count = '0;
   logic                        mpm_valid = 1'b0;
   logic [4*MODE_W-1:0]         mpm_modes = '0;
   logic                        rank_valid, rank_first;
@@ -294,7 +294,7 @@ module ims_part_model_tb;
     cu_above_avail <= value[92];
     cu_ar_count <= value[91:88];
     cu_bl_count <= value[87:84];
-    cu_ref_count <= value[81:76];
+    cu_ref_count <= value[82:76];
   endtask
 
   // One block samples the ports and drives them, so the rank count that gates
@@ -378,9 +378,9 @@ module ims_part_model_tb;
         ref_next = c_ref_first(cu_next);
         ref_left = c_ref_count(cu_next);
         gap_left = 0;
-        if (ref_left > 63) begin
-          $display("PORT cu_ref_count is 6 bits: %s needs %0d reference words, driven as %0d",
-                   cu_text(cu_next), ref_left, ref_left % 64);
+        if (ref_left > 127) begin
+          $display("PORT cu_ref_count is 7 bits: %s needs %0d reference words, driven as %0d",
+                   cu_text(cu_next), ref_left, ref_left % 128);
           overflow_cus++;
         end
         cu_next++;
@@ -604,7 +604,7 @@ module ims_part_model_tb;
       end
     end
     if (overflow_cus != 0) begin
-      $display("PORT %0d CUs needed more than 63 reference words, cu_ref_count carried the count modulo 64", overflow_cus);
+      $display("PORT %0d CUs needed more than 127 reference words, cu_ref_count carried the count modulo 128", overflow_cus);
     end
     if (protocol_errors != 0) $display("PROTOCOL %0d errors at the rank port", protocol_errors);
 

@@ -21,7 +21,7 @@ module ims_part
   input  logic                        cu_above_avail,
   input  logic [3:0]                  cu_ar_count,
   input  logic [3:0]                  cu_bl_count,
-  input  logic [5:0]                  cu_ref_count,
+  input  logic [6:0]                  cu_ref_count,
   input  logic                        mpm_valid,
   input  logic [4*MODE_W-1:0]         mpm_modes,
   output logic                        rank_valid,
@@ -50,7 +50,7 @@ module ims_part
 
   // input registers
   logic fv, fr, fb; logic [7:0] fa; logic [127:0] fd;
-  logic cv; logic [3:0] cx, cy; logic [1:0] cs; logic cb, cf, cl, ca; logic [3:0] car, cbl; logic [5:0] crc;
+  logic cv; logic [3:0] cx, cy; logic [1:0] cs; logic cb, cf, cl, ca; logic [3:0] car, cbl; logic [6:0] crc;
   logic mv; logic [4*MODE_W-1:0] mm;
   always_ff @(posedge clk) begin
     fv <= rst_n && fill_valid; fr <= fill_ref; fb <= fill_bank; fa <= fill_addr; fd <= fill_data;
@@ -111,7 +111,7 @@ module ims_part
         end
         slot_valid <= 1;
         slot.n <= n_desc; slot.x <= cx; slot.y <= cy; slot.size <= cs; slot.bank <= cb; slot.far <= cf;
-        slot.need <= (cs == 2'd3 && crc == 6'd1) ? 65 : int'(crc); slot.got <= 0; slot.ready_at <= cycle + prep;
+        slot.need <= int'(crc); slot.got <= 0; slot.ready_at <= cycle + prep;
         n_desc <= n_desc + 1;
         bank_users[cb] <= bank_users[cb] + 1;
         if (log_fd != 0) $fwrite(log_fd, "D %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d\n",
