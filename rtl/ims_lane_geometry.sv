@@ -170,9 +170,9 @@ module ims_lane_geometry
   end
 
   // SIDE WINDOW START
-  // A wide angle projects window position 0 to about Y - (4bx + d) invAngle / 512.
-  // The window starts three samples lower than floor(Y - (4bx + d) invAngle / 512)
-  // minus 18, which leaves the exact projection to the next stage.
+  // A wide angle projects window position 0 close to Y - (4bx + d) invAngle / 512,
+  // which needs no row product. The window is placed from that estimate, and the
+  // exact projection, at most four samples above it, picks from the window later.
   logic signed [18:0] side_estimate;
   logic signed [9:0]  side_start;
   logic [5:0]         side_shift;
