@@ -2,7 +2,7 @@
 package ims_pkg;
 
   // SIZING
-  localparam int LANES = 16;                  // prediction lanes a partition
+  localparam int LANES = 8;                   // prediction lanes a partition
   localparam int SLOTS = 2 * LANES;           // candidate slots a CU
   localparam int PART_SLOTS = SLOTS / 4;      // slots a partition
   localparam int FAR_SLOTS = SLOTS / 4;       // far-line slots a CU
