@@ -57,7 +57,7 @@ $(PART)/floorplan.done: $(PART)/synth.done flow/common/scan_swap.tcl $(wildcard 
 	$(call orfs,ims_part,floorplan,$(PART_VERILOG))
 	touch $@
 
-$(PART)/place.done: $(PART)/floorplan.done
+$(PART)/place.done: $(PART)/floorplan.done flow/common/connect.tcl flow/common/post_place.tcl
 	$(call orfs,ims_part,clean_place,$(PART_VERILOG))
 	$(call orfs,ims_part,place,$(PART_VERILOG))
 	ln -sf $(PART_RESULTS)/3_place.odb $(PART)/placed.odb
@@ -114,7 +114,7 @@ $(TOP)/floorplan.done: $(TOP)/synth.done flow/common/scan_swap.tcl $(wildcard fl
 	$(call orfs,ims,floorplan,$(TOP_VERILOG))
 	touch $@
 
-$(TOP)/place.done: $(TOP)/floorplan.done
+$(TOP)/place.done: $(TOP)/floorplan.done flow/common/connect.tcl flow/common/post_place.tcl
 	$(call orfs,ims,clean_place,$(TOP_VERILOG))
 	$(call orfs,ims,place,$(TOP_VERILOG))
 	ln -sf $(TOP_RESULTS)/3_place.odb $(TOP)/placed.odb

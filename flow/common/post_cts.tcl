@@ -16,3 +16,4 @@ set_dont_use $::ims_hold_cells
 
 detailed_placement
 check_placement -verbose
+global_connect

@@ -56,6 +56,11 @@ export REMOVE_ABC_BUFFERS = 1
 export PDN_TCL = $(IMS_FLOW_DIR)/ims_part/pdn.tcl
 
 # PLACEMENT
+# Cells that placement adds are joined to the supplies after each step.
+export POST_GLOBAL_PLACE_TCL = $(IMS_FLOW_DIR)/common/connect.tcl
+export POST_RESIZE_TCL = $(IMS_FLOW_DIR)/common/connect.tcl
+# After detailed placement, setup is repaired as well.
+export POST_DETAIL_PLACE_TCL = $(IMS_FLOW_DIR)/common/post_place.tcl
 export PLACE_DENSITY = 0.60
 
 # CLOCK TREE

@@ -234,6 +234,8 @@ def main():
     for name, value, reason in MARGINS:
         lines.append(f"# {reason[0].upper() + reason[1:]}")
         lines.append(f"export {name} = {value}")
+    lines.append("# ORFS drops SETUP_SLACK_MARGIN in the placement stage, where our own repair reads this copy")
+    lines.append("export IMS_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)")
     lines.append("")
     (out / "setup.mk").write_text("\n".join(lines))
 

@@ -1,0 +1,286 @@
+Floorplan and physical flow
+===========================
+
+The search unit is built in two levels on ASAP7 with OpenROAD-flow-scripts.
+The partition ``ims_part`` is hardened once and placed four times in the top
+``ims`` as a macro, with the south row as drawn (R0) and the north row mirrored
+(MX). Both levels run the stock flow stages with our own hooks for the
+floorplan, the supply grid, the scan swap and the repair after the clock tree.
+Timing closes at the slow corner (SS, 0.63 V, 100 C) at 946.9 ps.
+
+Partition
+---------
+
+The partition is a rectangle near 1.41:1. Its two ``fakeram_256x128``
+stand at the west end, flush with the south and west edges of the core, pin
+edge to pin edge around a channel of 10 um. The outer one is mirrored (MY), so
+both pin columns face the channel, where their drivers and the hold buffers of
+their inputs sit. The datapath routes over the outer SRAM on M5 and M6, which
+the SRAMs leave free (they block M1 to M4).
+
+Every signal pin is on the north edge, from its west end, on M5 at a pitch of
+0.192 um (four tracks). The 243 pins take 47 um. They are grouped by
+interface, each bus from bit 0:
+
+.. list-table:: Partition pin order, west to east
+   :header-rows: 1
+
+   * - group
+     - ports
+   * - clock and reset
+     - ``clk``, ``rst_n``, ``part_id``
+   * - fill bus
+     - ``fill_valid``, ``fill_ref``, ``fill_bank``, ``fill_addr``, ``fill_data``
+   * - dispatch
+     - ``cu_*``
+   * - MPM list
+     - ``mpm_valid``, ``mpm_modes``
+   * - rank return
+     - ``rank_*``, ``stat_far_wait``
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+Rows stop 2 um short of each SRAM (``MACRO_ROWS_HALO_X/Y``), which is the
+keep-out around them. Taps stand every 25 um in each row, as the platform's
+tap script places them.
+
+Top
+---
+
+The top is a landscape rectangle near 1.5:1. A strip along the west edge
+holds the west-edge pins, the four top SRAMs in one column (the two
+``fakeram_256x64`` banks of the reconstructed row, the edge store and the
+``fakeram7_64x28`` mode map), ingest, the reconstructed row and edge-store
+logic, the ring and the list FIFO. East of it the partitions stand in two rows:
+
+.. list-table:: Partition places
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+   * - ``u_part0``
+     - south-west
+     - R0
+   * - ``u_part1``
+     - south-east
+     - R0
+   * - ``u_part2``
+     - north-west
+     - MX
+   * - ``u_part3``
+     - north-east
+     - MX
+
+So every partition's pin edge faces the spine between the rows, with its pins
+at the west end. The spine and the gap between the columns are 12 um wide.
+The spine carries the fill bus (about 140 wires), dispatch (about 50) and the
+four rank returns (about 35 each), and holds the distribution logic, dispatch,
+the fill pipeline and the merge next to the two pin clusters. The SRAM column
+is centred on the spine, mirrored so that its pins face east, 2.16 um from the
+core's west edge to leave room for the pin escapes behind it.
+
+The west-edge pins run north to south: luma, ``clk`` and ``rst_n``, recon,
+list, each bus from bit 0, spread evenly on M4. The ring and scan pins stand on
+the south edge under the strip, on M5. Rows stop 1 um short of every
+partition and SRAM.
+
+Clocks and modes
+----------------
+
+Both levels have two modes, each with its own SDC, all in ps and fF.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - port budgets
+   * - func
+     - ``clk`` 946.9 ps, ``ring_clk`` 10 ns
+     - 0
+     - the customer's, below
+   * - shift
+     - every clock 10 ns
+     - 1
+     - 4 ns against the port's clock
+
+Uncertainty is 28 ps for setup and 8 ps for hold, and derates are 5% early
+and late on cells and nets. The fakeram views are typical only and take 10% on
+their cells. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+10 fF. Port delays count from the mean clock arrival at the port registers
+(``at_mean_arrival``), so the flow reads the SDC again once the tree is built.
+
+.. list-table:: Top port budgets in func, against ``clk``
+   :header-rows: 1
+
+   * - ports
+     - outside delay (ps)
+   * - ``luma_*`` inputs, ``list_ready``, ``scan_en``, ``scan_in``
+     - 426
+   * - ``recon_*`` inputs
+     - 379
+   * - every functional output and ``scan_out``
+     - 473
+   * - ring ports, against ``ring_clk``
+     - 4000
+
+The exceptions are few. Each reset is asynchronous at its pin and enters a
+two-flop synchronizer, so it is bounded by one period of its clock with
+``set_max_delay -ignore_clock_latency`` and has no hold check. The settings and
+status handshakes between ``clk`` and ``ring_clk`` are bounded the same way,
+by one ``clk`` period in func and one shift period in shift. The flow leaves
+``scan_en`` free in its SDC, so that the shift paths get their hold repair;
+sign-off holds it by case analysis in each mode.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered at both ends, and the top registers each
+one in the spine beside its pin cluster. The longest wire from a spine
+register to a partition pin is the length of the cluster plus the width of the
+spine, about 60 um, which takes two ``BUFx4`` stages. At SS in LVT, timed with
+OpenSTA from the kit's Liberty with 40 um of wire on each stage:
+
+.. list-table:: Top side of a partition port at SS
+   :header-rows: 1
+
+   * - item
+     - input (ps)
+     - output (ps)
+   * - ``SDFHx2`` clock to QN, 7.5 fF
+     - 81
+     -
+   * - two ``BUFx4`` stages with their wire
+     - 89
+     - 89
+   * - ``SDFHx1`` setup
+     -
+     - 36
+   * - register skew to the partition's mean arrival
+     - 30
+     - 30
+   * - placement and detour margin
+     - 100
+     - 145
+   * - outside delay in the partition's SDC
+     - 300
+     - 300
+
+The skew allowance is sign-off's limit for registers on port paths with
+macros on ASAP7 (30 ps). The partition keeps 946.9 - 28 - 300 = 619 ps for
+its own side of every port, where it needs a buffer and a setup time, so
+the margin sits on both sides. The hold budget is 0 ps outside, so the
+partition repairs hold as if the top's register sat at its pin. The entries
+are in the partition's own configuration (``[[timing.port]]``).
+
+Layers
+------
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - level
+     - signals
+     - clock
+     - pins
+     - supply
+   * - ``ims_part``
+     - M2 to M6
+     - M4 to M6
+     - M5, north edge
+     - M1, M2 rails, M5 and M6 straps, pins on M6
+   * - ``ims``
+     - M2 to M7
+     - M4 to M7
+     - M4 west, M5 south
+     - M1 to M7 as below, M8 and M9 straps, pins on M9
+
+Before routing, wires are estimated with the mean of the platform's own
+per-layer RC on M2 to M5 for signals and with M5 for clocks; the platform's
+single clock estimate is 2.7 times M5's resistance.
+
+Power
+-----
+
+In the partition the rails on M1 and M2 meet M5 straps at 2.16 um and M6 straps
+at 4.32 um, and the M6 straps are the partition's supply pins. The M5 straps
+run over the SRAMs and land on their M4 supply strips. The budget for static
+drop inside a partition is 0.5%, with 4 mW in each ``fakeram_256x128``.
+
+The top adds M7 straps (0.544 um at 10.8 um) that cross the partitions and
+join their M6 pins, and M8 and M9 straps (1.6 um at 21.6 um) from the M9 supply
+pins. Vias from M6 to M7 have a cut pitch of 0.078 um and from M8 to M9 of
+0.114 um, since pdngen's default arrays break the via spacing rules there.
+The platform gives M8 and M9 no resistance, so the set-up takes it from the
+extraction rules. The top's budget is 2.5%, with 3 mW in each
+``fakeram_256x64`` and 1 mW in the mode map.
+
+Sizes
+-----
+
+Each core is sized from its scan netlist, that is the synthesized netlist with
+every flop counted as its scan twin, grown by 15% for repair and the clock
+tree. Utilization counts cells, taps and SRAMs over the core; at the top the
+partitions' footprints are left out of the core, the channels kept in. The
+targets are 48% in a partition and 52% in the top.
+
+The partition's core follows from its cell area at 1.41:1. The top's core
+follows from the partitions: its height is two partitions and the spine, its
+width the strip, two partitions and the gap. The strip is 25 um unless the
+top's cells need more room at 52%, in which case it widens.
+
+.. list-table:: Sizes from the scan netlists
+   :header-rows: 1
+
+   * - level
+     - scan cells (um2)
+     - SRAMs (um2)
+     - core (um)
+     - die (um)
+   * - ``ims_part``, LANES 16
+     - 9,051
+     - 2,809
+     - 196.94 x 139.86
+     - 199.10 x 142.02
+
+Flow
+----
+
+``make setup`` runs ``flow/setup/generate.py``, which reads the installed
+platform and writes into ``build/setup``:
+
+* the dont-use list: the platform's own (``*x1p*``, ``*xp*``, ``SDF*``,
+  ``ICG*``) and the flops without a scan twin (``DFFHQx4``, ``DFFLQx4``,
+  ``DFFASRHQNx1``), each pattern checked against the Liberty files,
+* the clock buffers (``BUFx4``, ``BUFx8``, ``BUFx12`` of the first Vt),
+* the delay cells ``HB1xp67`` to ``HB4xp67``, freed for hold repair only,
+* each plain flop's scan twin, with the pins checked in the Liberty files,
+* the layer limits of each level,
+* per-layer RC from the platform's ``setRC.tcl``, with M8 and M9 from
+  ``rcx_patterns.rules``, and the wire estimates,
+* the stage margins: 10 ps setup, 15 ps hold, 20% slew and capacitance.
+
+The Makefile wraps ORFS per level and stage (``ims_part-synth``,
+``-floorplan``, ``-place``, ``-cts``, ``-route``, ``-final``, and the same for
+``ims``). Each stage saves its database under ``build/LEVEL`` and runs again
+when its inputs or our hooks change. Synthesis bars the scan flops; later
+stages may resize them. ``make ims_part-abstract`` writes the partition's LEF
+and its Liberty at the slow, typical and fast corners, each in a session of its
+own and without the port driver, which ``write_timing_model`` would count into
+every arc.
+
+Plain flops are swapped for their scan twins at the floorplan
+(``flow/common/scan_swap.tcl``), so that placement and timing see scan flops.
+``DFFHQNx1`` becomes ``SDFHx1`` and so on. Their QN is the inverse of D, as
+before, and the inverse of SI in shift, so a stitched chain inverts at every
+stage. Until the chains are stitched, each SI is tied to its own QN.
+
+``make ci-flow`` runs the partition through global placement and then
+``scripts/flow_check.tcl``, which fails on an unconstrained endpoint, a
+constraint that matches nothing, a macro that is not fixed inside the core or
+overlaps another, and a supply pin off its net. ``make check-floorplan`` holds
+both placed databases to this note: utilization, keep-outs, macro places and
+orientations, pin sides and order, routing and supply layers, and every flop a
+scan flop. ``make early`` runs sign-off's early checks at both levels.

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run, newest last. Slacks are at the slow corner for setup and the
+worse of both corners for hold, in the func mode as sign-off reads it, from
+``scripts/flow_report.tcl``. Overflow is global placement's routing overflow
+estimate. Area is the standard cells' (taps left out), then the core's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+   * - r01
+     - ims_part stand-in
+     - placement
+     - -341.7
+     - -248,029
+     - -0.6
+     - not kept
+     - not routed
+     - 6,477 / 18,771
+     - 881a9f8
+   * - r02
+     - ims_part, LANES 16 and 8
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,079 and 10,616 with SRAMs
+     - 1651f1d
+   * - r03
+     - ims_part, LANES 16
+     - placement
+     - -157.0
+     - -23,742
+     - -0.4
+     - 0.195
+     - not routed
+     - 9,339 / 27,544
+     - 1651f1d
