@@ -88,7 +88,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "ims_part"
   ],
   "platform": "asap7",
   "flow": {
