@@ -249,11 +249,11 @@ module ims_mpm
       wr_mode <= ev_mode;
       wr_i    <= 2'd0;
       wr_j    <= 2'd0;
-      if (prev_ranked ? (head_size == 2'd0) : (prev_size == 2'd0)) begin
-        if (prev_ranked) begin
-          shadow[{head_y[0], head_x[0]} * MODE_W +: MODE_W] <= ev_mode;
-        end else begin
-          shadow[{prev_y[0], prev_x[0]} * MODE_W +: MODE_W] <= ev_mode;
+      // One constant select a unit, since a computed part-select is read differently by Yosys
+      for (int unit = 0; unit < 4; unit++) begin
+        if (prev_ranked ? (head_size == 2'd0 && {head_y[0], head_x[0]} == 2'(unit))
+                        : (prev_size == 2'd0 && {prev_y[0], prev_x[0]} == 2'(unit))) begin
+          shadow[unit*MODE_W +: MODE_W] <= ev_mode;
         end
       end
     end else if (wr_go) begin
