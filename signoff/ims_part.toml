@@ -36,6 +36,15 @@ load_ff = 10.0
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# The top's memories, which the partition's bench simulates around it
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
