@@ -529,8 +529,13 @@ module ims_refstore
   // DC SUMS
   // Only available blocks of the main parts arrive as normal writes, and an
   // unavailable main part is added as S copies of its fill value at the copy.
+  // A memory word arrives late in its cycle, so the block sums are registered
+  // and added one cycle after the write. The last addition still lands before
+  // the copy, which comes at least two cycles after the last write.
   logic       main_block;
   logic [9:0] block_sum [3];
+  logic       block_added;                     // block_held goes into the sums
+  logic [9:0] block_held [3];
 
   always_comb begin
     main_block = port_side ? port_index < 6'(2 << b_size) : (port_index != 6'd0 && port_index <= 6'(2 << b_size));
@@ -542,18 +547,30 @@ module ims_refstore
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_added <= 1'b0;
+    end else begin
+      block_added <= port_normal && main_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_held <= block_sum;
+  end
+
   logic sum_clk;
 
   ims_clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (accept || (port_normal && main_block)),
+    .enable    (accept || block_added),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
     for (int line = 0; line < 3; line++) begin
-      dc_sum[line] <= accept ? 16'd0 : dc_sum[line] + 16'(block_sum[line]);
+      dc_sum[line] <= accept ? 16'd0 : dc_sum[line] + 16'(block_held[line]);
     end
   end
 
@@ -643,5 +660,8 @@ module ims_refstore
 
   a_word_expected: assert property (@(posedge clk) disable iff (!rst_n)
     !word_valid || state == FILL);
+
+  a_sum_settled: assert property (@(posedge clk) disable iff (!rst_n)
+    !(block_added && (accept || copy_en)));
 
 endmodule
