@@ -42,72 +42,100 @@ module ims_satd #(
     row_q <= row_value;
   end
 
-  // Two rows a cycle: the first pair waits here for the second.
-  logic [4*44-1:0] rows;
+  // COLUMN TRANSFORM AND MAGNITUDE
+  // The last butterfly of a column gives s + h and s - h, and |s + h| + |s - h| is
+  // 2 max(|s|, |h|). Each column adds two maxima, one for the sums and one for the
+  // differences of rows 0, 1 (s) and rows 2, 3 (h), so the block sum has eight
+  // terms and needs no halving.
+  function automatic logic [10:0] magnitude(input logic signed [11:0] value);
+    return value[11] ? 11'(-value) : value[10:0];
+  endfunction
+
+  // max(|s|, |a + b|) from |s| and the two parts of h. The comparisons are formed
+  // from a and b directly, beside h itself, to keep one adder on the path.
+  function automatic logic [10:0] larger(input logic [10:0] known, input logic signed [10:0] a,
+                                         input logic signed [10:0] b);
+    logic signed [11:0] high;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [12:0] below;                     // |s| - h, only its sign is read
+    logic signed [12:0] above;                     // |s| + h
+    /* verilator lint_on UNUSEDSIGNAL */
+    high = 12'(a) + 12'(b);
+    below = $signed({2'b00, known}) - 13'(a) - 13'(b);
+    above = $signed({2'b00, known}) + 13'(a) + 13'(b);
+    if (!high[11]) begin
+      return below[12] ? high[10:0] : known;
+    end else begin
+      return above[12] ? 11'(-high) : known;
+    end
+  endfunction
+
+  // Magnitudes of the row 0 and 1 terms of each column: sums in bits 0 to 43, differences above
+  logic [8*11-1:0] lead;
+  logic [2*44-1:0] high_rows;                      // rows 2 and 3
 
   generate
     if (ROWS == 4) begin : g_full
-      assign rows = row_q;
+      always_comb begin
+        for (int c = 0; c < 4; c++) begin
+          logic signed [10:0] v0, v1;
+          v0 = $signed(row_q[11*c +: 11]);
+          v1 = $signed(row_q[44 + 11*c +: 11]);
+          lead[11*c +: 11] = magnitude(12'(v0) + 12'(v1));
+          lead[44 + 11*c +: 11] = magnitude(12'(v0) - 12'(v1));
+        end
+      end
+      assign high_rows = row_q[4*44-1:2*44];
     end else begin : g_half
-      logic [2*44-1:0] held;
-      logic            held_first;
+      // Two rows a cycle: the first pair is reduced to its magnitudes while it waits for the second.
+      logic held_first;
 
       always_ff @(posedge clk) begin
         held_first <= first_half;
         if (held_first) begin
-          held <= row_q;
+          for (int c = 0; c < 4; c++) begin
+            logic signed [10:0] v0, v1;
+            v0 = $signed(row_q[11*c +: 11]);
+            v1 = $signed(row_q[44 + 11*c +: 11]);
+            lead[11*c +: 11] <= magnitude(12'(v0) + 12'(v1));
+            lead[44 + 11*c +: 11] <= magnitude(12'(v0) - 12'(v1));
+          end
         end
       end
 
-      assign rows = {row_q, held};
+      assign high_rows = row_q;
     end
   endgenerate
 
-  // COLUMN TRANSFORM AND MAGNITUDE
-  logic [16*12-1:0] magnitude;
-  logic [16*12-1:0] magnitude_q;
+  logic [8*11-1:0] peak;
+  logic [8*11-1:0] peak_q;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      logic signed [10:0] value [4];
-      logic signed [11:0] sum_low;
-      logic signed [11:0] sum_high;
-      logic signed [11:0] diff_low;
-      logic signed [11:0] diff_high;
-      logic signed [12:0] coeff [4];
-      for (int r = 0; r < 4; r++) begin
-        value[r] = $signed(rows[44*r + 11*c +: 11]);
-      end
-      sum_low = 12'(value[0]) + 12'(value[1]);
-      sum_high = 12'(value[2]) + 12'(value[3]);
-      diff_low = 12'(value[0]) - 12'(value[1]);
-      diff_high = 12'(value[2]) - 12'(value[3]);
-      coeff[0] = 13'(sum_low) + 13'(sum_high);
-      coeff[1] = 13'(sum_low) - 13'(sum_high);
-      coeff[2] = 13'(diff_low) + 13'(diff_high);
-      coeff[3] = 13'(diff_low) - 13'(diff_high);
-      for (int i = 0; i < 4; i++) begin
-        magnitude[12*(4*i + c) +: 12] = coeff[i][12] ? 12'(-coeff[i]) : coeff[i][11:0];
-      end
+      logic signed [10:0] v2, v3;
+      v2 = $signed(high_rows[11*c +: 11]);
+      v3 = $signed(high_rows[44 + 11*c +: 11]);
+      peak[11*c +: 11] = larger(lead[11*c +: 11], v2, v3);
+      peak[44 + 11*c +: 11] = larger(lead[44 + 11*c +: 11], v2, -v3);
     end
   end
 
   always_ff @(posedge clk) begin
-    magnitude_q <= magnitude;
+    peak_q <= peak;
   end
 
   // SUM
-  logic [15:0] total;
+  logic [13:0] total;
 
   always_comb begin
     total = '0;
-    for (int i = 0; i < 16; i++) begin
-      total = total + 16'(magnitude_q[12*i +: 12]);
+    for (int i = 0; i < 8; i++) begin
+      total = total + 14'(peak_q[11*i +: 11]);
     end
   end
 
   always_ff @(posedge clk) begin
-    cost <= total[14:1];
+    cost <= total;
   end
 
 endmodule
