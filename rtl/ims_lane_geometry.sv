@@ -23,6 +23,8 @@ module ims_lane_geometry
   output logic [3:0]              geo_bx,            // block in the main-along-x frame
   output logic [3:0]              geo_by,
   output logic signed [8:0]       geo_base,          // K, main index of window position 0
+  output logic [6:0]              geo_main_shift,    // main window start K + d + 5, at least 0
+  output logic [1:0]              geo_main_low,      // how far K + d + 5 lies below 0, at most 2
   output logic [6:0]              geo_nmax,          // -(K + d) of a negative angle
   output logic [5:0]              geo_side_shift,    // side window start, from 21 below side sample 0
   output logic [4*2-1:0]          geo_row_offset,    // i of each row minus the smallest
@@ -112,6 +114,7 @@ module ims_lane_geometry
   logic [3:0]        cap_bx;
   logic [3:0]        cap_by;
   logic [6:0]        cap_y;              // distance of the base row: 4by + d, plus 3 for negative angles
+  logic [6:0]        cap_main_offset;    // 4bx + d + 5
 
   always_ff @(posedge clk) begin
     cap_planar <= issue_mode == MODE_PLANAR;
@@ -131,6 +134,7 @@ module ims_lane_geometry
     cap_bx <= bx;
     cap_by <= by;
     cap_y <= {1'b0, by, 2'b00} + 7'(distance) + (negative ? 7'd3 : 7'd0);
+    cap_main_offset <= {1'b0, bx, 2'b00} + 7'(distance) + 7'd5;
   end
 
   // BASE ROW
@@ -149,6 +153,16 @@ module ims_lane_geometry
                     + 14'sd32 - $signed({6'd0, cap_distance, 5'd0});
   assign base = cap_negative ? ~9'(along >>> 5) : 9'(along >>> 5);
   assign base_frac = cap_negative ? ~along[4:0] : along[4:0];
+
+  // MAIN WINDOW START
+  // K + d + 5 comes from the same product, with 32 (d + 5) taken into the sum,
+  // so the window's wide shifter starts from a register.
+  logic signed [13:0] along_main;
+  logic signed [9:0]  main_start;
+
+  assign along_main = cap_negative ? $signed({1'b0, product}) - 14'sd1 - $signed({2'b00, cap_main_offset, 5'd0})
+                                   : $signed({1'b0, product}) + $signed({2'b00, cap_main_offset, 5'd0});
+  assign main_start = cap_negative ? ~10'(along_main >>> 5) : 10'(along_main >>> 5);
 
   logic [4*2-1:0] row_offset;
   logic [4*5-1:0] row_frac;
@@ -209,6 +223,8 @@ module ims_lane_geometry
     geo_bx <= cap_bx;
     geo_by <= cap_by;
     geo_base <= base;
+    geo_main_shift <= main_start[9] ? 7'd0 : main_start[6:0];
+    geo_main_low <= !main_start[9] ? 2'd0 : (main_start == -10'sd1) ? 2'd1 : 2'd2;
     geo_nmax <= (cap_negative && !along_nmax[13]) ? 7'(along_nmax >>> 5) : 7'd0;
     geo_side_shift <= side_shift;
     geo_row_offset <= row_offset;

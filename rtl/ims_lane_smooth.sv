@@ -6,8 +6,7 @@ module ims_lane_smooth (
   input  logic [10*8-1:0]   win_main,
   input  logic [23*8-1:0]   win_side,
   input  logic [6*24-1:0]   win_narrow,
-  input  logic [2:0]        win_fine,
-  input  logic [8*5-1:0]    win_step,
+  input  logic [8*5-1:0]    win_index,
   input  logic [7:0]        win_carry,
   input  logic [8*2-1:0]    win_source,
   input  logic [7:0]        win_clamp,
@@ -38,21 +37,29 @@ module ims_lane_smooth (
   // POSITIONS
   // Each position picks the raw triple of its source, so one filter serves it.
   // Entry t of the side window is side sample geo_side_shift - 21 + t; entries
-  // 1 .. 23 are held.
+  // 1 .. 23 are held. The carry picks between the triples at the index and one
+  // below it, both gathered from the same index.
   logic [8*8-1:0] value;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       logic [23:0] triple;
       logic [23:0] side_triple;
+      logic [23:0] side_at;
+      logic [23:0] side_below;
       logic [4:0]  index;
-      index = 5'd18 + 5'(win_fine) - win_step[5*w +: 5] - 5'(win_carry[w]);
-      side_triple = '0;
+      index = win_index[5*w +: 5];
+      side_at = '0;
+      side_below = '0;
       for (int t = 2; t <= 22; t++) begin
         if (side_used(w, t) && index == 5'(t)) begin
-          side_triple = side_triple | win_side[8*(t-2) +: 24];
+          side_at = side_at | win_side[8*(t-2) +: 24];
+        end
+        if (side_used(w, t) && index == 5'(t + 1)) begin
+          side_below = side_below | win_side[8*(t-2) +: 24];
         end
       end
+      side_triple = win_carry[w] ? side_below : side_at;
       case (win_source[2*w +: 2])
         2'd1: triple = side_triple;
         2'd2: triple = (w < 6) ? win_narrow[24*w +: 24] : '0;

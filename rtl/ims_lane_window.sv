@@ -14,6 +14,8 @@ module ims_lane_window
   input  logic [1:0]              geo_size,
   input  logic [3:0]              geo_by,
   input  logic signed [8:0]       geo_base,
+  input  logic [6:0]              geo_main_shift,
+  input  logic [1:0]              geo_main_low,
   input  logic [6:0]              geo_nmax,
   input  logic [5:0]              geo_side_shift,
 
@@ -28,9 +30,8 @@ module ims_lane_window
   output logic [10*8-1:0]         win_main,          // main samples K-1 .. K+8
   output logic [23*8-1:0]         win_side,          // side samples from geo_side_shift - 20
   output logic [6*24-1:0]         win_narrow,        // projected triples of narrow angles
-  output logic [2:0]              win_fine,          // side window index of the projection of position 0, minus 18
-  output logic [8*5-1:0]          win_step,          // whole samples from position 0's projection to position w's
-  output logic [7:0]              win_carry,         // one more sample for position w
+  output logic [8*5-1:0]          win_index,         // side window entry of position w, before the carry
+  output logic [7:0]              win_carry,         // one entry lower for position w
   output logic [8*2-1:0]          win_source,        // 0 main, 1 side window, 2 narrow
   output logic [7:0]              win_clamp,         // position lies at or past 2S-1
   output logic [7:0]              win_end,           // main sample 2S-1
@@ -85,16 +86,9 @@ module ims_lane_window
   localparam int MAIN_ENTRIES = MAIN_PAD + MAIN_LEN + 2;
 
   logic [MAIN_ENTRIES*8-1:0] main_padded;
-  logic signed [9:0]         main_start;
-  logic [6:0]                main_shift;
-  logic [1:0]                main_low;
   logic [10*8-1:0]           main_window;
 
   assign main_padded = {16'd0, main_line, side_line[15:8], 40'd0};
-  assign main_start = 10'(geo_base) + 10'($signed({1'b0, geo_line == 2'd0 ? 3'd1 : geo_line == 2'd1 ? 3'd2 : 3'd4}))
-                    + 10'sd5;
-  assign main_shift = main_start[9] ? 7'd0 : main_start[6:0];
-  assign main_low = !main_start[9] ? 2'd0 : (main_start == -10'sd1) ? 2'd1 : 2'd2;
 
   ims_lane_shift #(
     .ENTRIES (MAIN_ENTRIES),
@@ -103,7 +97,7 @@ module ims_lane_window
     .SHIFT_W (7)
   ) u_main_shift (
     .data  (main_padded),
-    .shift (main_shift),
+    .shift (geo_main_shift),
     .out   (main_window)
   );
 
@@ -112,9 +106,9 @@ module ims_lane_window
   always_comb begin
     main_value = main_window;
     for (int j = 2; j < 10; j++) begin
-      if (main_low == 2'd1) begin
+      if (geo_main_low == 2'd1) begin
         main_value[8*j +: 8] = main_window[8*(j-1) +: 8];
-      end else if (main_low == 2'd2) begin
+      end else if (geo_main_low == 2'd2) begin
         main_value[8*j +: 8] = main_window[8*(j-2) +: 8];
       end
     end
@@ -141,33 +135,37 @@ module ims_lane_window
 
   // PROJECTION OF A WIDE ANGLE
   // Position w projects to q(n - w) = q(n) - floor(w invAngle / 512) - carry, with
-  // q(n) = (n invAngle + 256) >> 9 for n = -(K + d).
-  logic [15:0] product;
-  logic [6:0]  side_top;
+  // q(n) = (n invAngle + 256) >> 9 for n = -(K + d). Entry 18 + fine - step of the
+  // side window holds it, fine taken modulo 8. The product also adds 3 minus the
+  // window shift at bit 9, so fine needs no adder of its own.
+  logic [2:0]  fine_lead;
+  logic [11:0] product;
   logic [8:0]  fraction;
-  logic [6:0]  planar_start;
+  logic [2:0]  planar_start;
   logic [2:0]  fine;
 
-  assign product = 16'(geo_nmax) * 16'(geo_inv) + 16'd256;
-  assign side_top = product[15:9];
+  assign planar_start = 3'({geo_by, 2'b00} + 6'd8);
+  assign fine_lead = 3'd3 - geo_side_shift[2:0];
+  assign product = 12'(12'(geo_nmax) * 12'(geo_inv)) + {fine_lead, 9'd256};
   assign fraction = product[8:0];
-  assign planar_start = {1'b0, geo_by, 2'b00} + 7'd8;
-  assign fine = geo_planar ? 3'(planar_start - 7'(geo_side_shift)) : 3'(side_top + 7'd3 - 7'(geo_side_shift));
+  assign fine = geo_planar ? planar_start - geo_side_shift[2:0] : product[11:9];
 
-  logic [8*5-1:0] step;
+  logic [8*5-1:0] index;
   logic [7:0]     carry;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       logic [13:0] span;
+      logic [4:0]  step;
       span = 14'(w) * 14'(geo_inv);
       if (geo_planar) begin
-        step[5*w +: 5] = (w >= 4) ? 5'(8 - w) : 5'd0;
+        step = (w >= 4) ? 5'(8 - w) : 5'd0;
         carry[w] = 1'b0;
       end else begin
-        step[5*w +: 5] = span[13:9];
+        step = span[13:9];
         carry[w] = fraction < span[8:0];
       end
+      index[5*w +: 5] = (5'd18 - step) + {2'b00, fine};
     end
   end
 
@@ -300,8 +298,7 @@ module ims_lane_window
     win_main <= main_value;
     win_side <= side_window;
     win_narrow <= narrow_taps;
-    win_fine <= fine;
-    win_step <= step;
+    win_index <= index;
     win_carry <= carry;
     win_source <= source;
     win_clamp <= clamp;

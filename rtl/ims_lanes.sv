@@ -116,6 +116,8 @@ module ims_lanes
   logic [3:0]          geo_bx;
   logic [3:0]          geo_by;
   logic signed [8:0]   geo_base;
+  logic [6:0]          geo_main_shift;
+  logic [1:0]          geo_main_low;
   logic [6:0]          geo_nmax;
   logic [5:0]          geo_side_shift;
   logic [4*2-1:0]      geo_row_offset;
@@ -141,6 +143,8 @@ module ims_lanes
     .geo_bx          (geo_bx),
     .geo_by          (geo_by),
     .geo_base        (geo_base),
+    .geo_main_shift  (geo_main_shift),
+    .geo_main_low    (geo_main_low),
     .geo_nmax        (geo_nmax),
     .geo_side_shift  (geo_side_shift),
     .geo_row_offset  (geo_row_offset),
@@ -151,8 +155,7 @@ module ims_lanes
   logic [10*8-1:0]   win_main;
   logic [23*8-1:0]   win_side;
   logic [6*24-1:0]   win_narrow;
-  logic [2:0]        win_fine;
-  logic [8*5-1:0]    win_step;
+  logic [8*5-1:0]    win_index;
   logic [7:0]        win_carry;
   logic [8*2-1:0]    win_source;
   logic [7:0]        win_clamp;
@@ -173,6 +176,8 @@ module ims_lanes
     .geo_size        (geo_size),
     .geo_by          (geo_by),
     .geo_base        (geo_base),
+    .geo_main_shift  (geo_main_shift),
+    .geo_main_low    (geo_main_low),
     .geo_nmax        (geo_nmax),
     .geo_side_shift  (geo_side_shift),
     .ref_top0        (ref_top0),
@@ -185,8 +190,7 @@ module ims_lanes
     .win_main        (win_main),
     .win_side        (win_side),
     .win_narrow      (win_narrow),
-    .win_fine        (win_fine),
-    .win_step        (win_step),
+    .win_index       (win_index),
     .win_carry       (win_carry),
     .win_source      (win_source),
     .win_clamp       (win_clamp),
@@ -231,8 +235,7 @@ module ims_lanes
     .win_main   (win_main),
     .win_side   (win_side),
     .win_narrow (win_narrow),
-    .win_fine   (win_fine),
-    .win_step   (win_step),
+    .win_index  (win_index),
     .win_carry  (win_carry),
     .win_source (win_source),
     .win_clamp  (win_clamp),
