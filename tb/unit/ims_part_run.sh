@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Builds and runs the partition unit bench with 16 lanes (the package as it is) and with 8 lanes,
-# on a stand-in lane datapath that returns known entries and on the real one.
+# Builds and runs the partition unit bench with 16 and with 8 lanes, each from a copy of the
+# package with its LANES line set, on a stand-in lane datapath that returns known entries and on
+# the real one.
 # Usage: tb/unit/ims_part_run.sh [lanes16|lanes8|real16|real8 ...]   (default: all four)
 set -u
 
@@ -52,19 +53,12 @@ run() {
 for config in "${CONFIGS[@]}"; do
   case $config in
     lanes16|real16)
-      package=$RTL/ims_pkg.sv
+      lanes=16
       runs=("+test=quadrant +part=0" "+test=quadrant +part=2 +top_stages=3" "+test=edges +part=1" "+test=mpm_wait +part=2"
             "+test=mpm_mixed +part=3 +seed=2" "+test=far_off +part=3" "+test=reset +part=0 +seed=3")
       ;;
     lanes8|real8)
-      # The package fixes LANES, so the 8-lane bench uses a copy with that line changed.
-      package=$OUT/ims_pkg_lanes8.sv
-      sed 's/localparam int LANES = 16;/localparam int LANES = 8;/' "$RTL/ims_pkg.sv" > "$package"
-      if ! grep -q 'localparam int LANES = 8;' "$package"; then
-        echo "FAIL $config: the LANES line of the package was not found"
-        failed=$((failed + 1))
-        continue
-      fi
+      lanes=8
       runs=("+test=quadrant +part=1" "+test=quadrant +part=3 +top_stages=3" "+test=edges +part=2"
             "+test=mpm_wait +part=3" "+test=far_off +part=0")
       ;;
@@ -74,6 +68,13 @@ for config in "${CONFIGS[@]}"; do
       continue
       ;;
   esac
+  package=$OUT/ims_pkg_lanes$lanes.sv
+  sed -E "s/(localparam int LANES = )[0-9]+;/\1$lanes;/" "$RTL/ims_pkg.sv" > "$package"
+  if ! grep -q "localparam int LANES = $lanes;" "$package"; then
+    echo "FAIL $config: the LANES line of the package was not found"
+    failed=$((failed + 1))
+    continue
+  fi
   if ! build "$config" "$package"; then
     echo "FAIL $config: build failed, see $OUT/build_$config.log"
     failed=$((failed + 1))
