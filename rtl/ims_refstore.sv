@@ -529,20 +529,22 @@ module ims_refstore
   // DC SUMS
   // Only available blocks of the main parts arrive as normal writes, and an
   // unavailable main part is added as S copies of its fill value at the copy.
-  // A memory word arrives late in its cycle, so the block sums are registered
-  // and added one cycle after the write. The last addition still lands before
-  // the copy, which comes at least two cycles after the last write.
+  // A memory word arrives late in its cycle, so only sums of sample pairs are
+  // formed with the write, and they are added one cycle later. The last addition
+  // still lands before the copy, which comes at least two cycles after the last write.
   logic       main_block;
-  logic [9:0] block_sum [3];
+  logic [8:0] block_sum [3][2];
   logic       block_added;                     // block_held goes into the sums
-  logic [9:0] block_held [3];
+  logic [8:0] block_held [3][2];
 
   always_comb begin
     main_block = port_side ? port_index < 6'(2 << b_size) : (port_index != 6'd0 && port_index <= 6'(2 << b_size));
     for (int line = 0; line < 3; line++) begin
-      block_sum[line] = '0;
-      for (int i = 0; i < 4; i++) begin
-        block_sum[line] += 10'(port_side ? sample(port_word, line_edge(line), i) : sample(port_word, i, line_edge(line)));
+      for (int pair = 0; pair < 2; pair++) begin
+        block_sum[line][pair] = '0;
+        for (int i = 2 * pair; i < 2 * pair + 2; i++) begin
+          block_sum[line][pair] += 9'(port_side ? sample(port_word, line_edge(line), i) : sample(port_word, i, line_edge(line)));
+        end
       end
     end
   end
@@ -570,7 +572,7 @@ module ims_refstore
 
   always_ff @(posedge sum_clk) begin
     for (int line = 0; line < 3; line++) begin
-      dc_sum[line] <= accept ? 16'd0 : dc_sum[line] + 16'(block_held[line]);
+      dc_sum[line] <= accept ? 16'd0 : dc_sum[line] + 16'(block_held[line][0]) + 16'(block_held[line][1]);
     end
   end
 
