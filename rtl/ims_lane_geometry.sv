@@ -12,7 +12,8 @@ module ims_lane_geometry
 
   output logic                    geo_planar,
   output logic                    geo_dc,
-  output logic                    geo_vertical,      // main array is top
+  output logic [5:0]              geo_main_pick,     // one-hot: top and left of lines 0, 1, 2, for the main array
+  output logic [5:0]              geo_side_pick,     // the same for the side array
   output logic                    geo_smooth,
   output logic                    geo_wide,          // negative angle, |A| >= 10
   output logic                    geo_narrow,        // negative angle, |A| <= 8
@@ -209,10 +210,21 @@ module ims_lane_geometry
     end
   end
 
+  // The window's line and orientation selects drive every sample of the view, so
+  // they leave here decoded, with separate flops for the main and the side array.
+  function automatic logic line_match(input logic [LINE_W-1:0] line, input int index);
+    return (index == 2) ? line[1] : line == LINE_W'(index);
+  endfunction
+
   always_ff @(posedge clk) begin
     geo_planar <= cap_planar;
     geo_dc <= cap_dc;
-    geo_vertical <= cap_vertical;
+    for (int line = 0; line < 3; line++) begin
+      geo_main_pick[2*line] <= line_match(cap_line, line) && cap_vertical;
+      geo_main_pick[2*line + 1] <= line_match(cap_line, line) && !cap_vertical;
+      geo_side_pick[2*line] <= line_match(cap_line, line) && !cap_vertical;
+      geo_side_pick[2*line + 1] <= line_match(cap_line, line) && cap_vertical;
+    end
     geo_smooth <= cap_smooth;
     geo_wide <= cap_wide;
     geo_narrow <= cap_narrow;

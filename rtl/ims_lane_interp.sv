@@ -13,12 +13,11 @@ module ims_lane_interp #(
   input  logic [4*2-1:0]      row_offset,
   input  logic [4*5-1:0]      row_frac,
 
-  // PREDICTION STAGE
+  // PREDICTION STAGE, planar terms of the rows predicted in the cycle
   input  logic [4*15-1:0]     column_base,
-  input  logic [4*15-1:0]     row_base,
+  input  logic [ROWS*15-1:0]  row_base,
   input  logic [4*12-1:0]     column_step,
-  input  logic [4*12-1:0]     row_step,
-  input  logic                half,              // rows 2 and 3 when ROWS is 2
+  input  logic [ROWS*12-1:0]  row_step,
   output logic [ROWS*32-1:0]  pred
 );
 
@@ -28,8 +27,6 @@ module ims_lane_interp #(
   logic            prep_planar;
   logic            prep_dc;
   logic [7:0]      prep_dc_value;
-  logic [4*2-1:0]  prep_row_offset;
-  logic [4*5-1:0]  prep_row_frac;
 
   logic [7*9-1:0]  diff;
 
@@ -46,8 +43,33 @@ module ims_lane_interp #(
       prep_planar <= planar;
       prep_dc <= dc;
       prep_dc_value <= dc_value;
-      prep_row_offset <= row_offset;
-      prep_row_frac <= row_frac;
+    end
+  end
+
+  // Offsets and fractions of the rows predicted in each cycle come from flops, so
+  // the row shifters need no select of the half.
+  logic [ROWS*2-1:0] row_shift;
+  logic [ROWS*5-1:0] row_fraction;
+
+  if (ROWS == 4) begin : g_rows_all
+    always_ff @(posedge clk) begin
+      row_shift <= row_offset;
+      row_fraction <= row_frac;
+    end
+  end else begin : g_rows_half
+    logic [2*2-1:0] later_offset;
+    logic [2*5-1:0] later_frac;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        row_shift <= row_offset[2*2-1:0];
+        row_fraction <= row_frac[2*5-1:0];
+        later_offset <= row_offset[4*2-1:2*2];
+        later_frac <= row_frac[4*5-1:2*5];
+      end else begin
+        row_shift <= later_offset;
+        row_fraction <= later_frac;
+      end
     end
   end
 
@@ -58,9 +80,6 @@ module ims_lane_interp #(
   logic [ROWS*32-1:0] value;
 
   for (genvar rr = 0; rr < ROWS; rr++) begin : g_row
-    logic [1:0] r;
-    assign r = (ROWS == 4) ? 2'(rr) : {half, 1'(rr)};
-
     ims_lane_shift #(
       .ENTRIES (8),
       .WIDTH   (8),
@@ -68,7 +87,7 @@ module ims_lane_interp #(
       .SHIFT_W (2)
     ) u_near (
       .data  (prep_sample),
-      .shift (prep_row_offset[2*r +: 2]),
+      .shift (row_shift[2*rr +: 2]),
       .out   (near_row[32*rr +: 32])
     );
 
@@ -79,7 +98,7 @@ module ims_lane_interp #(
       .SHIFT_W (2)
     ) u_step (
       .data  (prep_diff),
-      .shift (prep_row_offset[2*r +: 2]),
+      .shift (row_shift[2*rr +: 2]),
       .out   (step_row[36*rr +: 36])
     );
 
@@ -92,11 +111,11 @@ module ims_lane_interp #(
         logic [15:0]        planar_sum;
         near = near_row[32*rr + 8*c +: 8];
         step = $signed(step_row[36*rr + 9*c +: 9]);
-        frac = prep_row_frac[5*r +: 5];
+        frac = row_fraction[5*rr +: 5];
         angular = 8'(15'($signed({2'b00, near, 5'b10000}) + $signed({1'b0, frac}) * step) >> 5);
-        planar_sum = 16'(column_base[15*c +: 15]) + 16'(row_base[15*r +: 15])
-                   + 16'($signed({1'b0, r}) * $signed(column_step[12*c +: 12]))
-                   + 16'($signed(3'(c)) * $signed(row_step[12*r +: 12]));
+        planar_sum = 16'(column_base[15*c +: 15]) + 16'(row_base[15*rr +: 15])
+                   + 16'($signed(3'(rr)) * $signed(column_step[12*c +: 12]))
+                   + 16'($signed(3'(c)) * $signed(row_step[12*rr +: 12]));
         if (prep_dc) begin
           value[32*rr + 8*c +: 8] = prep_dc_value;
         end else if (prep_planar) begin

@@ -12,13 +12,16 @@ module ims_lane_planar #(
   input  logic [7:0]        left_corner,       // smoothed left S
 
   // WINDOW STAGE
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic              load,              // block in the window registers, when ROWS < 4
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8*8-1:0]    sample,            // top 4bx .. 4bx+3, then left 4by .. 4by+3
 
-  output logic [4*15-1:0]   column_base,       // 64 pred sum at row 4by of each column, plus 64
-  output logic [4*15-1:0]   row_base,          // the row part at column 4bx
-  output logic [4*12-1:0]   column_step,       // added for each row further down
-  output logic [4*12-1:0]   row_step           // added for each column further right
+  // PREDICTION STAGE, for the rows predicted in the cycle
+  output logic [4*15-1:0]    column_base,      // 64 pred sum at the cycle's first row of each column, plus 64
+  output logic [ROWS*15-1:0] row_base,         // the row part at column 4bx
+  output logic [4*12-1:0]    column_step,      // added for each row further down
+  output logic [ROWS*12-1:0] row_step          // added for each column further right
 );
 
   // CORNER PRODUCTS
@@ -67,12 +70,34 @@ module ims_lane_planar #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ROWS == 4 || load) begin
+  // With two rows a cycle the second pair's row terms wait a cycle, and the column
+  // bases move two rows down.
+  if (ROWS == 4) begin : g_rows_all
+    always_ff @(posedge clk) begin
       column_base <= column_value;
       row_base <= row_value;
       column_step <= column_diff;
       row_step <= row_diff;
+    end
+  end else begin : g_rows_half
+    logic [2*15-1:0] later_base;
+    logic [2*12-1:0] later_step;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        column_base <= column_value;
+        column_step <= column_diff;
+        row_base <= row_value[2*15-1:0];
+        row_step <= row_diff[2*12-1:0];
+        later_base <= row_value[4*15-1:2*15];
+        later_step <= row_diff[4*12-1:2*12];
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          column_base[15*j +: 15] <= column_base[15*j +: 15] + 15'($signed({column_step[12*j +: 12], 1'b0}));
+        end
+        row_base <= later_base;
+        row_step <= later_step;
+      end
     end
   end
 

@@ -5,7 +5,8 @@ module ims_lane_window
   input  logic                    clk,
 
   input  logic                    geo_planar,
-  input  logic                    geo_vertical,
+  input  logic [5:0]              geo_main_pick,
+  input  logic [5:0]              geo_side_pick,
   input  logic                    geo_wide,
   input  logic                    geo_narrow,
   input  logic [2:0]              geo_narrow_code,
@@ -50,34 +51,23 @@ module ims_lane_window
   endfunction
 
   // LINE AND ORIENTATION
-  // The line is chosen once for top and left, then the pair is swapped for
-  // horizontal modes, so the main and side arrays share the line select.
-  logic [MAIN_LEN*8-1:0] top_line;
-  logic [MAIN_LEN*8-1:0] left_line;
+  // Main and side arrays are each one AND-OR of the six view arrays.
   logic [MAIN_LEN*8-1:0] main_line;
   logic [SIDE_LEN*8-1:0] side_line;
 
-  always_comb begin
-    top_line = '0;
-    left_line = '0;
-    case (geo_line)
-      2'd0: begin
-        top_line = ref_top0;
-        left_line = ref_left0;
-      end
-      2'd1: begin
-        top_line[66*8-1:0] = ref_top1;
-        left_line[66*8-1:0] = ref_left1;
-      end
-      default: begin
-        top_line[68*8-1:0] = ref_top2;
-        left_line[68*8-1:0] = ref_left2;
-      end
-    endcase
-  end
+  function automatic logic [MAIN_LEN*8-1:0] pick(input logic [5:0] select);
+    logic [MAIN_LEN*8-1:0] line;
+    line = {MAIN_LEN*8{select[0]}} & ref_top0;
+    line |= {MAIN_LEN*8{select[1]}} & ref_left0;
+    line[66*8-1:0] |= {66*8{select[2]}} & ref_top1;
+    line[66*8-1:0] |= {66*8{select[3]}} & ref_left1;
+    line[68*8-1:0] |= {68*8{select[4]}} & ref_top2;
+    line[68*8-1:0] |= {68*8{select[5]}} & ref_left2;
+    return line;
+  endfunction
 
-  assign main_line = geo_vertical ? top_line : left_line;
-  assign side_line = geo_vertical ? left_line[SIDE_LEN*8-1:0] : top_line[SIDE_LEN*8-1:0];
+  assign main_line = pick(geo_main_pick);
+  assign side_line = (SIDE_LEN*8)'(pick(geo_side_pick));
 
   // MAIN WINDOW
   // Entry MAIN_PAD - 1 holds side sample 1 (left 0 of line 0) for the corner's

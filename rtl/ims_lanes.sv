@@ -105,7 +105,8 @@ module ims_lanes
   // GEOMETRY
   logic                geo_planar;
   logic                geo_dc;
-  logic                geo_vertical;
+  logic [5:0]          geo_main_pick;
+  logic [5:0]          geo_side_pick;
   logic                geo_smooth;
   logic                geo_wide;
   logic                geo_narrow;
@@ -132,7 +133,8 @@ module ims_lanes
     .issue_by        (issue_by),
     .geo_planar      (geo_planar),
     .geo_dc          (geo_dc),
-    .geo_vertical    (geo_vertical),
+    .geo_main_pick   (geo_main_pick),
+    .geo_side_pick   (geo_side_pick),
     .geo_smooth      (geo_smooth),
     .geo_wide        (geo_wide),
     .geo_narrow      (geo_narrow),
@@ -167,7 +169,8 @@ module ims_lanes
   ims_lane_window u_window (
     .clk             (clk),
     .geo_planar      (geo_planar),
-    .geo_vertical    (geo_vertical),
+    .geo_main_pick   (geo_main_pick),
+    .geo_side_pick   (geo_side_pick),
     .geo_wide        (geo_wide),
     .geo_narrow      (geo_narrow),
     .geo_narrow_code (geo_narrow_code),
@@ -244,10 +247,10 @@ module ims_lanes
   );
 
   // PLANAR TERMS
-  logic [4*15-1:0] column_base;
-  logic [4*15-1:0] row_base;
-  logic [4*12-1:0] column_step;
-  logic [4*12-1:0] row_step;
+  logic [4*15-1:0]    column_base;
+  logic [ROWS*15-1:0] row_base;
+  logic [4*12-1:0]    column_step;
+  logic [ROWS*12-1:0] row_step;
 
   ims_lane_planar #(
     .ROWS (ROWS)
@@ -268,9 +271,6 @@ module ims_lanes
 
   // PREDICTION
   logic [ROWS*32-1:0] pred;
-  logic               half;
-
-  assign half = (ROWS == 4) ? 1'b0 : control[PRED_STAGE].valid;
 
   ims_lane_interp #(
     .ROWS (ROWS)
@@ -287,7 +287,6 @@ module ims_lanes
     .row_base    (row_base),
     .column_step (column_step),
     .row_step    (row_step),
-    .half        (half),
     .pred        (pred)
   );
 
