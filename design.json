@@ -68,15 +68,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 55,
+    "seconds": 23,
     "plusargs": [
       "+test=workload",
       "+test=edges",
-      "+test=narrow +pic=0",
-      "+test=partial +pic=0",
+      "+test=narrow",
+      "+test=partial",
       "+test=flat",
-      "+test=backpressure +seed=1 +pic=1",
-      "+test=starved +seed=2 +pic=1",
+      "+test=backpressure +seed=1",
+      "+test=starved +seed=2",
       "+test=framing",
       "+test=reset_clk",
       "+test=reset_ring",

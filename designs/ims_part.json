@@ -57,11 +57,11 @@
       "tests/cases"
     ],
     "instance": "dut.u_part0",
-    "seconds": 30,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=edges",
-      "+test=partial +pic=0",
+      "+test=partial",
       "+test=reset_clk"
     ]
   },

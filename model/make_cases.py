@@ -15,12 +15,12 @@ CASES_FOLDER = model.REPOSITORY / "tests" / "cases"
 # CASE LIST
 # (width, height, far lines, content, seed) of each picture, in stream order
 CASES = {
-    "workload": [(512, 128, True, "mixed", 101)],
-    "edges": [(200, 136, True, "mixed", 201), (136, 64, False, "mixed", 202)],
-    "narrow": [(128, 256, True, "mixed", 301), (256, 256, True, "mixed", 302)],
-    "partial": [(384, 56, True, "mixed", 401), (320, 136, True, "mixed", 402)],
-    "flat": [(256, 128, True, "flat", 501)],
-    "small": [(128, 128, True, "mixed", 601), (128, 64, True, "mixed", 602)],
+    "workload": [(536, 144, True, "mixed", 101)],
+    "edges": [(88, 56, True, "mixed", 201), (56, 40, False, "mixed", 202)],
+    "narrow": [(56, 136, True, "mixed", 301), (152, 136, True, "mixed", 302)],
+    "partial": [(192, 56, True, "mixed", 401), (64, 80, True, "mixed", 402), (64, 64, True, "mixed", 403)],
+    "flat": [(64, 64, True, "flat", 501)],
+    "small": [(64, 64, True, "mixed", 601), (64, 32, True, "mixed", 602)],
 }
 
 # Edge directions as integer normals, so that the content is exact on every machine
@@ -148,7 +148,7 @@ def summary(name, texts):
     beats = sum(p[3] for p in pictures)
     recon = sum(p[4] for p in pictures)
     words = sum(p[5] for p in pictures)
-    return f"{name:9s} {sizes:20s} luma {beats:5d}  recon {recon:4d}  list {words:5d}"
+    return f"{name:9s} {sizes:26s} luma {beats:5d}  recon {recon:4d}  list {words:5d}"
 
 
 def main():

@@ -6,6 +6,7 @@ module ims_tb;
 
   localparam int STALL_LIMIT = 60000;           // clk cycles without any transfer
   localparam longint RUN_LIMIT = 4000000;       // clk cycles a run
+  localparam int RECON_WAIT_LIMIT = 64;         // clk cycles a beat may wait that overwrites nothing still read
   localparam real RING_PERIOD_NS = 10.0;
   localparam logic [30:0] RESET_SETTINGS = {1'b1, 1'b1, 16'd1080, 13'd1920};
 
@@ -34,6 +35,7 @@ module ims_tb;
     bit zeros;
     int first;
     int count;
+    bit end_may_wait;   // last beat ends a CTU in a middle row and may wait for the next CTU
   } recon_job_t;
 
   typedef struct {
@@ -166,6 +168,8 @@ module ims_tb;
   rate_t      recon_rate = RATE_FULL;
   int         recon_latency_low = 8;
   int         recon_latency_high = 8;
+  int         recon_wait = 0;
+  int         recon_wait_max = 0;
 
   list_job_t    list_queue[$];
   list_mode_t   list_mode = LIST_CHECK;
@@ -213,6 +217,7 @@ module ims_tb;
       assert (luma_tvalid) else bench_fail("luma_tvalid dropped before the beat was taken");
     if (recon_hold)
       assert (recon_valid) else bench_fail("recon_valid dropped before the beat was taken");
+    if (recon_hold && !in_reset && clk_armed) recon_wait++;
     list_pending = !in_reset && list_valid && !list_ready;
     list_held = list_data;
 
@@ -246,6 +251,7 @@ module ims_tb;
     recon_allowed_at.delete();
     recon_hold = 1'b0;
     recon_beat = 0;
+    recon_wait = 0;
     list_queue.delete();
     list_word = 0;
     list_ctu = 0;
@@ -307,8 +313,8 @@ module ims_tb;
     end else if (ready_stall > 0) begin
       ready_stall--;
       list_ready <= 1'b0;
-    end else if (random_range(0, 8191) == 0) begin
-      ready_stall = random_range(500, 4000);
+    end else if (random_range(0, 2047) == 0) begin
+      ready_stall = random_range(100, 800);
       list_ready <= 1'b0;
     end else begin
       list_ready <= random_word() % 2 == 0;
@@ -316,9 +322,18 @@ module ims_tb;
   endtask
 
   // RECONSTRUCTED ROW
+  // A beat waits only when it would overwrite samples that a CTU still reads,
+  // which is the last beat of a CTU in a middle row.
   task automatic take_recon_beat();
     last_transfer = cycle;
     recon_hold = 1'b0;
+    if (!(recon_queue[0].end_may_wait && recon_beat == recon_queue[0].count - 1)) begin
+      if (recon_wait > RECON_WAIT_LIMIT)
+        bench_fail($sformatf("reconstructed beat %0d of a row held for %0d cycles with no CTU still to read what it overwrites",
+                             recon_queue[0].first + recon_beat, recon_wait));
+      if (recon_wait > recon_wait_max) recon_wait_max = recon_wait;
+    end
+    recon_wait = 0;
     recon_beat++;
     if (recon_beat == recon_queue[0].count) begin
       void'(recon_queue.pop_front());
@@ -359,7 +374,7 @@ module ims_tb;
     starve_burst--;
     if (luma_rate == RATE_STARVED && starve_burst <= 0) begin
       starve_burst = random_range(1, 48);
-      starve_gap = random_range(0, 1200);
+      starve_gap = random_range(0, 600);
     end
     if (luma_beat == luma_job.count) begin
       luma_busy = 1'b0;

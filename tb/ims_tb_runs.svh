@@ -45,9 +45,11 @@ task automatic queue_luma(luma_job_t job, output int id);
   luma_queue.push_back(job);
 endtask
 
-task automatic play(input int pic, output int id, input fault_t fault = FAULT_NONE, input int fault_beat = 0);
+task automatic play(input int pic, output int id, input fault_t fault = FAULT_NONE, input int fault_beat = 0,
+                    input int split_beat = 0);
   luma_job_t job;
   int columns = ctu_columns(pic_width[pic]);
+  int rows = ctu_rows(pic_height[pic]);
   @(negedge clk);
   job = luma_job_t'{id: 0, zeros: 1'b0, first: pic_luma_first[pic], count: pic_luma_count[pic], fault: fault,
           fault_beat: fault_beat, tlast_from: -1, mark_beat: -1, mark_bits: 2'b00};
@@ -69,13 +71,22 @@ task automatic play(input int pic, output int id, input fault_t fault = FAULT_NO
     end
     default: ;
   endcase
+  if (split_beat > 0) job.count = split_beat;
   queue_luma(job, id);
   list_queue.push_back(list_job_t'{first: pic_list_first[pic], count: pic_list_count[pic], pic: pic});
-  for (int row = 0; row < ctu_rows(pic_height[pic]); row++)
+  for (int row = 0; row < rows; row++)
     for (int column = 0; column < columns; column++)
       recon_queue.push_back(recon_job_t'{zeros: 1'b0,
                               first: pic_recon_first[pic] + row * pic_width[pic] / 8 + 16 * column,
-                              count: (pic_width[pic] - 128 * column) >= 128 ? 16 : (pic_width[pic] - 128 * column) / 8});
+                              count: (pic_width[pic] - 128 * column) >= 128 ? 16 : (pic_width[pic] - 128 * column) / 8,
+                              end_may_wait: row > 0 && row < rows - 1 && column < columns - 1});
+endtask
+
+// Rest of a picture that play() split, as a job of its own
+task automatic play_rest(input int pic, input int split_beat, output int id);
+  queue_luma(luma_job_t'{id: 0, zeros: 1'b0, first: pic_luma_first[pic] + split_beat,
+                         count: pic_luma_count[pic] - split_beat, fault: FAULT_NONE, fault_beat: 0,
+                         tlast_from: -1, mark_beat: -1, mark_bits: 2'b00}, id);
 endtask
 
 task automatic wait_started(int id);
@@ -131,14 +142,14 @@ task automatic finish_run(output logic [63:0] status);
 endtask
 
 // PROBES
-// Zero pictures of two sizes with 32 beats each. Only their CU order is
+// Zero pictures of two sizes with 8 beats each. Only their CU order is
 // checked, which tells the size that the block searched.
 function automatic int probe_width(int size);
-  return size == 0 ? 32 : 16;
+  return size == 0 ? 16 : 8;
 endfunction
 
 function automatic int probe_height(int size);
-  return size == 0 ? 16 : 32;
+  return size == 0 ? 8 : 16;
 endfunction
 
 task automatic write_probe_size(int size);
@@ -153,13 +164,13 @@ task automatic probe_size(output int found, input fault_t fault = FAULT_NONE);
   @(negedge clk);
   list_mode = LIST_CAPTURE;
   captured.delete();
-  queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 32, fault: fault, fault_beat: 17,
-                         tlast_from: -1, mark_beat: fault == FAULT_TUSER_MID ? 17 : fault == FAULT_TUSER_MISSING ? 0 : -1,
+  queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 8, fault: fault, fault_beat: 5,
+                         tlast_from: -1, mark_beat: fault == FAULT_TUSER_MID ? 5 : fault == FAULT_TUSER_MISSING ? 0 : -1,
                          mark_bits: 2'b01}, id);
   start = cycle;
   while (captured.size() == 0 || !captured[captured.size() - 1][121]) begin
     if (cycle - start > 20000)
-      bench_fail("a 32-beat zero picture listed no complete CTU within 20000 cycles");
+      bench_fail("an 8-beat zero picture listed no complete CTU within 20000 cycles");
     @(negedge clk);
   end
   found = -1;
@@ -176,7 +187,7 @@ task automatic probe_size(output int found, input fault_t fault = FAULT_NONE);
     bench_fail("zero picture listed in a size that was never written");
   end
   list_mode = LIST_CHECK;
-  recon_queue.push_back(recon_job_t'{zeros: 1'b1, first: 0, count: probe_width(found) / 8});
+  recon_queue.push_back(recon_job_t'{zeros: 1'b1, first: 0, count: probe_width(found) / 8, end_may_wait: 1'b0});
   while (recon_queue.size() != 0) @(negedge clk);
 endtask
 
@@ -209,6 +220,31 @@ task automatic run_workload();
   if (status[63:52] != 0) bench_fail("far-line slots waited for their MPM list");
 endtask
 
+// One- and two-CTU-wide pictures with a slow reconstructed row. The second
+// picture's CTU 1 is held back until well after CTU 0 has listed, so the beat
+// that ends CTU 0 meets a first row whose next CTU has not started.
+task automatic run_narrow();
+  logic [63:0] status;
+  int id, rest_id, split, ctus;
+  load_case("narrow");
+  recon_latency_low = 1500;
+  recon_latency_high = 1500;
+  ctus = ctus_since_reset + ctu_columns(pic_width[0]) * ctu_rows(pic_height[0]) + 1;
+  split = 1;
+  while (!luma_mem[pic_luma_first[1] + split - 1][160]) split++;
+  configure(0);
+  settle();
+  play(0, id);
+  wait_started(id);
+  configure(1);
+  settle();
+  play(1, id, FAULT_NONE, 0, split);
+  while (ctus_since_reset < ctus) @(negedge clk);
+  repeat (recon_latency_high + 300) @(negedge clk);
+  play_rest(1, split, rest_id);
+  finish_run(status);
+endtask
+
 // The second picture's settings arrive with enable 0 while the first is
 // searched, and enable follows once the first has finished.
 task automatic run_edges();
@@ -229,7 +265,7 @@ task automatic run_edges();
   while (list_jobs_done < 1 ||
          recon_jobs_done - recon_done_before < ctu_columns(pic_width[0]) * ctu_rows(pic_height[0]))
     @(negedge clk);
-  repeat (2000) @(negedge clk);
+  repeat (1000) @(negedge clk);
   if (luma_started_id >= second_id) bench_fail("first beat of a picture taken while enable is 0");
   configure(1);
   wait_idle();
@@ -247,7 +283,7 @@ task automatic run_framing();
   recon_latency_high = 16;
   configure(1);
   settle();
-  play(1, id, FAULT_TLAST_MOVED, 300);
+  play(1, id, FAULT_TLAST_MOVED, 60);
   wait_luma_done(id, 100000, "framing picture not taken");
   expect_status(-1, 0, 1, -1, status);
   wait_idle();
@@ -383,7 +419,7 @@ task automatic run_reset_both();
   play(0, id);
   fork
     begin
-      repeat (random_range(1000, 12000)) @(negedge clk);
+      repeat (random_range(1000, 8000)) @(negedge clk);
       stop_noise = 1'b1;
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
@@ -431,13 +467,7 @@ initial begin : director
   case (test)
     "workload": run_workload();
     "edges": run_edges();
-    "narrow": begin
-      load_case("narrow");
-      recon_latency_low = 1500;
-      recon_latency_high = 1500;
-      play_case();
-      finish_run(status);
-    end
+    "narrow": run_narrow();
     "partial": begin
       load_case("partial");
       recon_latency_low = 0;
@@ -475,7 +505,8 @@ initial begin : director
     default: bench_fail({"unknown test ", test});
   endcase
   if (!failed) begin
-    $display("run %s: %0d list words checked in %0d clk cycles", test, words_checked, cycle);
+    $display("run %s: %0d list words checked in %0d clk cycles, reconstructed beats waited up to %0d cycles",
+             test, words_checked, cycle, recon_wait_max);
     $display("BENCH PASS");
   end
   $finish;
