@@ -103,7 +103,13 @@ ims-cts: $(TOP)/cts.done
 ims-route: $(TOP)/route.done
 ims-final: $(TOP)/final.done
 
-$(TOP)/synth.done: $(or $(TOP_VERILOG),$(wildcard rtl/*.sv) design.json) $(TOP_CONFIG) flow/ims/ims_func.sdc $(PART)/abstract.done
+# The top reads the partition's views as they stand; make ims_part-abstract renews them.
+PART_VIEWS := $(addprefix $(PART)/views/ims_part,.lef _slow.lib _typical.lib _fast.lib)
+
+$(PART_VIEWS):
+	@echo "no partition views: run make ims_part-abstract first"; exit 1
+
+$(TOP)/synth.done: $(or $(TOP_VERILOG),$(wildcard rtl/*.sv) design.json) $(TOP_CONFIG) flow/ims/ims_func.sdc $(PART_VIEWS)
 	$(call orfs,ims,clean_synth,$(TOP_VERILOG))
 	$(call orfs,ims,synth,$(TOP_VERILOG))
 	python3 scripts/flow_cells.py $(TOP_RESULTS)/1_2_yosys.v > $(TOP)/synth_cells.txt

@@ -28,7 +28,7 @@ estimate. Area is the standard cells' (taps left out), then the core's.
      - not kept
      - not routed
      - 6,477 / 18,771
-     - 881a9f8
+     - flow 881a9f8
    * - r02
      - ims_part, LANES 16 and 8
      - synthesis
@@ -38,7 +38,7 @@ estimate. Area is the standard cells' (taps left out), then the core's.
      -
      -
      - 11,079 and 10,616 with SRAMs
-     - 1651f1d
+     - RTL 1651f1d
    * - r03
      - ims_part, LANES 16
      - placement
@@ -48,4 +48,14 @@ estimate. Area is the standard cells' (taps left out), then the core's.
      - 0.195
      - not routed
      - 9,339 / 27,544
-     - 1651f1d
+     - flow 881a9f8, RTL 1651f1d
+   * - r05
+     - ims_part, LANES 8
+     - placement, setup repaired
+     - -68.6
+     - -755
+     - -0.4
+     - 0.194
+     - not routed
+     - 8,786 / 26,338
+     - flow b61a8d2, RTL b9c075f

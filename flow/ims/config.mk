@@ -10,11 +10,13 @@ include $(IMS_SETUP)/ims.mk
 
 # SOURCES
 # The file list is design.json's. IMS_VERILOG replaces it, for trials on a fixed copy.
+# The partition's own module is left out, since its view stands for it: slang, told to take a
+# module as a black box, still elaborates its body and hands its genvars on as parameters.
 ifdef IMS_VERILOG
-export VERILOG_FILES = $(IMS_VERILOG)
+export VERILOG_FILES = $(filter-out %/ims_part.sv,$(IMS_VERILOG))
 else
 IMS_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(IMS_ROOT)/design.json)
-export VERILOG_FILES = $(addprefix $(IMS_ROOT)/,$(IMS_FILES))
+export VERILOG_FILES = $(addprefix $(IMS_ROOT)/,$(filter-out rtl/ims_part.sv,$(IMS_FILES)))
 endif
 export SDC_FILE = $(IMS_FLOW_DIR)/ims/ims_func.sdc
 export IMS_SDC = $(SDC_FILE)
@@ -22,14 +24,15 @@ export IMS_FLOW = 1
 export ABC_CLOCK_PERIOD_IN_PS = 946.9
 
 # MACROS
-# The partitions come as the views of their placed database; synthesis keeps them as black boxes.
+# The partitions come as the views of their placed database.
 IMS_PART_VIEWS ?= $(IMS_ROOT)/build/ims_part/views
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(IMS_PART_VIEWS)/ims_part.lef
 IMS_SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
-export ADDITIONAL_LIBS = $(IMS_SRAM_LIBS) $(IMS_PART_VIEWS)/ims_part_slow.lib
-export SYNTH_BLACKBOXES = ims_part
+# The partition's own SRAM view only tells synthesis the ports of a module it never builds here.
+export ADDITIONAL_LIBS = $(IMS_SRAM_LIBS) $(IMS_PART_VIEWS)/ims_part_slow.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 # CORNERS
 export CORNER = WC
