@@ -6,7 +6,7 @@ SETUP := $(BUILD)/setup
 NUM_CORES ?= 6
 TIMEOUT ?= 4h
 
-.PHONY: all setup early ci-flow check-floorplan
+.PHONY: all setup early ci-flow check-floorplan ci-abstract ci-early ci-check-floorplan
 .DELETE_ON_ERROR:
 
 all: ims-place
@@ -172,3 +172,22 @@ check-floorplan:
 early:
 	timeout 60m signoff run -j 2 signoff/ims_part.toml --early $(PART)/placed.odb --out $(BUILD)/signoff/ims_part.early
 	timeout 60m signoff run -j 2 signoff/ims.toml --early $(TOP)/placed.odb --out $(BUILD)/signoff/ims.early
+
+# CI
+# CI places the partition only globally, so the top's views come from that database and the
+# top is held to its constraints on its synthesized netlist.
+ci-abstract:
+	for corner in slow typical fast; do \
+	  IMS_CORNER=$$corner IMS_ODB=$(PART_RESULTS)/3_3_place_gp.odb IMS_OUT=$(PART)/views \
+	  $(call env,ims_part) timeout 30m openroad -exit -no_splash -log $(PART)/abstract_$$corner.log \
+	    scripts/flow_abstract.tcl || exit 1; \
+	done
+
+ci-early: ci-abstract
+	$(call orfs,ims,synth,$(TOP_VERILOG))
+	timeout 60m signoff run -j 2 signoff/ims_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/ims_part.early
+	timeout 60m signoff run -j 2 signoff/ims.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/ims.early
+
+ci-check-floorplan:
+	IMS_ODB=$(PART_RESULTS)/3_3_place_gp.odb IMS_LEVEL=ims_part $(call env,ims_part) \
+	  timeout 30m openroad -exit -no_splash -log $(PART)/check_floorplan.log scripts/check_floorplan.tcl

@@ -45,8 +45,8 @@ step cases_check timeout 10m python3 model/make_cases.py --check
 
 # FLOW
 step flow_ims_part timeout 150m make ci-flow
-step early timeout 60m make ci-early
 step floorplan_check timeout 30m make ci-check-floorplan
+step early timeout 90m make ci-early
 
 wait "$part_job"
 finish_step signoff_ims_part $? "$started"
