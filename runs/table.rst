@@ -59,3 +59,23 @@ estimate. Area is the standard cells' (taps left out), then the core's.
      - not routed
      - 8,786 / 26,338
      - flow b61a8d2, RTL b9c075f
+   * - r06
+     - ims, four r05 partitions as macros
+     - placement, setup repaired
+     - 0 (slack +39.6)
+     - 0
+     - -12.1
+     - not kept
+     - not routed
+     - 3,489 / 123,695
+     - flow e242070
+   * - r07
+     - ims_part, LANES 8
+     - placement, setup repaired
+     - 0 (slack +8.1)
+     - 0
+     - -0.3
+     - not kept
+     - not routed
+     - 8,599 / 26,279
+     - flow 656d8c8, RTL 093faeb
