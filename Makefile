@@ -23,7 +23,7 @@ $(SETUP)/setup.mk: flow/setup/generate.py
 # DONT_USE_CELLS goes on make's command line, since the platform overwrites it. Synthesis also
 # bars the scan flops, which the flow swaps in itself and may then resize.
 orfs = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(or $(4),$(BUILD)/$(1)) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) IMS_SETUP=$(SETUP) \
   DONT_USE_CELLS="$(filter-out $(if $(filter synth,$(2)),,SDF*),$(IMS_DONT_USE))" \
   $(if $(3),IMS_VERILOG="$(abspath $(3))") $(2)
@@ -156,11 +156,14 @@ env = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
 report = IMS_ODB=$(call results,$(1))/$(2).odb $(call env,$(1)) \
   timeout 30m openroad -exit -no_splash -threads $(NUM_CORES) -log $(BUILD)/$(1)/$(2).report.log scripts/flow_report.tcl
 
+# The gate runs in a folder of its own, so that it leaves the level's own databases alone.
+CI := $(BUILD)/ci/ims_part
+
 ci-flow: setup
-	$(call orfs,ims_part,synth,$(PART_VERILOG))
-	$(call orfs,ims_part,3_3_place_gp,$(PART_VERILOG))
-	IMS_ODB=$(PART_RESULTS)/3_3_place_gp.odb $(call env,ims_part) \
-	  timeout 30m openroad -exit -no_splash -log $(PART)/ci_flow.log scripts/flow_check.tcl
+	$(call orfs,ims_part,synth,$(PART_VERILOG),$(CI))
+	$(call orfs,ims_part,3_3_place_gp,$(PART_VERILOG),$(CI))
+	IMS_ODB=$(CI)/results/asap7/ims_part/base/3_3_place_gp.odb $(call env,ims_part) \
+	  timeout 30m openroad -exit -no_splash -log $(CI)/flow_check.log scripts/flow_check.tcl
 
 check-floorplan:
 	IMS_ODB=$(PART_RESULTS)/3_place.odb IMS_LEVEL=ims_part $(call env,ims_part) \

@@ -19,7 +19,7 @@ their inputs sit. The datapath routes over the outer SRAM on M5 and M6, which
 the SRAMs leave free (they block M1 to M4).
 
 Every signal pin is on the north edge, from its west end, on M5 at a pitch of
-0.192 um (four tracks). The 243 pins take 47 um. They are grouped by
+0.192 um (four tracks). The 244 pins take 49 um. They are grouped by
 interface, each bus from bit 0:
 
 .. list-table:: Partition pin order, west to east
@@ -173,7 +173,9 @@ macros on ASAP7 (30 ps). The partition keeps 946.9 - 28 - 300 = 619 ps for
 its own side of every port, where it needs a buffer and a setup time, so
 the margin sits on both sides. The hold budget is 0 ps outside, so the
 partition repairs hold as if the top's register sat at its pin. The entries
-are in the partition's own configuration (``[[timing.port]]``).
+are in the partition's own configuration (``[[timing.port]]``). In the
+first placed top, with the partition's views, every path into a partition
+kept at least 234 ps of slack, so the top's side of the budget holds.
 
 Layers
 ------
@@ -239,11 +241,23 @@ top's cells need more room at 52%, in which case it widens.
      - SRAMs (um2)
      - core (um)
      - die (um)
-   * - ``ims_part``, LANES 16
-     - 9,051
+   * - ``ims_part``, LANES 8
+     - 8,548
      - 2,809
-     - 196.94 x 139.86
-     - 199.10 x 142.02
+     - 192.40 x 136.89
+     - 194.56 x 139.05
+   * - ``ims``
+     - 3,438
+     - 2,195
+     - 426.17 x 290.25
+     - 428.33 x 292.41
+
+Both are well above the first estimates (partitions of 155 x 110 um, a die of
+340 x 232 um), because a partition synthesizes to about 61,000 cells against
+the 27,000 planned. The top's die keeps a ratio of 1.46:1. Its own cells need
+less than the channels give, so the strip stays at 25 um and the top's
+utilization comes out at 38%, with the cells crowded into the strip and the
+west half of the spine.
 
 Flow
 ----

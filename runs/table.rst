@@ -3,8 +3,9 @@ Runs
 
 One row per run, newest last. Slacks are at the slow corner for setup and the
 worse of both corners for hold, in the func mode as sign-off reads it, from
-``scripts/flow_report.tcl``. Overflow is global placement's routing overflow
-estimate. Area is the standard cells' (taps left out), then the core's.
+``scripts/flow_report.tcl``. Overflow is global placement's density overflow
+at its end; the records give the routing estimates. Area is the standard
+cells' (taps left out), then the core's.
 
 .. list-table::
    :header-rows: 1
@@ -79,3 +80,13 @@ estimate. Area is the standard cells' (taps left out), then the core's.
      - not routed
      - 8,599 / 26,279
      - flow 656d8c8, RTL 093faeb
+   * - r06
+     - ims, four r05 partitions
+     - placement, setup repaired
+     - +39.6
+     - 0
+     - -12.1
+     - 0.193
+     - not routed
+     - 3,489 / 123,695
+     - flow e242070, RTL b9c075f
