@@ -158,11 +158,12 @@ report = IMS_ODB=$(call results,$(1))/$(2).odb $(call env,$(1)) \
 
 # The gate runs in a folder of its own, so that it leaves the level's own databases alone.
 CI := $(BUILD)/ci/ims_part
+CI_PLACED := $(CI)/results/asap7/ims_part/base/3_place.odb
 
 ci-flow: setup
 	$(call orfs,ims_part,synth,$(PART_VERILOG),$(CI))
-	$(call orfs,ims_part,3_3_place_gp,$(PART_VERILOG),$(CI))
-	IMS_ODB=$(CI)/results/asap7/ims_part/base/3_3_place_gp.odb $(call env,ims_part) \
+	$(call orfs,ims_part,place,$(PART_VERILOG),$(CI))
+	IMS_ODB=$(CI_PLACED) $(call env,ims_part) \
 	  timeout 30m openroad -exit -no_splash -log $(CI)/flow_check.log scripts/flow_check.tcl
 
 check-floorplan:
@@ -177,20 +178,21 @@ early:
 	timeout 60m signoff run -j 2 signoff/ims.toml --early $(TOP)/placed.odb --out $(BUILD)/signoff/ims.early
 
 # CI
-# CI places the partition only globally, so the top's views come from that database and the
-# top is held to its constraints on its synthesized netlist.
+# The supply and floorplan checks need legal rows, so CI takes the partition through detailed
+# placement. The top's views come from that database (in a clean checkout there are no others),
+# and the top is held to its constraints on its synthesized netlist.
 ci-abstract:
 	for corner in slow typical fast; do \
-	  IMS_CORNER=$$corner IMS_ODB=$(PART_RESULTS)/3_3_place_gp.odb IMS_OUT=$(PART)/views \
-	  $(call env,ims_part) timeout 30m openroad -exit -no_splash -log $(PART)/abstract_$$corner.log \
+	  IMS_CORNER=$$corner IMS_ODB=$(CI_PLACED) IMS_OUT=$(PART)/views \
+	  $(call env,ims_part) timeout 30m openroad -exit -no_splash -log $(CI)/abstract_$$corner.log \
 	    scripts/flow_abstract.tcl || exit 1; \
 	done
 
 ci-early: ci-abstract
 	$(call orfs,ims,synth,$(TOP_VERILOG))
-	timeout 60m signoff run -j 2 signoff/ims_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/ims_part.early
+	timeout 60m signoff run -j 2 signoff/ims_part.toml --early $(CI_PLACED) --out $(BUILD)/signoff/ims_part.early
 	timeout 60m signoff run -j 2 signoff/ims.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/ims.early
 
 ci-check-floorplan:
-	IMS_ODB=$(PART_RESULTS)/3_3_place_gp.odb IMS_LEVEL=ims_part $(call env,ims_part) \
-	  timeout 30m openroad -exit -no_splash -log $(PART)/check_floorplan.log scripts/check_floorplan.tcl
+	IMS_ODB=$(CI_PLACED) IMS_LEVEL=ims_part $(call env,ims_part) \
+	  timeout 30m openroad -exit -no_splash -log $(CI)/check_floorplan.log scripts/check_floorplan.tcl
