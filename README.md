@@ -73,7 +73,7 @@ The test command, which CI runs:
 
 It runs the sign-off tool's lock, design and bench checks and the mutant
 analysis at both levels, the model's own tests, the partition flow through
-global placement with its constraint and supply checks, `signoff run --early`
+placement with its constraint and supply checks, `signoff run --early`
 at both levels and the floorplan check.
 
 Other targets:
