@@ -18,7 +18,7 @@ CASES = {
     "workload": [(536, 144, True, "mixed", 101)],
     "edges": [(88, 56, True, "mixed", 201), (56, 40, False, "mixed", 202)],
     "narrow": [(56, 136, True, "mixed", 301), (152, 136, True, "mixed", 302)],
-    "partial": [(192, 56, True, "mixed", 401), (64, 80, True, "mixed", 402), (64, 64, True, "mixed", 403)],
+    "partial": [(192, 56, True, "mixed", 401), (64, 80, True, "mixed", 402), (64, 64, True, "slant", 7)],
     "flat": [(64, 64, True, "flat", 501)],
     "small": [(64, 64, True, "mixed", 601), (64, 32, True, "mixed", 602)],
 }
@@ -119,7 +119,22 @@ def flat_content(width, height, rng):
     return np.clip(picture, 0, 1023)
 
 
-CONTENT = {"mixed": mixed_content, "flat": flat_content}
+def slant_content(width, height, rng):
+    size = max(width, height)
+    ys, xs = np.mgrid[0:size, 0:size]
+
+    # stripes along a steep negative angle (|A| of 6 or 8), so that modes off the
+    # slot table become MPMs, with noise on every sample
+    angle = rng.choice([6, 8])
+    period = rng.choice([24, 40, 64, 96])
+    phase = (32 * xs - angle * ys) % (32 * period)
+    picture = 300 + 400 * (phase < 16 * period) + rng.randint(-60, 61, xs.shape)
+    if rng.randint(2):
+        picture = picture.T
+    return np.clip(picture[:height, :width], 0, 1023)
+
+
+CONTENT = {"mixed": mixed_content, "flat": flat_content, "slant": slant_content}
 
 
 def make_picture(width, height, far_lines, content, seed):

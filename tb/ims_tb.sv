@@ -6,7 +6,7 @@ module ims_tb;
 
   localparam int STALL_LIMIT = 60000;           // clk cycles without any transfer
   localparam longint RUN_LIMIT = 4000000;       // clk cycles a run
-  localparam int RECON_WAIT_LIMIT = 64;         // clk cycles a beat may wait that overwrites nothing still read
+  localparam int RECON_LOW_LIMIT = 64;          // clk cycles recon_ready may stay low after a beat that overwrites nothing still read
   localparam real RING_PERIOD_NS = 10.0;
   localparam logic [30:0] RESET_SETTINGS = {1'b1, 1'b1, 16'd1080, 13'd1920};
 
@@ -168,8 +168,9 @@ module ims_tb;
   rate_t      recon_rate = RATE_FULL;
   int         recon_latency_low = 8;
   int         recon_latency_high = 8;
-  int         recon_wait = 0;
-  int         recon_wait_max = 0;
+  int         recon_low = 0;          // clk cycles since recon_ready was last high
+  int         recon_low_max = 0;
+  bit         recon_may_hold = 1'b0;  // last beat taken ends a CTU in a middle row
 
   list_job_t    list_queue[$];
   list_mode_t   list_mode = LIST_CHECK;
@@ -217,7 +218,17 @@ module ims_tb;
       assert (luma_tvalid) else bench_fail("luma_tvalid dropped before the beat was taken");
     if (recon_hold)
       assert (recon_valid) else bench_fail("recon_valid dropped before the beat was taken");
-    if (recon_hold && !in_reset && clk_armed) recon_wait++;
+
+    // A beat is held inside the block only when it would overwrite samples that
+    // a CTU still reads, so recon_ready stays low for long only after such a beat.
+    if (!in_reset && clk_armed && !recon_ready) begin
+      recon_low++;
+      if (recon_low > RECON_LOW_LIMIT && !recon_may_hold)
+        bench_fail($sformatf("recon_ready low for %0d cycles after a beat that overwrites nothing still read", recon_low));
+    end else begin
+      if (!in_reset && !recon_may_hold && recon_low > recon_low_max) recon_low_max = recon_low;
+      recon_low = 0;
+    end
     list_pending = !in_reset && list_valid && !list_ready;
     list_held = list_data;
 
@@ -251,7 +262,8 @@ module ims_tb;
     recon_allowed_at.delete();
     recon_hold = 1'b0;
     recon_beat = 0;
-    recon_wait = 0;
+    recon_low = 0;
+    recon_may_hold = 1'b0;
     list_queue.delete();
     list_word = 0;
     list_ctu = 0;
@@ -322,18 +334,10 @@ module ims_tb;
   endtask
 
   // RECONSTRUCTED ROW
-  // A beat waits only when it would overwrite samples that a CTU still reads,
-  // which is the last beat of a CTU in a middle row.
   task automatic take_recon_beat();
     last_transfer = cycle;
     recon_hold = 1'b0;
-    if (!(recon_queue[0].end_may_wait && recon_beat == recon_queue[0].count - 1)) begin
-      if (recon_wait > RECON_WAIT_LIMIT)
-        bench_fail($sformatf("reconstructed beat %0d of a row held for %0d cycles with no CTU still to read what it overwrites",
-                             recon_queue[0].first + recon_beat, recon_wait));
-      if (recon_wait > recon_wait_max) recon_wait_max = recon_wait;
-    end
-    recon_wait = 0;
+    recon_may_hold = recon_queue[0].end_may_wait && recon_beat == recon_queue[0].count - 1;
     recon_beat++;
     if (recon_beat == recon_queue[0].count) begin
       void'(recon_queue.pop_front());

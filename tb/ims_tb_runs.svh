@@ -304,7 +304,9 @@ task automatic run_framing();
 endtask
 
 // rst_n after one and after two writes. The reset size shows in the tlast
-// sticky bit, and the written settings stay readable on the ring.
+// sticky bit, and the written settings stay readable on the ring. The size is
+// probed only once a transfer left over from before the reset would have
+// reached the clk side.
 task automatic run_reset_clk();
   logic [63:0] status;
   int id;
@@ -316,6 +318,7 @@ task automatic run_reset_clk();
   play(1, id);
   wait_words(pic_list_count[1] / 5);
   clk_reset(8);
+  settle();
   probe_reset_size();
   clk_reset(8);
   list_mode = LIST_CHECK;
@@ -327,6 +330,7 @@ task automatic run_reset_clk();
   play(1, id);
   wait_words(words_checked + pic_list_count[1] / 4);
   clk_reset(8);
+  settle();
   probe_reset_size();
   clk_reset(8);
   list_mode = LIST_CHECK;
@@ -505,8 +509,8 @@ initial begin : director
     default: bench_fail({"unknown test ", test});
   endcase
   if (!failed) begin
-    $display("run %s: %0d list words checked in %0d clk cycles, reconstructed beats waited up to %0d cycles",
-             test, words_checked, cycle, recon_wait_max);
+    $display("run %s: %0d list words checked in %0d clk cycles, recon_ready low for up to %0d cycles",
+             test, words_checked, cycle, recon_low_max);
     $display("BENCH PASS");
   end
   $finish;
