@@ -36,7 +36,11 @@ of these checks has been run yet.
        last issue, and far-line slots wait for their own CU's MPM list.
      - ``workload`` (far-line waits and ``ctu_cycles``), and the partition's
        assertion that no far-line slot issues before its MPM list
-     - not yet run
+     - Not seen to fail. With the best entry delayed by five cycles in
+       the merge, as from the sixth entry, ``workload`` still passed with no
+       far-line wait and ``ctu_cycles`` of 32,768, because the loop has five
+       cycles to spare at 8 lanes. Delayed by six cycles, ``workload`` failed
+       with ``ctu_cycles`` of 33,008.
    * - 2
      - The mode map held the best line-0 mode, which can rank below far-line
        entries. When a partition's two far-line candidates rank first and
@@ -45,7 +49,9 @@ of these checks has been run yet.
      - The mode map holds the best mode of any line, which is the first rank
        entry.
      - as finding 1, and the bit-exact list comparison in every run
-     - not yet run
+     - The reference model's mode map held the best line-0 mode instead.
+       ``workload``, ``edges``, ``flat`` and ``reset_clk`` failed on the first
+       list word that differed.
    * - 3
      - A picture size in CTUs cannot describe 2160 or 1080 lines. 3840x2160
        is 16.875 CTU rows, and each CTU of the bottom row would list 46 CUs
@@ -55,7 +61,8 @@ of these checks has been run yet.
        only blocks inside the picture, CUs not wholly inside are neither
        evaluated nor listed, and samples outside are unavailable.
      - ``edges`` (sizes that are not multiples of 128, such as 200x136)
-     - not yet run
+     - Every CU of a quadrant was scheduled, inside the picture or not.
+       ``edges`` failed on a list word at clk cycle 5,551.
    * - 4
      - The CU list word could not carry six full costs. Six (mode, line)
        pairs and the position leave 10 bits a cost, and a 64x64 SATD needs
@@ -65,7 +72,8 @@ of these checks has been run yet.
        saturated differences, 122 bits in all.
      - the bit-exact list comparison in every run, with a saturated
        difference in the test cases
-     - not yet run
+     - Differences wrapped in 7 bits instead of saturating. Every run
+       failed on a list word, ``workload`` at clk cycle 2,082.
    * - 5
      - A toggle for configuration updates made a single-domain reset depend
        on history. ``rst_n`` alone after one ring write reloaded the written
@@ -77,7 +85,12 @@ of these checks has been run yet.
        is in reset, and new settings take effect at picture boundaries.
      - ``reset_clk``, ``reset_ring`` (each after one and after two writes,
        ring reset in every cycle of a transfer), ``reset_both``
-     - not yet run
+     - A toggle request replaced the handshake, and the clk side took
+       requests during ring reset. ``reset_clk`` failed with the tuser sticky
+       bit set, because the written size came back after ``rst_n``. It passed
+       until the run was changed to probe the reset size only once a
+       left-over transfer would have arrived. ``reset_ring`` and
+       ``reset_both`` passed.
    * - 6
      - The line buffer could be read before the row above was written. In a
        picture one CTU wide, row 1 prefetches its row above while the RDO
@@ -88,7 +101,8 @@ of these checks has been run yet.
        arrived. It waits only on CTUs already listed, so it cannot deadlock.
      - ``narrow`` (one and two CTUs wide, slow reconstructed row, deadlock
        watchdog)
-     - not yet run
+     - The gate on reconstructed beats was held open. ``narrow`` failed on
+       a list word at clk cycle 10,607.
    * - 7
      - Ingest runs a quadrant ahead and overwrote edge data still in use.
        While quadrant 0 of CTU ``k`` is searched, quadrant 1's right column
@@ -100,7 +114,10 @@ of these checks has been run yet.
        register for quadrant 3.
      - ``partial``, and ``workload`` (three or more CTUs in a row, luma as
        early as ``luma_tready`` allows)
-     - not yet run
+     - With one left-CTU area for both parities, ``workload`` failed on a
+       list word and ``partial`` passed. With quadrant 0's bottom-right block
+       read from the edge store instead of its register, ``workload`` failed
+       on a list word and ``partial`` passed.
    * - 8
      - The edge store could not deliver the first 16x16 CU of quadrant 3 in
        time. It needs 17 top-sourced words, 34 reads of the 64-bit store,
@@ -110,7 +127,8 @@ of these checks has been run yet.
        buffer, reads go before ingest writes, and ``luma_tready`` falls while
        the write queue is full.
      - ``workload`` (``ctu_cycles`` within the CTU budget, luma at full rate)
-     - not yet run
+     - References read only for the CU next in line, once it could be
+       dispatched. ``workload`` failed with ``ctu_cycles`` of 32,821.
    * - 9
      - Planar cannot be formed with one two-tap interpolator a lane. Planar
        sample (5, 9) of a 16x16 CU needs four reference samples, and two
@@ -121,7 +139,8 @@ of these checks has been run yet.
        mean is formed during the prefetch.
      - planar and DC costs against the model in every run, at every CU size.
        The cell count includes the second path
-     - not yet run
+     - Planar formed without the row terms of the second path. ``flat``
+       failed on a list word at clk cycle 2,050.
    * - 10
      - A top strip of 30 um could not hold the top. 16,000 cells and
        2,194 um2 of SRAM need about 10,400 um2 at 52%, and the strip gave
@@ -184,7 +203,8 @@ the architecture as first written, and each is now settled in the design.
        first beat until the references of the current CTU's last CU have
        been read from the edge store.
      - ``partial``
-     - not yet run
+     - No hold of the next CTU's first beat. ``partial`` failed on a list
+       word at clk cycle 6,991.
    * - 2
      - A new picture size took effect while the previous picture was still
        searched. With 1920x1080 written during a 3840x2160 picture, the
@@ -195,7 +215,8 @@ the architecture as first written, and each is now settled in the design.
        the new first beat, search and listing at the new first CU, and the
        reconstructed-beat count after the old picture's last beat.
      - ``edges``
-     - not yet run
+     - Beat count, gate end and CTU width taken from the ring settings at
+       once. ``edges`` failed on a list word at clk cycle 3,727.
    * - 3
      - It was not defined whether the last CTU row returns its reconstructed
        row. If the RDO stage and the top disagree, row 0 of the next picture
@@ -204,7 +225,10 @@ the architecture as first written, and each is now settled in the design.
      - Settled in the specification. Every CTU row returns ``W / 8`` beats,
        and the top counts the last row's beats before the next picture's.
      - ``narrow``, ``edges``
-     - not yet run
+     - Last rows not queued for counting. ``narrow`` and ``edges`` failed
+       with ``recon_ready`` low for 65 cycles after a beat that overwrites
+       nothing still read. Before that check was added, ``edges`` failed only
+       on the deadlock watchdog.
    * - 4
      - One DC mean per CU gives wrong far-line DC candidates. With both
        neighbours planar, DC is the first non-planar MPM and is evaluated at
@@ -213,4 +237,5 @@ the architecture as first written, and each is now settled in the design.
        costs.
      - Fixed in the specification. Each reference line has its own DC mean.
      - ``flat``, and the model's tests
-     - not yet run
+     - One DC mean for every line. ``flat`` failed on a list word at clk
+       cycle 2,114.
