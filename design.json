@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 23,
+    "seconds": 28,
     "plusargs": [
       "+test=workload",
       "+test=edges",
