@@ -57,7 +57,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_part0",
-    "seconds": 21,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=edges",
