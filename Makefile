@@ -3,13 +3,13 @@ export FLOW_HOME
 
 BUILD := $(CURDIR)/build
 SETUP := $(BUILD)/setup
-NUM_CORES ?= 6
-TIMEOUT ?= 4h
+NUM_CORES ?= 8
+TIMEOUT ?= 5h
 
-.PHONY: all setup early ci-flow check-floorplan ci-abstract ci-early ci-check-floorplan
+.PHONY: all setup signoff early ci-flow check-floorplan ci-abstract ci-early ci-check-floorplan FORCE
 .DELETE_ON_ERROR:
 
-all: ims-place
+all: ims-final
 
 # SET-UP
 setup: $(SETUP)/setup.mk
@@ -19,129 +19,24 @@ $(SETUP)/setup.mk: flow/setup/generate.py
 
 -include $(SETUP)/setup.mk
 
+# STAGES BY CONTENT
+# Each stage depends on a sum of its inputs' content, which is rewritten only when the content
+# changes, so that a checkout laid anew over an old build reruns nothing that is the same.
+define sum
+@mkdir -p $(dir $@)
+@{ echo $(sort $(1)); cat $(sort $(1)); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
 # ORFS
 # DONT_USE_CELLS goes on make's command line, since the platform overwrites it. Synthesis also
 # bars the scan flops, which the flow swaps in itself and may then resize.
 orfs = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(or $(4),$(BUILD)/$(1)) FLOW_VARIANT=base \
-  NUM_CORES=$(NUM_CORES) IMS_SETUP=$(SETUP) \
+  NUM_CORES=$(NUM_CORES) IMS_SETUP=$(SETUP) IMS_PART_VIEWS=$(PART_VIEWS_DIR) \
   DONT_USE_CELLS="$(filter-out $(if $(filter synth,$(2)),,SDF*),$(IMS_DONT_USE))" \
   $(if $(3),IMS_VERILOG="$(abspath $(3))") $(2)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
-
-# PARTITION
-PART := $(BUILD)/ims_part
-PART_RESULTS := $(call results,ims_part)
-PART_CONFIG := flow/ims_part/config.mk $(SETUP)/setup.mk
-# PART_VERILOG and TOP_VERILOG name fixed copies of the sources in place of the designs'
-# lists, for trials.
-PART_RTL := $(or $(PART_VERILOG),$(wildcard rtl/*.sv) designs/ims_part.json)
-
-.PHONY: ims_part-synth ims_part-floorplan ims_part-place ims_part-cts ims_part-route ims_part-final ims_part-abstract
-ims_part-synth: $(PART)/synth.done
-ims_part-floorplan: $(PART)/floorplan.done
-ims_part-place: $(PART)/place.done
-ims_part-cts: $(PART)/cts.done
-ims_part-route: $(PART)/route.done
-ims_part-final: $(PART)/final.done
-ims_part-abstract: $(PART)/abstract.done
-
-$(PART)/synth.done: $(PART_RTL) $(PART_CONFIG) flow/ims_part/ims_part_func.sdc
-	$(call orfs,ims_part,clean_synth,$(PART_VERILOG))
-	$(call orfs,ims_part,synth,$(PART_VERILOG))
-	python3 scripts/flow_cells.py $(PART_RESULTS)/1_2_yosys.v > $(PART)/synth_cells.txt
-	touch $@
-
-$(PART)/floorplan.done: $(PART)/synth.done flow/common/scan_swap.tcl $(wildcard flow/ims_part/*floorplan*.tcl) flow/ims_part/pdn.tcl
-	$(call orfs,ims_part,clean_floorplan,$(PART_VERILOG))
-	$(call orfs,ims_part,floorplan,$(PART_VERILOG))
-	touch $@
-
-$(PART)/place.done: $(PART)/floorplan.done flow/common/connect.tcl flow/common/post_place.tcl
-	$(call orfs,ims_part,clean_place,$(PART_VERILOG))
-	$(call orfs,ims_part,place,$(PART_VERILOG))
-	ln -sf $(PART_RESULTS)/3_place.odb $(PART)/placed.odb
-	$(call report,ims_part,3_place)
-	touch $@
-
-$(PART)/cts.done: $(PART)/place.done flow/common/post_cts.tcl
-	$(call orfs,ims_part,clean_cts,$(PART_VERILOG))
-	$(call orfs,ims_part,cts,$(PART_VERILOG))
-	$(call report,ims_part,4_cts)
-	touch $@
-
-$(PART)/route.done: $(PART)/cts.done
-	$(call orfs,ims_part,clean_route,$(PART_VERILOG))
-	$(call orfs,ims_part,route,$(PART_VERILOG))
-	$(call report,ims_part,5_route)
-	touch $@
-
-$(PART)/final.done: $(PART)/route.done
-	$(call orfs,ims_part,finish,$(PART_VERILOG))
-	touch $@
-
-# Views of the placed partition for the top, one corner in each session, and from an SDC
-# without the port driver, which write_timing_model would count into every arc.
-$(PART)/abstract.done: $(PART)/place.done scripts/flow_abstract.tcl
-	for corner in slow typical fast; do \
-	  IMS_CORNER=$$corner IMS_ODB=$(PART_RESULTS)/3_place.odb IMS_OUT=$(PART)/views \
-	  $(call env,ims_part) timeout 30m openroad -exit -no_splash -log $(PART)/abstract_$$corner.log \
-	    scripts/flow_abstract.tcl || exit 1; \
-	done
-	touch $@
-
-# TOP
-TOP := $(BUILD)/ims
-TOP_RESULTS := $(call results,ims)
-TOP_CONFIG := flow/ims/config.mk $(SETUP)/setup.mk
-
-.PHONY: ims-synth ims-floorplan ims-place ims-cts ims-route ims-final
-ims-synth: $(TOP)/synth.done
-ims-floorplan: $(TOP)/floorplan.done
-ims-place: $(TOP)/place.done
-ims-cts: $(TOP)/cts.done
-ims-route: $(TOP)/route.done
-ims-final: $(TOP)/final.done
-
-# The top reads the partition's views as they stand; make ims_part-abstract renews them.
-PART_VIEWS := $(addprefix $(PART)/views/ims_part,.lef _slow.lib _typical.lib _fast.lib)
-
-$(PART_VIEWS):
-	@echo "no partition views: run make ims_part-abstract first"; exit 1
-
-$(TOP)/synth.done: $(or $(TOP_VERILOG),$(wildcard rtl/*.sv) design.json) $(TOP_CONFIG) flow/ims/ims_func.sdc $(PART_VIEWS)
-	$(call orfs,ims,clean_synth,$(TOP_VERILOG))
-	$(call orfs,ims,synth,$(TOP_VERILOG))
-	python3 scripts/flow_cells.py $(TOP_RESULTS)/1_2_yosys.v > $(TOP)/synth_cells.txt
-	touch $@
-
-$(TOP)/floorplan.done: $(TOP)/synth.done flow/common/scan_swap.tcl $(wildcard flow/ims/*floorplan*.tcl) flow/ims/pdn.tcl
-	$(call orfs,ims,clean_floorplan,$(TOP_VERILOG))
-	$(call orfs,ims,floorplan,$(TOP_VERILOG))
-	touch $@
-
-$(TOP)/place.done: $(TOP)/floorplan.done flow/common/connect.tcl flow/common/post_place.tcl
-	$(call orfs,ims,clean_place,$(TOP_VERILOG))
-	$(call orfs,ims,place,$(TOP_VERILOG))
-	ln -sf $(TOP_RESULTS)/3_place.odb $(TOP)/placed.odb
-	$(call report,ims,3_place)
-	touch $@
-
-$(TOP)/cts.done: $(TOP)/place.done flow/common/post_cts.tcl
-	$(call orfs,ims,clean_cts,$(TOP_VERILOG))
-	$(call orfs,ims,cts,$(TOP_VERILOG))
-	$(call report,ims,4_cts)
-	touch $@
-
-$(TOP)/route.done: $(TOP)/cts.done
-	$(call orfs,ims,clean_route,$(TOP_VERILOG))
-	$(call orfs,ims,route,$(TOP_VERILOG))
-	$(call report,ims,5_route)
-	touch $@
-
-$(TOP)/final.done: $(TOP)/route.done
-	$(call orfs,ims,finish,$(TOP_VERILOG))
-	touch $@
 
 # REPORTS AND CHECKS
 # Runs an own script in a session with the level's libraries and settings, as ORFS would.
@@ -155,6 +50,128 @@ env = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
 
 report = IMS_ODB=$(call results,$(1))/$(2).odb $(call env,$(1)) \
   timeout 30m openroad -exit -no_splash -threads $(NUM_CORES) -log $(BUILD)/$(1)/$(2).report.log scripts/flow_report.tcl
+
+# LEVELS
+# The partition's views for the top: the hand-off views of its final layout. PART_VIEWS_DIR
+# may name others, such as views of a placed partition, to start the top early.
+PART := $(BUILD)/ims_part
+PART_RESULTS := $(call results,ims_part)
+TOP := $(BUILD)/ims
+TOP_RESULTS := $(call results,ims)
+PART_VIEWS_DIR ?= $(PART)/handoff
+PART_VIEW_FILES := $(addprefix $(PART_VIEWS_DIR)/ims_part,.lef _slow.lib _typical.lib _fast.lib)
+
+# PART_VERILOG and TOP_VERILOG name fixed copies of the sources in place of the designs'
+# lists, for trials.
+ims_part_SOURCES := $(or $(PART_VERILOG),$(wildcard rtl/*.sv) designs/ims_part.json)
+ims_part_VERILOG := $(PART_VERILOG)
+ims_part_SYNTH_EXTRA :=
+ims_SOURCES := $(or $(TOP_VERILOG),$(wildcard rtl/*.sv) design.json)
+ims_VERILOG := $(TOP_VERILOG)
+ims_SYNTH_EXTRA := $(PART_VIEW_FILES)
+
+# One set of stage rules for each level. An ECO stage sits between routing and the final
+# stage: it reads the router's database, kept as 5_route_flow.odb, and writes 5_route.odb,
+# from which ORFS makes the final layout.
+define level
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RESULTS := $(call results,$(1))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-handoff
+$(1)-synth: $(BUILD)/$(1)/synth.done
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.done
+$(1)-place: $(BUILD)/$(1)/place.done
+$(1)-cts: $(BUILD)/$(1)/cts.done
+$(1)-route: $(BUILD)/$(1)/route.done
+$(1)-eco: $(BUILD)/$(1)/eco.done
+$(1)-final: $(BUILD)/$(1)/final.done
+$(1)-handoff: $(BUILD)/$(1)/handoff.done
+
+$(BUILD)/$(1)/synth.sum: FORCE
+	$$(call sum,$$($(1)_SOURCES) flow/$(1)/config.mk flow/$(1)/$(1)_func.sdc $(SETUP)/setup.mk $(SETUP)/$(1).mk $$($(1)_SYNTH_EXTRA))
+$(BUILD)/$(1)/floorplan.sum: FORCE
+	$$(call sum,flow/common/scan_swap.tcl $(wildcard flow/$(1)/*floorplan*.tcl) flow/$(1)/pdn.tcl)
+$(BUILD)/$(1)/place.sum: FORCE
+	$$(call sum,$(addprefix flow/common/,connect.tcl post_global_place.tcl scan_stitch.tcl post_place.tcl))
+$(BUILD)/$(1)/cts.sum: FORCE
+	$$(call sum,$(addprefix flow/common/,pre_cts.tcl macro_clocks.tcl post_cts.tcl) $(SETUP)/cells.tcl $(SETUP)/rc.tcl)
+$(BUILD)/$(1)/eco.sum: FORCE
+	$$(call sum,flow/common/eco.tcl)
+$(BUILD)/$(1)/handoff.sum: FORCE
+	$$(call sum,scripts/flow_abstract.tcl)
+
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
+	$$(call orfs,$(1),clean_synth,$$($(1)_VERILOG))
+	$$(call orfs,$(1),synth,$$($(1)_VERILOG))
+	python3 scripts/flow_cells.py $(call results,$(1))/1_2_yosys.v > $(BUILD)/$(1)/synth_cells.txt
+	touch $$@
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.done $(BUILD)/$(1)/floorplan.sum
+	$$(call orfs,$(1),clean_floorplan,$$($(1)_VERILOG))
+	$$(call orfs,$(1),floorplan,$$($(1)_VERILOG))
+	touch $$@
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/floorplan.done $(BUILD)/$(1)/place.sum
+	$$(call orfs,$(1),clean_place,$$($(1)_VERILOG))
+	$$(call orfs,$(1),place,$$($(1)_VERILOG))
+	ln -sf $(call results,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
+	$$(call report,$(1),3_place)
+	touch $$@
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/cts.sum
+	$$(call orfs,$(1),clean_cts,$$($(1)_VERILOG))
+	$$(call orfs,$(1),cts,$$($(1)_VERILOG))
+	$$(call report,$(1),4_cts)
+	touch $$@
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done
+	$$(call orfs,$(1),clean_route,$$($(1)_VERILOG))
+	$$(call orfs,$(1),route,$$($(1)_VERILOG))
+	cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_flow.odb
+	$$(call report,$(1),5_1_grt)
+	$$(call report,$(1),5_route_flow)
+	touch $$@
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
+	IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
+	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
+	  -log $(BUILD)/$(1)/eco.log flow/common/eco.tcl
+	touch $$@
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done
+	$$(call orfs,$(1),finish,$$($(1)_VERILOG))
+	$$(call report,$(1),6_final)
+	touch $$@
+
+# Hand-off: LEF, Liberty for each corner (one corner a session), netlist, SPEF, SDC and GDS.
+$(BUILD)/$(1)/handoff.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/handoff.sum
+	mkdir -p $(BUILD)/$(1)/handoff
+	for corner in slow typical fast; do \
+	  IMS_CORNER=$$$$corner IMS_ODB=$(call results,$(1))/6_final.odb IMS_SPEF=$(call results,$(1))/6_final.spef \
+	  IMS_OUT=$(BUILD)/$(1)/handoff $$(call env,$(1)) timeout 30m openroad -exit -no_splash \
+	    -log $(BUILD)/$(1)/handoff_$$$$corner.log scripts/flow_abstract.tcl || exit 1; \
+	done
+	cp $(addprefix $(call results,$(1))/6_final,.v .spef .sdc .gds) $(BUILD)/$(1)/handoff/
+	touch $$@
+endef
+
+$(eval $(call level,ims_part))
+$(eval $(call level,ims))
+
+# The top waits for the partition's views, which the partition's hand-off stage makes.
+$(TOP)/synth.sum: $(PART_VIEW_FILES)
+$(PART)/handoff/ims_part%: $(PART)/handoff.done ;
+
+# SIGN-OFF
+# Both levels from their final layouts, in both modes, then the project's own scripts. Every
+# part runs, and the target fails if any part failed.
+signoff: ims_part-handoff ims-handoff
+	status=0; \
+	timeout 6h signoff run -j 4 signoff/ims_part.toml || status=1; \
+	timeout 8h signoff run -j 4 signoff/ims.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
 
 # The gate runs in a folder of its own, so that it leaves the level's own databases alone.
 CI := $(BUILD)/ci/ims_part
@@ -183,11 +200,12 @@ early:
 # and the top is held to its constraints on its synthesized netlist.
 ci-abstract:
 	for corner in slow typical fast; do \
-	  IMS_CORNER=$$corner IMS_ODB=$(CI_PLACED) IMS_OUT=$(PART)/views \
+	  IMS_CORNER=$$corner IMS_ODB=$(CI_PLACED) IMS_OUT=$(CI)/views \
 	  $(call env,ims_part) timeout 30m openroad -exit -no_splash -log $(CI)/abstract_$$corner.log \
 	    scripts/flow_abstract.tcl || exit 1; \
 	done
 
+ci-early: PART_VIEWS_DIR = $(CI)/views
 ci-early: ci-abstract
 	$(call orfs,ims,synth,$(TOP_VERILOG))
 	timeout 60m signoff run -j 2 signoff/ims_part.toml --early $(CI_PLACED) --out $(BUILD)/signoff/ims_part.early
@@ -196,3 +214,5 @@ ci-early: ci-abstract
 ci-check-floorplan:
 	IMS_ODB=$(CI_PLACED) IMS_LEVEL=ims_part $(call env,ims_part) \
 	  timeout 30m openroad -exit -no_splash -log $(CI)/check_floorplan.log scripts/check_floorplan.tcl
+
+-include flow/checks.mk

@@ -2,7 +2,7 @@ include = "signoff/ims.limits.toml"
 design = "design.json"
 
 [vars]
-part_views = "build/ims_part/views"
+part_views = "build/ims_part/handoff"
 
 [files]
 synth = "build/ims/results/asap7/ims/base/1_2_yosys.v"

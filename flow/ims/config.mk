@@ -65,13 +65,20 @@ export PDN_TCL = $(IMS_FLOW_DIR)/ims/pdn.tcl
 
 # PLACEMENT
 # Cells that placement adds are joined to the supplies after each step.
-export POST_GLOBAL_PLACE_TCL = $(IMS_FLOW_DIR)/common/connect.tcl
+# Scan chains are stitched by location once the cells have a place: index:clock for each.
+export POST_GLOBAL_PLACE_TCL = $(IMS_FLOW_DIR)/common/post_global_place.tcl
+export IMS_SCAN_CHAINS = 8:clk 9:clk 10:clk 11:ring_clk
 export POST_RESIZE_TCL = $(IMS_FLOW_DIR)/common/connect.tcl
 # After detailed placement, setup is repaired as well.
 export POST_DETAIL_PLACE_TCL = $(IMS_FLOW_DIR)/common/post_place.tcl
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
+# Macro clock pins wait off the tree and join it afterwards.
+export IMS_MACRO_CLOCK_PINS = clk
+# The partitions join at the root: their own trees give their registers the latency.
+export IMS_MACRO_CLOCK_ROOT = ims_part
+export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
 

@@ -1,0 +1,120 @@
+# ECO on the routed database: setup, hold, slew and capacitance repair against extracted
+# parasitics, then incremental routing of what changed. Reads IMS_ECO_IN, writes IMS_ECO_OUT
+# and a report of the slacks before and after beside it.
+foreach name {IMS_ECO_IN IMS_ECO_OUT IMS_SDC SLOW_LIB_FILES FAST_LIB_FILES IMS_CELLS_TCL IMS_RCX_RULES
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "eco: $name is not set"
+    exit 1
+  }
+}
+
+# DESIGN
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(IMS_ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(IMS_SDC)
+source $::env(IMS_CELLS_TCL)
+set_dont_use $::ims_dont_use
+
+proc ims_extract {} {
+  extract_parasitics -ext_model_file $::env(IMS_RCX_RULES)
+}
+
+proc ims_slacks {label} {
+  set setup [worst_slack -max -corner slow]
+  set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "ECO %s setup_ps %.1f hold_ps %.1f slew_violations %d cap_violations %d" $label $setup $hold $slew $cap]
+  return [list $setup $hold $slew $cap]
+}
+
+# BEFORE
+ims_extract
+lassign [ims_slacks before] setup hold slew cap
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+
+# Each instance's master and place, and each net's pins, so that the nets that the repair
+# touched lose their wires and are routed again.
+proc ims_snapshot {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return [list $places $pins]
+}
+
+proc ims_touched_nets {block before} {
+  lassign $before places pins
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne $now} { set moved 1 }
+    }
+    if {$moved || ![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [lsort $names]} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+# REPAIR
+# Fill goes first so that new cells find room.
+set block [ord::get_db_block]
+set changed 0
+if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  remove_fillers
+  set before [ims_snapshot $block]
+  global_route -start_incremental
+  if {$slew > 0 || $cap > 0} {
+    repair_design -slew_margin 0 -cap_margin 0
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
+  if {$hold < 0} {
+    unset_dont_use $::ims_hold_cells
+    repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+    set_dont_use $::ims_hold_cells
+  }
+  detailed_placement
+  set touched [ims_touched_nets $block $before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO [llength $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc [file rootname $::env(IMS_ECO_OUT)]_drc.rpt -verbose 0
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set changed 1
+}
+
+# AFTER
+if {$changed} {
+  ims_extract
+  ims_slacks after
+}
+write_db $::env(IMS_ECO_OUT)
