@@ -228,7 +228,10 @@ CU list out
 picture, in the order of the CU schedule (the specification, Samples and
 order). Once ``list_valid`` is high it stays high, with ``list_data``
 unchanged, until the word is taken in a cycle with ``list_ready`` high.
-``list_data`` is undefined while ``list_valid`` is low.
+``list_data`` is undefined while ``list_valid`` is low. The block registers
+``list_ready`` before it uses it, so ``list_valid`` is low in the cycle after
+each transfer and a word leaves at most every second cycle. At one word for
+every 8x8 CU or larger this is far above the list rate.
 
 .. list-table:: CU list word
    :header-rows: 1
