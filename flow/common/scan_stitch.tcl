@@ -13,6 +13,7 @@
 # A scan_out port is driven by a tie cell until now; the tie goes once it drives nothing else.
 # Every scan flip-flop of the listed clocks joins a chain; one on another clock fails the stage.
 
+source $::env(IMS_CELLS_TCL)
 set block [ord::get_db_block]
 if {![info exists ::env(IMS_SCAN_CHAINS)]} {
   utl::error FLW 920 "scan stitch: IMS_SCAN_CHAINS is not set"
