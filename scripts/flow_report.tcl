@@ -14,12 +14,29 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(IMS_ODB)
-if {[string match *cts* $::env(IMS_ODB)] || [string match *route* $::env(IMS_ODB)]} {
+if {![regexp {^(\d)_} [file tail $::env(IMS_ODB)] -> stage]} {
+  puts "flow_report: no stage number in [file tail $::env(IMS_ODB)]"
+  exit 1
+}
+if {$stage >= 4} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(IMS_SDC)
+
+# PARASITICS
+# As the flow reads each stage: placement estimates up to the tree, global routes after, and
+# the final layout's own extraction where it has one. Each corner reads the SPEF itself, or the
+# fast corner keeps the slow one's.
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set spef [file rootname $::env(IMS_ODB)].spef
+if {$stage >= 6 && [file exists $spef]} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+} elseif {$stage >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING
 puts "\n== worst setup paths, slow corner"
