@@ -10,13 +10,13 @@ if {![file exists $::env(IMS_ODB)]} {
   puts "check_floorplan: no database $::env(IMS_ODB)"
   exit 1
 }
+source [file join [file dirname [info script]] check_procs.tcl]
 read_db $::env(IMS_ODB)
 set block [ord::get_db_block]
 set level $::env(IMS_LEVEL)
 set misses {}
 set checked 0
 
-proc um {value} { expr {$value / 1000.0} }
 proc expect {condition message} {
   incr ::checked
   if {![uplevel 1 [list expr $condition]]} { lappend ::misses $message }
@@ -26,24 +26,15 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # INSTANCES
-set cell_area 0.0
-set macro_area 0.0
-set partition_area 0.0
 set macros {}
 set cells {}
 set plain {}
 set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master getName] eq "ims_part"} {
-    set partition_area [expr {$partition_area + $area}]
-    lappend macros $inst
-  } elseif {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+  if {[$master isBlock]} {
     lappend macros $inst
   } else {
-    set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
     if {[regexp {^(DFF|DHL|DLL|ASYNC)} [$master getName]]} { lappend plain [$inst getName] }
     if {[regexp {^SDF} [$master getName]]} { incr flops }
@@ -55,9 +46,7 @@ expect {[llength $plain] == 0} "[llength $plain] registers are no scan flops: [l
 expect {$flops > 0} "the design has no scan flop"
 
 # UTILIZATION
-# Cells, taps and SRAMs over the core, less the partitions' footprints at the top
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $partition_area)}]
+set utilization [dict get [level_areas $block] utilization]
 expect {$utilization <= $::env(IMS_UTILIZATION) + 1.0} [format "utilization %.1f%% is over the %s%% target" $utilization $::env(IMS_UTILIZATION)]
 puts [format "utilization %.1f%% (target %s%%)" $utilization $::env(IMS_UTILIZATION)]
 
@@ -78,12 +67,6 @@ foreach macro $macros {
 expect {[llength $crowded] == 0} "[llength $crowded] cells inside a macro halo: [lrange $crowded 0 2]"
 
 # MACROS
-proc place_of {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { return {} }
-  set box [$inst getBBox]
-  return [list [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-}
 if {$level eq "ims_part"} {
   set srams [lsort [lmap inst $macros { $inst getName }]]
   expect {[llength $srams] == 2} "expected two SRAMs, found [llength $srams]"
@@ -100,10 +83,9 @@ if {$level eq "ims_part"} {
   lassign [place_of u_part3] o3 x3 y3 X3 Y3
   expect {"$o0 $o1 $o2 $o3" eq "R0 R0 MX MX"} "partition orientations $o0 $o1 $o2 $o3, not R0 R0 MX MX"
   expect {$x0 < $x1 && $x2 < $x3 && $y0 < $y2 && $y1 < $y3} "partitions are not SW, SE, NW, NE"
-  set spine [expr {min($y2 - $Y0, $y3 - $Y1)}]
-  set gap [expr {min($x1 - $X0, $x3 - $X2)}]
-  expect {$spine <= $::env(IMS_CHANNEL) + 0.01 && $spine > 0} [format "the spine is %.2f um" $spine]
-  expect {$gap <= $::env(IMS_CHANNEL) + 0.01 && $gap > 0} [format "the column gap is %.2f um" $gap]
+  foreach width [partition_channels] name {"west spine" "east spine" "south column gap" "north column gap"} {
+    expect {$width <= $::env(IMS_CHANNEL) + 0.01 && $width > 0} [format "the %s is %.2f um" $name $width]
+  }
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne "ims_part"} {
       lassign [place_of [$inst getName]] orient sx0 sy0 sx1 sy1
