@@ -1,6 +1,7 @@
 import argparse
 import sys
 import time
+from functools import partial
 from pathlib import Path
 
 import numpy as np
@@ -18,7 +19,8 @@ CASES = {
     "workload": [(536, 144, True, "mixed", 101)],
     "edges": [(88, 56, True, "mixed", 201), (56, 40, False, "mixed", 202)],
     "narrow": [(56, 136, True, "mixed", 301), (152, 136, True, "mixed", 302)],
-    "partial": [(192, 56, True, "mixed", 401), (64, 80, True, "mixed", 402), (64, 64, True, "slant", 7)],
+    "partial": [(192, 56, True, "mixed", 401), (64, 80, True, "mixed", 402), (64, 64, True, "slant", 7),
+                (64, 64, True, "angle20", 33), (64, 64, True, "angle-23", 29), (128, 64, True, "angle-10", 4)],
     "flat": [(64, 64, True, "flat", 501)],
     "small": [(64, 64, True, "mixed", 601), (64, 32, True, "mixed", 602)],
 }
@@ -134,7 +136,20 @@ def slant_content(width, height, rng):
     return np.clip(picture[:height, :width], 0, 1023)
 
 
-CONTENT = {"mixed": mixed_content, "flat": flat_content, "slant": slant_content}
+def steep_content(angle, width, height, rng):
+    ys, xs = np.mgrid[0:height, 0:width]
+
+    # stripes that a horizontal mode of intraPredAngle `angle` follows, with noise on
+    # every sample, so that MPM chains step from the slot table's modes to modes outside it
+    period = rng.choice([24, 40, 64])
+    phase = (32 * ys + angle * xs) % (32 * period)
+    picture = 300 + 400 * (phase < 16 * period) + rng.randint(-60, 61, xs.shape)
+    return np.clip(picture, 0, 1023)
+
+
+CONTENT = {"mixed": mixed_content, "flat": flat_content, "slant": slant_content,
+           "angle20": partial(steep_content, 20), "angle-23": partial(steep_content, -23),
+           "angle-10": partial(steep_content, -10)}
 
 
 def make_picture(width, height, far_lines, content, seed):
