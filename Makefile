@@ -70,6 +70,8 @@ ims_SOURCES := $(or $(TOP_VERILOG),$(wildcard rtl/*.sv) design.json)
 ims_VERILOG := $(TOP_VERILOG)
 ims_SYNTH_EXTRA := $(PART_VIEW_FILES)
 
+# ORFS's own stage targets check dates back to the RTL, so each stage calls its do- target,
+# which runs that stage alone.
 # One set of stage rules for each level. An ECO stage sits between routing and the final
 # stage: it reads the router's database, kept as 5_route_flow.odb, and writes 5_route.odb,
 # from which ORFS makes the final layout.
@@ -108,25 +110,25 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.done $(BUILD)/$(1)/floorplan.sum
 	$$(call orfs,$(1),clean_floorplan,$$($(1)_VERILOG))
-	$$(call orfs,$(1),floorplan,$$($(1)_VERILOG))
+	$$(call orfs,$(1),do-floorplan,$$($(1)_VERILOG))
 	touch $$@
 
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/floorplan.done $(BUILD)/$(1)/place.sum
 	$$(call orfs,$(1),clean_place,$$($(1)_VERILOG))
-	$$(call orfs,$(1),place,$$($(1)_VERILOG))
+	$$(call orfs,$(1),do-place,$$($(1)_VERILOG))
 	ln -sf $(call results,$(1))/3_place.odb $(BUILD)/$(1)/placed.odb
 	$$(call report,$(1),3_place)
 	touch $$@
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/cts.sum
 	$$(call orfs,$(1),clean_cts,$$($(1)_VERILOG))
-	$$(call orfs,$(1),cts,$$($(1)_VERILOG))
+	$$(call orfs,$(1),do-cts,$$($(1)_VERILOG))
 	$$(call report,$(1),4_cts)
 	touch $$@
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done
 	$$(call orfs,$(1),clean_route,$$($(1)_VERILOG))
-	$$(call orfs,$(1),route,$$($(1)_VERILOG))
+	$$(call orfs,$(1),do-route,$$($(1)_VERILOG))
 	cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_flow.odb
 	$$(call report,$(1),5_1_grt)
 	$$(call report,$(1),5_route_flow)
@@ -139,7 +141,7 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	touch $$@
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done
-	$$(call orfs,$(1),finish,$$($(1)_VERILOG))
+	$$(call orfs,$(1),do-finish do-gds,$$($(1)_VERILOG))
 	$$(call report,$(1),6_final)
 	touch $$@
 
@@ -161,6 +163,19 @@ $(eval $(call level,ims))
 # The top waits for the partition's views, which the partition's hand-off stage makes.
 $(TOP)/synth.sum: $(PART_VIEW_FILES)
 $(PART)/handoff/ims_part%: $(PART)/handoff.done ;
+
+# Views of the placed partition, to start the top before the partition is routed:
+# make ims-place PART_VIEWS_DIR=build/ims_part/placed_views
+.PHONY: ims_part-placed-views
+ims_part-placed-views: $(PART)/placed_views.done
+
+$(PART)/placed_views.done: $(PART)/place.done $(PART)/handoff.sum
+	for corner in slow typical fast; do \
+	  IMS_CORNER=$$corner IMS_ODB=$(PART_RESULTS)/3_place.odb IMS_OUT=$(PART)/placed_views \
+	  $(call env,ims_part) timeout 30m openroad -exit -no_splash -log $(PART)/placed_views_$$corner.log \
+	    scripts/flow_abstract.tcl || exit 1; \
+	done
+	touch $@
 
 # SIGN-OFF
 # Both levels from their final layouts, in both modes, then the project's own scripts. Every

@@ -277,19 +277,82 @@ platform and writes into ``build/setup``:
 * the stage margins: 10 ps setup, 15 ps hold, 20% slew and capacitance.
 
 The Makefile wraps ORFS per level and stage (``ims_part-synth``,
-``-floorplan``, ``-place``, ``-cts``, ``-route``, ``-final``, and the same for
-``ims``). Each stage saves its database under ``build/LEVEL`` and runs again
-when its inputs or our hooks change. Synthesis bars the scan flops; later
-stages may resize them. ``make ims_part-abstract`` writes the partition's LEF
-and its Liberty at the slow, typical and fast corners, each in a session of its
-own and without the port driver, which ``write_timing_model`` would count into
-every arc.
+``-floorplan``, ``-place``, ``-cts``, ``-route``, ``-eco``, ``-final``,
+``-handoff``, and the same for ``ims``). Each stage saves its database under
+``build/LEVEL`` and runs again when the content of its inputs or of our hooks
+changes, not their dates, so a checkout laid anew over an old build reruns
+nothing. Synthesis bars the scan flops; later stages may resize them. The
+top is built against the partition's hand-off views, or against the views
+that ``PART_VIEWS_DIR`` names.
 
 Plain flops are swapped for their scan twins at the floorplan
 (``flow/common/scan_swap.tcl``), so that placement and timing see scan flops.
 ``DFFHQNx1`` becomes ``SDFHx1`` and so on. Their QN is the inverse of D, as
 before, and the inverse of SI in shift, so a stitched chain inverts at every
 stage. Until the chains are stitched, each SI is tied to its own QN.
+
+Scan chains
+-----------
+
+After global placement ``flow/common/scan_stitch.tcl`` stitches the chains by
+location. Each chain holds the flops of one clock only, traced from the
+clock pin back through clock gates and buffers to the port. The flops of a
+clock are cut into as many strips by x as the clock has chains, of equal
+count, and each strip is walked in a serpentine of bands by y from the south
+edge, where the scan pins are. The band height is the square root of three
+times the core area per flop, which makes the wire across the bands about
+equal to the wire along them. A chain never ends on a synchronizer's first
+stage. The list of chains with their lengths is written to
+``3_scan_chains.txt`` in the level's reports.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+   * - ``ims_part``
+     - ``scan_in[1:0]`` to ``scan_out[1:0]``
+     - ``clk``
+   * - ``ims``
+     - 0 to 7 through the partitions (two each, ``u_part0`` first), 8 to 10
+       through the top's flops
+     - ``clk``
+   * - ``ims``
+     - 11
+     - ``ring_clk``
+
+Clock tree
+----------
+
+The tree builder would put every macro on a tree of its own and balance it
+coarsely against the registers. Before the tree is built,
+``flow/common/pre_cts.tcl`` takes each macro's clock pin off its net, and after
+it ``flow/common/macro_clocks.tcl`` hangs each SRAM on the leaf net whose
+registers lie nearest its clock pin, so the SRAM is clocked with the
+registers around it. The partitions go on the top's clock root instead,
+since their own trees give their registers the latency. Clock wires are
+estimated with M5's RC and routed from M4 up. After the tree,
+``flow/common/post_cts.tcl`` reads the SDC again, so that the port budgets
+count from the tree's mean arrival, and repairs setup and then hold.
+
+ECO
+---
+
+``flow/common/eco.tcl`` runs on the router's database (kept as
+``5_route_flow.odb``) with parasitics from OpenRCX. Where setup, hold, slew or
+capacitance fail it repairs them, legalizes, removes the wires of every net
+whose pins changed or moved, and routes those again. Its result is the
+``5_route.odb`` from which ORFS makes the final layout. ``eco.log`` gives the
+figures before and after.
+
+Hand-off
+--------
+
+``make LEVEL-handoff`` writes into ``build/LEVEL/handoff`` the LEF, Liberty at
+the slow, typical and fast corners (each in a session of its own, from the
+final SPEF and without the port driver, which ``write_timing_model`` would
+count into every arc), and the final netlist, SPEF, SDC and GDS.
 
 ``make ci-flow`` runs the partition through global placement and then
 ``scripts/flow_check.tcl``, which fails on an unconstrained endpoint, a
