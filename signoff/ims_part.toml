@@ -53,3 +53,19 @@ reason = "plain flops are swapped for scan flops at the floorplan, and the chain
 
 [power]
 mode = "func"
+
+# Port bench of the partition, with late MPM lists, fill gaps and held descriptors
+[[extra_bench]]
+top = "ims_part_port_tb"
+files = ["tb/unit/ims_part_tb_pkg.sv", "tb/ims_part_port_tb.sv"]
+plusargs = ["+test=late +seed=11", "+test=late +part=3 +seed=2"]
+
+[[coverage.exclude]]
+module = "ims_lane_window"
+text = ["default: end_sample = '0;"]
+reason = "far lines are never used for a 64x64 CU and the line index is at most 2, so every issue matches one of the ten line and size items above the default."
+
+[[coverage.exclude]]
+module = "ims_refstore"
+text = ["if (state_next == COPY && copy_en) begin"]
+reason = "copy_en follows a CU start by REF_LAG (2) cycles, and the next start comes only after the whole issue of the CU, at least 32 cycles for an 8x8 CU at 8 lanes, so no start meets a copy."
