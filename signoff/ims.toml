@@ -66,3 +66,33 @@ reason = "held words, captured only under the synchronized request and stable un
 
 [power]
 mode = "func"
+
+[[coverage.exclude]]
+module = "ims"
+text = ["(|far_wait_s) && (far_waits != 12'hfff)"]
+reason = "no far-line slot waits at 8 lanes. The MPM list of a CU reaches the partitions at least five cycles before its far-line group (Design review, finding 1), and a stall at any port delays the dispatch of the CU, which only adds to that margin."
+
+[[coverage.exclude]]
+module = "ims_seq"
+text = ["if (!cur_far || list_ready) begin", "WAIT_MPM: begin", "if (list_ready) begin", "if (push && queue_count != 2'(take_queue)) begin"]
+reason = "behind the top, the MPM list of a CU arrives before its fixed slots end, so the far-line group never waits (Design review, finding 1). The list of the next CU is formed only after the best entry of this CU, which follows its far-line group, so the list queue never holds two lists. The partition's port bench sends late lists and reaches these lines."
+
+[[coverage.exclude]]
+module = "ims_mpm"
+text = ["assign ev_mode = pend_valid ? pend_mode : best_mode;", "if (best_valid && (pend_valid || !consume)) begin", "if (prev_ranked) begin"]
+reason = "a best entry never waits in the pending register. It arrives after the MPM list of its own CU has been formed, because that list comes at least five cycles before the far-line group (Design review, finding 1), and at least 32 cycles after the best entry before it (an 8x8 CU at 8 lanes), when the map write of at most 16 words has ended."
+
+[[coverage.exclude]]
+module = "ims_merge"
+text = ["count_next[p] = 2'(rank_valid[p] ? 1 : 0);"]
+reason = "a partition raises rank_first only with rank_valid, on the first of its six entries (Specification, Partition interface), so the arm for rank_first without rank_valid is never taken."
+
+[[coverage.exclude]]
+module = "ims_lane_window"
+text = ["default: end_sample = '0;"]
+reason = "far lines are never used for a 64x64 CU and the line index is at most 2, so every issue matches one of the ten line and size items above the default."
+
+[[coverage.exclude]]
+module = "ims_refstore"
+text = ["if (state_next == COPY && copy_en) begin"]
+reason = "copy_en follows a CU start by REF_LAG (2) cycles, and the next start comes only after the whole issue of the CU, at least 32 cycles for an 8x8 CU at 8 lanes, so no start meets a copy."
