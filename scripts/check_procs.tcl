@@ -54,3 +54,30 @@ proc slvt_share {block} {
   }
   return [list $cells $slvt [expr {100.0 * $slvt / max(1, $cells)}]]
 }
+
+# PARASITICS
+# Drivers of loaded nets with no parasitics, and drivers with parasitics for only some loads. A
+# driver with no net or no other pin on its net (an unused output) has nothing to annotate.
+proc parasitic_gaps {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $text -> count list partial]} {
+    error "can't read the parasitic annotation report"
+  }
+  set loaded 0
+  foreach name [split [string trim $list] "\n"] {
+    set name [string trim $name]
+    if {[get_pins -quiet $name] ne ""} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net eq ""} continue
+    } else {
+      # A port's net carries the port's name.
+      set net [get_nets -quiet $name]
+    }
+    if {$net eq "" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr loaded
+    }
+  }
+  return [list $loaded $partial]
+}
