@@ -97,6 +97,8 @@ $(BUILD)/$(1)/place.sum: FORCE
 	$$(call sum,$(addprefix flow/common/,connect.tcl post_global_place.tcl scan_stitch.tcl post_place.tcl))
 $(BUILD)/$(1)/cts.sum: FORCE
 	$$(call sum,$(addprefix flow/common/,pre_cts.tcl macro_clocks.tcl post_cts.tcl) $(SETUP)/cells.tcl $(SETUP)/rc.tcl)
+$(BUILD)/$(1)/route.sum: FORCE
+	$$(call sum,flow/common/pre_global_route.tcl)
 $(BUILD)/$(1)/eco.sum: FORCE
 	$$(call sum,flow/common/eco.tcl)
 $(BUILD)/$(1)/handoff.sum: FORCE
@@ -126,7 +128,7 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/cts.sum
 	$$(call report,$(1),4_cts)
 	touch $$@
 
-$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/route.sum
 	$$(call orfs,$(1),clean_route,$$($(1)_VERILOG))
 	$$(call orfs,$(1),do-route,$$($(1)_VERILOG))
 	cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_flow.odb
@@ -164,15 +166,16 @@ $(eval $(call level,ims))
 $(TOP)/synth.sum: $(PART_VIEW_FILES)
 $(PART)/handoff/ims_part%: $(PART)/handoff.done ;
 
-# Views of the placed partition, to start the top before the partition is routed:
-# make ims-place PART_VIEWS_DIR=build/ims_part/placed_views
-.PHONY: ims_part-placed-views
-ims_part-placed-views: $(PART)/placed_views.done
+# Views of the partition after its clock tree, to start the top before the partition is routed:
+# make ims-final PART_VIEWS_DIR=build/ims_part/cts_views. A placed partition's view has no tree
+# behind its clock pin (1.9 pF and 9.4 ns there), which no top can balance.
+.PHONY: ims_part-cts-views
+ims_part-cts-views: $(PART)/cts_views.done
 
-$(PART)/placed_views.done: $(PART)/place.done $(PART)/handoff.sum
+$(PART)/cts_views.done: $(PART)/cts.done $(PART)/handoff.sum
 	for corner in slow typical fast; do \
-	  IMS_CORNER=$$corner IMS_ODB=$(PART_RESULTS)/3_place.odb IMS_OUT=$(PART)/placed_views \
-	  $(call env,ims_part) timeout 30m openroad -exit -no_splash -log $(PART)/placed_views_$$corner.log \
+	  IMS_CORNER=$$corner IMS_ODB=$(PART_RESULTS)/4_cts.odb IMS_TREE=1 IMS_OUT=$(PART)/cts_views \
+	  $(call env,ims_part) timeout 30m openroad -exit -no_splash -log $(PART)/cts_views_$$corner.log \
 	    scripts/flow_abstract.tcl || exit 1; \
 	done
 	touch $@

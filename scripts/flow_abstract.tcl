@@ -1,5 +1,5 @@
-# Liberty and LEF of a partition, for one corner in this session: from the placement estimate,
-# or from IMS_SPEF on a routed layout.
+# Liberty and LEF of a partition, for one corner in this session: from the placement estimate
+# (IMS_TREE set once the clock tree is built), or from IMS_SPEF on a routed layout.
 foreach name {IMS_ODB IMS_SDC IMS_CORNER IMS_OUT LAYER_PARASITICS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flow_abstract: $name is not set"
@@ -17,7 +17,7 @@ set design [[ord::get_db_block] getName]
 
 # The view leaves out the port driver, which write_timing_model would count into every arc.
 set ::env(IMS_ABSTRACT) 1
-if {[info exists ::env(IMS_SPEF)]} {
+if {[info exists ::env(IMS_SPEF)] || [info exists ::env(IMS_TREE)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(IMS_SDC)

@@ -82,5 +82,8 @@ export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
 
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/common/pre_global_route.tcl
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -30,12 +30,13 @@ set channel $::env(IMS_CHANNEL)
 set site 0.054
 set row 0.27
 set margin 1.08
-set core_height [expr {ceil((2 * $part_height + $channel) / $row) * $row}]
+# The partitions go on the routing grid, which takes up to half a micron each way.
+set core_height [expr {ceil((2 * $part_height + $channel + 0.5) / $row) * $row}]
 set free_area [expr {($cell_area * (1 + $::env(IMS_GROWTH) / 100.0) + $sram_area) / ($::env(IMS_UTILIZATION) / 100.0)}]
 set channel_area [expr {$core_height * (2 * $part_width + $channel) - 4 * $part_width * $part_height}]
 set strip [expr {max($::env(IMS_STRIP), ($free_area - $channel_area) / $core_height)}]
 set strip [expr {ceil($strip / $site) * $site}]
-set core_width [expr {ceil(($strip + 2 * $part_width + $channel) / $site) * $site}]
+set core_width [expr {ceil(($strip + 2 * $part_width + $channel + 1.0) / $site) * $site}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
