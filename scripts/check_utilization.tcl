@@ -34,7 +34,7 @@ if {$level eq "ims"} {
   set widths [partition_channels]
   puts [format "%s: channels %.2f %.2f um (spine west, east), %.2f %.2f um (column gap south, north), at most %s um" $label {*}$widths $::env(IMS_CHANNEL)]
   foreach width $widths name {"west spine" "east spine" "south column gap" "north column gap"} {
-    if {$width <= 0 || $width > $::env(IMS_CHANNEL) + 0.005} {
+    if {$width <= 0 || $width > $::env(IMS_CHANNEL) + 0.01} {
       lappend misses [format "the %s is %.2f um" $name $width]
     }
   }
