@@ -10,9 +10,9 @@ passed=0
 failed=0
 
 finish_step() {
-  local name=$1 status=$2 started=$3
+  local name=$1 status=$2 seconds=$3
   if [ "$status" -eq 0 ]; then
-    echo "PASS  $name  $(( $(date +%s) - started )) s"
+    echo "PASS  $name  $seconds s"
     passed=$((passed + 1))
   else
     echo "FAIL  $name  (exit $status, log $out/$name.log)"
@@ -22,21 +22,42 @@ finish_step() {
 }
 
 step() {
-  local name=$1 started
+  local name=$1 started status
   shift
   started=$(date +%s)
   "$@" > "$out/$name.log" 2>&1
-  finish_step "$name" $? "$started"
+  status=$?
+  finish_step "$name" $status $(( $(date +%s) - started ))
+}
+
+# A background step writes its own time, so that a later wait does not add the flow's.
+background_step() {
+  local name=$1 started status
+  shift
+  started=$(date +%s)
+  "$@" > "$out/$name.log" 2>&1
+  status=$?
+  echo $(( $(date +%s) - started )) > "$out/$name.seconds"
+  return $status
+}
+
+finish_background() {
+  local name=$1 job=$2 status
+  wait "$job"
+  status=$?
+  finish_step "$name" $status "$(cat "$out/$name.seconds" 2>/dev/null || echo unknown)"
 }
 
 # FUNCTION, IN THE BACKGROUND
 # The sign-off tool's function checks take minutes each, so they run beside the flow.
-started=$(date +%s)
-timeout 150m signoff run signoff/ims_part.toml -j 2 --only lock,design,bench,mutants \
-  --out "$out/signoff/ims_part" > "$out/signoff_ims_part.log" 2>&1 &
+# The top gets four cores, because its mutant proofs set the time of this part, and
+# with the flow's eight openroad threads the machine's 15 cores are not oversubscribed.
+checks=lock,design,bench,coverage,mutants
+background_step signoff_ims_part timeout 150m signoff run signoff/ims_part.toml -j 2 --only $checks \
+  --out "$out/signoff/ims_part" &
 part_job=$!
-timeout 150m signoff run signoff/ims.toml -j 2 --only lock,design,bench,mutants \
-  --out "$out/signoff/ims" > "$out/signoff_ims.log" 2>&1 &
+background_step signoff_ims timeout 150m signoff run signoff/ims.toml -j 4 --only $checks \
+  --out "$out/signoff/ims" &
 top_job=$!
 
 # MODEL
@@ -48,10 +69,8 @@ step flow_ims_part timeout 150m make ci-flow
 step floorplan_check timeout 30m make ci-check-floorplan
 step early timeout 90m make ci-early
 
-wait "$part_job"
-finish_step signoff_ims_part $? "$started"
-wait "$top_job"
-finish_step signoff_ims $? "$started"
+finish_background signoff_ims_part "$part_job"
+finish_background signoff_ims "$top_job"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
