@@ -2,24 +2,24 @@ Mutants of the testbench
 ========================
 
 We ran ``signoff run signoff/ims.toml --only mutants`` and the same for
-``signoff/ims_part.toml``. The bars are 26 of 30 mutants drawn over all
-modules and 14 of 20 drawn in control logic. The first runs used the bench
-before its cases were shortened (``ims``) and the shortened bench without the
-later checks (``ims_part``). Both levels now pass::
+``signoff/ims_part.toml``, last as part of the function checks that CI runs
+(``--only lock,design,bench,coverage,mutants``) on commit ``2f704c9``. The
+bars are 26 of 30 mutants drawn over all modules and 14 of 20 drawn in
+control logic. Both levels pass::
 
-   ims       PASS  mutants  2 of 2 items passed, 800 s
-   ims_part  PASS  mutants  2 of 2 items passed, 402 s
+   ims       PASS  mutants  2 of 2 items passed, 1663 s
+   ims_part  PASS  mutants  2 of 2 items passed, 1038 s
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - draw
-     - caught before
-     - caught after
+     - caught at ``f92bb8e``
+     - caught at ``2f704c9``
    * - ``ims``
      - all
-     - 27 of 30
+     - 28 of 30
      - 28 of 30
    * - ``ims``
      - control
@@ -28,41 +28,36 @@ later checks (``ims_part``). Both levels now pass::
    * - ``ims_part``
      - all
      - 28 of 30
-     - 28 of 30
+     - 29 of 30
    * - ``ims_part``
      - control
-     - 13 of 20
      - 14 of 20
+     - 15 of 20
 
-The lanes changed between the runs, so the draw of ``ims`` moved by one
-mutant (number 15 is new, a set-aside clock-gate mutant before).
+The partition's control draw stood exactly at its bar before and now has one
+mutant to spare. The
+partition's figures count its port bench (``ims_part_port_tb``), an extra bench
+that does not count at a release. The partition's own bench alone catches 28
+of 30 and 14 of 20.
 
 Survivors that a test now catches
 ---------------------------------
 
-``ims`` 26, bit 5 of the address of bank 0 of the reconstructed row stuck at
-0. It aliases beats 64 and up (samples from 512) onto the start of the row. A
-512-wide picture of one CTU row never reads the row, so the workload picture
-became 536x144. Its second CTU row of 16 lines reads the samples beyond 512,
-and the aliased beats land before CTU (0, 1) reads its later blocks. The
-workload now fails on a list word at clk cycle 135,744. The figures
-``ctu_cycles`` (32,768) and ``far_waits`` (0) still come from four full CTUs.
+The partition's port bench drives ``ims_part`` directly. Each run sends one
+CTU twice, first with every input on time and then with MPM lists up to 120
+cycles late, idle fill-bus cycles and descriptors held back. Every rank entry
+must carry its slot's mode and line, the two passes must rank alike, and a CU
+whose inputs all came in time must follow the CU before it by its on-time
+issue time, as the specification's "without a bubble between CUs" requires.
 
-``ims`` 23, ``rows_first[2]`` stuck at 0. The first CTU row of a picture that
-lands in place 2 of the row queue then holds the beat that ends CTU 0 until
-CTU 1 has started, which no earlier run could see. ``narrow`` now plays its
-second picture (152x136, the queue's third row) and holds back luma after its
-CTU 0 until well after that CTU has listed. A new check fails a run when
-``recon_ready`` stays low for more than 64 cycles after a beat that overwrites
-nothing still read. The longest such low time in a passing run is 4 cycles.
-``narrow`` now fails on that check.
+``ims_part`` 26, the second place of the MPM list queue never written. The
+on-time pass queues the list of the next CU while the current CU still runs,
+and the next CU's far-line entry then carries a stale mode.
 
-``ims_part`` 93, the case item for ``|A|`` of 4 of ``narrow_code`` always
-matching. In the netlist this gives ``|A|`` of 8, 6 and 1 the positions of 4,
-which only far-line MPMs reach in partition 0. The last picture of
-``partial`` is now 64x64 of stripes at a steep negative angle (seed 7 of the
-new ``slant`` content), whose MPMs include modes 23 to 25 and 44 to 45.
-``partial`` fails on a list word at clk cycle 26,435.
+``ims_part`` 96, the next CU's read flag taken at the end of the fixed group
+instead of the far-line group. A CU whose descriptor arrives during the
+far-line group of the one before then passes through ``IDLE`` and starts two
+cycles late. The late pass fails on that bubble.
 
 Survivors that no test can catch
 --------------------------------
@@ -71,37 +66,86 @@ Survivors that no test can catch
 evaluates slots 2, 6, 10 and 14, and none of them is planar at 8 lanes, so
 its planar terms never reach an output.
 
-``ims`` 97 (``take_arrival`` stuck at 0 in ``u_part3``), and ``ims_part`` 26
-and 95 (the second place of the MPM list queue). The list of CU ``n+1`` is
-formed only after CU ``n``'s best entry, so it arrives after CU ``n`` has
-started its far-line group and the queue never holds two lists. No list
-arrives in the very cycle its CU starts that group either. A trace of
-``take_arrival`` in a scratch copy of the RTL saw none in any run. Coverage
-shows the same lines unreached (Coverage of the testbench, Points not reached).
+``ims`` 97 (``take_arrival`` stuck at 0 in ``u_part3``). The list of CU
+``n+1`` is formed only after CU ``n``'s best entry, so it arrives after CU
+``n`` has started its far-line group, and no list arrives in the very cycle
+its CU starts that group. The top's coverage excludes the same lines for that
+reason (Coverage of the testbench, Exclusions).
 
 ``ims`` 106 and ``ims_part`` 103, the reset of ``cu_valid`` of the scheduler
 and of ``rank_first`` of a partition lost. Both registers load from reset
 logic in the next cycle, and every register they feed is held in reset in
 that cycle too, so they differ only inside a reset.
 
+``ims_part`` 95, the second place of the MPM list queue written on every push.
+That place is read only when the queue holds two lists, and then it holds the
+second list, so the extra writes change no output.
+
 ``ims_part`` 109, ``load`` stuck at 1 for ``prep_planar``. The planar flag
 is the same in both halves of an issue, so loading it in the second half
 changes nothing.
 
-``ims_part`` 96, 102 and 105. Each turns a wait for the next CU into a pass
-through ``IDLE`` that reads the first block again, so the mutated partition
-starts that CU up to two cycles late. The merge queues the other
-partitions' entries and the top waits for every ``cu_ready``, so the list and
-its timing at the ports do not change. The bench sees only the ports.
+``ims_part`` 102 and 105 turn the wait for the next CU's references
+(``WAIT_CU``) into passes through ``IDLE`` and ``LOAD``. The ranking does not
+change and the CU starts at most two cycles after its references are
+complete. The specification fixes no delay from the last reference word to
+the start of a CU, so no port check can tell the two apart.
 
 Survivors not answered
 ----------------------
 
 ``ims`` 15, bit 1 of the side-window index of position 3 stuck at 0 in the
-carry compare of ``u_part1``. It can move the carry pick of a wide angle in
-partition 1, which spare mode 42 and far-line MPMs reach. Twelve scratch
-pictures of 64x64 stripes at ``|A|`` of 12, 16 and 23, with far lines on and
-off, did not expose it, and we did not find the reason.
+carry compare of ``u_part1``, and ``ims_part`` 12, bit 2 of the side-window
+shift stuck at 1. Both act only on wide negative angles. The new ``partial``
+pictures at ``A`` of -23 and -10 and ten scratch pictures of stripes at
+``A`` of -12 to -32 did not expose them, and we did not find the reason.
 
-``ims_part`` 12, bit 2 of the side-window shift stuck at 1. No run catches it
-and it was not analysed further.
+Run time
+--------
+
+The sign-off tool runs bench, coverage and mutants side by side, so each
+level takes about as long as its mutant check. With ``-j 2`` for each level,
+both at once, on a machine that other flow runs kept at a load of about 15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - coverage
+     - mutants
+     - whole run
+   * - ``ims``
+     - 493 s
+     - 532 s
+     - 1663 s
+     - 1666 s
+   * - ``ims_part``
+     - 278 s
+     - 321 s
+     - 1038 s
+     - 1041 s
+
+Alone with ``-j 4`` the top's whole run took 1043 s (bench 371 s, coverage
+414 s, mutants 1039 s) under the same load. CI now gives the top ``-j 4`` and
+the partition ``-j 2``, which with the flow's eight openroad threads keeps to
+the machine's 15 cores. The two were not measured side by side at those
+settings, but from the runs above the function part should take about 18
+minutes, below the flow (``make ci-flow`` and ``make ci-early`` took 1494 s and 562 s in
+the last CI run). We did not run CI itself with these settings, and the flow
+was not changed, so CI as a whole still takes about as long as the flow.
+
+In the top's mutant check, reading the RTL and writing the mutated netlist
+took 2.5 minutes, the Verilator build of the mutated bench 3.7 minutes and
+the two baseline passes of all runs 2.6 minutes. The remaining 19 minutes
+went to 52 mutants, each first given to a proof that is cut off after 20 s of
+CPU and only then simulated. Only one proof finished, and 36 of the 46 caught
+mutants failed in ``flat``, the shortest run, within about 1.3 s. The proofs,
+not the bench, set the time, so the check shortens with more cores and hardly
+with a shorter bench.
+
+The top's eleven runs take 35.5 s of CPU together under that load, 1.9 s more
+than before the new ``partial`` pictures. The bench check notes 43 s of wall
+time in the ``-j 4`` run, over the 40 s that the sign-off tool asks for, and
+36 s in the ``-j 2`` run. The bench's ``seconds`` in ``design.json`` (28) was
+not changed.
