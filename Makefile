@@ -42,6 +42,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 # Runs an own script in a session with the level's libraries and settings, as ORFS would.
 env = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=base IMS_SETUP=$(SETUP) \
+  IMS_PART_VIEWS=$(PART_VIEWS_DIR) \
   print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TYPICAL_LIB_FILES print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
   print-IMS_PIN_LAYER_H print-IMS_PIN_LAYER_V print-IMS_SUPPLY_PIN_LAYER print-IMS_UTILIZATION print-MACRO_ROWS_HALO_X \
   print-IMS_CHANNEL print-IMS_SRAM_CHANNEL 2>/dev/null \
