@@ -209,9 +209,7 @@ module ims_refstore
   // BACK STATE
   logic       fill_done;
   logic [2:0] fill_pass;                       // one-hot: corner, left, above
-  logic [2:0] b_fills_next;
   logic       copy_en;
-  logic       back_empty;                      // state == EMPTY
 
   assign fill_done = state == FILL && walk_done && !pf_pending && word_count == b_words;
   assign fill_pass = b_fills & ~(b_fills - 3'd1);
@@ -233,28 +231,20 @@ module ims_refstore
     end
   end
 
-  // The sum gate reads EMPTY from its own flop rather than from the heavily loaded accept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= EMPTY;
-      back_empty <= 1'b1;
     end else begin
       state <= state_next;
-      back_empty <= state_next == EMPTY;
-    end
-  end
-
-  always_comb begin
-    b_fills_next = b_fills;
-    if (accept) begin
-      b_fills_next = {!(desc_left && desc_above), d_left_end < d_half, d_above_end < d_half};
-    end else if (state == SUBST) begin
-      b_fills_next = b_fills & ~fill_pass;
     end
   end
 
   always_ff @(posedge clk) begin
-    b_fills <= b_fills_next;
+    if (accept) begin
+      b_fills <= {!(desc_left && desc_above), d_left_end < d_half, d_above_end < d_half};
+    end else if (state == SUBST) begin
+      b_fills <= b_fills & ~fill_pass;
+    end
   end
 
   // The last write lands in the cycle that completes the lines, and the copy
@@ -348,32 +338,18 @@ module ims_refstore
   logic         write_side;
   logic         fill_above, fill_left, fill_corner;
   logic [127:0] above_pattern, left_pattern, corner_pattern;
+  logic [2:0]   write_lines;
+  logic         write_high;
+  logic [4:0]   write_slot;
 
   assign port_normal = word_held || pf_pending;
   assign port_side = word_held ? word_held_addr[6] : pf_side;
   assign port_index = word_held ? word_held_addr[5:0] : {1'b0, pf_index};
   assign port_word = word_held ? word_held_data : pf_rdata;
 
-  // Fill passes of the next cycle
-  logic [2:0] fill_pass_next;
-  logic       fill_above_next, fill_left_next, fill_corner_next;
-
-  assign fill_pass_next = b_fills_next & ~(b_fills_next - 3'd1);
-  assign fill_above_next = state_next == SUBST && fill_pass_next[0];
-  assign fill_left_next = state_next == SUBST && fill_pass_next[1];
-  assign fill_corner_next = state_next == SUBST && fill_pass_next[2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_above <= 1'b0;
-      fill_left <= 1'b0;
-      fill_corner <= 1'b0;
-    end else begin
-      fill_above <= fill_above_next;
-      fill_left <= fill_left_next;
-      fill_corner <= fill_corner_next;
-    end
-  end
+  assign fill_above = state == SUBST && fill_pass[0];
+  assign fill_left = state == SUBST && fill_pass[1];
+  assign fill_corner = state == SUBST && fill_pass[2];
 
   // Fill words: above blocks by row, left blocks by column, the corner block by both
   always_comb begin
@@ -417,74 +393,43 @@ module ims_refstore
     end
   end
 
-  // WRITE ENABLES
-  // A line gate's setup and its early clock leave too little of the cycle for
-  // the slot decode, so each line gate takes its enable straight from a flop. The
-  // decode works on what the word stage, the memory stage and the back state
-  // will hold in the next cycle.
-  logic       port_normal_next;
-  logic       port_side_next;
-  logic [5:0] port_index_next;
-  logic       wide_next;
-  logic       write_high_next;
-  logic [4:0] write_slot_next;
-  logic [2:0] write_lines_next;
-
-  assign port_normal_next = word_valid || pf_grant;
-  assign port_side_next = word_valid ? word_addr[6] : walk_side;
-  assign port_index_next = word_valid ? word_addr[5:0] : {1'b0, walk_index};
-  assign wide_next = accept ? desc_size == 2'd3 : wide;
-
   // Block slot and lines of a normal write
   always_comb begin
-    write_high_next = port_side_next ? port_index_next >= 6'd16 : port_index_next >= 6'd17;
-    write_slot_next = write_high_next ? port_index_next[4:0] - 5'd16 : port_index_next[4:0];
-    write_lines_next = wide_next ? (write_high_next ? 3'b010 : 3'b001) : 3'b111;
+    write_high = port_side ? port_index >= 6'd16 : port_index >= 6'd17;
+    write_slot = write_high ? port_index[4:0] - 5'd16 : port_index[4:0];
+    write_lines = wide ? (write_high ? 3'b010 : 3'b001) : 3'b111;
   end
 
-  logic [2:0] above_en_next [17];
-  logic [2:0] left_en_next [16];
   logic [2:0] above_en [17];
   logic [2:0] left_en [16];
 
-  // A fill pass never follows an accept directly, so the block ends are already in place.
   always_comb begin
     for (int a = 0; a < 17; a++) begin
-      above_en_next[a] = (port_normal_next && !port_side_next && write_slot_next == 5'(a)) ? write_lines_next : 3'b000;
+      above_en[a] = (port_normal && !port_side && write_slot == 5'(a)) ? write_lines : 3'b000;
     end
     for (int l = 0; l < 16; l++) begin
-      left_en_next[l] = (port_normal_next && port_side_next && write_slot_next == 5'(l)) ? write_lines_next : 3'b000;
+      left_en[l] = (port_normal && port_side && write_slot == 5'(l)) ? write_lines : 3'b000;
     end
-    if (fill_corner_next) begin
-      above_en_next[0] = wide_next ? 3'b001 : 3'b111;
+    if (fill_corner) begin
+      above_en[0] = wide ? 3'b001 : 3'b111;
     end
-    if (fill_above_next) begin
+    if (fill_above) begin
       for (int a = 1; a < 17; a++) begin
-        if (wide_next) begin
-          above_en_next[a] = {1'b0, 6'(a + 16) > b_above_end, 6'(a) > b_above_end};
+        if (wide) begin
+          above_en[a] = {1'b0, 6'(a + 16) > b_above_end, 6'(a) > b_above_end};
         end else begin
-          above_en_next[a] = {3{6'(a) > b_above_end}};
+          above_en[a] = {3{6'(a) > b_above_end}};
         end
       end
     end
-    if (fill_left_next) begin
+    if (fill_left) begin
       for (int l = 0; l < 16; l++) begin
-        if (wide_next) begin
-          left_en_next[l] = {1'b0, 6'(l + 16) >= b_left_end, 6'(l) >= b_left_end};
+        if (wide) begin
+          left_en[l] = {1'b0, 6'(l + 16) >= b_left_end, 6'(l) >= b_left_end};
         end else begin
-          left_en_next[l] = {3{6'(l) >= b_left_end}};
+          left_en[l] = {3{6'(l) >= b_left_end}};
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int a = 0; a < 17; a++) above_en[a] <= 3'b000;
-      for (int l = 0; l < 16; l++) left_en[l] <= 3'b000;
-    end else begin
-      above_en <= above_en_next;
-      left_en <= left_en_next;
     end
   end
 
@@ -616,14 +561,11 @@ module ims_refstore
     block_held <= block_sum;
   end
 
-  logic sum_en;
   logic sum_clk;
-
-  assign sum_en = (desc_valid && back_empty) || block_added;
 
   ims_clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (sum_en),
+    .enable    (accept || block_added),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
