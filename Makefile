@@ -45,7 +45,8 @@ env = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
   IMS_PART_VIEWS=$(PART_VIEWS_DIR) \
   print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TYPICAL_LIB_FILES print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
   print-IMS_PIN_LAYER_H print-IMS_PIN_LAYER_V print-IMS_SUPPLY_PIN_LAYER print-IMS_UTILIZATION print-MACRO_ROWS_HALO_X \
-  print-IMS_CHANNEL print-IMS_SRAM_CHANNEL 2>/dev/null \
+  print-IMS_CHANNEL print-IMS_SRAM_CHANNEL print-MIN_CLK_ROUTING_LAYER print-FILL_CELLS \
+  print-SETUP_SLACK_MARGIN print-HOLD_SLACK_MARGIN 2>/dev/null \
   | sed -n 's/^\([A-Z_]*\): \(.*\)/\1="\2"/p') IMS_SDC=$(CURDIR)/flow/$(1)/$(1)_func.sdc IMS_CELLS_TCL=$(SETUP)/cells.tcl \
   LAYER_PARASITICS_FILE=$(SETUP)/rc.tcl
 
@@ -139,6 +140,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/route.sum
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco.log flow/common/eco.tcl
 	touch $$@
