@@ -100,7 +100,7 @@ $(BUILD)/$(1)/place.sum: FORCE
 $(BUILD)/$(1)/cts.sum: FORCE
 	$$(call sum,$(addprefix flow/common/,pre_cts.tcl macro_clocks.tcl post_cts.tcl) $(SETUP)/cells.tcl $(SETUP)/rc.tcl)
 $(BUILD)/$(1)/route.sum: FORCE
-	$$(call sum,flow/common/pre_global_route.tcl)
+	$$(call sum,flow/common/pre_global_route.tcl $(wildcard flow/$(1)/pre_global_route.tcl))
 $(BUILD)/$(1)/eco.sum: FORCE
 	$$(call sum,flow/common/eco.tcl)
 $(BUILD)/$(1)/handoff.sum: FORCE

@@ -83,7 +83,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/common/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/ims/pre_global_route.tcl
+# Fewer rounds against overflow, which the first route did not clear in 30 (47 minutes). What is
+# left goes on to the detailed router and shows in its DRC count.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
