@@ -4,6 +4,8 @@ export FLOW_HOME
 BUILD := $(CURDIR)/build
 SETUP := $(BUILD)/setup
 NUM_CORES ?= 8
+# ECO_REPAIR=0 runs the ECO stage as a measurement only.
+ECO_REPAIR ?= 1
 TIMEOUT ?= 5h
 
 .PHONY: all setup signoff early ci-flow check-floorplan ci-abstract ci-early ci-check-floorplan FORCE
@@ -140,7 +142,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/route.sum
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
-	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$(ECO_REPAIR) \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco.log flow/common/eco.tcl
 	touch $$@

@@ -81,9 +81,15 @@ proc ims_touched_nets {block before} {
 # Fill goes first so that new cells find room.
 set block [ord::get_db_block]
 set changed 0
-if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
+# IMS_ECO_REPAIR=0 measures only, and passes the router's database on unchanged.
+set repair [expr {![info exists ::env(IMS_ECO_REPAIR)] || $::env(IMS_ECO_REPAIR)}]
+if {!$repair} {
+  puts "ECO repair off: the router's database goes on unchanged"
+}
+if {$repair && ($setup < 0 || $hold < 0 || $slew > 0 || $cap > 0)} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   remove_fillers
   set before [ims_snapshot $block]
   global_route -start_incremental
@@ -105,7 +111,9 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "ECO [llength $touched] nets routed again"
-  global_route -end_incremental
+  # The routed wires count against the global router's capacity here, so it reports congestion
+  # that the detailed router does not meet.
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc [file rootname $::env(IMS_ECO_OUT)]_drc.rpt -verbose 0
   filler_placement $::env(FILL_CELLS)
   global_connect

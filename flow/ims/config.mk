@@ -88,6 +88,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/ims/pre_global_route.tcl
 # left goes on to the detailed router and shows in its DRC count.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
+# The global router's incremental rounds after repair_design ran for over an hour on the
+# congested spine without an end, so the top is repaired after its tree and in the ECO only.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
