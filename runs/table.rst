@@ -80,13 +80,23 @@ cells' (taps left out), then the core's.
      - not routed
      - 8,599 / 26,279
      - flow 656d8c8, RTL 093faeb
-   * - r06
-     - ims, four r05 partitions
-     - placement, setup repaired
-     - +39.6
+   * - r08
+     - ims_part
+     - detailed route, ECO measured, final (see record)
+     - 0 at global route; +123.5 extracted
      - 0
-     - -12.1
-     - 0.193
+     - -28.2 extracted, shift paths
+     - 0
+     - 0 after round 6
+     - 9,489 / 26,131
+     - flow 83bbd59 to 164de68, RTL 83bbd59
+   * - r09
+     - ims, four r08 partitions as macros
+     - global route, stopped on overflow
+     - -217.7 after the tree
+     - -3,763
+     - -100.2 after the tree
+     - 6,994, then 1,100
      - not routed
-     - 3,489 / 123,695
-     - flow e242070, RTL b9c075f
+     - 3,473 / 123,309
+     - flow 83bbd59 to 164de68, RTL 83bbd59
