@@ -69,3 +69,8 @@ reason = "far lines are never used for a 64x64 CU and the line index is at most 
 module = "ims_refstore"
 text = ["if (state_next == COPY && copy_en) begin"]
 reason = "copy_en follows a CU start by REF_LAG (2) cycles, and the next start comes only after the whole issue of the CU, at least 32 cycles for an 8x8 CU at 8 lanes, so no start meets a copy."
+
+[[allow]]
+what = "unread_input"
+names = ["cu_x[3]", "cu_y[3]", "mpm_modes[14]", "mpm_modes[15]", "mpm_modes[16]", "mpm_modes[17]", "mpm_modes[18]", "mpm_modes[19]", "mpm_modes[20]", "mpm_modes[21]", "mpm_modes[22]", "mpm_modes[23]", "mpm_modes[24]", "mpm_modes[25]", "mpm_modes[26]", "mpm_modes[27]"]
+reason = "cu_bank gives the CU's quadrant, so bit 3 of cu_x and cu_y is not read; with LANES 8 the far-line slots take only the first two of the four non-planar MPMs (the specification, candidate slots), so entries 2 and 3 of mpm_modes are not read"
