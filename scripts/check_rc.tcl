@@ -34,6 +34,7 @@ set scene [sta::cmd_scene]
 
 # ROUTED LENGTH BY LAYER
 set layer_of {}
+set lengths_of {}
 set routed 0
 set walker [odb::dbWirePathItr]
 set path [odb::dbWirePath]
@@ -55,7 +56,10 @@ foreach net [get_nets *] {
     }
   }
   dict for {layer length} $lengths {
-    if {$total > 0 && $length >= $share * $total} { dict lappend layer_of $layer $net }
+    if {$total > 0 && $length >= $share * $total} {
+      dict lappend layer_of $layer $net
+      lappend lengths_of $lengths
+    }
   }
 }
 if {$routed == 0} {
@@ -72,17 +76,31 @@ proc wire_fF {nets} {
   return $sum
 }
 
-# Delay from the startpoint's pin to the endpoint of the worst path into each endpoint. Paths are
-# read out at once, since the next search frees them.
+# Delay from the startpoint's pin to the endpoint of the worst path into each endpoint, with both
+# pins (objects, which outlive the search). Paths are read out at once, since the next search
+# frees them.
 proc path_delays {{endpoints {}}} {
   set delays {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {[llength $endpoints] ? ![dict exists $endpoints $endpoint] : [dict size $delays] >= $::path_count} continue
-    set points [get_property $path points]
-    dict set delays $endpoint [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    dict set delays $endpoint [path_facts $path]
   }
   return $delays
+}
+
+proc path_facts {path} {
+  set points [get_property $path points]
+  set start [get_property [lindex $points 0] pin]
+  set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  return [list $delay $start [get_property $path endpoint]]
+}
+
+# The same path when the worst one into its endpoint starts elsewhere
+proc same_path {start endpoint} {
+  set from [expr {[$start is_top_level_port] ? "-from" : "-through"}]
+  set paths [find_timing_paths -path_delay max $from $start -to $endpoint]
+  return [expr {[llength $paths] ? [path_facts [lindex $paths 0]] : ""}]
 }
 
 # FLOW RC
@@ -91,6 +109,19 @@ estimate_parasitics -global_routing
 set estimated {}
 dict for {layer nets} $layer_of {
   dict set estimated $layer [wire_fF $nets]
+}
+
+# The layer values times the routed length, which tells the values from the global routes
+set on_routes {}
+set metres [expr {1e-6 / [$block getDbUnitsPerMicron]}]
+foreach lengths $lengths_of {
+  set farads 0.0
+  dict for {layer length} $lengths {
+    set farads [expr {$farads + [est::layer_capacitance [[ord::get_db_tech] findLayer $layer] $scene] * $length * $metres}]
+  }
+  set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $lengths] 0]
+  set sum [expr {[dict exists $on_routes $main] ? [dict get $on_routes $main] : 0.0}]
+  dict set on_routes $main [expr {$sum + $farads * 1e15}]
 }
 set estimated_delays [path_delays]
 if {[dict size $estimated_delays] == 0} {
@@ -129,33 +160,52 @@ foreach layer [lsort -dictionary [dict keys $layer_of]] {
   set flow [dict get $estimated $layer]
   set extracted [wire_fF $nets]
   set difference [expr {$extracted > 0 ? ($flow - $extracted) / $extracted : 1.0}]
-  puts [format "%s: %-3s %6d nets, flow %10.1f fF, extracted %10.1f fF, %+6.1f%%" $label $layer [llength $nets] $flow $extracted [expr {100 * $difference}]]
+  puts [format "%s: %-3s %6d nets, flow %10.1f fF, extracted %10.1f fF, %+6.1f%% (layer values on the routed wire %+6.1f%%)" \
+    $label $layer [llength $nets] $flow $extracted [expr {100 * $difference}] \
+    [expr {$extracted > 0 ? 100 * ([dict get $on_routes $layer] - $extracted) / $extracted : 100.0}]]
   if {abs($difference) > $tolerance} {
     lappend misses [format "%s wire capacitance differs by %+.1f%%" $layer [expr {100 * $difference}]]
   }
 }
 
 # PATHS
+# Every path goes to a table, largest difference first, with the startpoint of the worst path
+# into its endpoint under extraction where that differs.
 set over 0
-set worst 0.0
-set worst_endpoint ""
+set moved 0
 set missing 0
+set rows {}
 dict for {endpoint flow} $estimated_delays {
-  if {![dict exists $extracted_delays $endpoint]} {
+  lassign $flow flow_delay start end
+  set extracted [expr {[dict exists $extracted_delays $endpoint] ? [dict get $extracted_delays $endpoint] : ""}]
+  set worst_start [expr {$extracted eq "" ? "none" : [get_full_name [lindex $extracted 1]]}]
+  if {$worst_start ne [get_full_name $start]} {
+    incr moved
+    set extracted [same_path $start $end]
+  }
+  if {$extracted eq ""} {
     incr missing
     continue
   }
-  set extracted [dict get $extracted_delays $endpoint]
-  set difference [expr {$extracted > 0 ? ($flow - $extracted) / $extracted : 1.0}]
+  set extracted_delay [lindex $extracted 0]
+  set difference [expr {$extracted_delay > 0 ? ($flow_delay - $extracted_delay) / $extracted_delay : 1.0}]
   if {abs($difference) > $tolerance} { incr over }
-  if {abs($difference) > abs($worst)} {
-    set worst $difference
-    set worst_endpoint $endpoint
-  }
+  lappend rows [list [expr {abs($difference)}] $difference $flow_delay $extracted_delay $endpoint [get_full_name $start] $worst_start]
 }
-puts [format "%s: %d worst setup paths, %d beyond %.0f%%, largest difference %+.1f%% at %s" $label \
-  [dict size $estimated_delays] $over [expr {100 * $tolerance}] [expr {100 * $worst}] $worst_endpoint]
-if {$missing > 0} { lappend misses "$missing endpoints have no setup path under extraction" }
+set table $::env(IMS_OUT)/rc_paths_$::env(IMS_LEVEL).txt
+set file [open $table w]
+puts $file "difference_pct flow_ps extracted_ps endpoint startpoint extracted_worst_startpoint"
+set rows [lsort -real -decreasing -index 0 $rows]
+foreach row $rows {
+  puts $file [format "%+.1f %.1f %.1f %s %s %s" [expr {100 * [lindex $row 1]}] {*}[lrange $row 2 end]]
+}
+close $file
+set worst 0.0
+set worst_endpoint none
+if {[llength $rows]} { lassign [lindex $rows 0] - worst - - worst_endpoint }
+puts [format "%s: %d worst setup paths, %d beyond %.0f%%, largest difference %+.1f%% at %s, %d whose worst path starts elsewhere under extraction, table in %s" \
+  $label [dict size $estimated_delays] $over [expr {100 * $tolerance}] [expr {100 * $worst}] $worst_endpoint $moved $table]
+if {$missing > 0} { lappend misses "$missing paths are not timed under extraction" }
 if {$over > 0} { lappend misses "$over path delays differ by more than [expr {round(100 * $tolerance)}]%" }
 
 # VERDICT
