@@ -334,7 +334,10 @@ registers around it. The partitions go on the top's clock root instead,
 since their own trees give their registers the latency. Clock wires are
 estimated with M5's RC and routed from M4 up. After the tree,
 ``flow/common/post_cts.tcl`` reads the SDC again, so that the port budgets
-count from the tree's mean arrival, and repairs setup and then hold.
+count from the tree's mean arrival, and repairs setup and then hold. Before
+global routing ``flow/common/pre_global_route.tcl`` takes the tree's
+non-default rule off the clock nets, since the global router stops with it
+(GRT-0228) on the partition.
 
 ECO
 ---
@@ -344,7 +347,8 @@ ECO
 capacitance fail it repairs them, legalizes, removes the wires of every net
 whose pins changed or moved, and routes those again. Its result is the
 ``5_route.odb`` from which ORFS makes the final layout. ``eco.log`` gives the
-figures before and after.
+figures before and after. With ``ECO_REPAIR=0`` the stage only measures and
+passes the router's database on.
 
 Hand-off
 --------

@@ -9,29 +9,33 @@ hardened partitions (`ims_part`, `u_part0` to `u_part3`). The target is
 1.056 GHz at the slow corner of ASAP7, with OpenROAD-flow-scripts and our own
 Tcl hooks.
 
-![The top at placement, run r06: the west strip with its four SRAMs, the four partitions as macros and the spine](runs/r06_top_place.png)
+![The partition's final layout, run r08: the two SRAMs in the south-west, the pin edge on the north](runs/r08_part_final.png)
 
 ## Status
 
-Both levels are placed at full size with LANES 8, and placed setup meets the
-1.056 GHz period at the slow corner at both levels. The design is **not signed
-off**: clock trees, routing, GDS and the whole `signoff run` have not been run
-yet. Figures below come from the runs named in `runs/table.rst`; the RTL and
-bench figures from commit c0db6bc unless the row says otherwise.
+The partition has been taken through scan stitching, clock tree, routing and
+the final stage to GDS, and the whole `signoff run` has been run on it. The top
+stops at global routing on overflow in the spine (run r09). The design is
+**not signed off**. Figures below name their run; the RTL of every layout
+figure is commit 83bbd59, which has the same RTL as this commit.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, placed | 946.9 ps, WNS within 5% (-47 ps) | ims_part slack +8.1 ps; ims slack +39.6 ps | r07 (RTL 093faeb), r06 |
+| main clock at SS, extracted | 946.9 ps, WNS at least 0 | ims_part -20.0 ps, 22 of 20,371 endpoints, TNS -155 ps | r08, `signoff run` |
+| main clock at SS, top | 946.9 ps | -217.7 ps after the tree, not routed | r09 |
+| hold, both modes and corners | at least 0 | ims_part met | r08, `signoff run` |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | bench run workload |
-| bench | every run ends in BENCH PASS, under 40 s | 11 of 11 pass at both levels, 22 s (scripts/bench.sh) | c0db6bc |
-| mutants, top | 26 of 30 and 14 of 20 | both items passed | `signoff run --only mutants`, c96f649 |
-| cells a partition | 27,000 planned | 61,589 after synthesis, 60,809 placed | r02, r07 |
-| cells in the top | 16,000 planned | 22,500 after synthesis, 22,484 placed | r06 |
-| SLVT share | at most 35% a level | 14.0% partition, 6.0% top | r07, r06 |
-| utilization | 48% partition, 52% top | about 43% partition, 37.8% top | r07, r06 |
-| routing, IR drop, RC correlation, stage margins | see the specification | not run yet | |
+| bench | every run ends in BENCH PASS, under 40 s | 11 of 11 pass at both levels | `signoff run --only bench` |
+| coverage | 90% of lines and branches | ims 99.8% / 99.8%; ims_part 99.8% / 99.8% (98.8% / 98.3% by its own bench) | runs/v02_coverage.rst, r08 |
+| mutants | 26 of 30 and 14 of 20 | ims 28 and 18; ims_part 29 and 15 | runs/v01_mutants.rst |
+| cells a partition | 27,000 planned | 60,793 after synthesis, 65,316 routed | r08 |
+| cells in the top | 16,000 planned | 22,450 placed, 28,514 after the tree | r09 |
+| SLVT share | at most 35% a level | 14.6% partition; 7.3% top after the tree | r08, r09 |
+| utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.1% partition at routing (9,489 + 2,809 of 26,131 um2); top not routed | r08 |
+| routing | no open or short, DRC clean | ims_part 0 detailed-route violations; 13 M2 shapes missing from the GDS (`lvs` gds/wires) | r08 |
+| IR drop, RC correlation, stage margins, flat timing | see the specification | not passed yet (see open items) | |
 
 ## Closed and open
 
@@ -41,29 +45,39 @@ Closed:
   design review in `doc/`.
 - Reference model with its own tests; every CU list word of every test case is
   checked bit for bit against it.
-- The whole RTL at full size, LANES set to 8 from the first synthesis
-  (65,286 cells at 16 lanes, 61,589 at 8; runs/r02).
-- Self-checking top-level testbench, eleven runs, passing at both levels in
-  `signoff run --only lock,design,bench`; the partition also passes alone
-  against the model (`scripts/partcheck.sh all`).
-- SDC by mode at both levels, flow set-up generated from the kit, own hooks
-  for floorplan, pins, power grid and scan flop swap; both levels placed.
+- The whole RTL at full size, LANES 8, and the self-checking testbench with
+  eleven runs, passing at both levels; coverage and mutants pass at both
+  levels and run in CI.
+- The flow to GDS by stage, with our own hooks: scan swap and stitching by
+  location, macro clock pins on the register tree, clock nets without the
+  tree's rule before global routing, a scripted ECO stage, hand-off views.
+  Stages rerun when their inputs' content changes.
+- The partition routed with 0 detailed-route violations and 0 antenna
+  violations, to GDS, and the whole `signoff run` run on it (r08).
+- The project's own sign-off scripts: scan shift, four-state reset
+  simulation, flat timing, utilization and channels, SLVT share, RC against
+  extraction and stage margins (`make checks`).
 
 Open:
 
-- Partition size is 2.3 times the planned 27,000 cells; the reference store
-  and the lane window select set it, not LANES. The cores grow with it.
-- Top utilization is 37.8% against 52% (r06).
-- The partition of r07 predates commits c2c44a3 and af71455; the top of r06
-  used the partition views of r05.
-- Scan chains are not stitched, no clock tree, routing, GDS, ECO or hand-off
-  views yet, and no whole `signoff run`; the project's own scripts (scan
-  shift, four-state reset simulation, flat timing, RC correlation, stage
-  margins, clock-pin slew) are not written yet.
-- Partition mutants and coverage at both levels are still being answered;
-  the state is in `runs/v*.rst` where present.
-- The locked planned sizes (`cells` of 54,000 a partition and 32,000 in the
-  top) are twice the specification's estimates of 27,000 and 16,000.
+- **Top routing.** Global routing overflows in the 12 um spine, since the
+  partitions block M1 to M6 and the top has only M7 (north to south) above
+  them (r09). The next step is partition signals on M2 to M5 with an abstract
+  that shows its real M6 shapes, so that the top gets M6 above the
+  partitions. The top then needs its timing closed (-217.7 ps after the tree,
+  on paths across the die).
+- **Partition setup.** -20.0 ps at SS after extraction on 22 endpoints from
+  `u_refstore.word_held` (r08). The ECO stage measured it but its repair was
+  turned off for r08, after its incremental detailed route crashed.
+- **Partition sign-off items** (r08): `structure` (unread inputs, now listed
+  with their reason), `electrical` (`scan_out[0]` driven by a flop with no
+  buffer), `lvs` (13 M2 shapes missing from the GDS), and the items that the
+  run lists after these.
+- **RTL freeze** is not declared: the top's timing may still call for RTL
+  changes.
+- Partition size is 2.3 times the planned 27,000 cells, and the locked
+  planned sizes (`cells` of 54,000 a partition and 32,000 in the top) are
+  twice the specification's estimates of 27,000 and 16,000.
 
 ## Use
 
@@ -71,8 +85,8 @@ The test command, which CI runs:
 
     scripts/ci.sh
 
-It runs the sign-off tool's lock, design and bench checks and the mutant
-analysis at both levels, the model's own tests, the partition flow through
+It runs the sign-off tool's lock, design, bench, coverage and mutant checks
+at both levels, the model's own tests, the partition flow through
 placement with its constraint and supply checks, `signoff run --early`
 at both levels and the floorplan check.
 
@@ -84,7 +98,9 @@ Other targets:
 | `scripts/partcheck.sh all` | runs each partition alone against the reference model |
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/make_cases.py --check` | regenerates the test cases and compares them |
-| `make ims_part-place`, `make ims-place` | the flow of each level up to placement |
+| `make ims_part-final`, `make ims-final` | the flow of each level to GDS (stages: synth, floorplan, place, cts, route, eco, final, handoff) |
+| `make signoff` | both levels from a clean checkout, `signoff run` at both levels, then `make checks` |
+| `make checks` | the project's own scripts on the final layouts |
 | `make early` | `signoff run --early` at both levels |
 | `make check-floorplan` | the floorplan and scan check on the placed levels |
 
