@@ -18,7 +18,19 @@ set block [ord::get_db_block]
 if {![info exists ::env(IMS_SCAN_CHAINS)]} {
   utl::error FLW 920 "scan stitch: IMS_SCAN_CHAINS is not set"
 }
-set scan_masters [dict values $::ims_scan_twin]
+# Every drive strength of the scan twins: timing repair in global placement may already have
+# resized a scan flop to one that the twin list does not name (SDFHx4).
+set scan_families {}
+foreach twin [dict values $::ims_scan_twin] {
+  lappend scan_families [regsub {x[0-9]+_} $twin {x*_}]
+}
+set scan_families [lsort -unique $scan_families]
+proc ims_is_scan {name families} {
+  foreach family $families {
+    if {[string match $family $name]} { return 1 }
+  }
+  return 0
+}
 
 # CLOCK OF A FLIP-FLOP
 # Walks from a clock pin to the port that drives it.
@@ -49,7 +61,7 @@ proc ims_clock_root {iterm} {
 set flops [dict create]
 set total 0
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} continue
+  if {![ims_is_scan [[$inst getMaster] getName] $scan_families]} continue
   set root [ims_clock_root [$inst findITerm CLK]]
   dict lappend flops $root $inst
   incr total
