@@ -186,13 +186,16 @@ $(PART)/cts_views.done: $(PART)/cts.done $(PART)/handoff.sum
 	touch $@
 
 # SIGN-OFF
-# Both levels from their final layouts, in both modes, then the project's own scripts. Every
+# Both levels from their final layouts, in both modes, then the project's own scripts, with the
+# four-state reset simulation and the scan shift through every chain last. Every
 # part runs, and the target fails if any part failed.
 signoff: ims_part-handoff ims-handoff
 	status=0; \
 	timeout 6h signoff run -j 4 signoff/ims_part.toml || status=1; \
 	timeout 8h signoff run -j 4 signoff/ims.toml || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	scripts/reset_sim.sh || status=1; \
+	scripts/scan_shift.sh || status=1; \
 	exit $$status
 
 
