@@ -33,7 +33,7 @@ figure is commit 83bbd59, which has the same RTL as this commit.
 | cells a partition | 27,000 planned | 60,793 after synthesis, 65,316 routed | r08 |
 | cells in the top | 16,000 planned | 22,450 placed, 28,514 after the tree | r09 |
 | SLVT share | at most 35% a level | 14.6% partition; 7.3% top after the tree | r08, r09 |
-| utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.1% partition at routing (9,489 + 2,809 of 26,131 um2); top not routed | r08 |
+| utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.4% partition, final layout (`make check-utilization-ims_part`); top not routed | r08 |
 | routing | no open or short, DRC clean | ims_part 0 detailed-route violations; 13 M2 shapes missing from the GDS (`lvs` gds/wires) | r08 |
 | IR drop, RC correlation, stage margins, flat timing | see the specification | not passed yet (see open items) | |
 
@@ -54,9 +54,11 @@ Closed:
   Stages rerun when their inputs' content changes.
 - The partition routed with 0 detailed-route violations and 0 antenna
   violations, to GDS, and the whole `signoff run` run on it (r08).
-- The project's own sign-off scripts: scan shift, four-state reset
-  simulation, flat timing, utilization and channels, SLVT share, RC against
-  extraction and stage margins (`make checks`).
+- The project's own sign-off scripts: scan shift through every chain and the
+  four-state reset simulation (`scripts/scan_shift.sh`, `scripts/reset_sim.sh`,
+  Icarus), flat timing, utilization and channels, SLVT share, RC against
+  extraction and stage margins (`make checks`), each seen to fail on a bad
+  input.
 
 Open:
 
@@ -69,10 +71,19 @@ Open:
 - **Partition setup.** -20.0 ps at SS after extraction on 22 endpoints from
   `u_refstore.word_held` (r08). The ECO stage measured it but its repair was
   turned off for r08, after its incremental detailed route crashed.
-- **Partition sign-off items** (r08): `structure` (unread inputs, now listed
-  with their reason), `electrical` (`scan_out[0]` driven by a flop with no
-  buffer), `lvs` (13 M2 shapes missing from the GDS), and the items that the
-  run lists after these.
+- **Partition sign-off items** (r08), each in `signoff/pending` with its
+  figure: `electrical` (`scan_out[0]` driven by a flop with no buffer),
+  `lvs` (13 M2 shapes missing from the GDS), `routing` (7,470 rule items,
+  mostly corner spacing on M2 to M5, where the detailed router reported 0).
+  `structure` passes since the unread inputs are listed with their reason.
+  The run's remaining checks were still running when this was written; its
+  report is `build/signoff/ims_part/report.json`.
+- **Own scripts on the final partition** (r08): utilization 47.4% and SLVT
+  14.6% pass; the four-state reset simulation passes; the scan shift passes on
+  both chains, but 43 `SDFHx4` flops were in no chain (the stitch now takes
+  every drive strength, for the next pass); flow RC against extraction misses
+  on M2 (+53.7%) and M3 (+24.5%) and on 33 of the 1,000 worst paths. Flat
+  timing and every top-level script wait for a routed top.
 - **RTL freeze** is not declared: the top's timing may still call for RTL
   changes.
 - Partition size is 2.3 times the planned 27,000 cells, and the locked
