@@ -74,7 +74,9 @@ Open:
 - **Partition sign-off items** (r08), each in `signoff/pending` with its
   figure: `electrical` (`scan_out[0]` driven by a flop with no buffer),
   `lvs` (13 M2 shapes missing from the GDS), `routing` (7,470 rule items,
-  mostly corner spacing on M2 to M5, where the detailed router reported 0).
+  mostly corner spacing on M2 to M5, where the detailed router reported 0),
+  `drc` (16,482 V1 enclosure items and 1,966 corner spacing items in the kit's
+  deck, which stock blocks do not show). `rtl` passes.
   `structure` passes since the unread inputs are listed with their reason.
   The run's remaining checks were still running when this was written; its
   report is `build/signoff/ims_part/report.json`.
