@@ -78,8 +78,8 @@ Open:
   `drc` (16,482 V1 enclosure items and 1,966 corner spacing items in the kit's
   deck, which stock blocks do not show). `rtl` passes.
   `structure` passes since the unread inputs are listed with their reason.
-  The run's remaining checks were still running when this was written; its
-  report is `build/signoff/ims_part/report.json`.
+  The run ended in SIGNOFF FAIL with 21 checks passed (mutants and `rtl`
+  among them) and `record` open, since no run has been recorded yet.
 - **Own scripts on the final partition** (r08): utilization 47.4% and SLVT
   14.6% pass; the four-state reset simulation passes; the scan shift passes on
   both chains, but 43 `SDFHx4` flops were in no chain (the stitch now takes
