@@ -68,14 +68,15 @@ proc parasitic_gaps {} {
   set loaded 0
   foreach name [split [string trim $list] "\n"] {
     set name [string trim $name]
-    if {[get_pins -quiet $name] ne ""} {
-      set net [get_nets -quiet -of_objects [get_pins $name]]
-      if {$net eq ""} continue
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && ![$pin is_top_level_port]} {
+      set net [$pin net]
+      if {$net eq "NULL"} continue
     } else {
       # A port's net carries the port's name.
-      set net [get_nets -quiet $name]
+      set net [sta::find_net $name]
     }
-    if {$net eq "" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    if {$net eq "NULL" || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       incr loaded
     }
   }
