@@ -17,10 +17,6 @@ checks: $(FINAL_CHECKS)
 logged = mkdir -p $(dir $(1)); $(2) > $(1) 2>&1; status=$$?; grep -a '^check_' $(1); \
   [ $$status -eq 0 ] || echo "exit $$status, whole log in $(1)"; exit $$status
 
-# The env macro gives the top the partition's views in build/ims_part/views, while the flow
-# reads those in PART_VIEWS_DIR, so the timed checks swap them in.
-timed_env = $(subst $(PART)/views/,$(PART_VIEWS_DIR)/,$(call env,$(1)))
-
 # The partition's Liberty lists, under names of their own beside the top's settings
 part_libs = $(subst SLOW_LIB_FILES=,PART_SLOW_LIB_FILES=,$(subst FAST_LIB_FILES=,PART_FAST_LIB_FILES=,$(call env,ims_part)))
 
@@ -51,7 +47,7 @@ $(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
 $(addprefix check-rc-,$(LEVELS)): check-rc-%:
 	@$(call logged,$(CHECKS)/$*/rc.log, \
 	  IMS_ODB=$($*_RESULTS)/6_final.odb IMS_LEVEL=$* IMS_SIGNOFF=$(SIGNOFF_OUT)/$* IMS_OUT=$(CHECKS)/$* \
-	  IMS_RCX_RULES=$(RCX_RULES) $(call timed_env,$*) \
+	  IMS_RCX_RULES=$(RCX_RULES) $(call env,$*) \
 	  timeout 60m openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/check_rc.tcl)
 
 # STAGE MARGINS
@@ -59,7 +55,7 @@ $(addprefix check-rc-,$(LEVELS)): check-rc-%:
 $(addprefix check-margin-,$(LEVELS)): check-margin-%:
 	@for stage in 4_cts 5_1_grt; do \
 	  ( $(call logged,$(CHECKS)/$*/$$stage.report.log, \
-	    IMS_ODB=$($*_RESULTS)/$$stage.odb $(call timed_env,$*) \
+	    IMS_ODB=$($*_RESULTS)/$$stage.odb $(call env,$*) \
 	    timeout 30m openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/flow_report.tcl) ) || exit 1; \
 	done
 	@python3 scripts/check_stage_margin.py --level $* --margin $(SETUP_SLACK_MARGIN) \
