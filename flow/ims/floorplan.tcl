@@ -16,14 +16,14 @@ set part_height [expr {[$master getHeight] / 1000.0}]
 #
 # A partition's pins sit on its own routing tracks, so each copy is placed with its origin on the
 # top's tracks: x on 0.432 um (M5 and the site), and the pin edge of each row on 0.192 um (M4
-# and M6). Off the grid, the router found no access to the clock pin, whose wider rule needs a
+# and M6). The channels round down, since they may be 12 um at most. Off the grid, the router found no access to the clock pin, whose wider rule needs a
 # track.
 set grid_x 0.432
 set grid_y 0.192
 set west [expr {ceil(($core_left + $strip) / $grid_x) * $grid_x}]
-set east [expr {ceil(($west + $part_width + $channel) / $grid_x) * $grid_x}]
+set east [expr {floor(($west + $part_width + $channel) / $grid_x) * $grid_x}]
 set south [expr {ceil($core_bottom / $grid_y) * $grid_y}]
-set north [expr {ceil(($south + 2 * $part_height + $channel) / $grid_y) * $grid_y - $part_height}]
+set north [expr {floor(($south + 2 * $part_height + $channel) / $grid_y) * $grid_y - $part_height}]
 foreach {name x y orient} [list u_part0 $west $south R0 u_part1 $east $south R0 \
                                 u_part2 $west $north MX u_part3 $east $north MX] {
   if {[$block findInst $name] eq "NULL"} {
