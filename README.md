@@ -84,7 +84,9 @@ Open:
   14.6% pass; the four-state reset simulation passes; the scan shift passes on
   both chains, but 43 `SDFHx4` flops were in no chain (the stitch now takes
   every drive strength, for the next pass); flow RC against extraction misses
-  on M2 (+53.7%) and M3 (+24.5%) and on 33 of the 1,000 worst paths. Flat
+  on M2 (+53.7%) and M3 (+24.5%) and on 33 of the 1,000 worst paths; the
+  stage margin is about 20 ps too small (the flow reads 18 to 21 ps above
+  sign-off after CTS and global route). Flat
   timing and every top-level script wait for a routed top.
 - **RTL freeze** is not declared: the top's timing may still call for RTL
   changes.
