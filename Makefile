@@ -4,8 +4,13 @@ export FLOW_HOME
 BUILD := $(CURDIR)/build
 SETUP := $(BUILD)/setup
 NUM_CORES ?= 8
-# ECO_REPAIR=0 runs the ECO stage as a measurement only.
-ECO_REPAIR ?= 1
+# The ECO stage's repair for each level; ECO_REPAIR on the command line sets both.
+# 1 repairs setup, hold and slew and routes the change; vt swaps cells for faster Vt flavours of
+# the same footprint only, which need no new routing; 0 measures only. The partition's full
+# repair met setup in run r10, but its incremental detailed route stopped on DRT-1231 at a pin
+# it had not touched, so both levels take the swaps (173 of them on run r11's routed top).
+ims_part_ECO_REPAIR ?= vt
+ims_ECO_REPAIR ?= vt
 TIMEOUT ?= 5h
 
 .PHONY: all setup signoff early ci-flow check-floorplan ci-abstract ci-early ci-check-floorplan FORCE
@@ -151,10 +156,10 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	  -log $(BUILD)/$(1)/eco_extract.log flow/common/eco_extract.tcl
 	IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_before.spef IMS_ECO_LOG=$(BUILD)/$(1)/eco.log \
-	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$(ECO_REPAIR) \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$(or $(ECO_REPAIR),$($(1)_ECO_REPAIR)) \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco.log flow/common/eco.tcl
-	$$(if $(filter vt,$(ECO_REPAIR)),IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb \
+	$$(if $(filter vt,$(or $(ECO_REPAIR),$($(1)_ECO_REPAIR))),IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb \
 	  IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  timeout 1h openroad -exit -no_splash -log $(BUILD)/$(1)/eco_swap.log flow/common/eco_swap.tcl)
 	touch $$@
@@ -199,16 +204,33 @@ $(PART)/cts_views.done: $(PART)/cts.done $(PART)/handoff.sum
 
 # SIGN-OFF
 # Both levels from their final layouts, in both modes, then the project's own scripts, with the
-# four-state reset simulation and the scan shift through every chain last. Every
-# part runs, and the target fails if any part failed.
-signoff: ims_part-handoff ims-handoff
+# four-state reset simulation and the scan shift through every chain last. The partition's
+# signoff run starts once its hand-off views are written, beside the top's flow (two jobs); the
+# top's run follows both, since its supply and level checks read the partition's report. Every
+# part runs, and the target fails if any part failed. A failed flow stage stops it.
+SIGNOFF_STATUS := $(BUILD)/signoff_status
+.PHONY: signoff-levels signoff-ims_part signoff-ims
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j2 signoff-levels
 	status=0; \
-	timeout 6h signoff run -j 4 signoff/ims_part.toml || status=1; \
-	timeout 8h signoff run -j 4 signoff/ims.toml || status=1; \
+	for level in ims_part ims; do \
+	  code=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null); \
+	  echo "signoff run, $$level: exit $${code:-missing}"; [ "$$code" = 0 ] || status=1; \
+	done; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	scripts/reset_sim.sh || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	exit $$status
+
+signoff-levels: signoff-ims_part signoff-ims
+
+signoff-ims_part: ims_part-handoff
+	timeout 6h signoff run -j 4 signoff/ims_part.toml; echo $$? > $(SIGNOFF_STATUS)/ims_part
+
+signoff-ims: ims-handoff signoff-ims_part
+	timeout 8h signoff run -j 4 signoff/ims.toml; echo $$? > $(SIGNOFF_STATUS)/ims
 
 
 # The gate runs in a folder of its own, so that it leaves the level's own databases alone.

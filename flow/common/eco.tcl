@@ -163,9 +163,12 @@ if {$mode eq "vt" && $setup < 0} {
   # The skip flags with -match_cell_footprint still let it size an INVx4 up to INVx8 (run r10):
   # the move sequence holds it to Vt swaps.
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
-  # Every cell keeps its place, its outline and its pins; any other change fails the stage.
+  # Only swaps between Vt flavours of one cell, in place, go on to eco_swap.tcl. The sequence
+  # still sizes a few cells up and swaps pins (4 and 7 on run r11's top): those changes are
+  # dropped with this session, and listed here.
   lassign $before places pins
   set swapped 0
+  set dropped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places $name]} { error "eco: $name is new, which a Vt swap never makes" }
@@ -177,13 +180,15 @@ if {$mode eq "vt" && $setup < 0} {
     set old [[ord::get_db] findMaster $master]
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]
         || [regsub {_ASAP7_75t_(L|R|SL)$} $master {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} [$new getName] {}]} {
-      error "eco: $name went from $master to [$new getName], which is no Vt swap"
+      puts "ECO dropped: $name from $master to [$new getName] is no Vt swap"
+      incr dropped
+      continue
     }
     incr swapped
     lappend swaps [list $name $master [$new getName]]
   }
   if {[llength [$block getInsts]] != [dict size $places]} { error "eco: cells were removed" }
-  puts "ECO $swapped cells to swap to another Vt"
+  puts "ECO $swapped cells to swap to another Vt, $dropped other changes dropped"
   set file [open $::env(IMS_ECO_OUT).swaps w]
   foreach swap $swaps { puts $file $swap }
   close $file

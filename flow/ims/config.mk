@@ -93,7 +93,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/ims/pre_global_route.tcl
 # Fewer rounds against overflow, which the first route did not clear in 30 (47 minutes). What is
 # left goes on to the detailed router and shows in its DRC count.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+# The detailed router stops after four rounds: in run r11 they took 80 minutes and brought the
+# violations from 25,951 to 6,438, all at the spine's west end where the partitions' pins crowd,
+# which more rounds do not move.
+export DETAILED_ROUTE_END_ITERATION = 3
 # The global router's incremental rounds after repair_design ran for over an hour on the
 # congested spine without an end, so the top is repaired after its tree and in the ECO only.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -141,7 +141,7 @@ Other targets:
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/make_cases.py --check` | regenerates the test cases and compares them |
 | `make ims_part-final`, `make ims-final` | the flow of each level to GDS (stages: synth, floorplan, place, cts, route, eco, final, handoff) |
-| `make signoff` | both levels from a clean checkout, `signoff run` at both levels, then `make checks` |
+| `make signoff` | both levels from a clean checkout, `signoff run` at both levels (the partition's beside the top's flow), then `make checks`, the reset simulation and the scan shift |
 | `make checks` | the project's own scripts on the final layouts |
 | `make early` | `signoff run --early` at both levels |
 | `make check-floorplan` | the floorplan and scan check on the placed levels |
