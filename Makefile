@@ -207,7 +207,8 @@ $(PART)/cts_views.done: $(PART)/cts.done $(PART)/handoff.sum
 # four-state reset simulation and the scan shift through every chain last. The partition's
 # signoff run starts once its hand-off views are written, beside the top's flow (two jobs); the
 # top's run follows both, since its supply and level checks read the partition's report. Every
-# part runs, and the target fails if any part failed. A failed flow stage stops it.
+# part runs, and the target fails if any part failed. A failed flow stage stops it. The runs
+# write their figures to runs/signoff.csv, which is committed as the record of the release.
 SIGNOFF_STATUS := $(BUILD)/signoff_status
 .PHONY: signoff-levels signoff-ims_part signoff-ims
 
@@ -227,10 +228,10 @@ signoff:
 signoff-levels: signoff-ims_part signoff-ims
 
 signoff-ims_part: ims_part-handoff
-	timeout 6h signoff run -j 4 signoff/ims_part.toml; echo $$? > $(SIGNOFF_STATUS)/ims_part
+	timeout 6h signoff run -j 4 --record signoff/ims_part.toml; echo $$? > $(SIGNOFF_STATUS)/ims_part
 
 signoff-ims: ims-handoff signoff-ims_part
-	timeout 8h signoff run -j 4 signoff/ims.toml; echo $$? > $(SIGNOFF_STATUS)/ims
+	timeout 8h signoff run -j 4 --record signoff/ims.toml; echo $$? > $(SIGNOFF_STATUS)/ims
 
 
 # The gate runs in a folder of its own, so that it leaves the level's own databases alone.
