@@ -474,3 +474,13 @@ The RTL is frozen at commit 83bbd59 (the RTL of commit c60ba95 is the same),
 the RTL of every layout from run r08 on. From here on
 an RTL change needs a reason from a report, a review finding or a failing
 test, and its commit names that reason.
+
+Changes after the freeze:
+
+- The partition's assertions start once a reset has been seen (a flag that
+  only they read, and that synthesis drops with them). Reason: the top's gate
+  simulation of run r11 stopped every run at time 0 on ``a_descriptor_free``,
+  with flops started at one, before the top's reset synchronizer had passed the
+  pin reset on. With the flag, the top's gate simulation on run r11's netlist
+  passes all 22 runs (``signoff run --only gatesim``), and the RTL still
+  equals run r10's partition netlist (``signoff run --only equiv,rtl``).

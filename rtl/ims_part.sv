@@ -48,6 +48,13 @@ module ims_part
   output logic [PART_SCAN_CHAINS-1:0] scan_out
 );
 
+  // The checks start once a reset has been seen. The flops start unknown, and the reset
+  // synchronizer ahead of the partition passes the pin reset on two edges late, so until then
+  // rst_n may read high over arbitrary state (the top's gate simulation, run r11). Only the
+  // checks read this flag, and synthesis, which drops them, drops it too.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // PORT REGISTERS
   logic [1:0]          part_id_q;
   logic                fill_valid_q;
@@ -235,7 +242,7 @@ module ims_part
       .rdata  (mem_rdata[bank])
     );
 
-    a_write_alone: assert property (@(posedge clk) disable iff (!rst_n) !(write && orig_hit));
+    a_write_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write && orig_hit));
   end
 
   always_ff @(posedge clk) begin

@@ -646,6 +646,13 @@ module ims_refstore
   end
 
   // CHECKS
+  // The checks start once a reset has been seen. The flops start unknown, and the reset
+  // synchronizer ahead of the partition passes the pin reset on two edges late, so until then
+  // rst_n may read high over arbitrary state (the top's gate simulation, run r11). Only the
+  // checks read this flag, and synthesis, which drops them, drops it too.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // The count of top-sourced words follows from the availability and the quadrant.
   logic [6:0] d_available, d_inside;
 
@@ -654,16 +661,16 @@ module ims_refstore
     d_inside = (d_up_read ? 7'(d_up_last) - 7'(d_up_first) + 7'd1 : 7'd0) + (d_side_read ? 7'(d_side_end) : 7'd0);
   end
 
-  a_word_count: assert property (@(posedge clk) disable iff (!rst_n)
+  a_word_count: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !accept || d_words == d_available - d_inside);
 
-  a_descriptor_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_descriptor_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !desc_valid || state == EMPTY);
 
-  a_word_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_word_expected: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !word_valid || state == FILL);
 
-  a_sum_settled: assert property (@(posedge clk) disable iff (!rst_n)
+  a_sum_settled: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(block_added && (accept || copy_en)));
 
 endmodule

@@ -342,6 +342,13 @@ module ims_seq
   end
 
   // CHECKS
+  // The checks start once a reset has been seen. The flops start unknown, and the reset
+  // synchronizer ahead of the partition passes the pin reset on two edges late, so until then
+  // rst_n may read high over arbitrary state (the top's gate simulation, run r11). Only the
+  // checks read this flag, and synthesis, which drops them, drops it too.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   // Lists and CU starts are counted modulo 8. At a far-line issue the lists
   // received must cover every CU started so far, and at most the next one more.
   logic [2:0] lists_seen, cus_started;
@@ -356,13 +363,13 @@ module ims_seq
     end
   end
 
-  a_far_list: assert property (@(posedge clk) disable iff (!rst_n)
+  a_far_list: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(issue_valid && issue_line != 2'd0) || (3'(lists_seen - cus_started) <= 3'd1));
 
-  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !push || queue_count != 2'd2 || take_queue);
 
-  a_owed_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_owed_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !owe || owed != 4'd15 || drop);
 
 endmodule
