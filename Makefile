@@ -51,7 +51,7 @@ env = $(shell $(MAKE) --no-print-directory -s -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=base IMS_SETUP=$(SETUP) \
   IMS_PART_VIEWS=$(PART_VIEWS_DIR) \
   print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TYPICAL_LIB_FILES print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
-  print-IMS_PIN_LAYER_H print-IMS_PIN_LAYER_V print-IMS_SUPPLY_PIN_LAYER print-IMS_UTILIZATION print-MACRO_ROWS_HALO_X \
+  print-IMS_PIN_LAYER_H print-IMS_PIN_LAYER_V print-IMS_PIN_TRACKS print-IMS_SUPPLY_PIN_LAYER print-IMS_UTILIZATION print-MACRO_ROWS_HALO_X \
   print-IMS_CHANNEL print-IMS_SRAM_CHANNEL print-MIN_CLK_ROUTING_LAYER print-FILL_CELLS \
   print-SETUP_SLACK_MARGIN print-HOLD_SLACK_MARGIN print-IMS_KEEPOUT_LAYER print-IMS_KEEPOUT_MARGIN 2>/dev/null \
   | sed -n 's/^\([A-Z_]*\): \(.*\)/\1="\2"/p') IMS_SDC=$(CURDIR)/flow/$(1)/$(1)_func.sdc IMS_CELLS_TCL=$(SETUP)/cells.tcl \

@@ -1,6 +1,7 @@
 # Holds a placed database and the flow settings to the floorplan and scan targets of its level.
 # Exits non-zero on any miss, and when it can't run.
-foreach name {IMS_ODB IMS_LEVEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER IMS_UTILIZATION IMS_SUPPLY_PIN_LAYER MACRO_ROWS_HALO_X} {
+foreach name {IMS_ODB IMS_LEVEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER IMS_UTILIZATION IMS_SUPPLY_PIN_LAYER MACRO_ROWS_HALO_X
+              IMS_PIN_TRACKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check_floorplan: $name is not set"
     exit 1
@@ -131,7 +132,12 @@ if {$level eq "ims_part"} {
              rank_valid rank_first rank_cost rank_mode rank_line rank_slot stat_far_wait scan_en scan_in scan_out}
   set problem [in_order $north $order]
   expect {$problem eq ""} "north pins: $problem"
-  expect {[um [lindex $north end 0]] < [um [$die xMax]] / 2} "the pins reach past the middle of the north edge"
+  set core [$block getCoreArea]
+  expect {[um [lindex $north 0 0]] >= [um [$core xMin]] && [um [lindex $north end 0]] <= [um [$core xMax]]} \
+    "the pins reach past the core's ends"
+  set gaps [lmap a [lrange $north 0 end-1] b [lrange $north 1 end] { expr {[lindex $b 0] - [lindex $a 0]} }]
+  expect {[um [tcl::mathfunc::min {*}$gaps]] >= $::env(IMS_PIN_TRACKS) * 0.048 - 0.001} \
+    "pins closer than $::env(IMS_PIN_TRACKS) M5 tracks"
   foreach pin $north {
     expect {[[lindex $pin 2] getName] eq $::env(IMS_PIN_LAYER_V)} "pin [lindex $pin 1] is not on $::env(IMS_PIN_LAYER_V)"
   }

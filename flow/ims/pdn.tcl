@@ -25,8 +25,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The partitions' M6 supply pins meet the core's M7 straps that cross them.
-define_pdn_grid -name partitions -macro -cells ims_part -voltage_domains CORE -halo {1 1 1 1}
+# The partitions' M6 supply pins meet the core's M7 straps that cross them. The core's M5 straps
+# stop 0.5 um from a partition: at 1 um they stopped short of the first rail of the spine, whose
+# cells were then fed along 200 um of M1 and M2 rail alone (36.8% drop, run r11).
+define_pdn_grid -name partitions -macro -cells ims_part -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID

@@ -24,7 +24,10 @@ foreach name $memories {
 }
 
 # PINS
-# Every pin is on the north edge, from its west end, grouped by interface and each bus from bit 0.
+# Every pin is on the north edge, grouped by interface and each bus from bit 0, spread from the
+# west end over the whole edge at a whole number of M5 tracks, IMS_PIN_TRACKS at least. Packed
+# into the edge's west 49 um (run r11), they drew every bus and the top's distribution logic
+# into the spine's west end, where the top's detailed route left 6,438 violations.
 set order {
   clk rst_n part_id
   fill_valid fill_ref fill_bank fill_addr fill_data
@@ -49,13 +52,20 @@ foreach bterm [$block getBTerms] {
 set pins [lsort -integer -index 1 $pins]
 set pins [lsort -integer -index 0 $pins]
 
-set pitch [expr {$::env(IMS_PIN_TRACKS) * 0.048}]
+set core_right [expr {[$core xMax] / 1000.0}]
 set x [expr {$core_left + 1.0}]
 set x [expr {0.012 + ceil(($x - 0.012) / 0.048) * 0.048}]
+set tracks [expr {int(floor(($core_right - 1.0 - $x) / [llength $pins] / 0.048))}]
+set tracks [expr {max($tracks, $::env(IMS_PIN_TRACKS))}]
+set pitch [expr {$tracks * 0.048}]
 set top [expr {[$die yMax] / 1000.0}]
 foreach pin $pins {
   place_pin -pin_name [lindex $pin 2] -layer $::env(IMS_PIN_LAYER_V) -location [list $x $top] \
     -pin_size {0.024 0.4} -force_to_die_boundary
   set x [expr {$x + $pitch}]
 }
-utl::info FLW 913 [format "%d pins on the north edge, up to x = %.1f um" [llength $pins] $x]
+if {$x - $pitch > $core_right} {
+  utl::error FLW 914 [format "floorplan: the pins reach x = %.1f um, past the core's east end" [expr {$x - $pitch}]]
+}
+utl::info FLW 913 [format "%d pins on the north edge, %d tracks apart, up to x = %.1f um" \
+  [llength $pins] $tracks [expr {$x - $pitch}]]
