@@ -84,6 +84,11 @@ export IMS_MACRO_CLOCK_PINS = clk
 # the insertion delay of their views. Hung at the root instead (run r11), the farthest
 # partition's clock pin saw 1.1 ns of slew and its scan output missed by 409 ps.
 export IMS_TREE_MACROS = ims_part
+# The tree builder buffers its own long segments every 80 um, so that they count in its
+# balance. Left to its closing long-wire repair, it put a BUFx16f (120 ps) into one branch
+# after balancing, and the MPM queue behind it was clocked 219 ps after the scheduler registers
+# that it feeds (the worst setup path, -257 ps, run r11).
+export CTS_BUF_DISTANCE = 80
 export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl

@@ -39,6 +39,14 @@ set clk_outputs [get_ports {luma_tready recon_ready list_data* list_valid scan_o
 set_output_delay {*}$outside -max 473 $clk_outputs
 set_output_delay {*}$outside -min 0 $clk_outputs
 
+# SCAN PORTS IN FUNCTION
+# With scan_en held at 0 no scan input reaches a register: the signoff run's equivalence check,
+# which compares the netlist with the RTL at scan_en = 0, passes with the scan inputs free. No
+# scan output carries function either. The interface times the scan ports in shift alone, where
+# the shift mode's SDC constrains them, so in function they keep only their hold checks.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # RING INTERFACE
 set ring_outside [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_in ring_in scan_in[11]}]
