@@ -18,9 +18,12 @@ both pin columns face the channel, where their drivers and the hold buffers of
 their inputs sit. The datapath routes over the outer SRAM on M5 and M6, which
 the SRAMs leave free (they block M1 to M4).
 
-Every signal pin is on the north edge, from its west end, on M5 at a pitch of
-0.192 um (four tracks). The 244 pins take 49 um. They are grouped by
-interface, each bus from bit 0:
+Every signal pin is on the north edge on M5, spread from its west end over the
+whole edge at a whole number of tracks (four at least; the 244 pins of a
+191.65 um core come 16 tracks, 0.768 um, apart). Until run r11 they were packed
+four tracks apart into the edge's west 49 um, and the top's buses and
+distribution logic crowded into the spine's west end, where the top's detailed
+route left 6,438 violations. They are grouped by interface, each bus from bit 0:
 
 .. list-table:: Partition pin order, west to east
    :header-rows: 1
@@ -73,10 +76,10 @@ logic, the ring and the list FIFO. East of it the partitions stand in two rows:
      - MX
 
 So every partition's pin edge faces the spine between the rows, with its pins
-at the west end. The spine and the gap between the columns are 12 um wide.
+along the whole edge. The spine and the gap between the columns are 12 um wide.
 The spine carries the fill bus (about 140 wires), dispatch (about 50) and the
 four rank returns (about 35 each), and holds the distribution logic, dispatch,
-the fill pipeline and the merge next to the two pin clusters. The SRAM column
+the fill pipeline and the merge along the pin edges. The SRAM column
 is centred on the spine, mirrored so that its pins face east, 2.16 um from the
 core's west edge to leave room for the pin escapes behind it.
 
