@@ -202,3 +202,17 @@ The project's own scripts on this partition: utilization 47.8% and SLVT
 10,000 cycles) and the four-state reset simulation passes (0 of 4 control
 outputs unknown), both run on the netlist of the first Vt layout. Its connections are those of
 the final one; only Vt flavours may differ, which the gate models do not see.
+
+After the run
+-------------
+
+A probe of the worst clock pin (``u_refstore.g_left[15].g_line[1].store[3][4]``,
+99.96 ps at TT in sign-off) on r10's final database, with the flow's SPEF:
+its leaf net ``clknet_2_0_0_u_refstore.g_left[15].g_line[1].u_gate.gated_clk``
+has 10 sinks spread over 35 x 34 um behind one BUFx12. The slew is 16 ps at
+the driver and 38 to 100 ps at the sinks; the net has 4.2 kohm of wire in 78
+segments, 48 um of it on M3, 24 on M2, 35 on M4 and 2 on M5. Over all 1,572
+clock nets, 26,600 of 51,000 um of clock wire lie on M2 and M3. The tree
+builder saw each line gate's 32 registers spread over up to 60 x 51 um and
+clustered them by buffer load alone, with no bound on a cluster's span. The
+next partition pass bounds leaf clusters to 20 um (CTS_CLUSTER_DIAMETER).

@@ -232,3 +232,36 @@ RTL change with this report as its reason), the partition clock pins' slew (a
 buffer near each pin), and the pin density at the spine's west end
 (spreading the partition's pins over its whole 193 um pin edge needs a new
 partition pass).
+
+After the run
+-------------
+
+Checks and probes on run r11's final top, made after its sign-off run:
+
+- ``signoff run --only gatesim`` with the partition's assertions waiting for a
+  first reset (a flag that only the assertions read): 22 of 22 runs pass; the
+  only failing item was the pending row, now removed. ``--only
+  rtl,equiv,design,structure`` on the partition pass with the change (an
+  ```ifndef SYNTHESIS`` guard around the flag failed ``design``'s
+  ``rtl/tool_switches`` item, so the flag is plain RTL).
+- ``signoff run --only power,ir,levels``: ``power`` passes (156.5 mW).
+  ``ir`` fails: VDD 36.8% (258 mV at ``place3840``, 113.9, 140.67) and VSS
+  2.74% at ``u_mpm.u_map.u_macro``. The 400 instances under 0.68 V all sit
+  on one rail, y = 140.67, from x 26.9 to 217.8: the first cell row of the
+  spine above ``u_part0``. A probe of the grid shows that rail with no via to
+  M5: the spine's M5 straps start at y = 141.187, since the partition grid's
+  halo of 1 um trims them, so the rail is fed only where it leaves the
+  spine, 200 um apart. In a pdngen run on r11's floorplan with a halo of
+  0.5 um the straps start at 140.647 and take vias onto that rail. ``levels``
+  now fails since the partition's RTL changed after its sign-off report.
+- ``signoff run --only sdc,exceptions,constrained,slack`` with the scan ports
+  left untimed for setup in the func mode (the interface times them in shift
+  only): sdc, exceptions and constrained pass; ``slack`` keeps setup at SS
+  -257.2 ps (MPM queue), one output at -2.8 ps (``recon_ready``) and hold at
+  FF -49.2 ps; the scan port setup misses are gone.
+- The MPM queue path: the launch register ``u_mpm.q_rd[0]`` is clocked at
+  0.842 ns, the capture register ``u_sched.words_left[1]`` at 0.623 ns. Of the
+  219 ps, 120 ps is ``wire4283`` (BUFx16f), which the tree builder's closing
+  long-wire repair (RSZ-0048: 10 buffers in 9 nets) put into one branch after
+  its balancing. The data path itself is 0.97 ns, with a 128 ps hold buffer
+  after the launch register.
