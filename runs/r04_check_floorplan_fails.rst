@@ -31,3 +31,9 @@ On that copy the check exits 1 with six misses::
 Turning the SRAM in place moved it over the channel, hence the halo and
 channel misses. Pointed at a database that did not exist yet, the check
 stopped at once with exit 1 (``check_floorplan: no database ...``).
+
+The pin items written for spread partition pins (every pin within the core's
+x range, and no two closer than IMS_PIN_TRACKS M5 tracks), run on run r10's
+final partition, whose pins stand four tracks apart: with IMS_PIN_TRACKS = 5
+the check ends ``MISS pins closer than 5 M5 tracks`` (321 checks, 1 miss, exit
+non-zero); with the configured 4 it passes (321 checks, 0 misses).
