@@ -88,11 +88,12 @@ export IMS_TREE_MACROS = ims_part
 # balance. Left to its closing long-wire repair, it put a BUFx16f (120 ps) into one branch
 # after balancing, and the MPM queue behind it was clocked 219 ps after the scheduler registers
 # that it feeds (the worst setup path, -257 ps, run r11).
-# Each macro sink gets a leaf of its own: clustered four to a leaf over up to 388 um, the
-# partitions' clock pins shared one BUFx8 with 102 fF and saw 308 ps of slew at SS (run r11).
+# Macro sinks are clustered within 50 um: four to a leaf over up to 388 um, the partitions'
+# clock pins shared one BUFx8 with 102 fF and saw 308 ps of slew at SS (run r11). (A cluster
+# size of 1 crashes the tree builder: it finds clusters of size 0 and no sink.)
 # CTS_ARGS replaces the flow's own arguments, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 80 \
-  -macro_clustering_size 1 -buf_list {$(CTS_BUF_LIST)}
+  -macro_clustering_max_diameter 50 -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
