@@ -100,9 +100,11 @@ export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/ims/pre_global_route.tcl
-# Fewer rounds against overflow, which the first route did not clear in 30 (47 minutes). What is
-# left goes on to the detailed router and shows in its DRC count.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Rounds against overflow: the first top did not clear its overflow in 30 (47 minutes), and
+# with the partitions' pins spread one net kept 81 gcells of M6 overflow over u_part0's SRAMs
+# after 10, on which the flow's closing incremental route stops (GRT-0116). What is left goes
+# on to the detailed router and shows in its DRC count.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The detailed router stops after four rounds: in run r11 they took 80 minutes and brought the
 # violations from 25,951 to 6,438, all at the spine's west end where the partitions' pins crowd,
 # which more rounds do not move.
