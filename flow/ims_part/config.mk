@@ -72,10 +72,6 @@ export PLACE_DENSITY = 0.60
 # Macro clock pins wait off the tree and join it afterwards.
 export IMS_MACRO_CLOCK_PINS = clk
 export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
-# The line gates' 32 registers spread over up to 60 x 51 um, and with leaf nets that wide the
-# router's M2 and M3 detours brought 41 clock pins to 100 ps of slew at TT (limit 60; one leaf:
-# 10 sinks, 4.2 kohm of wire, 16 ps at its driver; run r10). Leaf clusters stay within 20 um.
-export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
 
