@@ -74,7 +74,17 @@ foreach entry $::ims_macro_clocks {
   if {$best eq ""} { utl::error FLW 932 "macro clocks: net $net_name has no register leaf for $name/$pin" }
   set target $best
   $iterm connect $target
-  puts $report [format "%s %s %s %.1f" $name $pin [$target getName] [expr {$distance / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+  # The pin gets a buffer of its own beside it, driven from that leaf: a fakeram_256x128 clock
+  # pin is 25 fF, and two of them on one leaf of thirty registers brought those registers'
+  # clock pins to 98 ps of slew at TT against 60 (run r13, global route).
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 1] -load_pins [get_pins "$name/$pin"] \
+    -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] -buffer_name clkmacro -net_name clkmacronet
+  puts $report [format "%s %s %s %.1f" $name $pin [$target getName] [expr {$distance / $dbu}]]
+}
+# The new nets are clock nets for the global router.
+foreach net [$block getNets] {
+  if {[string match clkmacronet* [$net getName]]} { $net setSigType CLOCK }
 }
 close $report
 utl::info FLW 933 "clock tree: [llength $::ims_macro_clocks] macro clock pins hung on the register tree"

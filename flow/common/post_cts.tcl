@@ -1,6 +1,11 @@
 # MACRO CLOCKS
 source $::env(IMS_FLOW_DIR)/common/macro_clocks.tcl
 
+# CLOCK LEAVES
+if {[info exists ::env(IMS_CLOCK_LEAF_SPAN)]} {
+  source $::env(IMS_FLOW_DIR)/common/clock_leaves.tcl
+}
+
 # PORT BUDGETS AFTER THE TREE
 # ORFS has dropped SDC_FILE by now. With the tree built, the SDC's at_mean_arrival adds
 # the reference pins that the port budgets count from.

@@ -72,6 +72,10 @@ export PLACE_DENSITY = 0.60
 # Macro clock pins wait off the tree and join it afterwards.
 export IMS_MACRO_CLOCK_PINS = clk
 export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
+# Leaf clock nets whose register clock pins span more than 25 um are split after the tree
+# (flow/common/clock_leaves.tcl): on run r13's tree, 406 nets behind 1,651 BUFx4, and the clock
+# pins over 60 ps at TT read from the global routes fell from 292 to 30.
+export IMS_CLOCK_LEAF_SPAN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
 

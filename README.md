@@ -15,10 +15,18 @@ Tcl hooks.
 
 ## Status
 
-Figures below name their run; the RTL of every layout figure is commit
-83bbd59, which has the same RTL as this commit. The design is **not signed
-off**.
+Figures below name their run. The RTL of runs r10 and r11 is commit 83bbd59;
+since then the RTL has changed only in the partition's assertions (a flag
+that only they read, which synthesis drops), at commit 1eeeb8a, the RTL of
+runs r12 and r13 and of this commit. The design is **not signed off**.
 
+- **Release run (r12):** `make signoff` from a fresh clone of commit 1eeeb8a
+  into an empty build folder, at 8 threads, started this session. It has not
+  ended yet: RELEASE_STATE. It cannot end within one
+  session (about 4 hours for the partition, 2 for the top, 2 for the top's
+  `signoff run`); the next session runs `make signoff` again in the same
+  clone and build folder, where every finished stage stands by its inputs'
+  content. See runs/r12.
 - **Partition (run r10):** placement, clock tree, global and detailed routing
   (0 violations), an ECO by Vt swaps alone, final stage and GDS, and hand-off
   views. Its `signoff run` passes slack at every corner and mode, lvs,
@@ -29,11 +37,17 @@ off**.
   has no overflow; the top was detail routed to the end of its fourth
   iteration with 6,438 violations left, nearly all at the spine's west end,
   and taken through the final stage to GDS with the partition's layout in it.
-  Its `signoff run` ends in SIGNOFF FAIL with 15 checks passed: slack,
-  electrical, clocks, lvs (178 shorts), routing, drc, macros and gate
-  simulation miss; see runs/r11.
-- The run before these, r08, took the partition through a whole `signoff
-  run` (SIGNOFF FAIL, 21 checks passed).
+  Its `signoff run` ends in SIGNOFF FAIL with 15 checks passed. Checks run
+  since on its layout: `gatesim` passes with the assertion change, `power`
+  passes (156.5 mW), `ir` fails on one spine rail that the grid misses
+  (36.8%); see runs/r11.
+- **Trial pass (r13):** the partition's pins spread over its whole pin edge,
+  the top's scan ports untimed for setup in the func mode, and new tree and
+  grid settings for the top, judged at the tree and global route: the top
+  places with no setup miss (r11: -178.6 ps) and reads -166.0 ps after its
+  tree (r11: -236.9 ps), and routes globally with no overflow; TRIAL_DRT.
+  The partition's clock-pin slew at global route is worse (292 pins over
+  60 ps, against 50 on r10). See runs/r13.
 
 ## Targets and results
 
@@ -52,7 +66,9 @@ off**.
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.8% partition, 40.5% top, final layouts (`make check-utilization-LEVEL`) | r10, r11 |
 | channels | at most 12 um | spine 11.94 um, column gap 11.83 um, final top (`make check-utilization-ims`) | r11 |
 | routing | no open or short, DRC clean | ims_part 0 detailed-route violations; top 6,438 after four iterations | r10, r11 |
-| IR drop, RC correlation, stage margins, flat timing | see the specification | not passed yet (see open items) | |
+| static IR drop | 3% a rail (the plan: 0.5% in a partition, 2.5% in the top) | partition passes (`signoff run`); top VDD 36.8% on one spine rail, VSS 2.74% | r10, r11 (`--only ir`) |
+| power | no target; a sign-off figure | top 156.5 mW, each partition counted at 31.07 mW | r11 (`--only power`) |
+| RC correlation, stage margins, flat timing | see the specification | not passed yet (see open items) | |
 
 ## Closed and open
 
@@ -60,7 +76,9 @@ Closed:
 
 - **RTL freeze** at commit 83bbd59 (the same RTL as c60ba95), declared in the
   specification: from here on an RTL change needs a reason from a report, a
-  review finding or a failing test.
+  review finding or a failing test. One change since, at 1eeeb8a: the
+  partition's assertions wait for a first reset, for the top's gate
+  simulation, which now passes on run r11's netlist (22 of 22 runs).
 - Specification, interface, schedule, floorplan, integration notes and the
   design review in `doc/`.
 - Reference model with its own tests; every CU list word of every test case is
@@ -88,38 +106,43 @@ Closed:
 Open:
 
 - **Top timing** (run r11, `signoff run`): setup -257.2 ps from the MPM queue
-  to the scheduler (138 endpoints), whose clocks arrive 137 ps apart; scan
-  ports in the func mode (the south-west ports to the east partitions' scan
-  pins have about 120 ps for some 370 um; a register stage on each partition
-  chain near the scan ports is the fix in view, an RTL change with run r11 as
-  its reason); hold -49.2 ps at FF from `scan_in[9]` into the ring chain;
+  to the scheduler (138 endpoints): 219 ps of it is clock skew, 120 ps of that
+  a buffer that the tree builder's closing long-wire repair put into one
+  branch, and the path runs strip, spine, strip, spine; hold -49.2 ps at FF
+  from `scan_in[9]` into the ring chain (184 endpoints, 2.0 ns in all);
   port-register skew 145.9 ps against 47.3; clock-pin slew 167.3 ps at TT
-  against 60, and 341 to 344 ps (SS) at the partitions' clock pins; 282
-  pins over the slew limit.
+  against 60, and 341 to 344 ps (SS) at the partitions' clock pins, which
+  shared one leaf buffer; 282 pins over the slew limit. Since commit cb3604e
+  the scan ports are untimed for setup in the func mode, which the interface
+  allows (on r11's layout: sdc, exceptions and constrained pass, and the scan
+  misses leave `slack`); the tree settings of run r13 cut the worst setup
+  after the tree from -236.9 to -166.0 ps, still from skew. The top's tree
+  needs its own trunk along the strip and the spine.
 - **Top routing** (run r11): 6,438 detailed-route violations after four
-  iterations and 178 shorts, at the spine's west end where every partition's
-  pins are bunched over 115 um of its pin edge; spreading them over the
-  whole edge needs a new partition pass.
-- **Top gate simulation** (run r11): every run stops at time 0 with flops
-  started at one, on a partition assertion that is live before the top's
-  reset synchronizer has passed any reset on; an RTL change (an assertion
-  qualifier, or an asynchronous reset assertion into the partitions).
-- **Top views:** the top was built with the partition's views after its tree;
-  `macros` finds 12 differences from the final views. The next top pass takes
-  the final views.
+  iterations and 178 shorts, at the spine's west end where the partitions'
+  pins were packed; run r13 spreads them (TRIAL_DRT_SHORT).
+- **Top supply** (run r11, `signoff run --only ir`): VDD drop 36.8% on the
+  spine's first cell row above `u_part0`, whose rail had no via to the M5
+  straps; the grid's 0.5 um halo (commit 6d5532e) gives it vias in a pdngen
+  trial. VSS 2.74% against 2.5 at an MPM SRAM.
+- **Top views:** run r11 was built with the partition's views after its tree
+  (`macros` fails); the release run r12 builds the top on the final views.
 - **Partition:** 22 pins over the slew limit at SS (`electrical`); clock-pin
-  slew at TT 99.3 ps against 60 on 38 pins (run r10's stopped sign-off of the
-  first Vt layout); the full ECO repair stops on DRT-1231 on an untouched pin.
+  slew at TT 99.96 ps against 60 on 41 pins (`clocks`), from line-gate leaf
+  nets that span 40 to 100 um, which the tree builder's cluster bounds do not
+  reach (run r13); the fix in view is a hook after the tree that splits
+  wide leaf nets. The full ECO repair stops on DRT-1231 on an untouched pin,
+  so the ECO stage swaps Vt only and repairs neither hold nor slew.
 - **Own scripts:** flow RC against extraction missed on M2 (+53.7%) and M3
   (+24.5%) on run r08; the flow's estimate at global route read +0.9 ps
   against -28.9 ps extracted on run r10, so the stage margin check will fail
   again; the scan shift passes at both levels (2 and 12 chains) and the
-  reset simulation at both; flat timing has not run.
+  reset simulation at both; flat timing has not run. `make signoff` in
+  run r12 runs them all.
 - Partition size is 2.5 times the planned 27,000 cells, and the locked
   planned sizes (`cells` of 54,000 a partition and 32,000 in the top) are
   twice the specification's estimates of 27,000 and 16,000.
-- No `make signoff` from a clean checkout has been run to the end: the two
-  levels take about 5 hours to GDS at 8 threads before sign-off.
+- No `make signoff` has yet run to its end (run r12 is under way).
 
 ## Use
 
