@@ -38,7 +38,10 @@ endef
 # ORFS
 # DONT_USE_CELLS goes on make's command line, since the platform overwrites it. Synthesis also
 # bars the scan flops, which the flow swaps in itself and may then resize.
-orfs = timeout $(TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# ORFS runs one job at a time: its stage targets, such as do-finish and do-gds in one call, are
+# not ordered for parallel make, and under make signoff's two jobs the GDS merge ran before the
+# final DEF existed (run r12).
+orfs = timeout $(TIMEOUT) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(or $(4),$(BUILD)/$(1)) FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) IMS_SETUP=$(SETUP) IMS_PART_VIEWS=$(PART_VIEWS_DIR) \
   DONT_USE_CELLS="$(filter-out $(if $(filter synth,$(2)),,SDF*),$(IMS_DONT_USE))" \

@@ -72,8 +72,20 @@ gated net by buffer load and ignores those bounds there, while the bound
 tripled the register tree's buffers (169 to 492). It is taken out again. The
 registers of one line gate lie farther apart with the pins spread, and a leaf
 that spans 44 x 29 um behind a BUFx12 reads 17.7 ps at the driver and up to
-109 ps at its sinks. The fix in view is a hook after the tree that splits each
-wide leaf net into groups of nearby sinks behind buffers of their own.
+109 ps at its sinks.
+
+The fix, ``flow/common/clock_leaves.tcl`` after the tree: each leaf net whose
+register clock pins span more than 25 um (half-perimeter) has its sinks
+halved across the longer side of their box until every group spans 25 um at
+most, and each group gets a BUFx4 of its own at its centre. Tried in a scratch
+session on this pass's database after the tree (then legalized and routed
+globally, clock-pin slew at TT read as above): 406 leaf nets split behind
+1,651 buffers, and the pins over 60 ps fell from 292 to 30, all 30 on one
+register leaf (``clknet_leaf_12_clk_regs``) that also carried both SRAMs'
+25 fF clock pins, hung there by ``flow/common/macro_clocks.tcl`` (71 fF on a
+BUFx8). With a BUFx8 of its own before each SRAM clock pin as well: 0 pins
+over 60 ps, worst 44.0 ps. Both are in the flow from commit 77ad249; their
+effect on timing after the tree's repair is not yet measured.
 
 Top
 ---

@@ -130,8 +130,9 @@ Open:
 - **Partition:** 22 pins over the slew limit at SS (`electrical`); clock-pin
   slew at TT 99.96 ps against 60 on 41 pins (`clocks`), from line-gate leaf
   nets that span 40 to 100 um, which the tree builder's cluster bounds do not
-  reach (run r13); the fix in view is a hook after the tree that splits
-  wide leaf nets. The full ECO repair stops on DRT-1231 on an untouched pin,
+  reach. A hook after the tree (commit 77ad249) splits such leaves and
+  buffers each SRAM clock pin; on run r13's tree it took the pins over 60 ps,
+  read from the global routes, from 292 to 0. Not yet run through a layout. The full ECO repair stops on DRT-1231 on an untouched pin,
   so the ECO stage swaps Vt only and repairs neither hold nor slew.
 - **Own scripts:** flow RC against extraction missed on M2 (+53.7%) and M3
   (+24.5%) on run r08; the flow's estimate at global route read +0.9 ps
