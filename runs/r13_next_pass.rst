@@ -118,6 +118,16 @@ Top
      - -981.1
      - -4.6
      - 28,050
+   * - global route (r11)
+     - -279.6
+     -
+     -
+     -
+   * - global route (this pass)
+     - -226.1
+     - -2,985.3
+     - -24.4
+     - 28,050
 
 - The first tree with ``-macro_clustering_size 1`` crashed the tree builder
   (signal 11 in ``writeClockNetsToDb``, after "clustering size of 0"); a
@@ -131,3 +141,13 @@ Top
   partition leaves M6 no capacity, and the flow's closing incremental route
   stopped (GRT-0116). With 30 rounds: no overflow (M2 20.6%, M3 18.3%, M4
   19.0%, M5 9.5%, M6 7.5% used).
+- Detailed route, four iterations as in r11 (79 minutes at 6 threads):
+  14,978, 3,549, 2,802, then 319 violations, against r11's 25,951, 11,942,
+  11,066 and 6,438. Of the 319: 101 end-of-line keep-out, 85 shorts, 77 metal
+  spacing, on M2 (137), M3 (106) and M4 (59); 225 lie at x 0 to 50 um and 57
+  at x 200 to 250 um, nearly all at y 125 to 175 um: where the spine meets
+  the strip and where it crosses the column gap.
+
+The picture of the top after its tree (``scripts/flow_image.tcl``,
+``runs/r13_top_cts.png``) shows the spine's logic over its west half and the
+column gap, as in r11; the spine east of x 320 um stays nearly empty.

@@ -120,3 +120,23 @@ cells' (taps left out), then the core's.
      - 6,438
      - 4,098 / 123,309
      - flow 31f5ccc to this commit, RTL 83bbd59
+   * - r12
+     - ims_part of the release run (``make signoff``, clean checkout)
+     - detailed route, Vt ECO; final stage under way (see record)
+     - -47.3 at global route; -48.1 extracted, +30.2 after the Vt ECO (estimate)
+     - -655.6 at global route
+     - +7.8 at global route; +5.3 extracted
+     - 0
+     - 0 after iteration 7
+     - 9,549 / 25,961 at global route
+     - release-r12 82ba719 (1eeeb8a and a Makefile fix), RTL 1eeeb8a
+   * - r13
+     - ims_part and ims, trial: pins spread, top tree and grid settings
+     - ims_part global route; ims detailed route (four iterations)
+     - ims_part +0.6, ims -226.1 at global route
+     - ims -2,985.3 at global route
+     - ims_part +1.3, ims -24.4 at global route
+     - ims 0 (30 rounds)
+     - ims 319
+     - ims_part 9,343 / 25,961; ims 4,150 / 122,568
+     - ims_part 6d5532e, ims df82674 to 40ee520, RTL 1eeeb8a

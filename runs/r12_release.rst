@@ -1,0 +1,111 @@
+Release run: make signoff from a clean checkout
+===============================================
+
+``make signoff`` in a fresh clone of commit 1eeeb8a, with ``build/`` a link
+to an empty folder, at the default 8 threads, started 09:22 (UTC) on
+2026-12-25. Two earlier starts of the same day, at 09:07 and 09:20, were
+stopped within 15 minutes, in synthesis: the first to add ``--record`` to
+the signoff runs, the second for the change to the partition's assertions.
+
+At 13:21 the run stopped in the partition's final stage, after 238 minutes::
+
+   ERROR: RuntimeError: Unable to open file: .../ims_part/base//6_final.def (errno=2) in Layout.read
+   make[3]: *** [/opt/orfs/flow/Makefile:681: do-gds-merged] Error 1
+   make[2]: *** Waiting for unfinished jobs....
+
+``make signoff`` runs the partition's sign-off beside the top's flow as two
+make jobs, and ORFS's make, called with ``do-finish do-gds``, took the job
+server and ran both at once: the GDS merge started before the final report
+had written the DEF. Commit 82ba719 (branch ``release-r12``: 1eeeb8a with
+only this change) runs ORFS with ``-j1``; the same change is on ``main`` at
+40cffe0. ``make signoff`` was started again at 13:24 in the same clone, now at
+82ba719, and the same build folder: every finished stage stood by its
+inputs' content, and the run went on from the partition's final stage.
+
+What the run does
+-----------------
+
+Both levels through every stage (synthesis, floorplan, placement, tree,
+routing, ECO, final, hand-off views one corner a session); the partition's
+``signoff run --record`` as soon as its hand-off views exist, beside the top's
+flow; the top's ``signoff run --record``; then ``make checks``, the
+four-state reset simulation and the scan shift. The ECO stage swaps Vt alone
+at both levels; the top's detailed route stops after four iterations.
+
+Progress
+--------
+
+.. list-table:: Partition stages: slow corner setup and worst hold from ``scripts/flow_report.tcl``; times are the ORFS logs' elapsed times
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold (ps)
+     - cells
+     - SLVT
+     - time
+   * - synthesis
+     -
+     -
+     -
+     -
+     - 5 min
+   * - floorplan
+     -
+     -
+     -
+     -
+     - 2 min
+   * - placement
+     - 0
+     - -0.3
+     - 56,296
+     - 14.1%
+     - 21 min
+   * - clock tree
+     - 0
+     - +11.1
+     - 64,664
+     - 12.9%
+     - 15 min
+   * - global route
+     - -47.3
+     - +7.8
+     - 66,319
+     - 14.4%
+     - 55 min
+   * - detailed route
+     - 0 violations after iteration 7 (29,817 after iteration 0)
+     -
+     -
+     -
+     - 120 min
+   * - ECO, extracted before it
+     - -48.1
+     - +5.3
+     -
+     -
+     -
+   * - ECO, after 181 Vt swaps (the resizer's estimate)
+     - +30.2
+     -
+     - 66,319
+     -
+     -
+   * - final, flow's extraction
+     - 0 (+30.2)
+     - +5.7
+     - 66,319
+     - 14.7%
+     - 7 min, and the GDS
+
+Global route read -47.3 ps where run r10, on the same netlist and flow
+settings, read +0.9 ps; the Vt ECO brought it back (no other change was
+dropped, and no net lost a wire: ``eco_swap.log``).
+
+State
+-----
+
+At 13:36 the partition's hand-off views were being written, after which the
+partition's ``signoff run`` and the top's flow start. This record is brought up
+to date as the run goes on.

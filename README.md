@@ -21,12 +21,15 @@ that only they read, which synthesis drops), at commit 1eeeb8a, the RTL of
 runs r12 and r13 and of this commit. The design is **not signed off**.
 
 - **Release run (r12):** `make signoff` from a fresh clone of commit 1eeeb8a
-  into an empty build folder, at 8 threads, started this session. It has not
-  ended yet: RELEASE_STATE. It cannot end within one
-  session (about 4 hours for the partition, 2 for the top, 2 for the top's
-  `signoff run`); the next session runs `make signoff` again in the same
-  clone and build folder, where every finished stage stands by its inputs'
-  content. See runs/r12.
+  into an empty build folder, at 8 threads. The partition went through
+  detailed routing with 0 violations and a Vt ECO (181 swaps, -48.1 ps
+  extracted to +30.2 ps estimated); the run then stopped in the GDS merge on a
+  make race between ORFS's final stages, fixed in commit 82ba719 (branch
+  `release-r12`: 1eeeb8a and that fix alone), from which `make signoff` went
+  on in the same build folder. It has not ended: the top's flow and both
+  `signoff run`s take longer than what is left of this session, and a later
+  session runs `make signoff` again there, where every finished stage stands
+  by its inputs' content. See runs/r12.
 - **Partition (run r10):** placement, clock tree, global and detailed routing
   (0 violations), an ECO by Vt swaps alone, final stage and GDS, and hand-off
   views. Its `signoff run` passes slack at every corner and mode, lvs,
@@ -45,9 +48,11 @@ runs r12 and r13 and of this commit. The design is **not signed off**.
   the top's scan ports untimed for setup in the func mode, and new tree and
   grid settings for the top, judged at the tree and global route: the top
   places with no setup miss (r11: -178.6 ps) and reads -166.0 ps after its
-  tree (r11: -236.9 ps), and routes globally with no overflow; TRIAL_DRT.
-  The partition's clock-pin slew at global route is worse (292 pins over
-  60 ps, against 50 on r10). See runs/r13.
+  tree (r11: -236.9 ps), routes globally with no overflow and ends four
+  detailed-route iterations with 319 violations (r11: 6,438). The partition's
+  clock-pin slew at global route was worse (292 pins over 60 ps, against 50
+  on r10); a hook that splits wide clock leaves took it to 0 in a trial on
+  that database. See runs/r13.
 
 ## Targets and results
 
@@ -65,7 +70,7 @@ runs r12 and r13 and of this commit. The design is **not signed off**.
 | SLVT share | at most 35% a level | 16.3% partition, 7.7% top, final layouts (`make check-slvt-LEVEL`) | r10, r11 |
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.8% partition, 40.5% top, final layouts (`make check-utilization-LEVEL`) | r10, r11 |
 | channels | at most 12 um | spine 11.94 um, column gap 11.83 um, final top (`make check-utilization-ims`) | r11 |
-| routing | no open or short, DRC clean | ims_part 0 detailed-route violations; top 6,438 after four iterations | r10, r11 |
+| routing | no open or short, DRC clean | ims_part 0 detailed-route violations (r10, and r12 after iteration 7); top 6,438 after four iterations (r11), 319 with the partition's pins spread (trial r13) | r10, r11, r12, r13 |
 | static IR drop | 3% a rail (the plan: 0.5% in a partition, 2.5% in the top) | partition passes (`signoff run`); top VDD 36.8% on one spine rail, VSS 2.74% | r10, r11 (`--only ir`) |
 | power | no target; a sign-off figure | top 156.5 mW, each partition counted at 31.07 mW | r11 (`--only power`) |
 | RC correlation, stage margins, flat timing | see the specification | not passed yet (see open items) | |
@@ -120,7 +125,8 @@ Open:
   needs its own trunk along the strip and the spine.
 - **Top routing** (run r11): 6,438 detailed-route violations after four
   iterations and 178 shorts, at the spine's west end where the partitions'
-  pins were packed; run r13 spreads them (TRIAL_DRT_SHORT).
+  pins were packed; with them spread (run r13) four iterations leave 319,
+  where the spine meets the strip and the column gap.
 - **Top supply** (run r11, `signoff run --only ir`): VDD drop 36.8% on the
   spine's first cell row above `u_part0`, whose rail had no via to the M5
   straps; the grid's 0.5 um halo (commit 6d5532e) gives it vias in a pdngen
@@ -132,8 +138,10 @@ Open:
   nets that span 40 to 100 um, which the tree builder's cluster bounds do not
   reach. A hook after the tree (commit 77ad249) splits such leaves and
   buffers each SRAM clock pin; on run r13's tree it took the pins over 60 ps,
-  read from the global routes, from 292 to 0. Not yet run through a layout. The full ECO repair stops on DRT-1231 on an untouched pin,
-  so the ECO stage swaps Vt only and repairs neither hold nor slew.
+  read from the global routes, from 292 to 0; it has not yet been through a
+  layout. The repair after global route now keeps a 30% slew margin (run
+  r13's partition). The full ECO repair stops on DRT-1231 on an untouched
+  pin, so the ECO stage swaps Vt only and repairs neither hold nor slew.
 - **Own scripts:** flow RC against extraction missed on M2 (+53.7%) and M3
   (+24.5%) on run r08; the flow's estimate at global route read +0.9 ps
   against -28.9 ps extracted on run r10, so the stage margin check will fail
