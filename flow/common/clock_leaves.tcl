@@ -9,9 +9,9 @@
 # all sinks of the net keep the same number of stages. The tree's balance then moves by one
 # small buffer's delay on those nets, which the timing repair after the tree sees.
 
-set ims_leaf_span [expr {$::env(IMS_CLOCK_LEAF_SPAN) * 1.0}]
-set ims_leaf_buffer [lindex $::env(CTS_BUF_LIST) 0]
-set ims_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::ims_leaf_span [expr {$::env(IMS_CLOCK_LEAF_SPAN) * 1.0}]
+set ::ims_leaf_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set ::ims_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # A register's clock pin: its name and its place in um, or nothing
 proc ims_leaf_sink {iterm} {
@@ -57,7 +57,7 @@ foreach net [[ord::get_db_block] getNets] {
     if {$sink eq ""} { set leaf 0; break }
     lappend sinks $sink
   }
-  if {$leaf && [llength $sinks] >= 2 && [ims_leaf_span $sinks] > $ims_leaf_span} {
+  if {$leaf && [llength $sinks] >= 2 && [ims_leaf_span $sinks] > $::ims_leaf_span} {
     lappend ims_leaves $sinks
   }
 }
@@ -76,7 +76,7 @@ foreach sinks $ims_leaves {
     if {[llength $pins] != [llength $group]} {
       utl::error FLW 936 "clock leaves: [llength $pins] of [llength $group] clock pins found"
     }
-    insert_buffer -buffer_cell $ims_leaf_buffer -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell $::ims_leaf_buffer -load_pins $pins -location [list $x $y] \
       -buffer_name clkleaf_$ims_leaf_buffers -net_name clkleafnet_$ims_leaf_buffers
     incr ims_leaf_buffers
   }
@@ -88,4 +88,4 @@ foreach net [[ord::get_db_block] getNets] {
   if {[string match clkleafnet_* [$net getName]]} { $net setSigType CLOCK }
 }
 utl::info FLW 935 [format "clock leaves: %d leaf nets over %.0f um split behind %d %s" \
-  $ims_leaf_count $ims_leaf_span $ims_leaf_buffers $ims_leaf_buffer]
+  $ims_leaf_count $::ims_leaf_span $ims_leaf_buffers $::ims_leaf_buffer]

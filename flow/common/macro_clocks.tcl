@@ -56,6 +56,7 @@ proc ims_sink_center {net} {
 
 set report [open $::env(REPORTS_DIR)/4_macro_clocks.txt w]
 puts $report "# Macro clock pins after the tree, by flow/common/macro_clocks.tcl: instance pin net distance_um"
+set hung {}
 foreach entry $::ims_macro_clocks {
   lassign $entry name pin net_name
   set inst [$block findInst $name]
@@ -74,13 +75,19 @@ foreach entry $::ims_macro_clocks {
   if {$best eq ""} { utl::error FLW 932 "macro clocks: net $net_name has no register leaf for $name/$pin" }
   set target $best
   $iterm connect $target
-  # The pin gets a buffer of its own beside it, driven from that leaf: a fakeram_256x128 clock
-  # pin is 25 fF, and two of them on one leaf of thirty registers brought those registers'
-  # clock pins to 98 ps of slew at TT against 60 (run r13, global route).
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 1] -load_pins [get_pins "$name/$pin"] \
-    -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] -buffer_name clkmacro -net_name clkmacronet
+  lappend hung [list "$name/$pin" [expr {$px / $dbu}] [expr {$py / $dbu}]]
   puts $report [format "%s %s %s %.1f" $name $pin [$target getName] [expr {$distance / $dbu}]]
+}
+# Each pin then gets a buffer of its own beside it, driven from that leaf: a fakeram_256x128
+# clock pin is 25 fF, and two of them on one leaf of thirty registers brought those registers'
+# clock pins to 98 ps of slew at TT against 60 (run r13, global route). The connections above
+# bypass the resizer, so the parasitics are estimated again before it inserts.
+estimate_parasitics -placement
+foreach entry $hung {
+  lassign $entry pin_name x y
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 1] -load_pins [get_pins $pin_name] \
+    -location [list $x $y] -buffer_name clkmacro -net_name clkmacronet
 }
 # The new nets are clock nets for the global router.
 foreach net [$block getNets] {
