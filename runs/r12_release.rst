@@ -103,9 +103,31 @@ Global route read -47.3 ps where run r10, on the same netlist and flow
 settings, read +0.9 ps; the Vt ECO brought it back (no other change was
 dropped, and no net lost a wire: ``eco_swap.log``).
 
+Partition sign-off
+------------------
+
+The partition's ``signoff run -j 4 --record`` started at 13:37, once its
+hand-off views were written. Checks ended by 14:18 (log
+``signoff2.log`` of the release folder):
+
+- pass: placement, size, structure, design, lvs, parasitics, slack (36 of 36
+  items, every corner and mode), corners, equiv, grid, crossings, macros,
+  exceptions, constrained, sdc, bench, coverage, routing.
+- open (failing under their pending rows): ``electrical``, 24 pins over the
+  0.32 ns slew limit at SS (worst ``place9196/A``, 0.3555 ns), 26 at TT and 31
+  at FF; ``clocks``, clock-pin slew at TT 87.2 ps against 60 on 44 of 9,997
+  pins (worst ``u_refstore.g_above[5].g_line[0].g_block.store[0][4]``).
+
+Top
+---
+
+The top's flow started at 13:37 on the partition's final views: placement
+-67.7 ps (TNS -241.2, hold -35.1, 22,467 cells), after the tree -187.7 ps
+(TNS -670.2, hold -11.9, 27,715 cells).
+
 State
 -----
 
-At 13:36 the partition's hand-off views were being written, after which the
-partition's ``signoff run`` and the top's flow start. This record is brought up
-to date as the run goes on.
+At 14:20 the partition's sign-off run was in its last checks (power, IR,
+drc, gate simulation, rtl, mutants) and the top in its routing stage. This
+record is brought up to date as the run goes on.

@@ -151,3 +151,15 @@ Top
 The picture of the top after its tree (``scripts/flow_image.tcl``,
 ``runs/r13_top_cts.png``) shows the spine's logic over its west half and the
 column gap, as in r11; the spine east of x 320 um stays nearly empty.
+
+Partition tree with the clock-leaf hook
+---------------------------------------
+
+The partition's tree stage again, at commit c91e440 with the hook in the
+flow, on the same placement (4 threads): the first try stopped with
+EST-0104 ("inconsistent parasitics state") when ``macro_clocks.tcl`` called
+``insert_buffer`` after connecting pins through odb; the second on a
+variable that ORFS's procedure scope hid (``::ims_dbu``). With both fixed the
+hook split 393 leaf nets behind 1,625 BUFx4, and after the tree's repair:
+setup +23.2 ps, hold +0.9 ps, 65,129 cells, SLVT 12.7% (without the hook:
++20.6 ps, +12.3 ps, 62,617 cells, 13.1%).
