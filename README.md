@@ -30,7 +30,7 @@ runs r12 and r13 and of this commit. The design is **not signed off**.
   `signoff run`s take longer than what is left of this session, and a later
   session runs `make signoff` again there, where every finished stage stands
   by its inputs' content. The partition's `signoff run` passes slack at
-  every corner and mode, lvs, routing and 16 more checks so far; `electrical`
+  every corner and mode, lvs, routing and 15 more checks so far; `electrical`
   (24 slew pins) and `clocks` (87.2 ps clock-pin slew on 44 pins) fail under
   their pending rows. See runs/r12.
 - **Partition (run r10):** placement, clock tree, global and detailed routing
