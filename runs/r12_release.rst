@@ -107,12 +107,19 @@ Partition sign-off
 ------------------
 
 The partition's ``signoff run -j 4 --record`` started at 13:37, once its
-hand-off views were written. Checks ended by 14:18 (log
+hand-off views were written. It ended at 14:36 in SIGNOFF FAIL with 24 checks passed (log
 ``signoff2.log`` of the release folder):
 
 - pass: placement, size, structure, design, lvs, parasitics, slack (36 of 36
   items, every corner and mode), corners, equiv, grid, crossings, macros,
   exceptions, constrained, sdc, bench, coverage, routing.
+- ``gatesim``, ``power`` (30.87 mW), ``ir``, ``drc``, ``rtl`` and ``mutants``
+  pass as well: 24 checks in all.
+- ``record``: ``--record`` wrote the run's 14 figures to ``runs/signoff.csv``
+  (setup +30.2 ps, hold +5.7 ps, 57,009 cells after synthesis, core
+  25,961 um2, power 30.87 mW, among others); the check then failed only on
+  the pending row for it, which nothing failed under. That row is gone, and
+  the file, as the tool wrote it, is committed.
 - open (failing under their pending rows): ``electrical``, 24 pins over the
   0.32 ns slew limit at SS (worst ``place9196/A``, 0.3555 ns), 26 at TT and 31
   at FF; ``clocks``, clock-pin slew at TT 87.2 ps against 60 on 44 of 9,997
@@ -128,6 +135,6 @@ The top's flow started at 13:37 on the partition's final views: placement
 State
 -----
 
-At 14:20 the partition's sign-off run was in its last checks (power, IR,
-drc, gate simulation, rtl, mutants) and the top in its routing stage. This
+At 14:40 the partition's sign-off run had ended and the top was in its
+routing stage. This
 record is brought up to date as the run goes on.

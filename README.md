@@ -29,10 +29,12 @@ runs r12 and r13 and of this commit. The design is **not signed off**.
   on in the same build folder. It has not ended: the top's flow and both
   `signoff run`s take longer than what is left of this session, and a later
   session runs `make signoff` again there, where every finished stage stands
-  by its inputs' content. The partition's `signoff run` passes slack at
-  every corner and mode, lvs, routing and 15 more checks so far; `electrical`
-  (24 slew pins) and `clocks` (87.2 ps clock-pin slew on 44 pins) fail under
-  their pending rows. See runs/r12.
+  by its inputs' content. The partition's `signoff run` ends in SIGNOFF
+  FAIL with 24 checks passed, among them slack at every corner and mode,
+  lvs, routing, drc, IR, power and gate simulation; `electrical` (24 slew
+  pins) and `clocks` (87.2 ps clock-pin slew on 44 pins) fail under their
+  pending rows, and `record` on its own stale pending row, now removed; its
+  figures are in runs/signoff.csv. See runs/r12.
 - **Partition (run r10):** placement, clock tree, global and detailed routing
   (0 violations), an ECO by Vt swaps alone, final stage and GDS, and hand-off
   views. Its `signoff run` passes slack at every corner and mode, lvs,
