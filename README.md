@@ -63,14 +63,14 @@ runs r12 and r13 and of this commit. The design is **not signed off**.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, extracted | 946.9 ps, WNS at least 0 | ims_part met: every setup and hold item at SS, TT and FF in both modes passes (after the Vt ECO; -28.9 ps before it) | r10, `signoff run` |
+| main clock at SS, extracted | 946.9 ps, WNS at least 0 | ims_part met: every setup and hold item at SS, TT and FF in both modes passes, setup +30.2 ps (after the Vt ECO; -48.1 ps before it) | r12 (also r10), `signoff run` |
 | main clock at SS, top | 946.9 ps | -257.2 ps (MPM queue to scheduler, 138 endpoints); scan outputs -106.1 ps | r11, `signoff run` |
-| hold, both modes and corners | at least 0 | ims_part +5.7 ps (ECO stage, func); top -37.4 ps in the final report | r10, r11 |
+| hold, both modes and corners | at least 0 | ims_part +5.7 ps (`signoff run`); top -49.2 ps at FF (`signoff run`) | r12, r11 |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | bench run workload |
 | bench | every run ends in BENCH PASS, under 40 s | 11 of 11 pass at both levels | `signoff run --only bench` |
 | coverage | 90% of lines and branches | ims 99.8% / 99.8%; ims_part 99.8% / 99.8% (98.8% / 98.3% by its own bench) | runs/v02_coverage.rst, r08 |
 | mutants | 26 of 30 and 14 of 20 | ims 28 and 18; ims_part 29 and 15 | runs/v01_mutants.rst |
-| cells a partition | 27,000 planned | 60,793 after synthesis, 66,541 routed | r10 |
+| cells a partition | 27,000 planned | 57,009 after synthesis, 66,319 routed | r12 |
 | cells in the top | 16,000 planned | 22,478 placed, 27,619 routed | r11 |
 | SLVT share | at most 35% a level | 16.3% partition, 7.7% top, final layouts (`make check-slvt-LEVEL`) | r10, r11 |
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.8% partition, 40.5% top, final layouts (`make check-utilization-LEVEL`) | r10, r11 |
