@@ -163,3 +163,8 @@ variable that ORFS's procedure scope hid (``::ims_dbu``). With both fixed the
 hook split 393 leaf nets behind 1,625 BUFx4, and after the tree's repair:
 setup +23.2 ps, hold +0.9 ps, 65,129 cells, SLVT 12.7% (without the hook:
 +20.6 ps, +12.3 ps, 62,617 cells, 13.1%).
+
+Its global route (57 minutes at 4 threads): setup -7.1 ps (TNS -8.6 ps),
+hold +1.6 ps, 66,384 cells, SLVT 13.1%; clock-pin slew at TT read from the
+global routes: 1 pin over 60 ps (79.1 ps at ``u_refstore.b_above_end[1]``),
+against 292 on the same placement without the hook and 50 on run r10.

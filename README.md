@@ -143,8 +143,9 @@ Open:
   nets that span 40 to 100 um, which the tree builder's cluster bounds do not
   reach. A hook after the tree (commit 77ad249) splits such leaves and
   buffers each SRAM clock pin; on run r13's tree it took the pins over 60 ps,
-  read from the global routes, from 292 to 0; it has not yet been through a
-  layout. The repair after global route now keeps a 30% slew margin (run
+  read from the global routes, from 292 to 0, and in the flow to 1 (79.1 ps)
+  at global route, where setup reads -7.1 ps; it has not yet been through a
+  detailed route. The repair after global route now keeps a 30% slew margin (run
   r13's partition). The full ECO repair stops on DRT-1231 on an untouched
   pin, so the ECO stage swaps Vt only and repairs neither hold nor slew.
 - **Own scripts:** flow RC against extraction missed on M2 (+53.7%) and M3
