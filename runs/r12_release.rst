@@ -128,13 +128,55 @@ hand-off views were written. It ended at 14:36 in SIGNOFF FAIL with 24 checks pa
 Top
 ---
 
-The top's flow started at 13:37 on the partition's final views: placement
--67.7 ps (TNS -241.2, hold -35.1, 22,467 cells), after the tree -187.7 ps
-(TNS -670.2, hold -11.9, 27,715 cells).
+The top's flow started at 13:37 on the partition's final views and reached
+GDS at 15:06.
+
+.. list-table:: Top stages: slow corner setup and worst hold from ``scripts/flow_report.tcl``
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - cells
+   * - placement
+     - -67.7
+     - -241.2
+     - -35.1
+     - 22,467
+   * - clock tree
+     - -187.7
+     - -670.2
+     - -11.9
+     - 27,715
+   * - global route (0 overflow, 5.5 minutes)
+     - -173.9
+     - -917.3
+     - -22.0
+     - 27,715
+   * - ECO, extracted before it
+     - -182.3
+     -
+     - -33.1
+     -
+   * - final, flow's extraction
+     - -163.1
+     - -1,813.6
+     - -35.0
+     - 27,715
+
+- Detailed route, four iterations in 56 minutes: 19,470, 6,287, 5,681 and
+  1,862 violations (run r11, built on the partition's views after its tree:
+  6,438).
+- ECO: 153 slew violations before it; the Vt swaps alone, 175 of them
+  (19 other changes of the resizer dropped, no net lost a wire), left the
+  worst path where it was (-163.1 ps, from ``u_part3/scan_in``: the scan
+  ports are still timed for setup in the func mode at this commit).
+- The top's ``signoff run -j 4 --record`` started at 15:09.
 
 State
 -----
 
-At 14:40 the partition's sign-off run had ended and the top was in its
-routing stage. This
-record is brought up to date as the run goes on.
+At 15:25 both levels had reached GDS and the partition's sign-off run had
+ended; the top's sign-off run was under way. This record is brought up to
+date as the run goes on.

@@ -122,14 +122,24 @@ cells' (taps left out), then the core's.
      - flow 31f5ccc to this commit, RTL 83bbd59
    * - r12
      - ims_part of the release run (``make signoff``, clean checkout)
-     - detailed route, Vt ECO; final stage under way (see record)
-     - -47.3 at global route; -48.1 extracted, +30.2 after the Vt ECO (estimate)
+     - detailed route, Vt ECO, final, GDS, views, ``signoff run``
+     - -47.3 at global route; -48.1 extracted, +30.2 after the Vt ECO and at sign-off
      - -655.6 at global route
      - +7.8 at global route; +5.3 extracted
      - 0
      - 0 after iteration 7
      - 9,549 / 25,961 at global route
      - release-r12 82ba719 (1eeeb8a and a Makefile fix), RTL 1eeeb8a
+   * - r12
+     - ims of the release run, on the final partition views
+     - detailed route (four iterations), Vt ECO, final, GDS, views
+     - -173.9 at global route; -182.3 extracted; -163.1 final
+     - -917.3 at global route; -1,813.6 final
+     - -22.0 at global route; -35.0 final
+     - 0
+     - 1,862
+     - 4,107 / 122,568
+     - release-r12 82ba719, RTL 1eeeb8a
    * - r13
      - ims_part and ims, trial: pins spread, top tree and grid settings
      - ims_part global route; ims detailed route (four iterations)

@@ -26,10 +26,13 @@ runs r12 and r13 and of this commit. The design is **not signed off**.
   extracted to +30.2 ps estimated); the run then stopped in the GDS merge on a
   make race between ORFS's final stages, fixed in commit 82ba719 (branch
   `release-r12`: 1eeeb8a and that fix alone), from which `make signoff` went
-  on in the same build folder. It has not ended: the top's flow and both
-  `signoff run`s take longer than what is left of this session, and a later
+  on in the same build folder. Both levels reached GDS and their hand-off
+  views: the top at 15:06, after four detailed-route iterations with 1,862
+  violations left and -163.1 ps at SS in its final report. The top's
+  `signoff run` takes longer than what is left of this session; a later
   session runs `make signoff` again there, where every finished stage stands
-  by its inputs' content. The partition's `signoff run` ends in SIGNOFF
+  by its inputs' content, and it goes on with the sign-off runs and the
+  project's own checks. The partition's `signoff run` ends in SIGNOFF
   FAIL with 24 checks passed, among them slack at every corner and mode,
   lvs, routing, drc, IR, power and gate simulation; `electrical` (24 slew
   pins) and `clocks` (87.2 ps clock-pin slew on 44 pins) fail under their
