@@ -180,3 +180,7 @@ State
 At 15:25 both levels had reached GDS and the partition's sign-off run had
 ended; the top's sign-off run was under way. This record is brought up to
 date as the run goes on.
+
+Pictures of the final layouts (``scripts/flow_image.tcl``):
+``runs/r12_part_final.png`` (the partition) and ``runs/r12_top_final.png``
+(the top, partitions in grey).

@@ -9,9 +9,7 @@ hardened partitions (`ims_part`, `u_part0` to `u_part3`). The target is
 1.056 GHz at the slow corner of ASAP7, with OpenROAD-flow-scripts and our own
 Tcl hooks.
 
-![The partition's final layout, run r08: the two SRAMs in the south-west, the pin edge on the north](runs/r08_part_final.png)
-
-![The top after detailed routing, run r11: the four partitions, the SRAMs in the west strip, logic in the strip, the spine and the column gap](runs/r11_top_route.png)
+![The top at GDS, release run r12: the four partitions in grey, the SRAMs and logic of the west strip, the spine between the partition rows and the column gap](runs/r12_top_final.png)
 
 ## Status
 
