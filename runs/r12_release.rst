@@ -174,12 +174,40 @@ GDS at 15:06.
   ports are still timed for setup in the func mode at this commit).
 - The top's ``signoff run -j 4 --record`` started at 15:09.
 
+Top sign-off
+------------
+
+The top's ``signoff run -j 4 --record`` started at 15:09. Checks that had
+ended by 15:50:
+
+- pass: placement, size, structure, design, grid, crossings, equiv,
+  parasitics, corners, exceptions, constrained, coverage, bench, sdc, rtl,
+  and ``gatesim``, 22 of 22 runs (run r11: 0 of 22; the change to the
+  partition's assertions). ``macros`` and ``power`` passed their items and
+  failed only on the pending rows left from run r11, which nothing failed
+  under (both rows are gone from ``main``).
+- ``slack``: setup at SS -158.2 ps from ``scan_in[6]`` into
+  ``u_part3/scan_in[0]`` (28 endpoints; at this commit the scan ports are
+  still timed for setup in the func mode); scan output -61.6 ps; hold at FF
+  -34.6 ps (``recon_data[78]`` into ``u_recon``, 145 endpoints) and at SS
+  -3.2 ps, in both modes.
+- ``electrical``: 152 pins over the slew limit at SS (worst ``place3761/A``,
+  0.4687 ns).
+- ``clocks``: port-register skew 140.3 ps against 47.3; clock-pin slew at TT
+  190.5 ps on 312 of 5,041 pins.
+- ``routing``: 30 of 34 rule items fail, in the spine and the strip.
+- ``lvs``: 132 shorts (run r11: 178).
+- ``ir``: VDD 36.9% at ``clkbuf_2_0_1_clk_regs`` (127.5, 140.1), on the spine
+  rail that the grid misses (runs/r11, after the run); VSS 2.69%.
+
 State
 -----
 
-At 15:25 both levels had reached GDS and the partition's sign-off run had
-ended; the top's sign-off run was under way. This record is brought up to
-date as the run goes on.
+At 15:52 both levels had reached GDS, the partition's sign-off run had
+ended, and the top's was in its last checks (``mutants``, ``drc``,
+``levels``, ``record``). ``make checks``, the reset simulation and the scan
+shift follow it. This session ended before those; the next runs ``make
+signoff`` again in the same clone and build folder.
 
 Pictures of the final layouts (``scripts/flow_image.tcl``):
 ``runs/r12_part_final.png`` (the partition) and ``runs/r12_top_final.png``
