@@ -178,14 +178,14 @@ Top sign-off
 ------------
 
 The top's ``signoff run -j 4 --record`` started at 15:09. Checks that had
-ended by 15:50:
+ended by 16:20:
 
 - pass: placement, size, structure, design, grid, crossings, equiv,
   parasitics, corners, exceptions, constrained, coverage, bench, sdc, rtl,
   and ``gatesim``, 22 of 22 runs (run r11: 0 of 22; the change to the
   partition's assertions). ``macros`` and ``power`` passed their items and
   failed only on the pending rows left from run r11, which nothing failed
-  under (both rows are gone from ``main``).
+  under (both rows are gone from ``main``). ``mutants`` passed at 16:07.
 - ``slack``: setup at SS -158.2 ps from ``scan_in[6]`` into
   ``u_part3/scan_in[0]`` (28 endpoints; at this commit the scan ports are
   still timed for setup in the func mode); scan output -61.6 ps; hold at FF
@@ -203,9 +203,9 @@ ended by 15:50:
 State
 -----
 
-At 15:52 both levels had reached GDS, the partition's sign-off run had
-ended, and the top's was in its last checks (``mutants``, ``drc``,
-``levels``, ``record``). ``make checks``, the reset simulation and the scan
+At 16:20 both levels had reached GDS, the partition's sign-off run had
+ended, and the top's was in its last checks (``drc``, ``levels``,
+``record``). ``make checks``, the reset simulation and the scan
 shift follow it. This session ended before those; the next runs ``make
 signoff`` again in the same clone and build folder.
 

@@ -27,10 +27,10 @@ runs r12 and r13 and of this commit. The design is **not signed off**.
   on in the same build folder. Both levels reached GDS and their hand-off
   views: the top at 15:06, after four detailed-route iterations with 1,862
   violations left and -163.1 ps at SS in its final report. The top's
-  `signoff run` had passed 16 checks by the end of this session, gate
-  simulation among them (22 of 22 runs), and failed slack (-158.2 ps at SS
-  on a scan input, hold -34.6 ps at FF), electrical, clocks, routing, lvs
-  (132 shorts) and ir; mutants, drc, levels and record had not ended. A later
+  `signoff run` had passed 17 checks by the end of this session, gate
+  simulation (22 of 22 runs) and mutants among them, and failed slack
+  (-158.2 ps at SS on a scan input, hold -34.6 ps at FF), electrical, clocks,
+  routing, lvs (132 shorts) and ir; drc, levels and record had not ended. A later
   session runs `make signoff` again there, where every finished stage stands
   by its inputs' content, and it goes on with the sign-off runs and the
   project's own checks. The partition's `signoff run` ends in SIGNOFF
