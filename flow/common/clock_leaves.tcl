@@ -10,6 +10,13 @@
 # small buffer's delay on those nets, which the timing repair after the tree sees.
 
 set ::ims_leaf_span [expr {$::env(IMS_CLOCK_LEAF_SPAN) * 1.0}]
+# IMS_CLOCK_LEAF_REACH, where set: a leaf net whose driver lies farther than this many um from
+# its registers' box gets a buffer at their centre too (each group of them, if they also span
+# more than IMS_CLOCK_LEAF_SPAN). At the top, the reference distributor's entry gates sit at the
+# west edge with the first stages of their trees, 70 um from registers that span 25 um, and
+# those leaves kept clock pins at 210 ps at TT after the span split (trial t14).
+set ::ims_leaf_reach [expr {[info exists ::env(IMS_CLOCK_LEAF_REACH)] && $::env(IMS_CLOCK_LEAF_REACH) ne ""
+  ? $::env(IMS_CLOCK_LEAF_REACH) * 1.0 : -1.0}]
 set ::ims_leaf_buffer [lindex $::env(CTS_BUF_LIST) 0]
 set ::ims_dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -28,6 +35,15 @@ proc ims_leaf_span {sinks} {
   set ys [lmap s $sinks { lindex $s 2 }]
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# How far a point lies outside the registers' box, in um (0 inside it)
+proc ims_leaf_reach {sinks x y} {
+  set xs [lmap s $sinks { lindex $s 1 }]
+  set ys [lmap s $sinks { lindex $s 2 }]
+  set dx [expr {max(0.0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs])}]
+  set dy [expr {max(0.0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
+  return [expr {$dx + $dy}]
 }
 
 # Halves a group across the longer side of its box until every group spans the limit at most.
@@ -49,15 +65,22 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
   set sinks {}
   set leaf 1
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { set driver [list [expr {$x / $::ims_dbu}] [expr {$y / $::ims_dbu}]] }
+      continue
+    }
     # The tree builder's dummy loads, which balance a leaf, stay where they are.
     if {[string match clkload* [[$iterm getInst] getName]]} continue
     set sink [ims_leaf_sink $iterm]
     if {$sink eq ""} { set leaf 0; break }
     lappend sinks $sink
   }
-  if {$leaf && [llength $sinks] >= 2 && [ims_leaf_span $sinks] > $::ims_leaf_span} {
+  if {!$leaf || [llength $sinks] == 0} continue
+  if {([llength $sinks] >= 2 && [ims_leaf_span $sinks] > $::ims_leaf_span)
+      || ($::ims_leaf_reach >= 0 && $driver ne "" && [ims_leaf_reach $sinks {*}$driver] > $::ims_leaf_reach)} {
     lappend ims_leaves $sinks
   }
 }

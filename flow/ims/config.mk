@@ -95,6 +95,16 @@ export IMS_TREE_MACROS = ims_part
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 80 \
   -macro_clustering_max_diameter 50 -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
+# Leaf clock nets whose register clock pins span more than 25 um are split after the tree
+# (flow/common/clock_leaves.tcl): the reference distributor's entry gates ended on leaf nets of
+# 90 to 150 um, and 349 clock pins read over 60 ps at TT from the global routes, worst 268.7 ps
+# (run r13). On run r13's placement the hook split 90 nets behind 229 BUFx4, and 230 pins stayed
+# over 60 ps, worst 210.5 ps (trial t14): the entry gates' first tree stages sit at the west
+# edge, 70 um from registers that span 25 um. A leaf whose driver lies over 25 um from its
+# registers' box gets a buffer beside them as well: 61 more, and no clock pin over 60 ps at TT
+# in a global route of that tree, worst 44.3 ps (trial t14).
+export IMS_CLOCK_LEAF_SPAN = 25
+export IMS_CLOCK_LEAF_REACH = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
 
@@ -105,10 +115,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/ims/pre_global_route.tcl
 # after 10, on which the flow's closing incremental route stops (GRT-0116). What is left goes
 # on to the detailed router and shows in its DRC count.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The detailed router stops after four rounds: in run r11 they took 80 minutes and brought the
-# violations from 25,951 to 6,438, all at the spine's west end where the partitions' pins crowd,
-# which more rounds do not move.
-export DETAILED_ROUTE_END_ITERATION = 3
+# The detailed router stops after twelve rounds. In run r11 four rounds took 80 minutes and left
+# 6,438 violations where the partitions' pins crowded the spine; with the pins spread (run r13)
+# they fell from 14,978 to 2,802 after three rounds and to 319 after the fourth, and the later
+# rounds, on few violations, are short.
+export DETAILED_ROUTE_END_ITERATION = 12
 # The global router's incremental rounds after repair_design ran for over an hour on the
 # congested spine without an end, so the top is repaired after its tree and in the ECO only.
 export SKIP_INCREMENTAL_REPAIR = 1
