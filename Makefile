@@ -6,11 +6,20 @@ SETUP := $(BUILD)/setup
 NUM_CORES ?= 8
 # The ECO stage's repair for each level; ECO_REPAIR on the command line sets both.
 # 1 repairs setup, hold and slew and routes the change; vt swaps cells for faster Vt flavours of
-# the same footprint only, which need no new routing; 0 measures only. The partition's full
-# repair met setup in run r10, but its incremental detailed route stopped on DRT-1231 at a pin
-# it had not touched, so both levels take the swaps (173 of them on run r11's routed top).
+# the same footprint only (for setup, and the drivers of pins over their slew limit), which need
+# no new routing; 0 measures only; "vt 1" makes the swaps and then, on the swapped database and
+# its own extraction, a round of full repair. The full repair's incremental detailed route
+# stopped on DRT-1231 at a pin that it had not touched (run r10): its retry, which reroutes the
+# nets of such pins, read the pins from the session's log, which is written only at the end of
+# the session, and so found none. With that mended, the partition's repair round in run r14
+# met DRT-1231 on one more SE pin in each round and routed in the third, but the two drivers
+# that it had made stronger for slew (BUFx12f to BUFx16f, BUFx6f to BUFx8, with 27 and 17
+# sinks) left 356 violations, 180 of them shorts, over 60 x 30 um around their nets, where the
+# Vt round had left none. So the partition takes the Vt round alone, and so does the top until
+# its repair round has routed clean in a trial.
 ims_part_ECO_REPAIR ?= vt
 ims_ECO_REPAIR ?= vt
+eco_mode = $(or $(ECO_REPAIR),$($(1)_ECO_REPAIR))
 TIMEOUT ?= 5h
 
 .PHONY: all setup signoff early ci-flow check-floorplan ci-abstract ci-early ci-check-floorplan FORCE
@@ -158,13 +167,24 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	  timeout 1h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco_extract.log flow/common/eco_extract.tcl
 	IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
-	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_before.spef IMS_ECO_LOG=$(BUILD)/$(1)/eco.log \
-	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$(or $(ECO_REPAIR),$($(1)_ECO_REPAIR)) \
+	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$$(firstword $$(call eco_mode,$(1))) \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco.log flow/common/eco.tcl
-	$$(if $(filter vt,$(or $(ECO_REPAIR),$($(1)_ECO_REPAIR))),IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb \
+	$$(if $$(filter vt,$$(call eco_mode,$(1))),IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb \
 	  IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  timeout 1h openroad -exit -no_splash -log $(BUILD)/$(1)/eco_swap.log flow/common/eco_swap.tcl)
+	$$(if $$(filter vt,$$(firstword $$(call eco_mode,$(1)))),$$(if $$(filter 1,$$(call eco_mode,$(1))), \
+	  cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_vt.odb && \
+	  IMS_ECO_IN=$(call results,$(1))/5_route_vt.odb IMS_ECO_SPEF=$(BUILD)/$(1)/eco_vt.spef \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  timeout 1h openroad -exit -no_splash -threads $(NUM_CORES) \
+	  -log $(BUILD)/$(1)/eco_vt_extract.log flow/common/eco_extract.tcl && \
+	  IMS_ECO_IN=$(call results,$(1))/5_route_vt.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
+	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_vt.spef \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=1 \
+	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
+	  -log $(BUILD)/$(1)/eco_repair.log flow/common/eco.tcl))
 	touch $$@
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done

@@ -200,14 +200,71 @@ ended by 16:20:
 - ``ir``: VDD 36.9% at ``clkbuf_2_0_1_clk_regs`` (127.5, 140.1), on the spine
   rail that the grid misses (runs/r11, after the run); VSS 2.69%.
 
-State
------
+Completion
+----------
 
-At 16:20 both levels had reached GDS, the partition's sign-off run had
-ended, and the top's was in its last checks (``drc``, ``levels``,
-``record``). ``make checks``, the reset simulation and the scan
-shift follow it. This session ended before those; the next runs ``make
-signoff`` again in the same clone and build folder.
+The next session ran ``make signoff`` again in the same clone (branch
+``release-r12``, commit 82ba719) and build folder, from 17:01. Every flow
+stage stood by its inputs' content, so it went straight to the sign-off runs:
+the partition's ``signoff run -j 4 --record`` again, then the top's, then
+``make -k checks`` (19:35 to 20:05), the reset simulation and the scan shift. The clone lies
+outside the project's usual place, so ``lock`` reads "nothing was compared"
+(N/A) at both levels.
+
+Partition (17:01 to 17:57), the same as its first run: SIGNOFF FAIL, 24
+passed; open ``electrical`` (24 slew pins at SS, worst ``place9196/A``
+0.3555 ns) and ``clocks`` (87.2 ps clock-pin slew at TT on 44 of 9,997
+pins); ``record`` failed only on its stale pending row.
+
+Top (17:57 to 19:35): SIGNOFF FAIL, 18 passed (placement, size, structure,
+design, grid, equiv, crossings, parasitics, corners, constrained,
+exceptions, bench, sdc, coverage, gatesim 22 of 22, rtl, mutants, goals).
+``macros``, ``power`` and ``record`` passed their items and failed only on
+pending rows that nothing failed under (all three rows are gone from
+``main``). Open:
+
+- ``slack``, ``electrical``, ``clocks``, ``lvs``, ``routing`` and ``ir`` as
+  in the section above;
+- ``drc``: the kit deck on 258 of the die's 1,290 windows (the check's own
+  draw) found 80 M4.AUX.3, 74 M4.S.1, 66 M4.S.2, 12 M5.S.2, 12 V4.S.1-2-3,
+  4 V5, 3 V6, 2 M7.S.2, 2 V3.S.2, 1 V3.S.1 and 1 M3.S.6, at the spine's
+  west end and near x = 233 um: the 1,862 detailed-route violations left;
+- ``levels``: the partition's report says FAIL.
+
+The top wrote 15 figures to ``runs/signoff.csv`` (power 155.58 mW, cell area
+4,107.5 um2, wire 282,670 um); the file, with both rows, is committed.
+
+Own checks (``make -k checks``, then the two simulations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (both levels' sign-off netlists and extractions)
+     - fail: func SS setup -209.2 ps, hold -16.2 ps; func FF hold -45.4 ps;
+       shift SS hold -6.8 ps; shift FF hold -40.7 ps
+   * - utilization
+     - pass: partition 47.9% (at most 48%); top 40.7% (at most 52%),
+       channels 11.87 and 11.88 um (at most 12)
+   * - SLVT share
+     - pass: partition 14.7%, top 8.2% (at most 35%)
+   * - RC against extraction
+     - fail: partition M2 +48.5%, M3 +22.6%, M5 +7.3%, M6 +26.8%, 10 of
+       1,000 paths beyond 5%; top M2 +15.1% to M7 -28.7%, 627 paths
+   * - stage margins
+     - fail: partition global route 107.5 ps below sign-off (the Vt ECO
+       gained 78 ps after it); top tree 59.5 ps below
+   * - reset simulation (four-state, Icarus)
+     - pass: no control output unknown after reset, 4 of 4 at the
+       partition, 21 of 21 at the top
+   * - scan shift
+     - partition: 2 of 2 chains, 10,000 cycles, pass; top: SCAN_TOP
+
+So one ``make signoff`` from a clean checkout, resumed once after the GDS
+merge race, reached GDS at both levels and ran every check of
+``signoff run`` in both modes, and the project's own checks. Every miss is
+listed in ``signoff/pending`` with its figure.
 
 Pictures of the final layouts (``scripts/flow_image.tcl``):
 ``runs/r12_part_final.png`` (the partition) and ``runs/r12_top_final.png``

@@ -3,7 +3,7 @@
 # IMS_ECO_SPEF (from eco_extract.tcl), writes IMS_ECO_OUT and a report of the slacks before and
 # after beside it. extract_parasitics drops the router's patches from the database in memory,
 # so this session writes its database before it extracts.
-foreach name {IMS_ECO_IN IMS_ECO_SPEF IMS_ECO_OUT IMS_ECO_LOG IMS_SDC SLOW_LIB_FILES FAST_LIB_FILES IMS_CELLS_TCL IMS_RCX_RULES
+foreach name {IMS_ECO_IN IMS_ECO_SPEF IMS_ECO_OUT IMS_SDC SLOW_LIB_FILES FAST_LIB_FILES IMS_CELLS_TCL IMS_RCX_RULES
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS LAYER_PARASITICS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "eco: $name is not set"
@@ -37,6 +37,63 @@ proc ims_slacks {label} {
   set cap [sta::max_capacitance_violation_count]
   puts [format "ECO %s setup_ps %.1f hold_ps %.1f slew_violations %d cap_violations %d" $label $setup $hold $slew $cap]
   return [list $setup $hold $slew $cap]
+}
+
+# The cells that drive a pin over its slew limit at any corner, under the extraction read in:
+# a list of odb instances. The resizer's repair_design judges slew from its own wire estimate,
+# under which these pins pass, so it leaves them (run r14).
+proc ims_slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line - name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} { error "eco: slew violator $name not found" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach other [get_pins -of_objects $net] {
+      if {[get_property $other direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $other]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  return [dict values $drivers]
+}
+
+# The master of the same cell and size in the fastest Vt flavour, or ""
+proc ims_fastest_vt {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] - base vt]} { return "" }
+  if {$vt eq "SL"} { return "" }
+  set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$fast eq "NULL" || [$fast getWidth] != [$master getWidth] || [$fast getHeight] != [$master getHeight]} { return "" }
+  return $fast
+}
+
+# The next stronger master of the same function in the fastest Vt flavour, or "": BUFx12f to
+# BUFx16f, INVx3 to INVx4 and so on.
+proc ims_stronger {master} {
+  if {![regexp {^(.*x)(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] - stem whole frac suffix vt]} { return "" }
+  set size [expr {$whole + ($frac eq "" ? 0.0 : double("0.[string range $frac 1 end]"))}]
+  set best ""
+  set best_size 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp {^(.*x)(\d+)(p\d+)?(f?)_ASAP7_75t_SL$} [$other getName] - ostem owhole ofrac osuffix]} continue
+      if {$ostem ne $stem} continue
+      # no cell that the flow bars, unless the cell in place is barred alike (the scan flops)
+      set barred 0
+      foreach pattern $::ims_dont_use {
+        if {[string match $pattern [$other getName]] && ![string match $pattern [$master getName]]} { set barred 1 }
+      }
+      if {$barred} continue
+      set osize [expr {$owhole + ($ofrac eq "" ? 0.0 : double("0.[string range $ofrac 1 end]"))}]
+      if {$osize > $size && $osize < $best_size && $osize <= 2 * $size + 4} { set best $other; set best_size $osize }
+    }
+  }
+  return $best
 }
 
 # BEFORE
@@ -127,16 +184,26 @@ proc ims_neighbour_nets {block before touched} {
   return [dict values $nets]
 }
 
-# The pins that the router's log has named in DRT-1231 so far.
-proc ims_pins_without_access {log} {
-  set file [open $log]
-  set text [read $file]
-  close $file
+# The pins that the router named in DRT-1231, from its output as captured by the caller. (The
+# session's log file is not flushed while the session runs, so it cannot be read here.)
+proc ims_pins_without_access {text} {
   set pins {}
   foreach {- name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     lappend pins $name
   }
   return [lsort -unique $pins]
+}
+
+# A pin named by the router, as inst/terminal, or NULL.
+proc ims_find_iterm {block name} {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set term [string range $name [expr {$slash + 1}] end]
+  foreach candidate [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} { return [$inst findITerm $term] }
+  }
+  return NULL
 }
 
 # REPAIR
@@ -150,7 +217,7 @@ set mode [expr {[info exists ::env(IMS_ECO_REPAIR)] ? $::env(IMS_ECO_REPAIR) : 1
 set repair [expr {$mode eq "vt" ? 0 : $mode}]
 set swaps {}
 file delete -force $::env(IMS_ECO_OUT).swaps
-if {$mode eq "vt" && $setup < 0} {
+if {$mode eq "vt" && ($setup < 0 || $slew > 0)} {
   set before [ims_snapshot $block]
   # The resizer tells the global router of each swap, so the router's incremental mode is opened
   # for the repair (it stops with a segmentation fault otherwise). Closing it destroyed the
@@ -162,7 +229,18 @@ if {$mode eq "vt" && $setup < 0} {
   global_route -start_incremental
   # The skip flags with -match_cell_footprint still let it size an INVx4 up to INVx8 (run r10):
   # the move sequence holds it to Vt swaps.
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
+  }
+  # The drivers of pins over their slew limit take the fastest Vt flavour of their size.
+  set slew_swaps 0
+  foreach inst [ims_slew_drivers] {
+    set fast [ims_fastest_vt [$inst getMaster]]
+    if {$fast eq ""} continue
+    $inst swapMaster $fast
+    incr slew_swaps
+  }
+  puts "ECO $slew_swaps drivers of pins over their slew limit to the fastest Vt"
   # Only swaps between Vt flavours of one cell, in place, go on to eco_swap.tcl. The sequence
   # still sizes a few cells up and swaps pins (4 and 7 on run r11's top): those changes are
   # dropped with this session, and listed here.
@@ -205,6 +283,18 @@ if {$repair && ($setup < 0 || $hold < 0 || $slew > 0 || $cap > 0)} {
   set before [ims_snapshot $block]
   global_route -start_incremental
   if {$slew > 0 || $cap > 0} {
+    # The drivers are found under the extraction before the repair: each takes the next
+    # stronger size in the fastest Vt flavour (a Vt swap alone where that is all it lacks).
+    set sized 0
+    foreach inst [ims_slew_drivers] {
+      set new [ims_fastest_vt [$inst getMaster]]
+      if {$new eq ""} { set new [ims_stronger [$inst getMaster]] }
+      if {$new eq ""} { puts "ECO no stronger cell for [$inst getName] ([[$inst getMaster] getName])"; continue }
+      puts "ECO slew: [$inst getName] from [[$inst getMaster] getName] to [$new getName]"
+      $inst swapMaster $new
+      incr sized
+    }
+    puts "ECO $sized drivers of pins over their slew limit made stronger"
     repair_design -slew_margin 0 -cap_margin 0
   }
   if {$setup < 0} {
@@ -215,11 +305,38 @@ if {$repair && ($setup < 0 || $hold < 0 || $slew > 0 || $cap > 0)} {
     repair_timing -hold -hold_margin $hold_margin -repair_tns 100
     set_dont_use $::ims_hold_cells
   }
+  # Only new and resized cells move in legalization: the others are locked around it, so that
+  # the routed neighbourhood stays as it was.
+  lassign $before places pins
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places [$inst getName]]} continue
+    if {[dict get $places [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "ECO [llength $locked] unchanged cells held in place during legalization"
   set touched [ims_touched_nets $block $before]
   # The nets of the cells beside a moved or new cell go too: the detailed router found no access
   # point on an untouched neighbour's pin otherwise (DRT-1231, run r10).
   set touched [ims_neighbour_nets $block $before $touched]
+  # The scan flops' SE pins have few access points, and the detailed router, which works out the
+  # access of every pin again, found none on such pins of cells that nothing had touched: one
+  # more in each of three rounds (DRT-1231, run r14). Their nets are all routed again.
+  set names {}
+  foreach net $touched { dict set names [$net getName] $net }
+  set scan_enable 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {![dict exists $names [$net getName]]} { dict set names [$net getName] $net; incr scan_enable }
+  }
+  set touched [dict values $names]
+  puts "ECO $scan_enable scan enable nets routed again as well"
   foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -229,20 +346,25 @@ if {$repair && ($setup < 0 || $hold < 0 || $slew > 0 || $cap > 0)} {
   # that the detailed router does not meet.
   global_route -end_incremental -allow_congestion
   # A pin that still has no access point stops the router. Its net loses its wires too, and
-  # the router runs again, three times at most.
+  # the router runs again, five times at most.
   for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
     set failed [catch {detailed_route -output_drc [file rootname $::env(IMS_ECO_OUT)]_drc.rpt -verbose 0} message]
+    set text [utl::teeStringEnd]
     if {!$failed} break
-    set pins [ims_pins_without_access $::env(IMS_ECO_LOG)]
-    if {$round == 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    set pins [ims_pins_without_access $text]
+    if {$round == 5 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
       error "eco: detailed route failed in round $round: $message"
     }
+    set found 0
     foreach name $pins {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set iterm [ims_find_iterm $block $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { puts "ECO round $round: no net on $name"; continue }
+      incr found
       set wire [[$iterm getNet] getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    if {$found == 0} { error "eco: detailed route failed in round $round: none of [join $pins {, }] found" }
     puts "ECO round $round: [llength $pins] pins without access point, their nets routed again"
   }
   filler_placement $::env(FILL_CELLS)
