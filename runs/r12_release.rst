@@ -259,7 +259,7 @@ Own checks (``make -k checks``, then the two simulations):
      - pass: no control output unknown after reset, 4 of 4 at the
        partition, 21 of 21 at the top
    * - scan shift
-     - partition: 2 of 2 chains, 10,000 cycles, pass; top: SCAN_TOP
+     - pass: partition 2 of 2 chains, top 12 of 12 chains, 10,000 cycles each (the top ran 61 minutes); ``make signoff`` ended at 21:08
 
 So one ``make signoff`` from a clean checkout, resumed once after the GDS
 merge race, reached GDS at both levels and ran every check of
