@@ -132,10 +132,10 @@ cells' (taps left out), then the core's.
      - release-r12 82ba719 (1eeeb8a and a Makefile fix), RTL 1eeeb8a
    * - r12
      - ims of the release run, on the final partition views
-     - detailed route (four iterations), Vt ECO, final, GDS, views
-     - -173.9 at global route; -182.3 extracted; -163.1 final
+     - detailed route (four iterations), Vt ECO, final, GDS, views, ``signoff run``
+     - -173.9 at global route; -182.3 extracted; -163.1 final; -158.2 at sign-off
      - -917.3 at global route; -1,813.6 final
-     - -22.0 at global route; -35.0 final
+     - -22.0 at global route; -35.0 final; -34.6 at sign-off (FF)
      - 0
      - 1,862
      - 4,107 / 122,568
@@ -150,3 +150,33 @@ cells' (taps left out), then the core's.
      - ims 319
      - ims_part 9,343 / 25,961; ims 4,150 / 122,568
      - ims_part 6d5532e, ims df82674 to 40ee520, RTL 1eeeb8a
+   * - r14
+     - ims_part, from r13's global route
+     - detailed route (iteration 7), Vt ECO, final, GDS, views, ``signoff run``
+     - -7.1 at global route; -48.8 extracted, +30.0 after the Vt ECO; 0 final; sign-off setup passes
+     - -8.6 at global route
+     - +1.6 at global route; +2.2 final
+     - 0
+     - 0 after iteration 7
+     - 9,568 / 25,961
+     - ims_part 6d5532e to 77ad249, ECO 2e3ac9c, RTL 1eeeb8a
+   * - r14
+     - ims on the r14 partition's views
+     - global route (detailed route started)
+     - 0 placed, -62.3 after the tree, -81.1 at global route
+     - -444.1 at global route
+     - -12.6 at global route
+     - 0 (global route)
+     - not routed yet
+     - 4,183 / 122,568
+     - 5eac98f, RTL 1eeeb8a
+   * - t14
+     - ims trial on the partition's views after its tree
+     - detailed route (eight of twelve iterations)
+     - -166.0 after the tree
+     - -1,008.4 after the tree
+     - +10.8 after the tree
+     - 0 (global route)
+     - 21 after iteration 7
+     - 4,184 / 122,568
+     - 1bc7909, RTL 1eeeb8a

@@ -13,76 +13,76 @@ Tcl hooks.
 
 ## Status
 
-Figures below name their run. The RTL of runs r10 and r11 is commit 83bbd59;
-since then the RTL has changed only in the partition's assertions (a flag
-that only they read, which synthesis drops), at commit 1eeeb8a, the RTL of
-runs r12 and r13 and of this commit. The design is **not signed off**.
+Figures below name their run; they come from runs r12 (branch
+`release-r12`, commit 82ba719) and r14 (the partition's ECO stage and
+sign-off at commit 2e3ac9c, its earlier stages as in run r13; the top at
+commit 5eac98f), and were written into this README with the records of
+r14. The RTL of runs r12 to r14 is
+commit 1eeeb8a (the RTL freeze, with one change to the partition's
+assertions since, below). The design is **not signed off**.
 
-- **Release run (r12):** `make signoff` from a fresh clone of commit 1eeeb8a
-  into an empty build folder, at 8 threads. The partition went through
-  detailed routing with 0 violations and a Vt ECO (181 swaps, -48.1 ps
-  extracted to +30.2 ps estimated); the run then stopped in the GDS merge on a
-  make race between ORFS's final stages, fixed in commit 82ba719 (branch
-  `release-r12`: 1eeeb8a and that fix alone), from which `make signoff` went
-  on in the same build folder. Both levels reached GDS and their hand-off
-  views: the top at 15:06, after four detailed-route iterations with 1,862
-  violations left and -163.1 ps at SS in its final report. The top's
-  `signoff run` had passed 17 checks by the end of this session, gate
-  simulation (22 of 22 runs) and mutants among them, and failed slack
-  (-158.2 ps at SS on a scan input, hold -34.6 ps at FF), electrical, clocks,
-  routing, lvs (132 shorts) and ir; drc, levels and record had not ended. A later
-  session runs `make signoff` again there, where every finished stage stands
-  by its inputs' content, and it goes on with the sign-off runs and the
-  project's own checks. The partition's `signoff run` ends in SIGNOFF
-  FAIL with 24 checks passed, among them slack at every corner and mode,
-  lvs, routing, drc, IR, power and gate simulation; `electrical` (24 slew
-  pins) and `clocks` (87.2 ps clock-pin slew on 44 pins) fail under their
-  pending rows, and `record` on its own stale pending row, now removed; its
-  figures are in runs/signoff.csv. See runs/r12.
-- **Partition (run r10):** placement, clock tree, global and detailed routing
-  (0 violations), an ECO by Vt swaps alone, final stage and GDS, and hand-off
-  views. Its `signoff run` passes slack at every corner and mode, lvs,
-  routing, drc, IR, parasitics, power, gate simulation, mutants and the port
-  buffers; it ends in SIGNOFF FAIL on 22 pins over the slew limit (`electrical`)
-  and clock-pin slew on 41 pins (`clocks`). See runs/r10.
-- **Top (run r11):** with M6 now open above the partitions, global routing
-  has no overflow; the top was detail routed to the end of its fourth
-  iteration with 6,438 violations left, nearly all at the spine's west end,
-  and taken through the final stage to GDS with the partition's layout in it.
-  Its `signoff run` ends in SIGNOFF FAIL with 15 checks passed. Checks run
-  since on its layout: `gatesim` passes with the assertion change, `power`
-  passes (156.5 mW), `ir` fails on one spine rail that the grid misses
-  (36.8%); see runs/r11.
-- **Trial pass (r13):** the partition's pins spread over its whole pin edge,
-  the top's scan ports untimed for setup in the func mode, and new tree and
-  grid settings for the top, judged at the tree and global route: the top
-  places with no setup miss (r11: -178.6 ps) and reads -166.0 ps after its
-  tree (r11: -236.9 ps), routes globally with no overflow and ends four
-  detailed-route iterations with 319 violations (r11: 6,438). The partition's
-  clock-pin slew at global route was worse (292 pins over 60 ps, against 50
-  on r10); a hook that splits wide clock leaves took it to 0 in a trial on
-  that database. See runs/r13.
+- **Release run (r12), complete:** `make signoff` from a fresh clone of
+  commit 1eeeb8a into an empty build folder, 8 threads. It stopped once, in
+  the GDS merge, on a make race between ORFS's final stages (fixed at
+  82ba719, branch `release-r12`: 1eeeb8a and that fix alone), and went on in
+  the same build folder, where every stage stands by its inputs' content.
+  Both levels reached GDS and their hand-off views, and `signoff run` ran
+  every check at both levels in both modes, followed by the project's own
+  checks:
+  - partition: SIGNOFF FAIL, 24 checks passed, among them slack at every
+    corner and mode (setup +30.2 ps, hold +5.7 ps), lvs, routing, drc, IR,
+    power (30.87 mW) and gate simulation; open `electrical` (24 slew pins,
+    worst 0.3555 ns against 0.32) and `clocks` (clock-pin slew 87.2 ps at
+    TT against 60 on 44 pins);
+  - top: SIGNOFF FAIL, 18 checks passed, among them gate simulation (22 of
+    22 runs), equivalence, mutants and coverage; open `slack` (setup
+    -158.2 ps from a scan input, timed at that commit; hold -34.6 ps at
+    FF), `electrical` (152 slew pins), `clocks` (port-register skew 140.3 ps
+    against 47.3; clock-pin slew 190.5 ps), `routing`, `lvs` (132 shorts),
+    `drc`, `ir` (VDD 36.9% on one spine rail) and `levels`;
+  - own checks: utilization, channels and SLVT share pass at both levels,
+    the reset simulation and the scan shift (2 and 12 chains) pass at both;
+    flat timing (setup -209.2 ps, hold -45.4 ps at FF), RC against
+    extraction and stage margins fail.
+  See runs/r12.
+- **Closure pass (r14):** the partition, from run r13's global route with the
+  clock-leaf hook, detail routed to 0 violations in 8 iterations; its ECO
+  gives the drivers of slew misses the fastest Vt as well (422 swaps,
+  +30.0 ps extracted), and reaches WNS 0 and hold +2.2 ps in the final
+  report. Its `signoff run` (with the pending rows of this commit) ends in
+  SIGNOFF OPEN: 24 checks pass and nothing fails outright; `electrical` has 9
+  slew pins left (r12: 24), worst 0.3296 ns against 0.32, and `clocks` one
+  clock pin at 74.8 ps against 60 (r12: 44). A repair round after the swaps (stronger drivers,
+  incremental routing) left 356 routing violations and is not used. At
+  the top, the clock-leaf hook with a reach rule took the clock pins over
+  60 ps at TT from 349 to 0 at global route (trial t14), and with twelve
+  detailed-route iterations allowed the trial top came down to 21
+  violations after eight (r12: 1,862 after four). Built on the r14
+  partition's final views with these settings, the top reads -62.3 ps after
+  its tree and -81.1 ps at global route (r12: -187.7 and -173.9), with no
+  overflow; its detailed route was not finished in this session. See
+  runs/r14.
 
 ## Targets and results
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, extracted | 946.9 ps, WNS at least 0 | ims_part met: every setup and hold item at SS, TT and FF in both modes passes, setup +30.2 ps (after the Vt ECO; -48.1 ps before it) | r12 (also r10), `signoff run` |
-| main clock at SS, top | 946.9 ps | -257.2 ps (MPM queue to scheduler, 138 endpoints); scan outputs -106.1 ps | r11, `signoff run` |
-| hold, both modes and corners | at least 0 | ims_part +5.7 ps (`signoff run`); top -49.2 ps at FF (`signoff run`) | r12, r11 |
-| CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | bench run workload |
-| bench | every run ends in BENCH PASS, under 40 s | 11 of 11 pass at both levels | `signoff run --only bench` |
-| coverage | 90% of lines and branches | ims 99.8% / 99.8%; ims_part 99.8% / 99.8% (98.8% / 98.3% by its own bench) | runs/v02_coverage.rst, r08 |
-| mutants | 26 of 30 and 14 of 20 | ims 28 and 18; ims_part 29 and 15 | runs/v01_mutants.rst |
+| main clock at SS, extracted | 946.9 ps, WNS at least 0 | ims_part met: every setup and hold item at SS, TT and FF in both modes passes, setup +30.2 ps (after the Vt ECO; -48.1 ps before it) | r12, `signoff run` |
+| main clock at SS, top | 946.9 ps | -158.2 ps from `scan_in[6]` into `u_part3` (the scan ports were timed for setup in the func mode at that commit); flat timing across both levels -209.2 ps | r12, `signoff run`, `make checks` |
+| hold, both modes and corners | at least 0 | ims_part +5.7 ps; top -34.6 ps at FF (`recon_data` into `u_recon`, 145 endpoints); flat -45.4 ps at FF | r12, `signoff run`, `make checks` |
+| CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | r12, `signoff run` (bench figures) |
+| bench | every run ends in BENCH PASS, under 40 s | 11 of 11 pass at both levels | r12, `signoff run` |
+| coverage | 90% of lines and branches | ims 99.8% / 99.8%; ims_part 99.8% / 99.8% (98.8% / 98.3% by its own bench) | runs/v02_coverage.rst, r08; `coverage` passes in r12 |
+| mutants | 26 of 30 and 14 of 20 | ims 28 and 18; ims_part 29 and 15 | runs/v01_mutants.rst; `mutants` passes in r12 |
 | cells a partition | 27,000 planned | 57,009 after synthesis, 66,319 routed | r12 |
-| cells in the top | 16,000 planned | 22,478 placed, 27,619 routed | r11 |
-| SLVT share | at most 35% a level | 16.3% partition, 7.7% top, final layouts (`make check-slvt-LEVEL`) | r10, r11 |
-| utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.8% partition, 40.5% top, final layouts (`make check-utilization-LEVEL`) | r10, r11 |
-| channels | at most 12 um | spine 11.94 um, column gap 11.83 um, final top (`make check-utilization-ims`) | r11 |
-| routing | no open or short, DRC clean | ims_part 0 detailed-route violations (r10, and r12 after iteration 7); top 6,438 after four iterations (r11), 319 with the partition's pins spread (trial r13) | r10, r11, r12, r13 |
-| static IR drop | 3% a rail (the plan: 0.5% in a partition, 2.5% in the top) | partition passes (`signoff run`); top VDD 36.8% on one spine rail, VSS 2.74% | r10, r11 (`--only ir`) |
-| power | no target; a sign-off figure | top 156.5 mW, each partition counted at 31.07 mW | r11 (`--only power`) |
-| RC correlation, stage margins, flat timing | see the specification | not passed yet (see open items) | |
+| cells in the top | 16,000 planned | 22,591 after synthesis, 27,715 routed | r12 |
+| SLVT share | at most 35% a level | 14.7% partition, 8.2% top, final layouts | r12, `make checks` |
+| utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.9% partition, 40.7% top, final layouts | r12, `make checks` |
+| channels | at most 12 um | spine 11.87 um, column gap 11.88 um, final top | r12, `make checks` |
+| routing | no open or short, DRC clean | ims_part 0 detailed-route violations, `routing`, `lvs` and `drc` pass (r12), 0 again in r14; top 1,862 violations after four iterations, 132 shorts | r12, r14 |
+| static IR drop | 3% a rail (the plan: 0.5% in a partition, 2.5% in the top) | partition passes; top VDD 36.9% on one spine rail (fix in the grid from commit 6d5532e, not yet through a layout), VSS 2.69% | r12, `signoff run` |
+| power | no target; a sign-off figure | top 155.58 mW; partition 30.87 mW | r12, `signoff run` |
+| RC correlation, stage margins, flat timing | see the specification | fail (figures in `signoff/pending`) | r12, `make checks` |
 
 ## Closed and open
 
@@ -111,6 +111,11 @@ Closed:
 - The partition routed with 0 detailed-route violations and 0 antenna
   violations, to GDS (r08, r10); the whole `signoff run` run on it (r08).
 - Both levels globally routed with no overflow; the top detail routed (r11).
+- **Release run r12:** one `make signoff` from a clean checkout (resumed once
+  after the GDS-merge race, fixed at 82ba719) reached GDS at both levels and
+  ran every check of `signoff run` at both levels in both modes and the
+  project's own checks; every miss stands in `signoff/pending` with its
+  figure.
 - The project's own sign-off scripts: scan shift through every chain and the
   four-state reset simulation (`scripts/scan_shift.sh`, `scripts/reset_sim.sh`,
   Icarus), flat timing, utilization and channels, SLVT share, RC against
@@ -119,49 +124,47 @@ Closed:
 
 Open:
 
-- **Top timing** (run r11, `signoff run`): setup -257.2 ps from the MPM queue
-  to the scheduler (138 endpoints): 219 ps of it is clock skew, 120 ps of that
-  a buffer that the tree builder's closing long-wire repair put into one
-  branch, and the path runs strip, spine, strip, spine; hold -49.2 ps at FF
-  from `scan_in[9]` into the ring chain (184 endpoints, 2.0 ns in all);
-  port-register skew 145.9 ps against 47.3; clock-pin slew 167.3 ps at TT
-  against 60, and 341 to 344 ps (SS) at the partitions' clock pins, which
-  shared one leaf buffer; 282 pins over the slew limit. Since commit cb3604e
-  the scan ports are untimed for setup in the func mode, which the interface
-  allows (on r11's layout: sdc, exceptions and constrained pass, and the scan
-  misses leave `slack`); the tree settings of run r13 cut the worst setup
-  after the tree from -236.9 to -166.0 ps, still from skew. The top's tree
-  needs its own trunk along the strip and the spine.
-- **Top routing** (run r11): 6,438 detailed-route violations after four
-  iterations and 178 shorts, at the spine's west end where the partitions'
-  pins were packed; with them spread (run r13) four iterations leave 319,
-  where the spine meets the strip and the column gap.
-- **Top supply** (run r11, `signoff run --only ir`): VDD drop 36.8% on the
-  spine's first cell row above `u_part0`, whose rail had no via to the M5
-  straps; the grid's 0.5 um halo (commit 6d5532e) gives it vias in a pdngen
-  trial. VSS 2.74% against 2.5 at an MPM SRAM.
-- **Top views:** run r11 was built with the partition's views after its tree
-  (`macros` fails); the release run r12 builds the top on the final views.
-- **Partition:** 22 pins over the slew limit at SS (`electrical`); clock-pin
-  slew at TT 99.96 ps against 60 on 41 pins (`clocks`), from line-gate leaf
-  nets that span 40 to 100 um, which the tree builder's cluster bounds do not
-  reach. A hook after the tree (commit 77ad249) splits such leaves and
-  buffers each SRAM clock pin; on run r13's tree it took the pins over 60 ps,
-  read from the global routes, from 292 to 0, and in the flow to 1 (79.1 ps)
-  at global route, where setup reads -7.1 ps; it has not yet been through a
-  detailed route. The repair after global route now keeps a 30% slew margin (run
-  r13's partition). The full ECO repair stops on DRT-1231 on an untouched
-  pin, so the ECO stage swaps Vt only and repairs neither hold nor slew.
-- **Own scripts:** flow RC against extraction missed on M2 (+53.7%) and M3
-  (+24.5%) on run r08; the flow's estimate at global route read +0.9 ps
-  against -28.9 ps extracted on run r10, so the stage margin check will fail
-  again; the scan shift passes at both levels (2 and 12 chains) and the
-  reset simulation at both; flat timing has not run. `make signoff` in
-  run r12 runs them all.
+- **Top timing** (run r12, `signoff run`): setup -158.2 ps from `scan_in[6]`
+  into `u_part3` (the scan ports are untimed for setup in the func mode from
+  commit cb3604e, which the interface allows; on r11's layout sdc,
+  exceptions and constrained pass with it); flat timing -209.2 ps; hold
+  -34.6 ps at FF from `recon_data` into `u_recon`, whose clock arrives late.
+  Port-register skew 140.3 ps against 47.3: all the port registers beyond it
+  are late, behind slew-repair buffers that the tree builder adds after
+  balancing, 150 to 200 um from the stage above (runs/r14); the top's tree
+  needs its own trunk to the west edge. Clock-pin slew 190.5 ps at TT
+  against 60: the clock-leaf hook with a reach rule takes it to 0 pins over
+  60 ps at global route (trial t14), not yet through a detailed route and
+  sign-off.
+- **Top routing** (run r12): 1,862 detailed-route violations after four
+  iterations, 132 shorts (`lvs`), 30 of 34 rule items and 11 kit rules
+  (`drc`) at the spine's west end; twelve iterations are allowed from
+  commit 1bc7909, and a trial on the partition's views after its tree came
+  to 21 after eight (runs/r14).
+- **Top supply** (run r12): VDD drop 36.9% on the spine's first cell row above
+  `u_part0`, whose rail had no via to the M5 straps; the grid's 0.5 um halo
+  (commit 6d5532e) gives it vias in a pdngen trial, not yet through a
+  layout. VSS 2.69% against 2.5 at an MPM SRAM.
+- **Partition** (run r14, `signoff run`): 9 pins over the slew limit at SS
+  (worst 0.3296 ns against 0.32), on two nets whose drivers are already in
+  the fastest Vt, so only a stronger cell and its rerouting mend them; one
+  clock pin at 74.8 ps against 60 at TT, a register on a branch net of the
+  tree that the leaf hook passes over.
+- **ECO repair:** the repair round after the Vt swaps now finds the pins
+  that the detailed router lacks access to and reroutes their nets, and
+  routed in its third round on run r14's partition, but the two drivers
+  that it made stronger for slew left 356 violations around their nets;
+  both levels take the Vt round alone, so the top's hold misses are not
+  repaired after routing.
+- **Own scripts** (run r12): flat timing fails (above); flow RC against
+  extraction fails at both levels (partition M2 +48.5%, M3 +22.6%; the layer
+  values on the routed wires are within 3% there, so the global route's
+  layer assignment is the gap); stage margins fail (partition: global route
+  107.5 ps below sign-off, which the Vt ECO raised; top: the tree 59.5 ps
+  below).
 - Partition size is 2.5 times the planned 27,000 cells, and the locked
   planned sizes (`cells` of 54,000 a partition and 32,000 in the top) are
   twice the specification's estimates of 27,000 and 16,000.
-- No `make signoff` has yet run to its end (run r12 is under way).
 
 ## Use
 
