@@ -113,8 +113,7 @@ Top detailed route (trial t14)
 With twelve rounds allowed (``DETAILED_ROUTE_END_ITERATION``), on the
 t14 tree (views of the partition after its tree), 4 threads, violations
 after each iteration: 15,186 (27 min), 3,659 (28 min), 2,912 (14 min), 330
-(8 min), 93, 33, 21, 21 (2 to 7 min each); the ninth had 14 left at 90% when
-this record was written (run r13 stopped after four: 319; r12 on the final
+(8 min), 93, 33, 21, 21 (2 to 7 min each), then 4 after the ninth (17 min) (run r13 stopped after four: 319; r12 on the final
 views: 1,862). The trial was stopped there, before its ECO.
 
 Top on the final partition views (r14)

@@ -172,11 +172,11 @@ cells' (taps left out), then the core's.
      - 5eac98f, RTL 1eeeb8a
    * - t14
      - ims trial on the partition's views after its tree
-     - detailed route (eight of twelve iterations)
+     - detailed route (nine of twelve iterations)
      - -166.0 after the tree
      - -1,008.4 after the tree
      - +10.8 after the tree
      - 0 (global route)
-     - 21 after iteration 7
+     - 4 after iteration 8
      - 4,184 / 122,568
      - 1bc7909, RTL 1eeeb8a

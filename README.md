@@ -56,8 +56,8 @@ assertions since, below). The design is **not signed off**.
   incremental routing) left 356 routing violations and is not used. At
   the top, the clock-leaf hook with a reach rule took the clock pins over
   60 ps at TT from 349 to 0 at global route (trial t14), and with twelve
-  detailed-route iterations allowed the trial top came down to 21
-  violations after eight (r12: 1,862 after four). Built on the r14
+  detailed-route iterations allowed the trial top came down to 4
+  violations after nine (r12: 1,862 after four). Built on the r14
   partition's final views with these settings, the top reads -62.3 ps after
   its tree and -81.1 ps at global route (r12: -187.7 and -173.9), with no
   overflow; its detailed route was not finished in this session. See
@@ -140,7 +140,7 @@ Open:
   iterations, 132 shorts (`lvs`), 30 of 34 rule items and 11 kit rules
   (`drc`) at the spine's west end; twelve iterations are allowed from
   commit 1bc7909, and a trial on the partition's views after its tree came
-  to 21 after eight (runs/r14).
+  to 4 after nine (runs/r14).
 - **Top supply** (run r12): VDD drop 36.9% on the spine's first cell row above
   `u_part0`, whose rail had no via to the M5 straps; the grid's 0.5 um halo
   (commit 6d5532e) gives it vias in a pdngen trial, not yet through a
