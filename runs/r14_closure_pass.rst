@@ -156,5 +156,6 @@ settings (leaf span and reach):
      - -12.6
 
 Global route has no overflow. The worst setup path at global route ends in
-``u_mpm.mode_above``. Its detailed route had started when this session
-ended its records; it is not part of this record.
+``u_mpm.mode_above``. Its detailed route was started and stopped after
+about 40 minutes, before its first iteration ended; the global route is
+saved for the next pass.

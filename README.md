@@ -49,7 +49,7 @@ assertions since, below). The design is **not signed off**.
   clock-leaf hook, detail routed to 0 violations in 8 iterations; its ECO
   gives the drivers of slew misses the fastest Vt as well (422 swaps,
   +30.0 ps extracted), and reaches WNS 0 and hold +2.2 ps in the final
-  report. Its `signoff run` (with the pending rows of this commit) ends in
+  report. Its `signoff run` (with the pending rows of commit 2e3ac9c) ends in
   SIGNOFF OPEN: 24 checks pass and nothing fails outright; `electrical` has 9
   slew pins left (r12: 24), worst 0.3296 ns against 0.32, and `clocks` one
   clock pin at 74.8 ps against 60 (r12: 44). A repair round after the swaps (stronger drivers,
@@ -60,7 +60,7 @@ assertions since, below). The design is **not signed off**.
   violations after nine (r12: 1,862 after four). Built on the r14
   partition's final views with these settings, the top reads -62.3 ps after
   its tree and -81.1 ps at global route (r12: -187.7 and -173.9), with no
-  overflow; its detailed route was not finished in this session. See
+  overflow; its detailed route has not been run to its end. See
   runs/r14.
 
 ## Targets and results
