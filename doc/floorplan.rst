@@ -333,10 +333,14 @@ coarsely against the registers. Before the tree is built,
 ``flow/common/pre_cts.tcl`` takes each macro's clock pin off its net, and after
 it ``flow/common/macro_clocks.tcl`` hangs each SRAM on the leaf net whose
 registers lie nearest its clock pin, so the SRAM is clocked with the
-registers around it. The partitions go on the top's clock root instead,
-since their own trees give their registers the latency. Clock wires are
-estimated with M5's RC and routed from M4 up. After the tree,
-``flow/common/post_cts.tcl`` reads the SDC again, so that the port budgets
+registers around it. At the top the partitions stay on the tree, which
+balances their clock pins against the registers with the insertion delay of
+their views. Clock wires are estimated with M5's RC and routed from M4 up.
+After the tree, ``flow/common/clock_leaves.tcl`` splits each leaf net whose
+register clock pins span more than ``IMS_CLOCK_LEAF_SPAN`` um behind buffers of
+its own, and, where ``IMS_CLOCK_LEAF_REACH`` is set (the top), gives the
+registers of a leaf whose driver lies farther than that from them a buffer
+beside them. Then ``flow/common/post_cts.tcl`` reads the SDC again, so that the port budgets
 count from the tree's mean arrival, and repairs setup and then hold. Before
 global routing ``flow/common/pre_global_route.tcl`` takes the tree's
 non-default rule off the clock nets, since the global router stops with it
@@ -350,8 +354,16 @@ ECO
 capacitance fail it repairs them, legalizes, removes the wires of every net
 whose pins changed or moved, and routes those again. Its result is the
 ``5_route.odb`` from which ORFS makes the final layout. ``eco.log`` gives the
-figures before and after. With ``ECO_REPAIR=0`` the stage only measures and
-passes the router's database on.
+figures before and after. ``ECO_REPAIR`` (``ims_part_ECO_REPAIR`` and
+``ims_ECO_REPAIR`` for one level) chooses the repair: ``vt`` swaps cells for
+faster Vt flavours of the same footprint, for setup and for the drivers of
+pins over their slew limit, with no new routing (``flow/common/eco_swap.tcl``
+makes the swaps in a session of its own); ``1`` repairs in full and routes
+the change again, rerouting the nets of any pin that the detailed router
+finds no access to, five rounds at most; ``vt 1`` makes the swaps and then a
+full round on the swapped database; ``0`` only measures and passes the
+router's database on. Both levels take ``vt``: the full round's stronger
+drivers left routing violations on the partition (runs/r14).
 
 Hand-off
 --------
