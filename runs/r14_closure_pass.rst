@@ -156,6 +156,8 @@ settings (leaf span and reach):
      - -12.6
 
 Global route has no overflow. The worst setup path at global route ends in
-``u_mpm.mode_above``. Its detailed route was started and stopped after
-about 40 minutes, before its first iteration ended; the global route is
-saved for the next pass.
+``u_mpm.mode_above``. Its detailed route (4 threads, twelve iterations
+allowed) left 16,424 violations after iteration 0 and 3,947 after
+iteration 1 (r12 on the same flow before the pins were spread: 19,470 and
+6,287), and was stopped there, 1 h 8 min in; the global route is saved for
+the next pass.

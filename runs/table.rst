@@ -162,12 +162,12 @@ cells' (taps left out), then the core's.
      - ims_part 6d5532e to 77ad249, ECO 2e3ac9c, RTL 1eeeb8a
    * - r14
      - ims on the r14 partition's views
-     - global route (detailed route started)
+     - detailed route (two of twelve iterations, stopped)
      - 0 placed, -62.3 after the tree, -81.1 at global route
      - -444.1 at global route
      - -12.6 at global route
      - 0 (global route)
-     - not routed yet
+     - 3,947 after iteration 1
      - 4,183 / 122,568
      - 5eac98f, RTL 1eeeb8a
    * - t14

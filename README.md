@@ -60,7 +60,8 @@ assertions since, below). The design is **not signed off**.
   violations after nine (r12: 1,862 after four). Built on the r14
   partition's final views with these settings, the top reads -62.3 ps after
   its tree and -81.1 ps at global route (r12: -187.7 and -173.9), with no
-  overflow; its detailed route has not been run to its end. See
+  overflow; its detailed route was stopped after two iterations (3,947
+  violations left, r12: 6,287). See
   runs/r14.
 
 ## Targets and results
