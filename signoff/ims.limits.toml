@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 46000
 
 [limits]
 ir_drop_pct = 2.5
@@ -75,3 +75,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 32768
+
+[[goal]]
+figure = "die_area_um2"
+max = 121000

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 114000
 
 [limits]
 ir_drop_pct = 0.5
@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 26700
