@@ -1,6 +1,6 @@
 # Holds a placed database and the flow settings to the floorplan and scan targets of its level.
 # Exits non-zero on any miss, and when it can't run.
-foreach name {IMS_ODB IMS_LEVEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER IMS_UTILIZATION IMS_SUPPLY_PIN_LAYER MACRO_ROWS_HALO_X
+foreach name {IMS_ODB IMS_LEVEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER IMS_UTILIZATION IMS_UTILIZATION_TOLERANCE IMS_SUPPLY_PIN_LAYER MACRO_ROWS_HALO_X
               IMS_PIN_TRACKS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check_floorplan: $name is not set"
@@ -48,8 +48,9 @@ expect {$flops > 0} "the design has no scan flop"
 
 # UTILIZATION
 set utilization [dict get [level_areas $block] utilization]
-expect {$utilization <= $::env(IMS_UTILIZATION) + 1.0} [format "utilization %.1f%% is over the %s%% target" $utilization $::env(IMS_UTILIZATION)]
-puts [format "utilization %.1f%% (target %s%%)" $utilization $::env(IMS_UTILIZATION)]
+expect {abs($utilization - $::env(IMS_UTILIZATION)) <= $::env(IMS_UTILIZATION_TOLERANCE)} \
+  [format "utilization %.1f%% is more than %s points from the %s%% target" $utilization $::env(IMS_UTILIZATION_TOLERANCE) $::env(IMS_UTILIZATION)]
+puts [format "utilization %.1f%% (target %s%% within %s points)" $utilization $::env(IMS_UTILIZATION) $::env(IMS_UTILIZATION_TOLERANCE)]
 
 # KEEP-OUTS
 # No cell within the rows' halo of a macro
@@ -87,6 +88,13 @@ if {$level eq "ims_part"} {
   foreach width [partition_channels] name {"west spine" "east spine" "south column gap" "north column gap"} {
     expect {$width <= $::env(IMS_CHANNEL) + 0.01 && $width > 0} [format "the %s is %.2f um" $name $width]
   }
+  set top_srams {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "ims_part"} { lappend top_srams [[$inst getMaster] getName] }
+  }
+  set top_srams [lsort $top_srams]
+  expect {$top_srams eq [lsort {fakeram_256x64 fakeram_256x64 fakeram_256x64 fakeram7_64x28}]} \
+    "expected three fakeram_256x64 and one fakeram7_64x28 in the top, found [llength $top_srams]: $top_srams"
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne "ims_part"} {
       lassign [place_of [$inst getName]] orient sx0 sy0 sx1 sy1

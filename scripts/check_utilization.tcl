@@ -1,4 +1,4 @@
-foreach name {IMS_ODB IMS_LEVEL IMS_UTILIZATION} {
+foreach name {IMS_ODB IMS_LEVEL IMS_UTILIZATION IMS_UTILIZATION_TOLERANCE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check_utilization: $name is not set"
     exit 1
@@ -16,12 +16,16 @@ set label "check_utilization $level"
 set misses {}
 
 # UTILIZATION
+# The level must sit at its target within the tolerance, both ways: a die that is too large
+# fails as well as one that is too full.
+set target $::env(IMS_UTILIZATION)
+set tolerance $::env(IMS_UTILIZATION_TOLERANCE)
 set areas [level_areas $block]
 dict with areas {
   puts [format "%s: cells and taps %.0f um2, SRAMs %.0f um2, core %.0f um2, partitions %.0f um2" $label $cells $macros $core $partitions]
-  puts [format "%s: utilization %.1f%%, target at most %s%%" $label $utilization $::env(IMS_UTILIZATION)]
-  if {$utilization > $::env(IMS_UTILIZATION)} {
-    lappend misses [format "utilization %.1f%% is over %s%%" $utilization $::env(IMS_UTILIZATION)]
+  puts [format "%s: utilization %.1f%%, target %s%% within %s points" $label $utilization $target $tolerance]
+  if {abs($utilization - $target) > $tolerance} {
+    lappend misses [format "utilization %.1f%% is more than %s points from %s%%" $utilization $tolerance $target]
   }
 }
 

@@ -53,9 +53,15 @@ export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
 export IMS_UTILIZATION = 52
+export IMS_UTILIZATION_TOLERANCE = 3
 export IMS_GROWTH = 15
-export IMS_STRIP = 25
+# The strip keeps rows beside its SRAM column, whose east edge lies at 19.96 um, for the SRAM
+# pins and the strip's wires to the spine. The column gap carries only the supply, so it is
+# as narrow as the partitions' placement grid allows. With a 25 um strip and a 12 um gap the top's
+# own cells filled 40.7% of its free core (run r12).
+export IMS_STRIP = 24
 export IMS_CHANNEL = 12
+export IMS_COLUMN_GAP = 2.16
 export IMS_SRAM_GAP = 2.16
 export IMS_PIN_TRACKS = 4
 export PRE_FLOORPLAN_TCL = $(IMS_FLOW_DIR)/ims/pre_floorplan.tcl

@@ -6,6 +6,7 @@ set core_bottom [expr {[$core yMin] / 1000.0}]
 set core_top [expr {[$core yMax] / 1000.0}]
 set strip $::env(IMS_STRIP)
 set channel $::env(IMS_CHANNEL)
+set column_gap $::env(IMS_COLUMN_GAP)
 
 # PARTITIONS
 # The south row stands as drawn and the north row mirrored, so that every partition's pin edge
@@ -16,12 +17,12 @@ set part_height [expr {[$master getHeight] / 1000.0}]
 #
 # A partition's pins sit on its own routing tracks, so each copy is placed with its origin on the
 # top's tracks: x on 0.432 um (M5 and the site), and the pin edge of each row on 0.192 um (M4
-# and M6). The channels round down, since they may be 12 um at most. Off the grid, the router found no access to the clock pin, whose wider rule needs a
-# track.
+# and M6). The spine and the column gap round down. Off the grid, the router found no access
+# to the clock pin, whose wider rule needs a track.
 set grid_x 0.432
 set grid_y 0.192
 set west [expr {ceil(($core_left + $strip) / $grid_x) * $grid_x}]
-set east [expr {floor(($west + $part_width + $channel) / $grid_x) * $grid_x}]
+set east [expr {floor(($west + $part_width + $column_gap) / $grid_x) * $grid_x}]
 set south [expr {ceil($core_bottom / $grid_y) * $grid_y}]
 set north [expr {floor(($south + 2 * $part_height + $channel) / $grid_y) * $grid_y - $part_height}]
 foreach {name x y orient} [list u_part0 $west $south R0 u_part1 $east $south R0 \
@@ -32,6 +33,14 @@ foreach {name x y orient} [list u_part0 $west $south R0 u_part1 $east $south R0 
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# COLUMN GAP
+# No cell goes between the columns outside the spine: the gap carries only the supply.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gap_west [expr {round(($west + $part_width) * $dbu)}]
+set gap_east [expr {round($east * $dbu)}]
+odb::dbBlockage_create $block $gap_west [$core yMin] $gap_east [expr {round(($south + $part_height) * $dbu)}]
+odb::dbBlockage_create $block $gap_west [expr {round($north * $dbu)}] $gap_east [$core yMax]
 
 # SRAMS
 # One column in the west strip, centred on the spine, mirrored so that the pins face east.

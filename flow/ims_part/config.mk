@@ -42,6 +42,7 @@ export SYNTH_ARGS = -noabc
 
 # FLOORPLAN
 export IMS_UTILIZATION = 48
+export IMS_UTILIZATION_TOLERANCE = 3
 export IMS_GROWTH = 15
 export IMS_ASPECT = 1.41
 export IMS_SRAM_CHANNEL = 10
