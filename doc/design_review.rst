@@ -10,8 +10,8 @@ spine with serial rank returns, the west-edge pin count, the port budgets and
 the SLVT cap were recomputed in these readings and hold.
 
 Every finding names the testbench run or flow check that covers it. The last
-column records how that check failed when the fix was taken out again. None
-of these checks has been run yet.
+column records how that check failed when the fix was taken out again, or
+what the check has shown where the fix could not be taken out in a run.
 
 .. list-table:: Findings on the architecture
    :header-rows: 1
@@ -152,7 +152,10 @@ of these checks has been run yet.
        (about 25 um) follows from it.
      - the floorplan check (top utilization), and spine congestion at
        global route
-     - not yet run
+     - Not taken out. The floorplan check and the utilization script ran on
+       every top layout from run r06 on. With the strip at 25 um and the
+       column gap at 12 um the top's own cells filled 40.7% (run r12), which
+       the utilization script now fails against 52% within 3 points.
    * - 11
      - The partition area was underestimated. The reference store is about
        6,300 flops, and with scan flops at 0.36 um2 and growth to routing
@@ -163,7 +166,9 @@ of these checks has been run yet.
        340 x 232 um.
      - the first scan netlist's area in ``runs/``, and the placed
        utilization
-     - not yet run
+     - Not taken out. The estimate was low again: a partition synthesized to
+       57,009 cells (run r12), and its final layout fills 47.9% of a
+       25,961 um2 core.
    * - 12
      - Two quadrant SRAMs side by side could not both face the core, because
        each has all 267 pins on one 84 um edge.
@@ -171,14 +176,18 @@ of these checks has been run yet.
      - Place them pin edge to pin edge around a channel and route over the
        outer one on M5 and M6.
      - the floorplan check (macro orientation), and the placement report
-     - not yet run
+     - Not taken out. The floorplan check passed on every partition layout
+       from run r03 on, and failed on a database with the SRAMs turned
+       (run r04).
    * - 13
      - The IR split left the top little margin. About 90 mW gives about 1.9%
        in the top against 2.0%, and 0.2% in a partition.
      - minor
      - Split the 3% as 0.5% in a partition and 2.5% in the top.
      - ``signoff`` check ``ir`` on ``ims_part`` and on ``ims``
-     - not yet run
+     - Not taken out. The partition passed ``ir`` (run r12). The top failed
+       it with VDD at 36.9% on a spine rail without an M5 via and VSS at
+       2.69% at the mode map SRAM (run r12).
 
 A second reading of the architecture gave four more cases. Each one held for
 the architecture as first written, and each is now settled in the design.
@@ -239,3 +248,89 @@ the architecture as first written, and each is now settled in the design.
      - ``flat``, and the model's tests
      - One DC mean for every line. ``flat`` failed on a list word at clk
        cycle 2,114.
+
+Review of the changes at RTL freeze
+-----------------------------------
+
+The plan's changes at RTL freeze (the measured size, the outline goals, the
+designed top tree, the RC table and the stage margins) were read once more in
+the same way. The last column says what the covering run has shown so far.
+
+.. list-table:: Findings on the changes at RTL freeze
+   :header-rows: 1
+   :widths: 4 34 8 26 18 10
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 14
+     - The branch of the top's port registers was balanced against itself.
+       Sign-off measures each port register against the mean arrival of all
+       the top's ``clk`` registers, of which the port registers are about 7%.
+       A branch with 40 ps of spread whose mean sits 30 ps early puts its
+       earliest register 50 ps from that mean, beyond 47.3 ps. Tapped near
+       the ``clk`` pin, the branch shares little of its path with the spine,
+       and about 680 ps of unshared clock path costs about 70 ps of setup and
+       hold to the 5% derates.
+     - serious
+     - The branch is aimed at the mean of all the top's ``clk`` registers at
+       SS and at FF, with half its spread plus its offset within 47.3 ps. It
+       is fed from the spine registers' delayed sub-tree, so that about
+       100 ps stays unshared.
+     - ``signoff`` checks ``clocks`` (port-register skew) and ``slack`` at SS
+       and FF, with the paths from the strip to the spine in the worst-path
+       report
+     - not yet run on a designed top tree
+   * - 15
+     - The stage-margin rule contradicted itself across the ECO after
+       routing, and the path figure measured cell swaps. In the partition
+       the global route read +0.6 ps, the routed layout before the ECO
+       -48.8 ps and after the Vt ECO +30.0 ps (run r14). A margin that covers
+       the 49 ps shift puts the reading 79 ps below the signed-off WNS, and
+       the ECO's 421 swaps move the worst path by 79 ps (8.6%).
+     - serious
+     - The margins are derived, and the path delay measured, on the routed
+       database before the ECO. The ECO may gain at most about 50 ps of setup
+       WNS. If it needs more, the margins are raised and the run restarts
+       from the tree.
+     - the RC script's path figure and the stage-margin script on the release
+       run, and the ECO log's figures before and after
+     - not yet run
+   * - 16
+     - A west strip of 20 um would leave no row beside the SRAM column. The
+       column's east edge lies at 18.9 um from the core edge and rows stop
+       1 um from SRAMs and partitions, so only a 1.1 um slot would remain
+       along 132 um, and 482 SRAM pins and the strip's wires to the spine
+       would cross the column on M5 and M7, where run r13 already had most of
+       its routing violations.
+     - serious
+     - The strip keeps its rows. The width comes out of the column gap, which
+       carries only the supply and shrinks to about 2 um with placement
+       blocked in it.
+     - global-route congestion of the new top outline, and detailed-route
+       violations by region
+     - not yet run
+   * - 17
+     - The partition's die goal leaves almost no room to grow. 26,700 um2 is
+       27 um2 more than the die of run r12, about 75 scan cells.
+     - minor
+     - Not changed. The partition already meets the goal, and cells added in
+       closure raise the utilization a little above 48% rather than the die.
+       The utilization script holds the target within its tolerance.
+     - ``die_area_um2`` goal and the utilization script
+     - The utilization script passed run r14's final partition at 48.0%.
+   * - 18
+     - The ``cells`` ceilings are three times the planned size. Sign-off
+       allows 1.5 times ``cells``, that is 171,000 and 69,000 cells against
+       57,009 and 22,591, so a 256x64 SRAM synthesized from its behavioural
+       model (about 33,000 cells) would pass.
+     - minor
+     - The ceiling stays at twice the planned size, because synthesis
+       settings alone move the count by half. The floorplan check catches a
+       missing SRAM, since it counts the partition's two SRAMs and the top's
+       four.
+     - the floorplan check on a top database without one of its SRAMs
+     - not yet run

@@ -76,7 +76,9 @@ logic, the ring and the list FIFO. East of it the partitions stand in two rows:
      - MX
 
 So every partition's pin edge faces the spine between the rows, with its pins
-along the whole edge. The spine and the gap between the columns are 12 um wide.
+along the whole edge. The spine is 12 um wide. The gap between the columns
+carries only the supply, so it is as narrow as the partitions' placement grid
+allows (about 2 um), with placement blocked in it outside the spine.
 The spine carries the fill bus (about 140 wires), dispatch (about 50) and the
 four rank returns (about 35 each), and holds the distribution logic, dispatch,
 the fill pipeline and the merge along the pin edges. The SRAM column

@@ -467,6 +467,21 @@ neither shifts nor applies a frame. After ``rst_n`` is released
 ``luma_tready`` may rise from the fourth cycle, and the next beat is the first
 beat of a picture.
 
+Size
+----
+
+The planned size is the count at RTL freeze with ``LANES`` at 8, the lowest
+accepted value: about 57,000 cells a partition (57,009 in run r12), with
+about 9,900 flops of which 6,600 are in the reference store, and about 23,000
+cells in the top (22,591 in run r12). The first estimate of 27,000 and 16,000
+cells was low because the reference store and its read multiplexers, not the
+lanes, set a partition's size. Halving the lanes saves only 6% of it. The
+locked ``cells`` ceiling of each level is twice the planned size (114,000 and
+46,000), because synthesis settings alone move the count by half. A missing
+SRAM, which a behavioural model would replace by about 33,000 cells within
+that ceiling, is caught by the floorplan check, which counts the partition's
+two SRAMs and the top's four.
+
 RTL freeze
 ----------
 

@@ -75,8 +75,8 @@ assertions since, below). The design is **not signed off**.
 | bench | every run ends in BENCH PASS, under 40 s | 11 of 11 pass at both levels | r12, `signoff run` |
 | coverage | 90% of lines and branches | ims 99.8% / 99.8%; ims_part 99.8% / 99.8% (98.8% / 98.3% by its own bench) | runs/v02_coverage.rst, r08; `coverage` passes in r12 |
 | mutants | 26 of 30 and 14 of 20 | ims 28 and 18; ims_part 29 and 15 | runs/v01_mutants.rst; `mutants` passes in r12 |
-| cells a partition | 27,000 planned | 57,009 after synthesis, 66,319 routed | r12 |
-| cells in the top | 16,000 planned | 22,591 after synthesis, 27,715 routed | r12 |
+| cells a partition | 57,000 planned | 57,009 after synthesis, 66,319 routed | r12 |
+| cells in the top | 23,000 planned | 22,591 after synthesis, 27,715 routed | r12 |
 | SLVT share | at most 35% a level | 14.7% partition, 8.2% top, final layouts | r12, `make checks` |
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.9% partition, 40.7% top, final layouts | r12, `make checks` |
 | channels | at most 12 um | spine 11.87 um, column gap 11.88 um, final top | r12, `make checks` |
@@ -163,9 +163,10 @@ Open:
   layer assignment is the gap); stage margins fail (partition: global route
   107.5 ps below sign-off, which the Vt ECO raised; top: the tree 59.5 ps
   below).
-- Partition size is 2.5 times the planned 27,000 cells, and the locked
-  planned sizes (`cells` of 54,000 a partition and 32,000 in the top) are
-  twice the specification's estimates of 27,000 and 16,000.
+- The planned size is now the count at RTL freeze (57,000 cells a partition,
+  23,000 in the top), and the locked `cells` ceilings are twice that
+  (114,000 and 46,000); both levels have a goal on `die_area_um2` (26,700 and
+  121,000 um2).
 
 ## Use
 
