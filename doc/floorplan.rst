@@ -227,42 +227,80 @@ extraction rules. The top's budget is 2.5%, with 3 mW in each
 Sizes
 -----
 
-Each core is sized from its scan netlist, that is the synthesized netlist with
-every flop counted as its scan twin, grown by 15% for repair and the clock
-tree. Utilization counts cells, taps and SRAMs over the core; at the top the
-partitions' footprints are left out of the core, the channels kept in. The
-targets are 48% in a partition and 52% in the top.
+Each core is first sized from its scan netlist, that is the synthesized
+netlist with every flop counted as its scan twin, grown by 15% for repair and
+the clock tree. Utilization counts cells, taps and SRAMs over the core. At the
+top the partitions' footprints are left out of the core and the channels are
+kept in. The targets are 48% in a partition and 52% in the top, and the
+utilization script holds each final layout to its target within 3 points, so
+that a die that is too large fails as well as one that is too full. Cells
+added in closure raise the utilization a little above the target rather than
+the die.
 
-The partition's core follows from its cell area at 1.41:1. The top's core
-follows from the partitions: its height is two partitions and the spine, its
-width the strip, two partitions and the gap. The strip is 25 um unless the
-top's cells need more room at 52%, in which case it widens.
+The partition's core follows from its cell area at 1.41:1. At RTL freeze its
+cells, taps and SRAMs fill 47.9% of a 25,961 um2 core (run r12), and its die
+of 193.32 x 137.97 um (26,672 um2) meets the goal of 26,700 um2, so its
+outline stays.
 
-.. list-table:: Sizes from the scan netlists
+The top's height is two partitions and the spine. Its width is the strip, two
+partitions and the column gap, plus 0.5 um for the partitions' snap to the
+routing grid. With a 25 um strip and a 12 um gap the top's own cells, taps
+and SRAMs (6,463 um2) filled 40.7% of the core less the partitions (run r12),
+and the die was 124,113 um2. The outline at the target follows from the goal
+of 121,000 um2:
+
+.. list-table:: Top width at the goal
    :header-rows: 1
 
-   * - level
-     - scan cells (um2)
-     - SRAMs (um2)
-     - core (um)
-     - die (um)
-   * - ``ims_part``, LANES 8
-     - 8,548
-     - 2,809
-     - 192.40 x 136.89
-     - 194.56 x 139.05
-   * - ``ims``
-     - 3,438
-     - 2,195
-     - 426.17 x 290.25
-     - 428.33 x 292.41
+   * - item
+     - um
+   * - die height (two partitions, the spine, grid slack and margins)
+     - 290.79
+   * - die width at 121,000 um2
+     - 416.11
+   * - less the core margins and two partitions (2 x 193.32)
+     - 27.31
+   * - less grid slack, for the strip and the column gap together
+     - 26.81
 
-Both are well above the first estimates (partitions of 155 x 110 um, a die of
-340 x 232 um), because a partition synthesizes to about 61,000 cells against
-the 27,000 planned. The top's die keeps a ratio of 1.46:1. Its own cells need
-less than the channels give, so the strip stays at 25 um and the top's
-utilization comes out at 38%, with the cells crowded into the strip and the
-west half of the spine.
+The strip keeps rows beside its SRAM column, whose east edge lies at
+19.96 um, because the SRAMs' pins and the wires from the strip's north and
+south ends to the spine need them. With the strip at 24 um and 1 um halos,
+3.5 um of rows remain beside the column. The column gap carries only the
+supply, so it takes what is left, 2.16 um, which the partitions' snap to
+0.432 um leaves at 1.94 um, with placement blocked in it outside the spine.
+The spine keeps its 12 um for the buses.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - item
+     - run r12
+     - from run t15
+   * - strip (um)
+     - 25.00
+     - 24.03
+   * - column gap (um)
+     - 11.88
+     - 1.94
+   * - core (um)
+     - 424.66 x 288.63
+     - 413.37 x 288.63
+   * - die (um)
+     - 426.82 x 290.79
+     - 415.53 x 290.79
+   * - die area (um2)
+     - 124,113
+     - 120,832
+   * - ratio
+     - 1.47:1
+     - 1.43:1
+   * - free core, partitions left out (um2)
+     - 15,879
+     - 12,621
+   * - run r12's own cells, taps and SRAMs over it
+     - 40.7%
+     - 51.2%
 
 Flow
 ----
