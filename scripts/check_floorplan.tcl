@@ -48,9 +48,11 @@ expect {$flops > 0} "the design has no scan flop"
 
 # UTILIZATION
 set utilization [dict get [level_areas $block] utilization]
-expect {abs($utilization - $::env(IMS_UTILIZATION)) <= $::env(IMS_UTILIZATION_TOLERANCE)} \
-  [format "utilization %.1f%% is more than %s points from the %s%% target" $utilization $::env(IMS_UTILIZATION_TOLERANCE) $::env(IMS_UTILIZATION)]
-puts [format "utilization %.1f%% (target %s%% within %s points)" $utilization $::env(IMS_UTILIZATION) $::env(IMS_UTILIZATION_TOLERANCE)]
+# A placed design has no tree or hold buffers yet, so only the upper bound applies here. The
+# utilization script holds the final layout to both bounds.
+expect {$utilization <= $::env(IMS_UTILIZATION) + $::env(IMS_UTILIZATION_TOLERANCE)} \
+  [format "utilization %.1f%% is over the %s%% target by more than %s points" $utilization $::env(IMS_UTILIZATION) $::env(IMS_UTILIZATION_TOLERANCE)]
+puts [format "utilization %.1f%% (target %s%%, at most %s points over)" $utilization $::env(IMS_UTILIZATION) $::env(IMS_UTILIZATION_TOLERANCE)]
 
 # KEEP-OUTS
 # No cell within the rows' halo of a macro
