@@ -127,7 +127,7 @@ $(BUILD)/$(1)/route.sum: FORCE
 $(BUILD)/$(1)/eco.sum: FORCE
 	$$(call sum,flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_swap.tcl)
 $(BUILD)/$(1)/handoff.sum: FORCE
-	$$(call sum,scripts/flow_abstract.tcl)
+	$$(call sum,scripts/flow_abstract.tcl scripts/handoff_sdc.tcl flow/$(1)/$(1)_func.sdc flow/$(1)/$(1)_shift.sdc)
 
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
 	$$(call orfs,$(1),clean_synth,$$($(1)_VERILOG))
@@ -192,13 +192,22 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done
 	$$(call report,$(1),6_final)
 	touch $$@
 
-# Hand-off: LEF, Liberty for each corner (one corner a session), netlist, SPEF, SDC and GDS.
+# Hand-off: LEF, Liberty for each mode and corner (one a session), the SDC of each mode with
+# the final layout's reference pins, netlist, SPEF and GDS. The partition's shift models are
+# written first, since the top's shift models read them.
 $(BUILD)/$(1)/handoff.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/handoff.sum
 	mkdir -p $(BUILD)/$(1)/handoff
-	for corner in slow typical fast; do \
-	  IMS_CORNER=$$$$corner IMS_ODB=$(call results,$(1))/6_final.odb IMS_SPEF=$(call results,$(1))/6_final.spef \
-	  IMS_OUT=$(BUILD)/$(1)/handoff $$(call env,$(1)) timeout 30m openroad -exit -no_splash \
-	    -log $(BUILD)/$(1)/handoff_$$$$corner.log scripts/flow_abstract.tcl || exit 1; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    IMS_MODE=$$$$mode IMS_CORNER=$$$$corner IMS_ODB=$(call results,$(1))/6_final.odb \
+	    IMS_SPEF=$(call results,$(1))/6_final.spef IMS_OUT=$(BUILD)/$(1)/handoff $$(call env,$(1)) \
+	    IMS_SDC=$(CURDIR)/flow/$(1)/$(1)_$$$$mode.sdc timeout 30m openroad -exit -no_splash -threads $(NUM_CORES) \
+	      -log $(BUILD)/$(1)/handoff_$$$${mode}_$$$$corner.log scripts/flow_abstract.tcl || exit 1; \
+	  done; \
+	  IMS_MODE=$$$$mode IMS_ODB=$(call results,$(1))/6_final.odb IMS_SPEF=$(call results,$(1))/6_final.spef \
+	  IMS_OUT=$(BUILD)/$(1)/handoff $$(call env,$(1)) IMS_SDC=$(CURDIR)/flow/$(1)/$(1)_$$$$mode.sdc \
+	  timeout 30m openroad -exit -no_splash -threads $(NUM_CORES) -log $(BUILD)/$(1)/handoff_$$$${mode}_sdc.log \
+	    scripts/handoff_sdc.tcl || exit 1; \
 	done
 	cp $(addprefix $(call results,$(1))/6_final,.v .spef .sdc .gds) $(BUILD)/$(1)/handoff/
 	touch $$@
@@ -206,6 +215,17 @@ endef
 
 $(eval $(call level,ims_part))
 $(eval $(call level,ims))
+
+# HAND-OFF
+# Both levels' views and the flow set-up that built them, in one folder.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+
+handoff: ims_part-handoff ims-handoff $(SETUP)/setup.mk
+	scripts/handoff_collect.sh $(BUILD) $(HANDOFF)
+
+# The top's shift models read the partition's.
+$(TOP)/handoff.done: $(PART)/handoff.done
 
 # The top waits for the partition's views, which the partition's hand-off stage makes.
 $(TOP)/synth.sum: $(PART_VIEW_FILES)

@@ -1,5 +1,6 @@
-# Liberty and LEF of a partition, for one corner in this session: from the placement estimate
-# (IMS_TREE set once the clock tree is built), or from IMS_SPEF on a routed layout.
+# Liberty and LEF of a partition, for one mode (IMS_MODE, func unless set) and one corner in
+# this session: from the placement estimate (IMS_TREE set once the clock tree is built), or from
+# IMS_SPEF on a routed layout.
 foreach name {IMS_ODB IMS_SDC IMS_CORNER IMS_OUT LAYER_PARASITICS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flow_abstract: $name is not set"
@@ -7,20 +8,40 @@ foreach name {IMS_ODB IMS_SDC IMS_CORNER IMS_OUT LAYER_PARASITICS_FILE} {
   }
 }
 set corner $::env(IMS_CORNER)
+set mode [expr {[info exists ::env(IMS_MODE)] ? $::env(IMS_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "flow_abstract: unknown mode $mode"
+  exit 1
+}
 file mkdir $::env(IMS_OUT)
 
+# A block view inside this level is read in the same mode, so the shift model of the top
+# takes the shift models of its partitions.
 foreach file $::env([string toupper $corner]_LIB_FILES) {
+  if {$mode eq "shift" && [regexp "^(.*)_${corner}\\.lib\$" $file -> stem]} {
+    set file ${stem}_shift_$corner.lib
+    if {![file exists $file]} {
+      puts "flow_abstract: no shift model $file"
+      exit 1
+    }
+  }
   read_liberty $file
 }
 read_db $::env(IMS_ODB)
 set design [[ord::get_db_block] getName]
 
 # The view leaves out the port driver, which write_timing_model would count into every arc.
+# Only the partition's func SDC asks for IMS_ABSTRACT, so set_driving_cell is also muted
+# while the SDC is read.
 set ::env(IMS_ABSTRACT) 1
 if {[info exists ::env(IMS_SPEF)] || [info exists ::env(IMS_TREE)]} {
   set ::clock_tree_built 1
 }
+rename set_driving_cell ims_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(IMS_SDC)
+rename set_driving_cell {}
+rename ims_set_driving_cell set_driving_cell
 if {[info exists ::env(IMS_SPEF)]} {
   read_spef $::env(IMS_SPEF)
 } else {
@@ -29,8 +50,9 @@ if {[info exists ::env(IMS_SPEF)]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(IMS_OUT)/${design}_$corner.lib
-if {$corner eq "slow"} {
+set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_shift_$corner"}]
+write_timing_model -library_name $model -cell_name $design $::env(IMS_OUT)/$model.lib
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(IMS_OUT)/$design.lef
   # A layer under a signal keep-out is blocked only where the partition's signals may run on
   # it: the rest is left open to the level above, beside the supply pins.
