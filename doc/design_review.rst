@@ -40,7 +40,9 @@ what the check has shown where the fix could not be taken out in a run.
        the merge, as from the sixth entry, ``workload`` still passed with no
        far-line wait and ``ctu_cycles`` of 32,768, because the loop has five
        cycles to spare at 8 lanes. Delayed by six cycles, ``workload`` failed
-       with ``ctu_cycles`` of 33,008.
+       with ``ctu_cycles`` of 33,008. The neighbour-mode wire register added
+       after RTL freeze takes one of them: delayed by four more cycles the
+       run passes, by five it fails with 33,008 (trial t15h).
    * - 2
      - The mode map held the best line-0 mode, which can rank below far-line
        entries. When a partition's two far-line candidates rank first and

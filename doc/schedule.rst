@@ -283,6 +283,8 @@ ranked CU, so it never waits for the mode-map write.
      - 1
    * - best of four
      - 1
+   * - neighbour-mode wire register
+     - 1
    * - MPM derivation
      - 2
    * - dispatch register
@@ -292,7 +294,7 @@ ranked CU, so it never waits for the mode-map write.
    * - issue use
      - 1
    * - wire stages
-     - 5
+     - 4
    * - loop
      - 12
 

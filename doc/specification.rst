@@ -499,3 +499,16 @@ Changes after the freeze:
   pin reset on. With the flag, the top's gate simulation on run r11's netlist
   passes all 22 runs (``signoff run --only gatesim``), and the RTL still
   equals run r10's partition netlist (``signoff run --only equiv,rtl``).
+- The MPM unit registers a CU's left and above modes a second time, without
+  logic, between the neighbour select beside the mode map and the MPM
+  derivation beside the spine, so that the wire between them has a cycle of
+  its own. An MPM list now leaves the MPM unit five cycles after the merged
+  best entry, one cycle later than before, and the MPM loop stays within its
+  12 cycles. Reason: the top of run r14 missed setup by 81.1 ps at the slow
+  corner after global route into the neighbour-mode registers, on paths that
+  carried the CU queue's select logic about 200 um from the west strip to the
+  spine, and their data part alone missed by 1.6 ps. With the stage the
+  workload run gives ``ctu_cycles`` of 32,768 and no far-line wait. Four
+  cycles remain to spare at 8 lanes: the run passes with four more cycles of
+  delay on the best entry and fails with five (``ctu_cycles`` 33,008, trial
+  t15h).

@@ -288,21 +288,28 @@ module ims_mpm
 
   // DERIVATION
   // The neighbour modes are registered before the derivation, so the bypass select is not
-  // in series with its first stage.
+  // in series with its first stage. A second register without logic carries them from the map
+  // and the CU queue in the west strip to the derivation beside the spine, because that wire
+  // did not fit in the cycle of the select (run r14). It takes one of the MPM loop's spare
+  // cycles.
   logic [MODE_W-1:0]   mode_left;
   logic [MODE_W-1:0]   mode_above;
-  logic [2:0]          derive_valid;
+  logic [MODE_W-1:0]   wire_left;         // wire stage to the derivation
+  logic [MODE_W-1:0]   wire_above;
+  logic [3:0]          derive_valid;
   logic [4*MODE_W-1:0] derived;
 
   always_ff @(posedge clk) begin
     mode_left  <= head_left_planar ? MODE_PLANAR : cover_a ? bypass_mode : map_a;
     mode_above <= b_planar ? MODE_PLANAR : cover_b ? bypass_mode : map_b;
+    wire_left  <= mode_left;
+    wire_above <= mode_above;
   end
 
   ims_mpm_derive u_derive (
     .clk        (clk),
-    .mode_left  (mode_left),
-    .mode_above (mode_above),
+    .mode_left  (wire_left),
+    .mode_above (wire_above),
     .mpm        (derived)
   );
 
@@ -311,8 +318,8 @@ module ims_mpm
       derive_valid <= '0;
       mpm_valid    <= 1'b0;
     end else begin
-      derive_valid <= {derive_valid[1:0], mux_now};
-      mpm_valid    <= derive_valid[2];
+      derive_valid <= {derive_valid[2:0], mux_now};
+      mpm_valid    <= derive_valid[3];
     end
     mpm_modes <= derived;
   end
