@@ -44,20 +44,22 @@ $(addprefix check-slvt-,$(LEVELS)): check-slvt-%:
 	  timeout 30m openroad -exit -no_splash scripts/check_slvt.tcl)
 
 # RC
+# The router's database before the ECO, with the global router's guides that it keeps
 $(addprefix check-rc-,$(LEVELS)): check-rc-%:
 	@$(call logged,$(CHECKS)/$*/rc.log, \
-	  IMS_ODB=$($*_RESULTS)/6_final.odb IMS_LEVEL=$* IMS_SIGNOFF=$(SIGNOFF_OUT)/$* IMS_OUT=$(CHECKS)/$* \
+	  IMS_ODB=$($*_RESULTS)/5_route_flow.odb IMS_LEVEL=$* IMS_OUT=$(CHECKS)/$* \
 	  IMS_RCX_RULES=$(RCX_RULES) $(call env,$*) \
 	  timeout 60m openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/check_rc.tcl)
 
 # STAGE MARGINS
-# The stage reports are made afresh in the checks' own folder, with the current report script.
+# The stage reports are made afresh in the checks' own folder, with the current report script
+# and table. Each level is held to its own setup margin, which its settings give.
 $(addprefix check-margin-,$(LEVELS)): check-margin-%:
 	@for stage in 4_cts 5_1_grt; do \
 	  ( $(call logged,$(CHECKS)/$*/$$stage.report.log, \
 	    IMS_ODB=$($*_RESULTS)/$$stage.odb $(call env,$*) \
 	    timeout 30m openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/flow_report.tcl) ) || exit 1; \
 	done
-	@python3 scripts/check_stage_margin.py --level $* --margin $(SETUP_SLACK_MARGIN) \
+	@$(call env,$*) python3 scripts/check_stage_margin.py --level $* \
 	  --report $(SIGNOFF_OUT)/$*/report.json --layout $($*_RESULTS)/6_final.odb \
 	  $(CHECKS)/$*/4_cts.report.log $(CHECKS)/$*/5_1_grt.report.log

@@ -1,8 +1,10 @@
-# A net counts to a layer when at least 80% of its routed length lies on it. Per layer, the wire
-# capacitance of those nets, estimated from global routing with the flow's layer values, must lie
-# within 5% of the extracted one. So must the delay of the worst setup path into each of the 1,000
-# endpoints with the worst estimated slack at the slow corner, taken from its startpoint's pin.
-foreach name {IMS_ODB IMS_LEVEL IMS_SDC IMS_SIGNOFF IMS_OUT IMS_RCX_RULES SLOW_LIB_FILES LAYER_PARASITICS_FILE} {
+# Both figures are taken on the routed database before the ECO, so its swaps never enter them.
+# Per routed layer, the flow's table times the routed length on the layer must lie within 5% of
+# the capacitance that OpenRCX gives the same wire shapes. The delay of each of the 1,000 worst
+# setup paths at the slow corner under the global-route estimate must lie within 5% of its delay
+# under OpenRCX, measured from the startpoint's pin.
+foreach name {IMS_ODB IMS_LEVEL IMS_SDC IMS_OUT IMS_RCX_RULES SLOW_LIB_FILES LAYER_PARASITICS_FILE
+              MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check_rc: $name is not set"
     exit 1
@@ -15,7 +17,6 @@ foreach file [list $::env(IMS_ODB) $::env(IMS_RCX_RULES) $::env(LAYER_PARASITICS
   }
 }
 set label "check_rc $::env(IMS_LEVEL)"
-set share 0.8
 set tolerance 0.05
 set path_count 1000
 file mkdir $::env(IMS_OUT)
@@ -27,55 +28,28 @@ foreach file $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(IMS_ODB)
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set ::clock_tree_built 1
 read_sdc $::env(IMS_SDC)
 set_propagated_clock [all_clocks]
 set scene [sta::cmd_scene]
+source $::env(LAYER_PARASITICS_FILE)
 
-# ROUTED LENGTH BY LAYER
-set layer_of {}
-set lengths_of {}
-set routed 0
-set walker [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-foreach net [get_nets *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net getSigType] in {POWER GROUND} || [$db_net getWire] eq "NULL"} continue
-  incr routed
-  set lengths {}
-  set total 0
-  $walker begin [$db_net getWire]
-  while {[$walker getNextPath $path]} {
-    while {[$walker getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {[$box isVia]} continue
-      set length [expr {max([$box getDX], [$box getDY])}]
-      dict incr lengths [[$shape cget -layer] getName] $length
-      incr total $length
-    }
-  }
-  dict for {layer length} $lengths {
-    if {$total > 0 && $length >= $share * $total} {
-      dict lappend layer_of $layer $net
-      lappend lengths_of $lengths
-    }
-  }
+# ROUTED LAYERS
+set layers {}
+set inside 0
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  if {[$layer getName] eq $::env(MIN_ROUTING_LAYER)} { set inside 1 }
+  if {$inside} { lappend layers [$layer getName] }
+  if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
 }
-if {$routed == 0} {
-  puts "$label: the database has no routed net"
+if {[lindex $layers end] ne $::env(MAX_ROUTING_LAYER)} {
+  puts "$label: no routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) in the technology"
   exit 1
 }
 
 # PROCS
-proc wire_fF {nets} {
-  set sum 0.0
-  foreach net $nets {
-    set sum [expr {$sum + [$net wire_capacitance $::scene max] * 1e15}]
-  }
-  return $sum
-}
-
 # Delay from the startpoint's pin to the endpoint of the worst path into each endpoint, with both
 # pins (objects, which outlive the search). Paths are read out at once, since the next search
 # frees them.
@@ -103,66 +77,104 @@ proc same_path {start endpoint} {
   return [expr {[llength $paths] ? [path_facts [lindex $paths 0]] : ""}]
 }
 
-# FLOW RC
-source $::env(LAYER_PARASITICS_FILE)
+# GLOBAL-ROUTE ESTIMATE
+# The global router's guides are kept in the database. read_guides would drop the estimate back
+# to placement (GRT-0008), so the guides of the database are used.
+set guides 0
+foreach net [$block getNets] {
+  incr guides [llength [$net getGuides]]
+}
+if {$guides == 0} {
+  puts "$label: the database holds no global-route guides"
+  exit 1
+}
 estimate_parasitics -global_routing
-set estimated {}
-dict for {layer nets} $layer_of {
-  dict set estimated $layer [wire_fF $nets]
-}
-
-# The layer values times the routed length, which tells the values from the global routes
-set on_routes {}
-set metres [expr {1e-6 / [$block getDbUnitsPerMicron]}]
-foreach lengths $lengths_of {
-  set farads 0.0
-  dict for {layer length} $lengths {
-    set farads [expr {$farads + [est::layer_capacitance [[ord::get_db_tech] findLayer $layer] $scene] * $length * $metres}]
-  }
-  set main [lindex [lsort -stride 2 -index 1 -integer -decreasing $lengths] 0]
-  set sum [expr {[dict exists $on_routes $main] ? [dict get $on_routes $main] : 0.0}]
-  dict set on_routes $main [expr {$sum + $farads * 1e15}]
-}
+set estimated_wns [worst_slack -max]
 set estimated_delays [path_delays]
 if {[dict size $estimated_delays] == 0} {
   puts "$label: no setup path is timed"
   exit 1
 }
+puts [format "%s: global-route estimate from %d guides, setup WNS %.1f ps" $label $guides $estimated_wns]
 
 # EXTRACTION
-# Sign-off's own SPEF where its last whole run left one for this layout, else OpenRCX here. The
-# latter keeps the database's via resistance, where sign-off sets the kit's.
-set spef $::env(IMS_SIGNOFF)/parasitics/SS.spef
-if {[file exists $spef] && [file mtime $spef] >= [file mtime $::env(IMS_ODB)]} {
-  puts "$label: extraction of sign-off, $spef"
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(IMS_RCX_RULES)
-  set spef $::env(IMS_OUT)/rcx_$::env(IMS_LEVEL).spef
-  write_spef $spef
-  puts "$label: extraction by OpenRCX with [file tail $::env(IMS_RCX_RULES)], $spef (sign-off left none for this layout)"
+# Segments are not merged, so that every segment of OpenRCX maps to one wire shape and its layer.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(IMS_RCX_RULES) -max_res 0
+
+# CAPACITANCE BY LAYER
+# A segment's capacitance holds its ground and coupling parts, as the SPEF gives them to timing.
+set extracted {}
+set length {}
+set nets {}
+set lost 0
+set routed 0
+set units [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} continue
+  incr routed
+  set seen {}
+  foreach segment [$net getRSegs] {
+    set id [$segment getShapeId]
+    set capacitance [$segment getCapacitance 0 1.0]
+    if {$id <= 0} {
+      set lost [expr {$lost + $capacitance}]
+      continue
+    }
+    set shape [$wire getShape $id]
+    if {[$shape isVia]} {
+      set lost [expr {$lost + $capacitance}]
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    dict set extracted $layer [expr {([dict exists $extracted $layer] ? [dict get $extracted $layer] : 0.0) + $capacitance}]
+    dict set length $layer [expr {([dict exists $length $layer] ? [dict get $length $layer] : 0.0) +
+                                   max([$shape getDX], [$shape getDY]) / double($units)}]
+    dict set seen $layer 1
+  }
+  foreach layer [dict keys $seen] {
+    dict incr nets $layer
+  }
 }
-sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+if {$routed == 0} {
+  puts "$label: the database has no routed net"
+  exit 1
+}
+set spef $::env(IMS_OUT)/rcx_$::env(IMS_LEVEL).spef
+write_spef $spef
 read_spef $spef
-sta::set_path_divider /
 lassign [parasitic_gaps] unannotated partial
+set extracted_wns [worst_slack -max]
 set extracted_delays [path_delays $estimated_delays]
+puts [format "%s: OpenRCX with %s, %d routed nets, setup WNS %.1f ps, %.1f fF on vias or unmapped segments, %s" \
+  $label [file tail $::env(IMS_RCX_RULES)] $routed $extracted_wns $lost $spef]
 
 # LAYERS
 set misses {}
 if {$unannotated + $partial > 0} {
   lappend misses "$unannotated drivers of loaded nets have no extracted parasitics, $partial have them for only some loads"
 }
-puts [format "%s: %d routed nets, %d of them with %.0f%% of their length on one layer" $label $routed \
-  [tcl::mathop::+ 0 {*}[lmap {layer nets} $layer_of { llength $nets }]] [expr {100 * $share}]]
-foreach layer [lsort -dictionary [dict keys $layer_of]] {
-  set nets [dict get $layer_of $layer]
-  set flow [dict get $estimated $layer]
-  set extracted [wire_fF $nets]
-  set difference [expr {$extracted > 0 ? ($flow - $extracted) / $extracted : 1.0}]
-  puts [format "%s: %-3s %6d nets, flow %10.1f fF, extracted %10.1f fF, %+6.1f%% (layer values on the routed wire %+6.1f%%)" \
-    $label $layer [llength $nets] $flow $extracted [expr {100 * $difference}] \
-    [expr {$extracted > 0 ? 100 * ([dict get $on_routes $layer] - $extracted) / $extracted : 100.0}]]
+if {$lost > 0.001 * [tcl::mathop::+ 0.0 {*}[dict values $extracted]]} {
+  lappend misses [format "%.1f fF of the extraction maps to no wire shape" $lost]
+}
+foreach layer [dict keys $extracted] {
+  if {$layer ni $layers} {
+    lappend misses "$layer carries routed wire but is not a routing layer of the level"
+  }
+}
+foreach layer $layers {
+  if {![dict exists $nets $layer] || [dict get $length $layer] <= 0} {
+    puts "$label: $layer no routed wire"
+    lappend misses "$layer has no routed wire to compare"
+    continue
+  }
+  set table [expr {1e15 * 1e-6 * [est::layer_capacitance [$tech findLayer $layer] $scene]}]
+  set flow [expr {$table * [dict get $length $layer]}]
+  set rcx [dict get $extracted $layer]
+  set difference [expr {($flow - $rcx) / $rcx}]
+  puts [format "%s: %-3s %6d nets %10.1f um, table %.4f fF/um, flow %9.1f fF, extracted %9.1f fF (%.4f fF/um), %+6.1f%%" \
+    $label $layer [dict get $nets $layer] [dict get $length $layer] $table $flow $rcx \
+    [expr {$rcx / [dict get $length $layer]}] [expr {100 * $difference}]]
   if {abs($difference) > $tolerance} {
     lappend misses [format "%s wire capacitance differs by %+.1f%%" $layer [expr {100 * $difference}]]
   }
@@ -177,20 +189,20 @@ set missing 0
 set rows {}
 dict for {endpoint flow} $estimated_delays {
   lassign $flow flow_delay start end
-  set extracted [expr {[dict exists $extracted_delays $endpoint] ? [dict get $extracted_delays $endpoint] : ""}]
-  set worst_start [expr {$extracted eq "" ? "none" : [get_full_name [lindex $extracted 1]]}]
+  set rcx [expr {[dict exists $extracted_delays $endpoint] ? [dict get $extracted_delays $endpoint] : ""}]
+  set worst_start [expr {$rcx eq "" ? "none" : [get_full_name [lindex $rcx 1]]}]
   if {$worst_start ne [get_full_name $start]} {
     incr moved
-    set extracted [same_path $start $end]
+    set rcx [same_path $start $end]
   }
-  if {$extracted eq ""} {
+  if {$rcx eq ""} {
     incr missing
     continue
   }
-  set extracted_delay [lindex $extracted 0]
-  set difference [expr {$extracted_delay > 0 ? ($flow_delay - $extracted_delay) / $extracted_delay : 1.0}]
+  set rcx_delay [lindex $rcx 0]
+  set difference [expr {$rcx_delay > 0 ? ($flow_delay - $rcx_delay) / $rcx_delay : 1.0}]
   if {abs($difference) > $tolerance} { incr over }
-  lappend rows [list [expr {abs($difference)}] $difference $flow_delay $extracted_delay $endpoint [get_full_name $start] $worst_start]
+  lappend rows [list [expr {abs($difference)}] $difference $flow_delay $rcx_delay $endpoint [get_full_name $start] $worst_start]
 }
 set table $::env(IMS_OUT)/rc_paths_$::env(IMS_LEVEL).txt
 set file [open $table w]
@@ -200,11 +212,14 @@ foreach row $rows {
   puts $file [format "%+.1f %.1f %.1f %s %s %s" [expr {100 * [lindex $row 1]}] {*}[lrange $row 2 end]]
 }
 close $file
+set differences [lsort -real [lmap row $rows { lindex $row 1 }]]
+set median [expr {[llength $differences] ? [lindex $differences [expr {[llength $differences] / 2}]] : 0.0}]
 set worst 0.0
 set worst_endpoint none
 if {[llength $rows]} { lassign [lindex $rows 0] - worst - - worst_endpoint }
-puts [format "%s: %d worst setup paths, %d beyond %.0f%%, largest difference %+.1f%% at %s, %d whose worst path starts elsewhere under extraction, table in %s" \
-  $label [dict size $estimated_delays] $over [expr {100 * $tolerance}] [expr {100 * $worst}] $worst_endpoint $moved $table]
+puts [format "%s: %d worst setup paths, %d beyond %.0f%%, median %+.1f%%, largest %+.1f%% at %s, %d whose worst path starts elsewhere under extraction, table in %s" \
+  $label [dict size $estimated_delays] $over [expr {100 * $tolerance}] [expr {100 * $median}] [expr {100 * $worst}] \
+  $worst_endpoint $moved $table]
 if {$missing > 0} { lappend misses "$missing paths are not timed under extraction" }
 if {$over > 0} { lappend misses "$over path delays differ by more than [expr {round(100 * $tolerance)}]%" }
 

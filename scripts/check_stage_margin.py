@@ -7,7 +7,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True)
-parser.add_argument("--margin", type=float, required=True, help="the flow's setup slack margin in ps")
+parser.add_argument("--margin", type=float, help="the level's setup slack margin in ps, else SETUP_SLACK_MARGIN of the environment")
 parser.add_argument("--report", required=True, help="report.json of the level's whole sign-off run")
 parser.add_argument("--layout", required=True, help="the final database that sign-off read")
 parser.add_argument("--window", type=float, default=50.0, help="ps that a stage may read below sign-off")
@@ -21,6 +21,13 @@ def stop(message):
     print(f"{label}: fail")
     sys.exit(1)
 
+
+# MARGIN
+if args.margin is None:
+    try:
+        args.margin = float(os.environ["SETUP_SLACK_MARGIN"])
+    except (KeyError, ValueError):
+        stop("no --margin and no numeric SETUP_SLACK_MARGIN in the environment")
 
 # SIGN-OFF
 # The stage reports time the func mode at the slow corner, so sign-off's figure for that pair is the one compared.

@@ -1,0 +1,417 @@
+Flow set-up
+===========
+
+Both levels of ``ims`` (the four ``ims_part`` partitions and the top) are
+built with OpenROAD-flow-scripts on the ASAP7 kit that it installs. The
+cell lists, layer limits, RC table and stage margins that the flow reads are
+not kept in the repository. ``make setup`` runs ``flow/setup/generate.py``,
+which derives them from the installed kit and writes them into
+``build/setup``: ``setup.mk`` for both levels, ``ims_part.mk`` and
+``ims.mk`` for each level, ``cells.tcl`` and ``rc.tcl``. Each generated
+file names its generator and its sources. A kit file that is missing, or a
+rule that no longer matches the kit, stops the generator.
+
+The same rules should serve the next blocks on this kit. Only the layer
+limits, the dense shares of the RC table and the stage margins belong to a
+level, and the last two must be measured again on a routed database of
+that level.
+
+Cells
+-----
+
+We read the slow-corner Liberty of the LVT, RVT and SLVT libraries, five
+files a Vt. The first Vt (LVT) gives the flip-flops and the clock buffers.
+
+- **Dont-use list:** the platform's own ``DONT_USE_CELLS`` (``*x1p*``,
+  ``*xp*``, ``SDF*``, ``ICG*``) and the flip-flops that have no scan twin
+  (``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1``). Each pattern must match at
+  least one cell of the kit, and 252 cells of the three libraries match.
+  Synthesis bars the scan flops as well. The later stages may size them,
+  because the flow swaps them in itself.
+- **Clock buffers:** ``BUFx4``, ``BUFx8`` and ``BUFx12`` of the first Vt.
+  The generator stops when one of them is missing.
+- **Hold cells:** the delay cells ``HB1xp67`` to ``HB4xp67`` of every Vt
+  (four a Vt), freed for hold repair only.
+- **Scan twins:** every plain ``DFFHQNx*`` and ``DFFLQNx*`` flip-flop is
+  paired with the ``SDFHx*`` or ``SDFLx*`` of the same size and Vt. The
+  twin's pins must be the plain flop's pins with ``SE`` and ``SI`` added.
+  The kit gives 18 pairs.
+
+Layer limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - clock routing
+     - pins (horizontal, vertical)
+     - supply pins
+   * - ``ims_part``
+     - M2 to M6
+     - M4 to M6
+     - M4, M5
+     - M6
+   * - ``ims``
+     - M2 to M7
+     - M4 to M7
+     - M4, M5
+     - M9
+
+The partition stops at M6, so that the top can route over it on M6 outside
+the SRAM region and on M7.
+
+RC table
+--------
+
+``rc.tcl`` holds one table for each level and picks it by the name of the
+block that the session has loaded. A session with any other block stops.
+Every value comes from the kit's OpenRCX rules (``rcx_patterns.rules``) and
+the tech LEF, apart from the via resistances, which neither file gives and
+which are kept from the platform's ``setRC.tcl``.
+
+We take a routed signal wire on layer M\ *n* to be a wire of the LEF's
+minimum width between routed layers below and above it, that is the rules'
+pattern ``OVER n-1 UNDER n+1``. Its capacitance per um is twice the
+coupling and fringe of one side, read from that pattern at two neighbour
+distances on its own layer:
+
+- dense: neighbours at minimum spacing on both sides,
+- sparse: neighbours one free track away on both sides (spacing plus one
+  pitch).
+
+The table's capacitance is the dense value times the level's dense share
+plus the sparse value times the rest. Resistance per um is the rules' own
+wire value (``RESOVER``) plus a via allowance. The wire estimates before
+routing take the mean of M2 to M5 for signals and M5 for clocks.
+
+.. list-table:: Values of the rules (fF/um, kohm/um)
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - dense
+     - sparse
+     - rules' resistance
+     - via allowance
+   * - M2
+     - 0.018
+     - 0.2289
+     - 0.1482
+     - 0.0297
+     - 0.0160
+   * - M3
+     - 0.018
+     - 0.2410
+     - 0.1605
+     - 0.0313
+     - 0.0125
+   * - M4
+     - 0.024
+     - 0.2627
+     - 0.1699
+     - 0.0180
+     - 0.0040
+   * - M5
+     - 0.024
+     - 0.2627
+     - 0.1658
+     - 0.0190
+     - 0.0015
+   * - M6
+     - 0.032
+     - 0.2520
+     - 0.1525
+     - 0.0119
+     - 0.0005
+   * - M7
+     - 0.032
+     - 0.2664
+     - 0.1639
+     - 0.0125
+     - 0.0005
+
+No single pattern fits both levels. On the same layer the top reads up to
+55% more capacitance per um than the partition (M6: 0.2345 against 0.1509
+fF/um), although its routing is far sparser. The top's wires pass over and
+beside the partitions' abstracts, which are obstructed on M1 to M6, and we
+take that to be the cause; it has not been shown in isolation. So the
+dense share is set for each layer and level, to the nearest 0.05, at which
+the blend meets OpenRCX's capacitance per um on the routed wires of run r14
+(partition) and run r12 (top):
+
+.. list-table:: Dense shares
+   :header-rows: 1
+
+   * - level
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - ``ims_part``
+     - 0.40
+     - 0
+     - 0.30
+     - 0
+     - 0
+     -
+   * - ``ims``
+     - 0.40
+     - 0.10
+     - 0.60
+     - 0.25
+     - 0.80
+     - 0.25
+
+The via allowance covers the vias with which detailed routes reach pins and
+jog, which global routes lack. OpenRCX merges their resistance into the wire
+segments, so on the same routed databases the segments of M2 to M7 read
+31.5, 25.0, 8.0, 3.0, 0.9 and 0.7 ohm/um over the rules' wire value, alike
+at both levels, while the median segment longer than 2 um reads 5 to 20%
+over the rules' value (r14 partition) and the best of them exactly that
+value. Half of that is
+allowed, because the global-route estimate counts the vias of its own layer
+changes. With the rules' resistance alone, run r14's partition read setup
++6.3 ps at global route against -48.4 ps extracted, and 177 of its 1,000
+worst paths lay beyond 5%.
+
+Correlation figures
+-------------------
+
+``make check-rc-ims_part`` and ``make check-rc-ims`` run
+``scripts/check_rc.tcl`` on the router's database before the ECO
+(``5_route_flow.odb``), so the ECO's swaps never enter the figures. Both
+figures must hold on every layer and path, and a check that cannot run
+(no database, no guides, no routed wire on a routing layer, extraction that
+maps to no wire shape, unannotated drivers) fails.
+
+- **Per-layer capacitance:** OpenRCX extracts the database with the kit's
+  rules and unmerged segments (``-max_res 0``), so that each segment maps to
+  one wire shape and its layer. A segment counts with its ground and coupling
+  capacitance, as timing sees it. For every routing layer of the level the
+  table's value times the routed length on the layer, summed over the nets,
+  must lie within 5% of OpenRCX's capacitance of the same shapes.
+- **Path delay:** the 1,000 worst setup paths in the func mode at the slow
+  corner are timed once with the global-route estimate and once with the
+  OpenRCX extraction, on the same netlist. A path's delay runs from its
+  startpoint's pin to its endpoint, and it must lie within 5%. The global
+  router keeps its guides in the database, and the estimate is made from
+  them: ``read_guides`` would drop the estimate back to placement
+  (GRT-0008). Run r14's stage reports read the same setup WNS (-7.1 ps,
+  with that run's table) from the routed database's guides as from the
+  global-route database.
+
+.. list-table:: Per-layer capacitance, runs r14 (partition) and r12 (top) re-read with the generated table (fF/um, table against OpenRCX)
+   :header-rows: 1
+
+   * - layer
+     - ``ims_part`` table
+     - ``ims_part`` OpenRCX
+     - difference
+     - ``ims`` table
+     - ``ims`` OpenRCX
+     - difference
+   * - M2
+     - 0.1805
+     - 0.1789
+     - +0.9%
+     - 0.1805
+     - 0.1819
+     - -0.8%
+   * - M3
+     - 0.1605
+     - 0.1597
+     - +0.5%
+     - 0.1685
+     - 0.1701
+     - -1.0%
+   * - M4
+     - 0.1977
+     - 0.1967
+     - +0.5%
+     - 0.2256
+     - 0.2242
+     - +0.6%
+   * - M5
+     - 0.1658
+     - 0.1667
+     - -0.6%
+     - 0.1900
+     - 0.1878
+     - +1.1%
+   * - M6
+     - 0.1525
+     - 0.1509
+     - +1.0%
+     - 0.2321
+     - 0.2345
+     - -1.0%
+   * - M7
+     -
+     -
+     -
+     - 0.1895
+     - 0.1872
+     - +1.2%
+
+The dense shares were set on these same databases, so the per-layer figure
+passes here by construction. It will mean more on the next routed layout of
+each level.
+
+.. list-table:: Path delay, the same runs (global-route estimate against OpenRCX)
+   :header-rows: 1
+
+   * - level
+     - setup WNS, estimate
+     - setup WNS, OpenRCX
+     - paths beyond 5%
+     - median
+     - largest
+   * - ``ims_part`` (r14)
+     - -16.8 ps
+     - -48.4 ps
+     - 19 of 1,000 (15 of them into ``u_refstore``)
+     - -0.8%
+     - +9.3%
+   * - ``ims`` (r12)
+     - -142.0 ps
+     - -182.2 ps
+     - 435 of 1,000
+     - -4.2%
+     - +52.1%
+
+Both levels fail the path figure. In the top, 240 of the 367 paths that
+the estimate reads more than 5% fast end in ``u_refdist`` and start at
+``u_refdist.rsp_half``. Of the 53 that it reads more than 5% slow, most
+start at ports and at the list FIFO (``u_list_fifo.list_data``,
+``luma_tdata``, ``recon_data``), and the largest run from ``fill_data_s``
+into the partitions. Run r12's top
+was routed to 1,862 violations only, so its routes are not yet final. The
+top's figures use the current func-mode constraints, in which the scan
+ports are not timed for setup, so its WNS differs from run r12's own
+reports.
+
+A table with every capacitance scaled by 0.8 fails the check on run r12's
+top: every layer reads -19.0% to -20.8% and 771 paths lie beyond 5%. A
+database without guides (run r14's ``4_cts.odb``) fails as well.
+
+Stage margins
+-------------
+
+The specification holds each reading before routing, after the tree and
+after global route, at or below the signed-off extracted setup WNS and at
+most 50 ps below it. A reading is the stage's setup WNS, as the flow's
+table reads it, less the setup margin to which the flow repairs.
+
+We re-read the databases of one run of each level with the generated table
+(``scripts/rc_stage_reading.tcl``): after the tree (``4_cts.odb``,
+placement estimate), after global route (``5_1_grt.odb``, the global
+router's guides) and the routed database before the ECO, extracted by
+OpenRCX. ``scripts/rc_stage_margins.py`` compares them. The shift of a stage
+is its reading less the extracted one. Slews and capacitances are compared
+on the pins and nets whose extracted value is over half the level's worst,
+as extracted over stage ratios.
+
+.. list-table:: Shifts against the extracted routed database before the ECO
+   :header-rows: 1
+
+   * - run, stage
+     - setup WNS (shift)
+     - hold WNS (shift)
+     - slew ratio, 95th and 99th percentile
+     - capacitance ratio, 95th and 99th percentile
+   * - r14 partition, tree
+     - +14.3 ps (+62.7)
+     - +0.5 ps (-1.7)
+     - 1.778, 2.132
+     - 1.125, 1.220
+   * - r14 partition, global route
+     - -16.8 ps (+31.6)
+     - -2.4 ps (-4.6)
+     - 1.221, 1.338
+     - 1.052, 1.080
+   * - r14 partition, extracted
+     - -48.4 ps
+     - +2.2 ps
+     -
+     -
+   * - r12 top, tree
+     - -78.1 ps (+104.1)
+     - -19.4 ps (+15.5)
+     - 1.505, 1.633
+     - 1.391, 1.429
+   * - r12 top, global route
+     - -142.0 ps (+40.2)
+     - -35.0 ps (-0.1)
+     - 1.470, 1.561
+     - 1.168, 1.195
+   * - r12 top, extracted
+     - -182.2 ps
+     - -34.9 ps
+     -
+     -
+
+The margins follow from these shifts:
+
+- **Setup:** a margin below the larger shift leaves a reading above
+  extraction, and one over the smaller shift plus 50 ps leaves a reading
+  more than 50 ps below it. The partition allows 62.7 to 81.6 ps, and we
+  take 65 ps. The top allows nothing: its tree reads 63.9 ps kinder than its
+  global route. We take 105 ps, so that neither reading lies above
+  extraction, and its global-route reading then lies 64.8 ps below. The
+  top's placement estimate, which does not see the partitions that its
+  wires must pass, has to improve before its margin can meet the rule.
+- **Hold:** the partition's stages read hold 1.7 and 4.6 ps below
+  extraction, and flat hold inside a block reads 4 to 6 ps worse than
+  alone, so 10 ps. The top's tree reads 15.5 ps above extraction, so 25 ps.
+  The top's hold WNS is set by the late clock of ``u_recon`` at every stage.
+- **Slew and capacitance:** ``repair_design`` runs again after global
+  route with the routes, so the global-route ratios govern. A stage that
+  reads a value low by a ratio *r* must hold it at 1 - 1/*r* of its limit.
+  From the 95th percentile the partition takes 20% slew and 5%
+  capacitance, the top 35% and 15%. The tree's ratios (up to 1.778) would
+  hold slews at about half the limit, which the tree's repair cannot reach
+  before the global-route stage repairs again. The partition's own
+  settings set its slew margin to 30%, which is kept.
+
+.. list-table:: Stage margins, written into each level's settings
+   :header-rows: 1
+
+   * - margin
+     - ``ims_part``
+     - ``ims``
+   * - setup (ps)
+     - 65
+     - 105
+   * - hold (ps)
+     - 10
+     - 25
+   * - slew (%)
+     - 20 (30 in its own settings)
+     - 35
+   * - capacitance (%)
+     - 5
+     - 15
+
+``make check-margin-LEVEL`` reads the stage reports of
+``scripts/flow_report.tcl`` made with the current table and holds them to
+the level's own setup margin and sign-off's WNS. We ran
+``scripts/check_stage_margin.py`` on run r14's partition, with stage reports
+made with the generated table, a margin of 65 ps and that run's signed-off
++30.0 ps. The tree reads -50.7 ps and global route -81.8 ps, 80.7 and 111.8
+ps below sign-off, so the check fails there: that run was built with a
+30 ps margin and its Vt ECO gained 78.8 ps. Given the extracted WNS before
+the ECO (-48.4 ps) in place of sign-off's, both readings lie within the
+50 ps and the check passes. The top's margin check was not run.
+
+Not yet run
+-----------
+
+- No layout has been built with the generated table and margins. The
+  margins and dense shares come from runs r14 and r12 alone.
+- The path figure was not run on a top that routes clean.
+- The wire estimate before routing (mean of M2 to M5) was not weighed by
+  the routed layer shares, which may close part of the tree's shift.
