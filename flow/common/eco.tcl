@@ -99,8 +99,10 @@ proc ims_stronger {master} {
 # BEFORE
 read_spef $::env(IMS_ECO_SPEF)
 lassign [ims_slacks before] setup hold slew cap
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+# The ECO repairs on the extraction, so it takes margins of its own rather than the stage
+# margins, which cover the estimates before routing.
+set setup_margin [expr {[info exists ::env(IMS_ECO_SETUP_MARGIN)] ? $::env(IMS_ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(IMS_ECO_HOLD_MARGIN)] ? $::env(IMS_ECO_HOLD_MARGIN) : 0}]
 
 # Each instance's master and place, and each net's pins, so that the nets that the repair
 # touched lose their wires and are routed again.

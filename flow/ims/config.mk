@@ -130,5 +130,10 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # congested spine without an end, so the top is repaired after its tree and in the ECO only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# ECO
+# The repair after routing reads the extraction, so 5 ps covers the incremental route alone.
+export IMS_ECO_SETUP_MARGIN = 5
+export IMS_ECO_HOLD_MARGIN = 5
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -86,6 +86,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/common/pre_global_route.tcl
 # 0.3287 ns against 0.32 once extracted (run r10), and the Vt ECO repairs no slew.
 export SLEW_MARGIN = 30
 
+# ECO
+# The repair after routing reads the extraction, so 5 ps covers the incremental route alone.
+export IMS_ECO_SETUP_MARGIN = 5
+export IMS_ECO_HOLD_MARGIN = 5
+
 # REPORTS
 # Our own timing report follows each stage, so the stock metrics are skipped.
 export SKIP_REPORT_METRICS = 1
