@@ -204,9 +204,10 @@ Layers
      - M4 west, M5 south
      - M1 to M7 as below, M8 and M9 straps, pins on M9
 
-Before routing, wires are estimated with the mean of the platform's own
-per-layer RC on M2 to M5 for signals and with M5 for clocks; the platform's
-single clock estimate is 2.7 times M5's resistance.
+Before routing, wires are estimated from the per-layer RC table that the
+flow set-up derives from the kit's extraction rules for each level, with the
+mean of M2 to M5 for signals and M5 for clocks. The flow set-up note gives
+the table's rule and its correlation with the extraction.
 
 Power
 -----
@@ -315,9 +316,10 @@ platform and writes into ``build/setup``:
 * the delay cells ``HB1xp67`` to ``HB4xp67``, freed for hold repair only,
 * each plain flop's scan twin, with the pins checked in the Liberty files,
 * the layer limits of each level,
-* per-layer RC from the platform's ``setRC.tcl``, with M8 and M9 from
-  ``rcx_patterns.rules``, and the wire estimates,
-* the stage margins: 10 ps setup, 15 ps hold, 20% slew and capacitance.
+* the per-layer RC table of each level from ``rcx_patterns.rules``, and the
+  wire estimates,
+* the stage margins of each level (setup 65 ps in the partition and 105 ps
+  in the top), derived in the flow set-up note.
 
 The Makefile wraps ORFS per level and stage (``ims_part-synth``,
 ``-floorplan``, ``-place``, ``-cts``, ``-route``, ``-eco``, ``-final``,

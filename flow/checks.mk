@@ -1,6 +1,6 @@
 # OWN CHECKS ON THE FINAL LAYOUTS
 # Each check exits non-zero on a miss and when it can't run. Its whole log goes to build/checks,
-# and only its own lines are printed. Flat timing, RC and stage margins read what the last whole
+# and only its own lines are printed. Flat timing and stage margins read what the last whole
 # signoff run of each level left under build/signoff, so that run goes first.
 CHECKS ?= $(BUILD)/checks
 SIGNOFF_OUT ?= $(BUILD)/signoff
