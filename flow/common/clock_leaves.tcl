@@ -59,7 +59,10 @@ proc ims_leaf_groups {sinks} {
     [ims_leaf_groups [lrange $sorted $half end]]]
 }
 
-# The leaf nets: clock nets whose every load is a register's clock pin
+# The leaf nets: clock nets whose loads are registers' clock pins, and the tree's branch nets,
+# whose registers are judged like a leaf's while their clock buffers stay. A register hung on a
+# branch beside the leaf buffers read 79 ps at TT from the global routes (run r14). Nets with a
+# macro's or a gate's clock pin are left as they are.
 set ims_leaves {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
@@ -75,8 +78,12 @@ foreach net [[ord::get_db_block] getNets] {
     # The tree builder's dummy loads, which balance a leaf, stay where they are.
     if {[string match clkload* [[$iterm getInst] getName]]} continue
     set sink [ims_leaf_sink $iterm]
-    if {$sink eq ""} { set leaf 0; break }
-    lappend sinks $sink
+    if {$sink ne ""} {
+      lappend sinks $sink
+    } elseif {[lsearch -exact $::env(CTS_BUF_LIST) [[[$iterm getInst] getMaster] getName]] < 0} {
+      set leaf 0
+      break
+    }
   }
   if {!$leaf || [llength $sinks] == 0} continue
   if {([llength $sinks] >= 2 && [ims_leaf_span $sinks] > $::ims_leaf_span)

@@ -22,6 +22,20 @@ unset_dont_use $::ims_hold_cells
 repair_timing_helper -hold
 set_dont_use $::ims_hold_cells
 
+# SLEW ON A TRIAL GLOBAL ROUTE
+# IMS_CTS_SLEW_MARGIN, where set: slew is repaired with this margin on the wires of a global
+# route, which is then dropped. The routing stage's own repair keeps SLEW_MARGIN, and the
+# extraction read long nets up to 1.4 times slower than its global route (run r14). The tree's
+# non-default rule is taken off first, as flow/common/pre_global_route.tcl does.
+if {[info exists ::env(IMS_CTS_SLEW_MARGIN)] && $::env(IMS_CTS_SLEW_MARGIN) ne ""} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+  }
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(IMS_CTS_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -75,9 +75,15 @@ export IMS_MACRO_CLOCK_PINS = clk
 export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
 # Leaf clock nets whose register clock pins span more than 25 um are split after the tree
 # (flow/common/clock_leaves.tcl): on run r13's tree, 406 nets behind 1,651 BUFx4, and the clock
-# pins over 60 ps at TT read from the global routes fell from 292 to 30.
+# pins over 60 ps at TT read from the global routes fell from 292 to 30. Registers on a branch
+# net of the tree are split off alike: the last such pin, 79.1 ps in run r14, reads 27.3 ps at
+# worst in trial t16a.
 export IMS_CLOCK_LEAF_SPAN = 25
 export SKIP_CTS_REPAIR_TIMING = 1
+# Slew is repaired after the tree on a trial global route, 35% from the limit. The extraction read
+# nets over 80 um up to 1.4 times slower than the global route, and a net that the routing
+# stage's repair left at 221 ps ended at 0.3256 ns (run r14).
+export IMS_CTS_SLEW_MARGIN = 35
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
 
 # ROUTING
@@ -85,6 +91,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/common/pre_global_route.tcl
 # The repair after global routing keeps 30% from the slew limit: at 20%, 22 pins ended up to
 # 0.3287 ns against 0.32 once extracted (run r10), and the Vt ECO repairs no slew.
 export SLEW_MARGIN = 30
+# Timing repair clones no gates. After the routing stage's slew repair, cloning hung 26 sinks on
+# one BUFx12f (net9388, run r14: 254 ps at global route, 0.3296 ns extracted, already in the
+# fastest Vt); without it the net keeps 22 sinks at 238 ps and no pin is over the limit at
+# global route (trial t16b, against 2 in trial t16a).
+export SKIP_GATE_CLONING = 1
 
 # ECO
 # The repair after routing reads the extraction, so 5 ps covers the incremental route alone.
