@@ -378,12 +378,18 @@ registers lie nearest its clock pin, so the SRAM is clocked with the
 registers around it. At the top the partitions stay on the tree, which
 balances their clock pins against the registers with the insertion delay of
 their views. Clock wires are estimated with M5's RC and routed from M4 up.
-After the tree, ``flow/common/clock_leaves.tcl`` splits each leaf net whose
-register clock pins span more than ``IMS_CLOCK_LEAF_SPAN`` um behind buffers of
-its own, and, where ``IMS_CLOCK_LEAF_REACH`` is set (the top), gives the
-registers of a leaf whose driver lies farther than that from them a buffer
-beside them. Then ``flow/common/post_cts.tcl`` reads the SDC again, so that the port budgets
-count from the tree's mean arrival, and repairs setup and then hold. Before
+After the tree, ``flow/common/clock_leaves.tcl`` splits the registers of each
+tree net (a leaf, or a branch that also drives the tree's buffers) whose clock
+pins span more than ``IMS_CLOCK_LEAF_SPAN`` um behind buffers of their own,
+and, where ``IMS_CLOCK_LEAF_REACH`` is set (the top), gives registers whose
+driver lies farther than that from them a buffer beside them. Then
+``flow/common/post_cts.tcl`` reads the SDC again, so that the port budgets
+count from the tree's mean arrival, and repairs setup and then hold. Where
+``IMS_CTS_SLEW_MARGIN`` is set (the partition), it then repairs slew with that
+margin on the wires of a trial global route, which is dropped again, because
+the extraction reads long nets up to 1.4 times slower than the global route
+(run r14). The partition's timing repair clones no gates, since cloning hung
+more sinks on a driver already at its slew limit. Before
 global routing ``flow/common/pre_global_route.tcl`` takes the tree's
 non-default rule off the clock nets, since the global router stops with it
 (GRT-0228) on the partition.
@@ -413,7 +419,9 @@ Hand-off
 ``make LEVEL-handoff`` writes into ``build/LEVEL/handoff`` the LEF, Liberty at
 the slow, typical and fast corners (each in a session of its own, from the
 final SPEF and without the port driver, which ``write_timing_model`` would
-count into every arc), and the final netlist, SPEF, SDC and GDS.
+count into every arc), for the func and the shift mode, each mode's SDC, and
+the final netlist, SPEF and GDS. ``make handoff`` builds both levels and
+collects their views and the flow set-up in ``build/handoff``.
 
 ``make ci-flow`` runs the partition through global placement and then
 ``scripts/flow_check.tcl``, which fails on an unconstrained endpoint, a
