@@ -71,6 +71,13 @@ reason = "held words, captured only under the synchronized request and stable un
 [power]
 mode = "func"
 
+# Reset runs beyond the design's bench: a transfer in the first cycle after each reset, and each reset swept across the ring's settings transfer
+[[extra_bench]]
+top = "ims_tb"
+files = ["tb/ims_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reset_first", "+test=reset_cross"]
+
 [[coverage.exclude]]
 module = "ims"
 text = ["(|far_wait_s) && (far_waits != 12'hfff)"]

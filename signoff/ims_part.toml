@@ -54,11 +54,11 @@ reason = "plain flops are swapped for scan flops at the floorplan, and the chain
 [power]
 mode = "func"
 
-# Port bench of the partition, with late MPM lists, fill gaps and held descriptors
+# Port bench of the partition, with late MPM lists, fill gaps, held descriptors and resets in mid-stream
 [[extra_bench]]
 top = "ims_part_port_tb"
 files = ["tb/unit/ims_part_tb_pkg.sv", "tb/ims_part_port_tb.sv"]
-plusargs = ["+test=late +seed=11", "+test=late +part=3 +seed=2"]
+plusargs = ["+test=late +seed=11", "+test=late +part=3 +seed=2", "+test=reset +seed=5"]
 
 [[coverage.exclude]]
 module = "ims_lane_window"

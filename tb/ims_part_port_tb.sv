@@ -1,4 +1,4 @@
-// Port testbench of the partition, which must rank one CU stream alike with its inputs on time and late.
+// Port testbench of the partition, which must rank one CU stream alike with its inputs on time, late and after resets in mid-stream.
 `timescale 1ns/1ps
 
 module ims_part_port_tb;
@@ -300,6 +300,9 @@ module ims_part_port_tb;
   endfunction
 
   // DRIVER
+  bit reset_sampled = 1'b0;                  // the last edge sampled rst_n low
+  int reset_cycles_checked = 0;
+
   always @(posedge clk) begin : driver
     bit bus_busy;
     int sent_before;
@@ -307,6 +310,15 @@ module ims_part_port_tb;
     fill_valid <= 1'b0;
     cu_valid <= 1'b0;
     mpm_valid <= 1'b0;
+
+    // Outputs are in their reset state from the first edge that samples rst_n low.
+    if (reset_sampled) begin
+      if (rank_valid || rank_first || stat_far_wait)
+        bench_fail($sformatf("partition in reset: rank_valid %b rank_first %b stat_far_wait %b",
+                             rank_valid, rank_first, stat_far_wait));
+      reset_cycles_checked++;
+    end
+    reset_sampled = !rst_n;
 
     if (rst_n) begin
       // far-line slots wait only for a list that has not been sent
@@ -405,6 +417,7 @@ module ims_part_port_tb;
 
   // RANK RETURN
   task automatic take_rank();
+    if (late == 0 && rank_first) best_offset.push_back(cycle - pass_start);
     if (!rank_valid) begin
       if (rank_first) bench_fail("rank_first without rank_valid");
       if (entry_count != 0) bench_fail($sformatf("rank entries of a CU broken off after %0d", entry_count));
@@ -506,9 +519,13 @@ module ims_part_port_tb;
     rst_n = 1'b1;
   endtask
 
+  int pass_start;                            // cycle at the release of the pass's reset
+  int best_offset [$];                       // best entries of the on-time pass, from its release
+
   task automatic run_pass(string name);
     int start = cycle;
     reset_block();
+    pass_start = cycle;
     while (cus_ranked < cu_total() || entry_count != 0) begin
       if (cycle - start > RUN_LIMIT) bench_fail($sformatf("%s pass ranked %0d of %0d CUs", name, cus_ranked, cu_total()));
       @(negedge clk);
@@ -517,6 +534,34 @@ module ims_part_port_tb;
     if (list_queue.size() != 0) bench_fail($sformatf("%s pass ended with MPM lists unsent", name));
     $display("%s pass: %0d CUs (%0d with far lines) in %0d clk cycles, stat_far_wait high %0d cycles, %0d CUs held to their issue time",
              name, cus_ranked, far_sent, cycle - start, far_wait_cycles, late ? spacing_checked : cus_ranked - 1);
+  endtask
+
+  // RESET IN MID-STREAM
+  // Each pass sends the on-time stream again and pulls rst_n so that its first edge
+  // falls a few cycles around the one that loads the best entry of CU victim. After
+  // the reset the stream starts over, and the first CUs must rank as on time.
+  task automatic reset_sweep(int victim);
+    if (victim >= best_offset.size()) bench_fail($sformatf("the on-time pass has no CU %0d", victim));
+    for (int offset = -3; offset <= 3; offset++) begin
+      int due;
+      reset_block();
+      pass_start = cycle;
+      due = pass_start + best_offset[victim] - 2 + offset;
+      while (cycle < due) begin
+        if (cycle - pass_start > RUN_LIMIT) bench_fail("reset pass never reached its reset");
+        @(negedge clk);
+      end
+      if (cus_ranked < victim - 1 || cus_ranked > victim + 1)
+        bench_fail($sformatf("reset pass reached CU %0d at the cycle of CU %0d's best entry", cus_ranked, victim));
+      reset_block();
+      pass_start = cycle;
+      while (cus_ranked < 3) begin
+        if (cycle - pass_start > RUN_LIMIT) bench_fail("no CU ranked after a reset in mid-stream");
+        @(negedge clk);
+      end
+    end
+    $display("reset sweep: rst_n at 7 cycles around CU %0d's best entry, outputs checked in %0d cycles of reset",
+             victim, reset_cycles_checked);
   endtask
 
   // DIRECTOR
@@ -552,12 +597,17 @@ module ims_part_port_tb;
         gap_percent = 30;
         hold_percent = 20;
         hold_max = 200;
+        run_pass("late");
+        if (far_wait_cycles == 0) bench_fail("no far-line slot waited for its MPM list");
+        if (spacing_checked == 0) bench_fail("no CU of the late pass had its inputs in time");
+      end
+      "reset": begin
+        reset_sweep(4);
+        run_pass("after-reset");
+        if (spacing_checked == 0) bench_fail("no CU of the pass after the resets had its spacing checked");
       end
       default: bench_fail({"unknown test ", test});
     endcase
-    run_pass("late");
-    if (far_wait_cycles == 0) bench_fail("no far-line slot waited for its MPM list");
-    if (spacing_checked == 0) bench_fail("no CU of the late pass had its inputs in time");
 
     $display("BENCH PASS");
     $finish;

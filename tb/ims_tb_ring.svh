@@ -61,9 +61,10 @@ task automatic ring_frame(input logic [63:0] sent, output logic [63:0] returned)
   int ctus_start = ctus_since_reset;
   int resets_start = clk_resets;
   logic [1:0] sticky_start = {sticky_tlast_expected, sticky_tuser_expected};
-  ring_reset_seen = 1'b0;
   for (int index = 0; index <= 64; index++) begin
     @(negedge ring_clk);
+    // A reset counts against the frame only from the edge that shifts its first bit.
+    if (index == 0) ring_reset_seen = 1'b0;
     if (index > 0) returned[index - 1] = ring_out;
     ring_frame_in = index < 64;
     ring_in = index < 64 ? sent[index] : 1'b0;

@@ -454,6 +454,137 @@ task automatic run_reset_both();
   finish_run(status);
 endtask
 
+// Beats offered from the first cycle after each reset. The reset-size probe is
+// queued while rst_n is low, so its first beat waits in luma_tvalid when the
+// port may first open, and it must be counted as a picture's first. After
+// ring_rst_n a write frame shifts its first bit in the ring's first cycle out
+// of reset, and the size it writes must be the one searched.
+task automatic run_reset_first();
+  logic [63:0] status;
+  int id, size;
+  longint released;
+  load_case("small");
+  recon_latency_low = 16;
+  recon_latency_high = 16;
+  configure(1);
+  settle();
+  play(1, id);
+  wait_words(pic_list_count[1] / 3);
+
+  // rst_n in mid-picture, the probe queued once the bench has flushed
+  @(negedge clk);
+  rst_n = 1'b0;
+  repeat (4) @(negedge clk);
+  list_mode = LIST_IGNORE;
+  queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 512, fault: FAULT_NONE, fault_beat: 0,
+               tlast_from: -1, mark_beat: 511, mark_bits: 2'b10}, id);
+  repeat (4) @(negedge clk);
+  rst_n = 1'b1;
+  released = cycle;
+  wait_started(id);
+  $display("first beat after rst_n taken in cycle %0d after the release", cycle - released);
+  wait_luma_done(id, 40000, "the block took fewer than 512 beats of a picture offered at the release of rst_n");
+  expect_status(0, 0, 1, -1, status);
+  clk_reset(8);
+  list_mode = LIST_CHECK;
+
+  // ring_rst_n, then a write from the first ring cycle out of reset
+  ring_reset(4);
+  @(negedge ring_clk);
+  write_probe_size(0);
+  settle();
+  probe_size(size);
+  if (size != 0) bench_fail("a write frame started in the first ring cycle after ring_rst_n was not applied");
+  write_probe_size(1);
+  settle();
+  probe_size(size);
+  if (size != 1) bench_fail("the write after the first frame out of ring reset was not applied");
+  finish_run(status);
+endtask
+
+// rst_n and ring_rst_n each swept across a settings transfer, one clk cycle
+// (rst_n) or a fraction of a ring cycle (ring_rst_n) further on each time, so
+// every cycle of the settings handshake, and of the status handshake that runs
+// beside it, meets the start and the end of a reset. The cut transfer may end
+// either way, but the next write must reach the clk side, and the read-back
+// must show the status of the clk domain.
+int cross_step = 1;
+
+task automatic run_reset_cross();
+  logic [63:0] status;
+  logic [63:0] unused;
+  int size, found, offsets;
+  int new_count, old_count;
+  load_case("small");
+  recon_latency_low = 16;
+  recon_latency_high = 16;
+  void'($value$plusargs("cross_step=%d", cross_step));
+  write_probe_size(0);
+  settle();
+  probe_size(size);
+
+  // rst_n from 10 clk cycles before the frame end to 72 after it. The count starts
+  // six ring cycles (about 63 clk cycles) before the frame end.
+  offsets = 0;
+  for (int offset = -10; offset <= 72; offset += cross_step) begin
+    fork
+      ring_frame(settings_frame(probe_width(1 - size), probe_height(1 - size), 1'b1, 1'b1), unused);
+      begin
+        repeat (59) @(negedge ring_clk);
+        repeat (offset + 63) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (8) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    write_probe_size(size);
+    settle();
+    probe_size(found);
+    if (found != size)
+      bench_fail($sformatf("rst_n %0d clk cycles after a settings frame ended: the next write was not applied", offset));
+    offsets++;
+  end
+  expect_status(1, 0, 0, 0, status);
+  $display("rst_n swept over a settings transfer at %0d offsets", offsets);
+
+  // ring_rst_n from 2 ring cycles before the frame end to 9 after it, in half cycles
+  new_count = 0;
+  old_count = 0;
+  for (int half = -4; half <= 18; half += cross_step) begin
+    int ctus = ctus_since_reset;
+    fork
+      ring_frame(settings_frame(probe_width(1 - size), probe_height(1 - size), 1'b1, 1'b1), unused);
+      begin
+        repeat (63) @(negedge ring_clk);
+        #(real'(half + 4) * RING_PERIOD_NS / 2.0 + 0.3);
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+    @(negedge ring_clk);
+    ring_frame(READ_FRAME, unused);
+    ring_frame(READ_FRAME, status);
+    if (status[31:1] != RESET_SETTINGS)
+      bench_fail($sformatf("read-back settings %s after ring_rst_n", settings_text(status[31:1])));
+    if (int'(status[47:32]) != ctus)
+      bench_fail($sformatf("read-back CTU count %0d after ring_rst_n, %0d listed", status[47:32], ctus));
+    settle();
+    probe_size(found);
+    if (found == size) old_count++;
+    else new_count++;
+    write_probe_size(1 - found);
+    settle();
+    probe_size(size);
+    if (size != 1 - found)
+      bench_fail($sformatf("ring_rst_n %0d half ring cycles after a settings frame ended: the next write was not applied", half));
+  end
+  $display("ring_rst_n swept over a settings transfer: %0d kept the old settings, %0d took the new", old_count, new_count);
+  if (old_count == 0 || new_count == 0) bench_fail("the ring_rst_n sweep did not reach both outcomes");
+  finish_run(status);
+endtask
+
 // DIRECTOR
 initial begin : director
   string test;
@@ -506,6 +637,8 @@ initial begin : director
     "reset_clk": run_reset_clk();
     "reset_ring": run_reset_ring();
     "reset_both": run_reset_both();
+    "reset_first": run_reset_first();
+    "reset_cross": run_reset_cross();
     default: bench_fail({"unknown test ", test});
   endcase
   if (!failed) begin

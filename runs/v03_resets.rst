@@ -1,0 +1,191 @@
+Resets in the testbench
+=======================
+
+The block has two resets. ``rst_n`` clears the ``clk`` domain and the four
+partitions, and ``ring_rst_n`` clears the register ring. Each is active low,
+asynchronous at its pin and synchronized by two flops in its own domain.
+Between the two domains the settings travel over a four-phase handshake
+started by a ring write, and the status over another that runs without end.
+We went through the reset rules of the specification (Resets, Register ring)
+and of the interface (Resets) one by one against the testbench, added the
+runs that were missing and ran the whole bench again. Everything below ran
+in trial v03 on the RTL of commit ``49cfe73``, which holds the MPM path's
+wire register for the neighbour modes.
+
+New runs
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench, run
+     - what it does
+     - wall time
+   * - ``ims_tb``, ``reset_first``
+     - ``rst_n`` in mid-picture with the reset-size probe queued while the
+       block is in reset, so its first beat waits on ``luma_tvalid`` when the
+       port may first open. Then ``ring_rst_n`` and a write frame whose first
+       bit shifts in the ring's first cycle out of reset.
+     - 0.7 s
+   * - ``ims_tb``, ``reset_cross``
+     - ``rst_n`` (8 cycles) at 83 offsets one ``clk`` cycle apart, from 10
+       cycles before a settings frame ends to 72 after it, then
+       ``ring_rst_n`` (4 ring cycles) at 23 offsets half a ring cycle apart,
+       from 2 ring cycles before the frame end to 9 after it.
+     - 14.7 s
+   * - ``ims_part_port_tb``, ``reset``
+     - the port bench's stream sent again seven times, with ``rst_n`` pulled
+       so that its first edge falls 3 cycles before to 3 cycles after the
+       edge that loads the best entry of CU 4, then a whole pass after the
+       resets that must rank as the on-time pass.
+     - 1.1 s
+
+After each reset in ``reset_cross`` the transfer that was cut may end with
+the old, the reset or the new settings. The next write must reach the
+``clk`` side (a probe picture finds its size), and the read-back after a
+ring reset must show the reset settings and the CTU count of the ``clk``
+domain, which the ring reset does not clear. In the ring sweep 8 offsets
+kept the old settings and 15 took the new.
+
+Every pass of the port bench now also checks that ``rank_valid``,
+``rank_first`` and ``stat_far_wait`` are low from the first edge that
+samples ``rst_n`` low. The partition's reset is synchronous, so that edge
+clears every flop.
+
+The two ``ims_tb`` runs are registered as an ``[[extra_bench]]`` of
+``signoff/ims.toml``, since the design's bench holds eleven runs and a bench
+may have twelve. They count for coverage and mutants but not at a release.
+The port bench run is a third entry of the existing ``[[extra_bench]]`` of
+``signoff/ims_part.toml``. With them the mutant check catches 29 of 30 and
+17 of 20 at the partition (16 of 20 before) and 28 of 30 and 18 of 20 at the
+top, as before (Mutants of the testbench, trial v03b). Coverage with them
+passes at 99.8% of lines and branches at both levels (``signoff run --only
+coverage``, v03b).
+
+Requirements and runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - requirement
+     - run (file, test)
+     - status
+   * - ``rst_n`` alone, in mid-picture, 8 cycles
+     - ``tb/ims_tb_runs.svh``, ``reset_clk`` (top and partition benches),
+       ``framing``
+     - pass
+   * - ``ring_rst_n`` alone, in mid-picture, 4 ring cycles
+     - ``tb/ims_tb_runs.svh``, ``reset_ring``
+     - pass
+   * - both resets at their minimum together, from traffic on every port
+     - ``tb/ims_tb_runs.svh``, ``reset_both`` (seed 3)
+     - pass
+   * - ports closed from the third edge of ``rst_n`` until the domain leaves
+       reset
+     - ``tb/ims_tb.sv``, check at every ``clk`` edge of every run, with a
+       beat offered on luma and on the reconstructed row throughout
+     - pass
+   * - ring outputs low, nothing shifted or applied in ``ring_rst_n``
+     - ``tb/ims_tb_ring.svh``, check at every ring edge of every run;
+       ``reset_ring`` (a frame that ends in reset is not applied)
+     - pass
+   * - ``rst_n``: settings to reset values, counts from zero, the ring keeps
+       the written settings
+     - ``reset_clk``, ``framing``, ``reset_both``
+     - pass
+   * - ``ring_rst_n``: ring settings to reset values, the ``clk`` domain
+       keeps its settings and the search goes on
+     - ``reset_ring`` (list words checked against the model through both
+       resets), ``reset_cross``
+     - pass
+   * - a beat in the first cycle after ``rst_n``, taken as a picture's first
+     - ``tb/ims_tb_runs.svh``, ``reset_first`` (new)
+     - pass, taken in the fourth cycle after the release
+   * - a frame in the first ring cycle after ``ring_rst_n``
+     - ``reset_ring`` (read frames), ``reset_first`` (write frame, new)
+     - pass
+   * - partition ``rst_n`` in mid-stream, outputs in reset from the first
+       edge, the stream ranks as before afterwards
+     - ``tb/ims_part_port_tb.sv``, ``reset`` (new); the reset check in every
+       pass of ``late``
+     - pass
+   * - a random start, every flop and memory word random before the resets
+     - all 13 runs of ``ims_tb`` with ``+verilator+rand+reset+2``, seeds 1 to
+       3, outside sign-off; gate simulation of release run r12 (three random
+       starts and all ones on both netlists); ``scripts/reset_sim.sh`` (every
+       flop unknown) in r12
+     - pass (39 of 39 runs)
+   * - ``rst_n`` in each cycle of the settings transfer
+     - ``reset_cross`` (new, 83 offsets); ``tb/unit/ims_ring_tb.sv``
+       (132 offsets, 0.137 ring cycles apart)
+     - pass
+   * - ``ring_rst_n`` in each cycle of the settings transfer
+     - ``reset_ring`` (12 offsets, whole ring cycles), ``reset_cross`` (new,
+       23 offsets), ``tb/unit/ims_ring_tb.sv`` (132 offsets)
+     - pass
+   * - each reset in each cycle of the status transfer
+     - ``reset_cross`` and ``tb/unit/ims_ring_tb.sv``: the read-back after
+       every reset of both sweeps
+     - pass, but see below
+   * - a ring write while ``rst_n`` holds the ``clk`` side, sent after the
+       release
+     - ``tb/unit/ims_ring_tb.sv`` only
+     - pass
+   * - a reconstructed beat in the first cycle after ``rst_n``
+     - none. A row's beats may come only after its CTU's last list word, so
+       the first cycle can hold no legal beat. The bench offers an illegal
+       one throughout the reset and checks that it is not taken.
+     - not applicable
+
+The ring unit bench ran with seeds 1 and 2 at 10 ns and seed 3 at 7.3 ns;
+its slowest settings transfer took 6 ring cycles, which the top's sweeps
+span.
+
+Bench fix
+---------
+
+The first build of ``reset_first`` failed on the RTL as it stands::
+
+   BENCH FAIL: read-back settings 16x8 enable 1 far 1, expected 1920x1080 enable 1 far 1
+
+The bench counted a ring reset against every frame that started while the
+reset's last synchronized edge was still to come. A frame that starts in the
+ring's first cycle out of reset was therefore taken as cut, and its write was
+not entered in the bench's copy of the settings. ``ring_frame`` now forgets an
+earlier reset at the edge that shifts the frame's first bit. A reset that
+acts during the frame still counts. The eleven design runs pass as before.
+
+Bad inputs
+----------
+
+We ran the new runs on scratch copies of the RTL with one fault each:
+
+- a ring reset synchronizer of three flops: ``reset_first``, ``reset_cross``
+  and ``reset_ring`` fail on ``ring_frame_out is not ring_frame_in one
+  ring_clk cycle later``,
+- an ingest that drops a beat taken in the first cycle the port opens after
+  ``rst_n``: ``reset_first`` fails on ``read-back sticky tuser bit is 1,
+  expected 0``, while ``reset_clk``, ``reset_both`` and ``framing`` pass,
+- ``rank_first`` of the partition without its reset (mutant 103 of
+  ``ims_part``): ``reset`` fails on ``partition in reset: rank_valid 0
+  rank_first 1``, from a start of zeros in clk cycle 35,488, within the
+  sweep.
+
+Not checked
+-----------
+
+- The random start is not a sign-off run. A bench cannot set the simulator's
+  start values, and the design's list of runs was not changed. The sign-off
+  check that starts from random values is the gate simulation, last run in
+  r12.
+- The status handshake runs free, so no run can place a reset in a chosen
+  cycle of it. The sweeps meet it at many phases, but the ports do not show
+  which cycles were met.
+- In ``reset_cross`` the outcome of the cut transfer itself is not checked
+  at the top, only that the next write arrives. The ring unit bench checks
+  the outcome, and it is not part of sign-off.
+- The three-flop fault is caught first by the ring port check that every run
+  makes, so the sweep's own checks were not seen to fail.
+- ``reset_cross`` takes 14.7 s, so sign-off's mutant check runs longer.
