@@ -112,7 +112,12 @@ export PRE_CTS_TCL = $(IMS_FLOW_DIR)/common/pre_cts.tcl
 export IMS_CLOCK_LEAF_SPAN = 25
 export IMS_CLOCK_LEAF_REACH = 25
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(IMS_FLOW_DIR)/common/post_cts.tcl
+# The port registers leave the builder's leaves for a branch of their own, and the partitions'
+# clock pins may take a delay buffer (flow/ims/clock_tree.tcl, which then runs
+# flow/common/post_cts.tcl). On the 52% outline's placement, with the builder's own leaves the
+# port registers lay up to 92.9 ps from the registers' mean arrival at SS after the tree and
+# setup read -66.1 ps (trial ct0); with the branch, 18.1 ps and -57.8 ps (trial ct3).
+export POST_CTS_TCL = $(IMS_FLOW_DIR)/ims/clock_tree.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/ims/pre_global_route.tcl
