@@ -394,6 +394,39 @@ global routing ``flow/common/pre_global_route.tcl`` takes the tree's
 non-default rule off the clock nets, since the global router stops with it
 (GRT-0228) on the partition.
 
+Top clock tree
+--------------
+
+Sign-off holds each register on a top port path within 47.3 ps of the mean
+clock arrival of all the top's ``clk`` registers. The tree builder's slew
+repair after balancing left the strip's port registers up to 140 ps late
+(run r12), so at the top ``flow/ims/clock_tree.tcl`` runs after the builder
+and before ``flow/common/post_cts.tcl``, as a sequence of steps:
+
+#. The port registers are found by a timing query (327 registers; the
+   partitions and ``scan_en``, which reaches every register, are left out)
+   and taken off the builder's leaves. Tree buffers left without a load are
+   removed.
+#. Leaves (BUFx8, at most 12 registers within 20 um), zones (BUFx12) and a
+   root (BUFx12) at the corner where the strip meets the spine are built, and
+   early zones are padded with BUFx4 towards the latest.
+#. The branch is tapped from the latest net on the spine registers' path
+   from which it can still end at the mean arrival, through a feed buffer
+   beside the tap's driver (without it the tap's wire slowed the register
+   tree by 25 ps against the partitions, trial ct1), and padded to the mean
+   at SS and at FF.
+#. A partition clock pin whose inbound setup fails may take one delay
+   buffer, where the outbound hold at FF stays at 0 or above.
+
+The builder keeps the trunk to the four partition clock pins, which it
+balances with the insertion delay of their views, and the spine's registers.
+On the 52% outline, at global route, the branch took the worst port register
+from 121.5 to 28.8 ps off the mean at SS and from 111.8 to 13.1 ps at FF, and
+setup from -79.8 to -56.4 ps (trials ct0 and ct3). The branch's own delay is
+about 200 ps, so the tap lies just after the register tree's delay chain, and
+about 250 ps of the strip's clock path is not shared with the spine, against
+about 100 ps in the plan.
+
 ECO
 ---
 
