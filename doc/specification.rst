@@ -512,3 +512,13 @@ Changes after the freeze:
   cycles remain to spare at 8 lanes: the run passes with four more cycles of
   delay on the best entry and fails with five (``ctu_cycles`` 33,008, trial
   t15h).
+- The partitions take the synchronized ``rst_n`` one edge after the top's
+  own flops, from a register between the synchronizer and the four partition
+  pins. Reason: with the top's designed clock tree on the new outline, the
+  path from the synchronizer in the west strip to the partitions' ``rst_n``
+  pins missed setup by 84.3 ps at the slow corner after global route
+  (integration run t17). A partition therefore enters and leaves reset one
+  cycle after the top, which no port sees. The top's first transfer to a
+  partition, a fill word, can only follow the first luma beat, which ingest
+  takes from the fourth cycle after reset at the earliest. The bench passes
+  all 11 runs with ``ctu_cycles`` of 32,768 and no far-line wait.

@@ -40,8 +40,8 @@ module ims
   localparam int FREE_W = $clog2(LIST_DEPTH + 1);
 
   // RESET
-  // The synchronizer's output acts directly on every clk-domain flop and the partitions,
-  // so the ports close on the third edge after rst_n is sampled low.
+  // The synchronizer's output acts directly on every clk-domain flop of the top, so the ports
+  // close on the third edge after rst_n is sampled low.
   logic rst_q;
 
   ims_reset_sync u_reset_sync (
@@ -49,6 +49,14 @@ module ims
     .pin_rst_n  (rst_n),
     .sync_rst_n (rst_q)
   );
+
+  // The partitions take the reset one edge later, from a register beside the spine. From the
+  // synchronizer in the west strip to all four partition pins the reset missed setup by 84 ps.
+  logic part_rst_q;
+
+  always_ff @(posedge clk) begin
+    part_rst_q <= rst_q;
+  end
 
   // REGISTER RING
   logic [12:0] cfg_width;
@@ -424,7 +432,7 @@ module ims
 
   ims_part u_part0 (
     .clk            (clk),
-    .rst_n          (rst_q),
+    .rst_n          (part_rst_q),
     .part_id        (2'd0),
     .fill_valid     (fill_valid_s),
     .fill_ref       (fill_ref_s),
@@ -459,7 +467,7 @@ module ims
 
   ims_part u_part1 (
     .clk            (clk),
-    .rst_n          (rst_q),
+    .rst_n          (part_rst_q),
     .part_id        (2'd1),
     .fill_valid     (fill_valid_s),
     .fill_ref       (fill_ref_s),
@@ -494,7 +502,7 @@ module ims
 
   ims_part u_part2 (
     .clk            (clk),
-    .rst_n          (rst_q),
+    .rst_n          (part_rst_q),
     .part_id        (2'd2),
     .fill_valid     (fill_valid_s),
     .fill_ref       (fill_ref_s),
@@ -529,7 +537,7 @@ module ims
 
   ims_part u_part3 (
     .clk            (clk),
-    .rst_n          (rst_q),
+    .rst_n          (part_rst_q),
     .part_id        (2'd3),
     .fill_valid     (fill_valid_s),
     .fill_ref       (fill_ref_s),
