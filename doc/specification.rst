@@ -467,6 +467,30 @@ neither shifts nor applies a frame. After ``rst_n`` is released
 ``luma_tready`` may rise from the fourth cycle, and the next beat is the first
 beat of a picture.
 
+Flow correlation
+----------------
+
+The RC correlation of a level is measured on its routed database before the
+ECO, so that the ECO's changes never enter it. Both figures must hold at
+each level:
+
+- Per-layer net capacitance: on every routing layer of the level, the flow's
+  per-layer capacitance times the routed wire length on that layer, summed
+  over the nets, lies within 5% of the capacitance (to ground and coupling)
+  that OpenRCX gives the same wire shapes with the kit's extraction rules.
+- Path delay: the 1,000 worst setup paths in the func mode at the slow
+  corner, timed on that netlist once with the flow's global-route estimate
+  and once with the extraction, agree within 5%, each from its startpoint's
+  pin to its endpoint.
+
+After the clock tree and after global routing, the flow's setup WNS less the
+level's setup margin must lie at or below the signed-off extracted setup WNS
+and at most 50 ps below it, so that the ECO after routing gains at most about
+50 ps. The margins of each level (setup, hold, slew and capacitance) are
+derived from the shift of each stage's reading against the extraction of the
+routed database before the ECO, on one run, and checked on the next. A
+correlation check that cannot run fails.
+
 Size
 ----
 
