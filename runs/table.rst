@@ -180,3 +180,53 @@ cells' (taps left out), then the core's.
      - 4 after iteration 8
      - 4,184 / 122,568
      - 1bc7909, RTL 1eeeb8a
+   * - t15
+     - ims at 52%, on the r14 partition's views
+     - detailed route (twelve iterations)
+     - 0 placed, -66.1 after the tree, -79.8 at global route
+     - -1,056.0 at global route
+     - -72.7 at global route
+     - 0 (global route)
+     - 3 after iteration 12
+     - 4,164 / 119,311
+     - f606b20, RTL 1eeeb8a
+   * - ct3
+     - ims trial of the designed tree, t15's outline
+     - global route
+     - -57.8 after the tree, -56.4 at global route
+     - not read
+     - -61.5 at global route
+     - 0 (global route)
+     - not routed
+     - not read
+     - 5c158be (tree script), RTL 1eeeb8a
+   * - t16b
+     - ims_part trial from r14's placement: leaf split on branch nets, slew repair after the tree, no gate cloning
+     - global route
+     - -10.6 at global route (-15.9 with the generated RC table)
+     - not read
+     - not read
+     - 0 (global route)
+     - not routed
+     - not read
+     - 6ea1d7b (hooks), RTL 1eeeb8a
+   * - t17
+     - ims_part with the generated RC table and stage margins
+     - global route (detailed route stopped)
+     - 0 placed, +56.0 after the tree, +26.6 at global route
+     - 0
+     - -6.3 after the tree, -8.2 at global route
+     - 0 (global route)
+     - not routed
+     - 9,505 / 25,961
+     - 69d39d0 to placement, 1347e64 from the tree, RTL 49cfe73
+   * - t17
+     - ims with the designed tree, the generated RC table and stage margins, on the r14 partition's views
+     - detailed route
+     - 0 placed, -51.0 after the tree, -84.3 at global route
+     - -146.6 after the tree, -700.8 at global route
+     - -49.1 after the tree, -79.1 at global route
+     - 0 (global route)
+     - see runs/t17
+     - 4,363 / 119,311
+     - 1347e64 to placement, 5c158be from the tree, RTL 49cfe73

@@ -1,0 +1,116 @@
+Trial t15: the top at 52%
+=========================
+
+The top was built from synthesis at commit f606b20 on run r14's final
+partition views, to judge the new outline at global route before the top
+goes further. Only the outline changed against run r14 (the strip from 25 to
+24 um, the column gap from 12 um to the partitions' grid with placement
+blocked in it), so the clock tree, the RC table and the margins are still
+r14's. Figures come from ``scripts/flow_report.tcl``, the flow's logs and
+probes of the databases named here.
+
+Outline
+-------
+
+``pre_floorplan.tcl`` wrote::
+
+   strip_um 24.030
+   core_um 413.370 x 288.630
+   die_um 415.530 x 290.790
+
+The die is 120,832 um2 against the goal of 121,000 um2 (r12: 124,113), at
+1.43:1. The column gap came out at 1.94 um after the partitions' snap to
+0.432 um.
+
+Global route
+------------
+
+The global route of the tree's database ended with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              430367        114887           26.70%             0 /  0 /  0
+   M3              536575        114007           21.25%             0 /  0 /  0
+   M4              413659         92603           22.39%             0 /  0 /  0
+   M5              429916         51104           11.89%             0 /  0 /  0
+   M6             1039772         84758            8.15%             0 /  0 /  0
+   M7             2535591         22950            0.91%             0 /  0 /  0
+   Total          5385880        480309            8.92%             0 /  0 /  0
+
+The strip's and the spine's rows were read by a probe of the databases that
+sums the cells whose centre lies in each region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, stage
+     - r14 (rows / cells, um2)
+     - t15 (rows / cells, um2)
+   * - strip, placed
+     - 4,330 / 1,802 (41.6%)
+     - 4,089 / 1,926 (47.1%)
+   * - strip, global route
+     - 4,330 / 2,281 (52.7%)
+     - 4,089 / 2,416 (59.1%)
+   * - spine, placed
+     - 3,955 / 1,558 (39.4%)
+     - 3,824 / 1,657 (43.3%)
+   * - spine, global route
+     - 3,955 / 1,745 (44.1%)
+     - 3,824 / 1,849 (48.4%)
+
+.. list-table:: Against run r14
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - t15
+   * - WNS placed / after the tree / global route (ps)
+     - 0 / -62.3 / -81.1
+     - 0 / -66.1 / -79.8
+   * - TNS at global route (ps)
+     - -444.1
+     - -1,056.0
+   * - hold at global route (ps)
+     - -12.6
+     - -72.7
+   * - overflow
+     - 0
+     - 0
+   * - wire length (um)
+     - 337,530
+     - 329,192
+   * - cells and taps (um2)
+     - 4,183
+     - 4,164
+
+The outline holds at global route: no overflow, and the strip's density
+rose by about 6 points. The timing moved with the tree, not the outline. The
+worst setup paths after the tree run from the reset synchronizer to the
+partitions' ``rst_n`` (-66.1 ps, 457 ps of clock skew against the
+partitions' clock pins), and the worst hold path at the fast corner runs
+from ``u_refdist`` into ``fill_data_s`` with 176 ps of skew (-72.7 ps).
+Both belong to the top's clock tree, which the designed tree replaces.
+
+Checks on the placed top
+------------------------
+
+The floorplan check passed the placed top (58 checks, utilization 45.8%
+before the tree), and failed a copy without the mode map SRAM, written by a
+scratch script that deletes ``u_mpm.u_map.u_macro``::
+
+   MISS expected three fakeram_256x64 and one fakeram7_64x28 in the top, found 3: fakeram_256x64 fakeram_256x64 fakeram_256x64
+   check_floorplan ims: 57 checks, 1 misses
+
+The utilization script, now holding each level to its target within 3
+points, failed run r12's final top and passed run r14's final partition::
+
+   check_utilization ims: utilization 40.7%, target 52% within 3 points
+   check_utilization ims: MISS utilization 40.7% is more than 3 points from 52%
+   check_utilization ims_part: utilization 48.0%, target 48% within 3 points
+   check_utilization ims_part: pass
+
+Detailed route
+--------------
+
+The detailed route went on at 4 threads for the violation map of the new
+outline. Iteration 0 left 15,592 violations (r14: 16,424).
