@@ -285,7 +285,10 @@ the same way. The last column says what the covering run has shown so far.
      - ``signoff`` checks ``clocks`` (port-register skew) and ``slack`` at SS
        and FF, with the paths from the strip to the spine in the worst-path
        report
-     - not yet run on a designed top tree
+     - Not yet through sign-off. At global route the designed branch put
+       the port registers within 28.8 ps of the mean at SS and 13.1 ps at FF
+       (trial ct3), and within 51.1 ps and 22.1 ps with the generated RC
+       table (run t17). About 250 ps of the strip's clock path is unshared.
    * - 15
      - The stage-margin rule contradicted itself across the ECO after
        routing, and the path figure measured cell swaps. In the partition
@@ -300,7 +303,10 @@ the same way. The last column says what the covering run has shown so far.
        from the tree.
      - the RC script's path figure and the stage-margin script on the release
        run, and the ECO log's figures before and after
-     - not yet run
+     - Not yet run on a release. Re-timed on run r14's routed partition
+       before the ECO, 19 of the 1,000 worst paths lie beyond 5%. The
+       margins are derived from runs r14 and r12, and the top has no setup
+       margin that meets the rule (flow set-up note).
    * - 16
      - A west strip of 20 um would leave no row beside the SRAM column. The
        column's east edge lies at 18.9 um from the core edge and rows stop
@@ -314,7 +320,11 @@ the same way. The last column says what the covering run has shown so far.
        blocked in it.
      - global-route congestion of the new top outline, and detailed-route
        violations by region
-     - not yet run
+     - Trial t15 on the new outline: no overflow at global route, the
+       strip's rows at 59.1% at global route (52.7% in run r14). After five
+       detailed-route iterations 28 of 37 violations lay in the spine's west
+       half and 9 in the strip's rows; after twelve, 3 were left, all M2
+       spacing at the edges of an SRAM and of ``u_part2``.
    * - 17
      - The partition's die goal leaves almost no room to grow. 26,700 um2 is
        27 um2 more than the die of run r12, about 75 scan cells.
@@ -335,4 +345,5 @@ the same way. The last column says what the covering run has shown so far.
        missing SRAM, since it counts the partition's two SRAMs and the top's
        four.
      - the floorplan check on a top database without one of its SRAMs
-     - not yet run
+     - The check failed trial t15's placed top with the mode map deleted
+       (three SRAMs found) and passed the whole one.

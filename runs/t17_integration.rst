@@ -1,0 +1,103 @@
+Run t17: both levels with the generated RC table, the stage margins and the designed top tree
+==============================================================================================
+
+Run t17 brings together the changes of this pass: the top at 52% (trial
+t15), the per-layer RC table generated from the kit's extraction rules and
+the stage margins derived from runs r14 and r12 (setup 65 ps in the
+partition, 105 ps in the top), the partition's tree hooks (trials t16a and
+t16b), the designed top tree (trials ct0 to ct3) and the MPM unit's wire
+register. Each level ran from synthesis in a clone of its own at 4 threads:
+the partition at commit 69d39d0 to placement and 1347e64 from the tree, the
+top at 1347e64 to placement and 5c158be from the tree, on run r14's final
+partition views. Figures come from ``scripts/flow_report.tcl``, the flow's
+logs and a probe of the global-route database that measures each port
+register against the mean arrival of all ``clk`` registers, as the
+specification defines it.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - t17
+   * - setup after the tree (ps)
+     - +23.4
+     - +56.0
+   * - setup at global route (ps)
+     - -7.1
+     - +26.6
+   * - hold at FF, after the tree / global route (ps)
+     - +0.9 / +1.6
+     - -6.3 / -8.2
+   * - overflow
+     - 0
+     - 0
+   * - port registers off the mean, SS / FF (ps)
+     - 36.4 / 21.9 (sign-off)
+     - 41.3 / 32.6 (global route)
+   * - standard cells (um2), SLVT share
+     - 9,568, 13.1%
+     - 9,505, 16.1%
+
+With the 65 ps setup margin the tree stage repaired setup to +56.0 ps, and
+the global route read +26.6 ps. Run r14's shift from global route to the
+extraction before the ECO (-31.6 ps with the generated table) puts the routed
+partition near -5 ps, inside what the Vt ECO can gain. The worst hold paths
+at the fast corner run from input ports (``cu_y``) to their registers, whose
+clock arrives 70 ps after the mean there: the hold repair after the tree
+left -6.3 ps, which the ECO's Vt round does not repair. The tree stage placed
+3,880 hold buffers with the 10 ps hold margin. The detailed route was stopped
+at its start to free the cores, so the figure that checks the margins on a
+routed database is still open.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t15
+     - ct3
+     - t17
+   * - setup after the tree / global route (ps)
+     - -66.1 / -79.8
+     - -57.8 / -56.4
+     - -51.0 / -84.3
+   * - hold at FF at global route (ps)
+     - -72.7
+     - -61.5
+     - -79.1
+   * - port registers off the mean at global route, SS / FF (ps)
+     - 121.5 / 111.8 (ct0)
+     - 28.8 / 13.1
+     - 51.1 / 22.1
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+The worst setup path at global route ran from the reset synchronizer in the
+west strip to the partitions' ``rst_n`` pins::
+
+   710.9   clock network delay (propagated)
+   809.1 ^ u_reset_sync.sync_rst_n$_DFF_P_/QN (SDFHx4_ASAP7_75t_L)
+   919.7 ^ place4555/Y (BUFx2_ASAP7_75t_L)
+  1017.4 v _27786_/Y (INVx4_ASAP7_75t_R)
+  1088.5 v place4113/Y (BUFx6f_ASAP7_75t_L)
+  1137.4 v u_part0/rst_n (ims_part)
+   -84.3   slack (VIOLATED)
+
+Four stages over the die from one register to four partition pins do not
+fit in the cycle, so the partitions now take the reset from a register of
+their own one edge later (commit cfacff7), and run t18 repeats the top with
+it. Port-register skew at SS came out at 51.1 ps early on 62 registers of
+``u_ingest.fill_data``, against 28.8 ps in trial ct3, since the branch is
+padded on the tree's placement estimate and the generated table reads the
+strip's wires slower than the old one. The hold misses at FF run into
+``fill_data_s`` as in trial t15. An output path, ``list_valid``, misses setup
+by 53.4 ps behind two ``HB4xp67`` that the tree stage's hold repair put in it
+with the 25 ps hold margin.
