@@ -68,6 +68,13 @@ scheme = "qualified"
 from = ["u_ring.settings_hold", "u_ring.status_hold"]
 reason = "held words, captured only under the synchronized request and stable until the acknowledge falls"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in the func mode, so the scan inputs reach no register's data there; the func SDC leaves them untimed for setup, and the shift mode times them"
+
 [power]
 mode = "func"
 
