@@ -415,6 +415,13 @@ and before ``flow/common/post_cts.tcl``, as a sequence of steps:
    beside the tap's driver (without it the tap's wire slowed the register
    tree by 25 ps against the partitions, trial ct1), and padded to the mean
    at SS and at FF.
+#. The registers that ``IMS_BRANCH_REGISTERS`` names (the fill bus,
+   ``fill_data_s``) join the branch too. On the builder's leaf in the strip,
+   behind two long-wire buffers from a spine buffer, they were clocked 46 ps
+   after the mean at FF, and hold into them missed by 79.1 ps (run t17).
+#. The clock gates of the reference distributor, which the builder puts on
+   the partitions' trunk, are padded one BUFx4 at a time while each pad
+   brings their registers closer to the mean at both SS and FF.
 #. A partition clock pin whose inbound setup fails may take one delay
    buffer, where the outbound hold at FF stays at 0 or above.
 

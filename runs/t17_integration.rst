@@ -101,3 +101,57 @@ strip's wires slower than the old one. The hold misses at FF run into
 ``fill_data_s`` as in trial t15. An output path, ``list_valid``, misses setup
 by 53.4 ps behind two ``HB4xp67`` that the tree stage's hold repair put in it
 with the 25 ps hold margin.
+
+Run t18: the top with the partitions' reset register
+----------------------------------------------------
+
+Run t18 repeated the top from synthesis at commit cfacff7, with the
+partitions' reset register, to global route (4 threads, run r14's partition
+views). The reset path left the worst-path report, and with a different
+placement the hold misses into ``fill_data_s`` did not come back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t17
+     - t18
+   * - setup after the tree / global route (ps)
+     - -51.0 / -84.3
+     - -58.7 / -74.0
+   * - TNS at global route (ps)
+     - -700.8
+     - -161.0
+   * - hold at FF at global route (ps)
+     - -79.1
+     - -5.7
+   * - port registers off the mean at global route, SS / FF (ps)
+     - 51.1 / 22.1
+     - 33.4 / 20.5 (shift mode 40.3 / 18.2)
+   * - hold at FF into ``u_recon``, worst (ps)
+     - +14.8
+     - +24.7
+   * - overflow
+     - 0
+     - 0
+
+The worst setup path now runs from ``flight_rd[0]`` in the strip to
+``u_sched.queue_full`` beside the spine, launched 119 ps after its capture
+clock and through an ``HB4xp67`` (125.8 ps at SS) that the tree stage's hold
+repair put on a shared segment of the path. Next are the enables of the
+reference distributor's clock gates (-26.4 ps). Both are work for the next
+pass: the branch of the strip's registers in the tree, and a hold repair that
+keeps off paths whose setup is short at SS.
+
+Hold into the fill bus (trials h7a to h7d)
+------------------------------------------
+
+On t17's tree the fill bus registers in the strip (``fill_data_s``) hung on a
+leaf behind two long-wire buffers that the tree builder had added
+(``wire5274``, ``wire5273``), 46 ps after the mean at FF, while the
+reference distributor's clock gates sat on the partitions' trunk and their
+registers came out 32 ps early. On t17's placement, the fill registers
+taken into the designed branch (``IMS_BRANCH_REGISTERS``) and pads on the
+gates' trunk nets took hold into ``fill_data_s`` from -79.1 to +25.6 ps at
+global route (trial h7d), with the worst hold elsewhere at -25.1 ps and the
+port registers at 47.4 ps from the mean at SS.

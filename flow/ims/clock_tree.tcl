@@ -141,6 +141,92 @@ proc ims_miss {arrival target} {
 set_propagated_clock [all_clocks]
 set tree_nets [ims_tree_nets]
 
+# CLOCK GATES
+# The builder hangs the clock gates on the partitions' trunk, which it balances with the insertion
+# delay of the partitions' views, so the registers behind them came out 32 ps before the other
+# registers at SS and 34 ps at FF (trial t17). The gates on each trunk net get delay buffers, one
+# in each round, kept only while they bring their registers closer to the other registers' mean
+# at both corners. The gated registers are port registers too, and a pad kept for FF alone put
+# one group 17 ps past the mean at SS and a port register 64.6 ps from it (trial h7c).
+# This comes before the branch, whose target mean moves with it.
+proc ims_registers_below {net} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set ungated {}
+set gate_groups {}
+foreach net [dict values $tree_nets] {
+  set gates {}
+  set gated {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} { lappend ungated $iterm }
+    if {![string match ICG* $master] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set below [ims_registers_below [[[$iterm getInst] findITerm GCLK] getNet]]
+    if {![llength $below]} continue
+    lappend gates $iterm
+    lappend gated {*}$below
+  }
+  if {[llength $gates]} { lappend gate_groups [list $gates $gated] }
+}
+
+set gate_pads 0
+set heads [lmap group $gate_groups { lindex $group 0 }]
+set open [lsearch -all [lrepeat [llength $gate_groups] 1] 1]
+set sets [concat [lmap group $gate_groups { lindex $group 1 }] [list $ungated]]
+lassign [ims_arrivals $sets] before
+while {[llength $open]} {
+  set pads {}
+  foreach index $open {
+    set inputs [lindex $heads $index]
+    set location [ims_centre [lmap iterm $inputs { list $iterm {*}[ims_point $iterm] }]]
+    dict set pads $index [ims_buffer $pad_buffer $inputs $location clkgate_pad]
+  }
+  lassign [ims_arrivals $sets] after
+  set target [lindex $after end]
+  set still {}
+  dict for {index pad} $pads {
+    set closer 1
+    foreach corner {0 1} {
+      set miss_before [expr {abs([lindex $before $index $corner] - [lindex $target $corner])}]
+      set miss_after [expr {abs([lindex $after $index $corner] - [lindex $target $corner])}]
+      if {$miss_after >= $miss_before} { set closer 0 }
+    }
+    if {$closer} {
+      lset heads $index [list [ims_input $pad]]
+      lappend still $index
+      incr gate_pads
+    } else {
+      ims_unbuffer $pad
+    }
+  }
+  set open $still
+  lassign [ims_arrivals $sets] before
+}
+set tree_nets [ims_tree_nets]
+utl::info FLW 957 [format "clock tree: %d delay buffers before %d groups of clock gates; gated registers\
+  %s ps against %.1f at SS, %s against %.1f at FF" $gate_pads [llength $gate_groups] \
+  [join [lmap a [lrange $before 0 end-1] { format %.1f [lindex $a 0] }] /] [lindex $before end 0] \
+  [join [lmap a [lrange $before 0 end-1] { format %.1f [lindex $a 1] }] /] [lindex $before end 1]]
+
 # PORT REGISTERS
 # Registers whose D comes from an input or whose Q reaches an output through logic alone, and
 # whose clock pin is on the tree of clk itself (a register behind a clock gate stays there).
@@ -160,6 +246,30 @@ foreach pin $port_pins {
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
   if {![dict exists $tree_nets [[$clock getNet] getName]]} continue
   dict set registers [$inst getName] $clock
+}
+
+# BRANCH REGISTERS BY NAME
+# IMS_BRANCH_REGISTERS, where set: registers on clk's own tree whose names match one of these
+# glob patterns join the branch as well. The fill bus registers lay on a leaf that the builder
+# feeds from a spine buffer 100 um east of them, and were clocked 62 ps after the mean at FF
+# (trial t17).
+set named 0
+if {[info exists ::env(IMS_BRANCH_REGISTERS)]} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $registers [$inst getName]]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set match 0
+    foreach pattern $::env(IMS_BRANCH_REGISTERS) {
+      if {[string match $pattern [$inst getName]]} { set match 1; break }
+    }
+    if {!$match} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {![dict exists $tree_nets [[$clock getNet] getName]]} continue
+    dict set registers [$inst getName] $clock
+    incr named
+  }
+  if {!$named} { utl::error FLW 955 "clock tree: no register matches IMS_BRANCH_REGISTERS ($::env(IMS_BRANCH_REGISTERS))" }
 }
 set registers [dict values $registers]
 if {![llength $registers]} { utl::error FLW 952 "clock tree: no port register found on clk" }
@@ -374,6 +484,7 @@ utl::info FLW 950 [format "clock tree: %d port registers on %d leaves in %d zone
   [llength $registers] [llength $leaves] [llength $zones] $tap [lindex $branch 0 0] [lindex $mean 0] \
   [lindex $branch 0 1] [lindex $mean 1] $removed]
 utl::info FLW 954 "clock tree: $partition_pads delay buffers before the partitions' clock pins"
+utl::info FLW 956 "clock tree: $named registers joined the branch by name"
 
 # MACRO CLOCKS, LEAVES AND REPAIR
 source $::env(IMS_FLOW_DIR)/common/post_cts.tcl

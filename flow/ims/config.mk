@@ -118,6 +118,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # port registers lay up to 92.9 ps from the registers' mean arrival at SS after the tree and
 # setup read -66.1 ps (trial ct0); with the branch, 18.1 ps and -57.8 ps (trial ct3).
 export POST_CTS_TCL = $(IMS_FLOW_DIR)/ims/clock_tree.tcl
+# The fill bus registers join the branch as well. On the builder's leaf in the strip, fed from a
+# spine buffer through two long-wire buffers, they were clocked 46 ps after the mean at FF, and
+# hold into them from the reference entries missed by 79.1 ps at global route (trial t17). Hold
+# repair left those paths, whose setup slack (72.7 ps after the tree) lay inside its 105 ps setup
+# margin. On the branch, with the clock gates padded, hold into them reads +25.6 ps at global route
+# and the worst hold at FF -25.1 ps, into u_edge (trial h7d). On run t18's placement the same
+# tree reads hold +2.7 ps at FF and the port registers within 37.7 ps of the mean (trial t19).
+export IMS_BRANCH_REGISTERS = fill_data_s*
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/ims/pre_global_route.tcl

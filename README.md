@@ -13,56 +13,42 @@ Tcl hooks.
 
 ## Status
 
-Figures below name their run; they come from runs r12 (branch
-`release-r12`, commit 82ba719) and r14 (the partition's ECO stage and
-sign-off at commit 2e3ac9c, its earlier stages as in run r13; the top at
-commit 5eac98f), and were written into this README with the records of
-r14. The RTL of runs r12 to r14 is
-commit 1eeeb8a (the RTL freeze, with one change to the partition's
-assertions since, below). The design is **not signed off**.
+The design is **not signed off**. The last complete `make signoff` from a
+clean checkout is the release run r12 (branch `release-r12`, commit
+82ba719, RTL 1eeeb8a). Since then the closure pass r14 and the trials and
+runs t15 to t18 below changed the top's outline, clock tree and supply grid,
+the flow's RC table and stage margins, the partition's tree hooks and two
+registers of the RTL (commits f606b20 to the commit of this README). None of
+these changes has been through a release yet. Figures name their run.
 
-- **Release run (r12), complete:** `make signoff` from a fresh clone of
-  commit 1eeeb8a into an empty build folder, 8 threads. It stopped once, in
-  the GDS merge, on a make race between ORFS's final stages (fixed at
-  82ba719, branch `release-r12`: 1eeeb8a and that fix alone), and went on in
-  the same build folder, where every stage stands by its inputs' content.
-  Both levels reached GDS and their hand-off views, and `signoff run` ran
-  every check at both levels in both modes, followed by the project's own
-  checks:
-  - partition: SIGNOFF FAIL, 24 checks passed, among them slack at every
-    corner and mode (setup +30.2 ps, hold +5.7 ps), lvs, routing, drc, IR,
-    power (30.87 mW) and gate simulation; open `electrical` (24 slew pins,
-    worst 0.3555 ns against 0.32) and `clocks` (clock-pin slew 87.2 ps at
-    TT against 60 on 44 pins);
-  - top: SIGNOFF FAIL, 18 checks passed, among them gate simulation (22 of
-    22 runs), equivalence, mutants and coverage; open `slack` (setup
-    -158.2 ps from a scan input, timed at that commit; hold -34.6 ps at
-    FF), `electrical` (152 slew pins), `clocks` (port-register skew 140.3 ps
-    against 47.3; clock-pin slew 190.5 ps), `routing`, `lvs` (132 shorts),
-    `drc`, `ir` (VDD 36.9% on one spine rail) and `levels`;
-  - own checks: utilization, channels and SLVT share pass at both levels,
-    the reset simulation and the scan shift (2 and 12 chains) pass at both;
-    flat timing (setup -209.2 ps, hold -45.4 ps at FF), RC against
-    extraction and stage margins fail.
-  See runs/r12.
-- **Closure pass (r14):** the partition, from run r13's global route with the
-  clock-leaf hook, detail routed to 0 violations in 8 iterations; its ECO
-  gives the drivers of slew misses the fastest Vt as well (422 swaps,
-  +30.0 ps extracted), and reaches WNS 0 and hold +2.2 ps in the final
-  report. Its `signoff run` (with the pending rows of commit 2e3ac9c) ends in
-  SIGNOFF OPEN: 24 checks pass and nothing fails outright; `electrical` has 9
-  slew pins left (r12: 24), worst 0.3296 ns against 0.32, and `clocks` one
-  clock pin at 74.8 ps against 60 (r12: 44). A repair round after the swaps (stronger drivers,
-  incremental routing) left 356 routing violations and is not used. At
-  the top, the clock-leaf hook with a reach rule took the clock pins over
-  60 ps at TT from 349 to 0 at global route (trial t14), and with twelve
-  detailed-route iterations allowed the trial top came down to 4
-  violations after nine (r12: 1,862 after four). Built on the r14
-  partition's final views with these settings, the top reads -62.3 ps after
-  its tree and -81.1 ps at global route (r12: -187.7 and -173.9), with no
-  overflow; its detailed route was stopped after two iterations (3,947
-  violations left, r12: 6,287). See
-  runs/r14.
+- **Release run r12** (`signoff run` at both levels in both modes, then the
+  project's scripts): partition SIGNOFF FAIL with 24 checks passed, open
+  `electrical` (24 slew pins) and `clocks` (44 clock pins over 60 ps at TT);
+  top SIGNOFF FAIL with 18 checks passed, open `slack`, `electrical`,
+  `clocks`, `routing`, `lvs`, `drc`, `ir` and `levels`; flat timing, RC
+  correlation and stage margins failed. See runs/r12_release.rst.
+- **Closure pass r14:** the partition routed to 0 violations and its
+  `signoff run` ended SIGNOFF OPEN with 24 checks passed, 9 slew pins and 1
+  clock pin left. See runs/r14_closure_pass.rst.
+- **Trial t15, the top at 52%** (commit f606b20, r14 flow otherwise): die
+  415.53 x 290.79 um (120,832 um2, goal 121,000), no overflow at global
+  route, 3 detailed-route violations after twelve iterations (M2 spacing at
+  the edges of an SRAM and of `u_part2`). Its `signoff run` on run r14's
+  partition: `lvs` now finds no short, `ir` VDD 2.87% (r12: 36.9%; the 0.5 um
+  grid halo works) and VSS 2.67%, both at the mode map SRAM, whose denser
+  M5 straps (commit e60823d) came after t15's grid; `clocks` port-register
+  skew 132.5 ps with the old tree. See runs/t15_top_outline.rst.
+- **Run t17, both levels to global route** with the per-layer RC table
+  generated from the kit's extraction rules, the derived stage margins, the
+  partition's tree hooks and the designed top tree: partition setup +56.0 ps
+  after the tree and +26.6 ps at global route (r14: +23.4 and -7.1), no
+  overflow; top -84.3 ps at global route from the reset synchronizer into
+  the partitions, with the port registers within 51.1 ps of the mean at SS.
+  See runs/t17_integration.rst.
+- **Run t18, the top** with the partitions' reset register (commit
+  cfacff7): -74.0 ps at global route (`u_sched.queue_full`, behind a hold
+  cell and 119 ps of clock skew), hold -5.7 ps, port registers within
+  33.4 ps of the mean at SS and 20.5 ps at FF, no overflow.
 
 ## Targets and results
 
