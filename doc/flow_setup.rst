@@ -353,17 +353,38 @@ as extracted over stage ratios.
      - -34.9 ps
      -
      -
+   * - t17 top, tree
+     - -51.0 ps (+38.4)
+     - -49.1 ps (+31.3)
+     - 1.005, 1.005
+     - 1.357, 1.384
+   * - t17 top, global route
+     - -84.3 ps (+5.1)
+     - -79.1 ps (+1.3)
+     - 1.406, 1.406
+     - 1.148, 1.187
+   * - t17 top, extracted
+     - -89.4 ps
+     - -80.4 ps
+     -
+     -
+
+Run r12's top had stopped its detailed route with 1,862 violations, and its
+shifts did not hold on the next top. Run t17, the first top routed (3
+violations) with the generated table, read the tree 38.4 ps and the global
+route 5.1 ps above the extraction, against 104.1 and 40.2 ps derived from
+run r12. The top's setup margin is therefore taken from run t17: 40 ps lies
+above both shifts and within 50 ps of the smaller one. Its hold, slew and
+capacitance margins still follow run r12 and are checked on the next top.
 
 The margins follow from these shifts:
 
 - **Setup:** a margin below the larger shift leaves a reading above
   extraction, and one over the smaller shift plus 50 ps leaves a reading
   more than 50 ps below it. The partition allows 62.7 to 81.6 ps, and we
-  take 65 ps. The top allows nothing: its tree reads 63.9 ps kinder than its
-  global route. We take 105 ps, so that neither reading lies above
-  extraction, and its global-route reading then lies 64.8 ps below. The
-  top's placement estimate, which does not see the partitions that its
-  wires must pass, has to improve before its margin can meet the rule.
+  take 65 ps. From run r12 the top allowed nothing, since its tree read
+  63.9 ps kinder than its global route. From run t17 it allows 38.4 to
+  55.1 ps, and we take 40 ps.
 - **Hold:** the partition's stages read hold 1.7 and 4.6 ps below
   extraction, and flat hold inside a block reads 4 to 6 ps worse than
   alone, so 10 ps. The top's tree reads 15.5 ps above extraction, so 25 ps.
@@ -385,7 +406,7 @@ The margins follow from these shifts:
      - ``ims``
    * - setup (ps)
      - 65
-     - 105
+     - 40 (run t17)
    * - hold (ps)
      - 10
      - 25

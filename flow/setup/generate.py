@@ -45,11 +45,12 @@ CLOCK_LAYER = "M5"
 # generated files. Each comes from the shift of the stage databases, read with the generated
 # table, against the extraction of the routed database before the ECO (runs r14 and r12).
 MARGINS = [
-    ("SETUP_SLACK_MARGIN", {"ims_part": "65", "ims": "105"},
+    ("SETUP_SLACK_MARGIN", {"ims_part": "65", "ims": "40"},
      "the tree read setup 62.7 ps and global route 31.6 ps above extraction in the partition (run r14), "
-     "104.1 and 40.2 ps in the top (run r12); the margin is the larger shift rounded up, so that neither "
-     "reading lies above extraction. The top's global-route reading then lies 64.8 ps below it, past the "
-     "50 ps allowed, because its tree reads 63.9 ps kinder than its global route"),
+     "38.4 and 5.1 ps in the top (run t17, the first top routed with the generated table; run r12's "
+     "unfinished route read 104.1 and 40.2 ps); the margin is the larger shift rounded up, so that neither "
+     "reading lies above extraction, and within the smaller shift plus 50 ps, so that neither lies more than "
+     "50 ps below it"),
     ("HOLD_SLACK_MARGIN", {"ims_part": "10", "ims": "25"},
      "the tree read hold 1.7 ps below extraction in the partition (run r14) and 15.5 ps above it in the top "
      "(run r12), and flat hold inside a block reads 4 to 6 ps worse than alone"),
