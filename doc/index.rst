@@ -13,5 +13,6 @@ schedules CUs, derives MPMs and merges the rankings.
    schedule
    interface
    floorplan
+   flow_setup
    integration
    design_review

@@ -52,24 +52,32 @@ these changes has been through a release yet. Figures name their run.
 
 ## Targets and results
 
+Figures from the release run r12 unless the source names a later run. Runs
+t15 and t17 were built from synthesis in trial clones on run r14's final
+partition views and checked by `signoff run` there; they are not releases.
+
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, extracted | 946.9 ps, WNS at least 0 | ims_part met: every setup and hold item at SS, TT and FF in both modes passes, setup +30.2 ps (after the Vt ECO; -48.1 ps before it) | r12, `signoff run` |
-| main clock at SS, top | 946.9 ps | -158.2 ps from `scan_in[6]` into `u_part3` (the scan ports were timed for setup in the func mode at that commit); flat timing across both levels -209.2 ps | r12, `signoff run`, `make checks` |
-| hold, both modes and corners | at least 0 | ims_part +5.7 ps; top -34.6 ps at FF (`recon_data` into `u_recon`, 145 endpoints); flat -45.4 ps at FF | r12, `signoff run`, `make checks` |
-| CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | r12, `signoff run` (bench figures) |
-| bench | every run ends in BENCH PASS, under 40 s | 11 of 11 pass at both levels | r12, `signoff run` |
-| coverage | 90% of lines and branches | ims 99.8% / 99.8%; ims_part 99.8% / 99.8% (98.8% / 98.3% by its own bench) | runs/v02_coverage.rst, r08; `coverage` passes in r12 |
-| mutants | 26 of 30 and 14 of 20 | ims 28 and 18; ims_part 29 and 15 | runs/v01_mutants.rst; `mutants` passes in r12 |
-| cells a partition | 57,000 planned | 57,009 after synthesis, 66,319 routed | r12 |
-| cells in the top | 23,000 planned | 22,591 after synthesis, 27,715 routed | r12 |
-| SLVT share | at most 35% a level | 14.7% partition, 8.2% top, final layouts | r12, `make checks` |
-| utilization (cells and SRAMs over the core) | 48% partition, 52% top | 47.9% partition, 40.7% top, final layouts | r12, `make checks` |
-| channels | at most 12 um | spine 11.87 um, column gap 11.88 um, final top | r12, `make checks` |
-| routing | no open or short, DRC clean | ims_part 0 detailed-route violations, `routing`, `lvs` and `drc` pass (r12), 0 again in r14; top 1,862 violations after four iterations, 132 shorts | r12, r14 |
-| static IR drop | 3% a rail (the plan: 0.5% in a partition, 2.5% in the top) | partition passes; top VDD 36.9% on one spine rail (fix in the grid from commit 6d5532e, not yet through a layout), VSS 2.69% | r12, `signoff run` |
+| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | setup +30.2 ps after the Vt ECO (-48.1 ps before it), every setup and hold item passes | r12, `signoff run` |
+| main clock at SS, top, extracted | 946.9 ps | -158.2 ps (r12); -80.1 ps on 5 endpoints from the reset synchronizer into the partitions (t17), a path that the partitions' reset register (commit cfacff7) takes out: -71.5 ps at global route in trial t19, into `u_sched.queue_full` | r12, t17 `signoff run`; t19 global route |
+| hold, both modes and corners | at least 0 | partition +5.7 ps (r12); top -80.4 ps at FF into `fill_data_s` (t17), +2.7 ps at global route with the fill bus on the designed branch (t19) | r12, t17 `signoff run`; t19 |
+| flat timing across the levels | as above | setup -209.2 ps, hold -45.4 ps at FF | r12, `make checks` |
+| port-register skew | at most 47.3 ps from the mean arrival | partition 36.4 ps (r14); top 140.3 ps (r12), 132.5 ps with the builder's tree on the new outline (t15), 37.7 ps at SS and 16.9 ps at FF at global route with the designed tree (t19) | r12, r14, t15 `signoff run`; t19 |
+| CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0, with both RTL changes after the freeze | `signoff run --only bench` at commit cfacff7 |
+| bench | every run ends in BENCH PASS | 15 of 15 items pass at the top (11 design runs and 4 reset runs) | `signoff run --only bench` at commit cfacff7 |
+| coverage | 90% of lines and branches | 99.8% / 99.8% at both levels | runs/v02_coverage.rst; `coverage` passes in t15 |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 18; partition 29 and 17 | runs/v01_mutants.rst (trial v03b); `mutants` passes in t15 |
+| cells a partition | 57,000 planned, at most 114,000 | 57,009 after synthesis, 66,319 routed | r12 |
+| cells in the top | 23,000 planned, at most 46,000 | 22,591 after synthesis, 30,207 routed | r12, t17 |
+| die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2; 120,832 um2 | r14; t15 |
+| SLVT share | at most 35% a level | 14.7% partition (r12); 6.1% top (t17) | `make checks`, `scripts/check_slvt.tcl` |
+| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | 48.0% partition (r14); top 51.2% (t15), 52.8% (t17) | `scripts/check_utilization.tcl` |
+| channels | at most 12 um | spine 11.87 um, column gap 1.94 um | t15, t17 |
+| routing | no open or short, DRC clean | partition 0 violations (r12, r14); top 3 M2 spacing violations at the edges of an SRAM and of a partition after twelve iterations, no short in `lvs` | t15, t17 `signoff run` |
+| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition passes (r12); top VDD 2.87%, VSS 2.67%, both at the mode map SRAM (t15; r12: VDD 36.9%) | t15 `signoff run` |
 | power | no target; a sign-off figure | top 155.58 mW; partition 30.87 mW | r12, `signoff run` |
-| RC correlation, stage margins, flat timing | see the specification | fail (figures in `signoff/pending`) | r12, `make checks` |
+| RC correlation | 5% on every layer and on the 1,000 worst paths | top on t17: M4 +5.6%, M5 +6.0%, 261 paths beyond 5%; partition on r14 re-timed: 19 paths beyond 5% | `make check-rc-ims` on t17; flow set-up note |
+| stage margins | reading at or below sign-off, at most 50 ps below | top shifts +38.4 ps (tree) and +5.1 ps (global route) on t17, from which the 40 ps margin is derived; not yet checked on a signed-off run | flow set-up note |
 
 ## Closed and open
 
@@ -109,50 +117,38 @@ Closed:
   extraction and stage margins (`make checks`), each seen to fail on a bad
   input.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- **Top timing** (run r12, `signoff run`): setup -158.2 ps from `scan_in[6]`
-  into `u_part3` (the scan ports are untimed for setup in the func mode from
-  commit cb3604e, which the interface allows; on r11's layout sdc,
-  exceptions and constrained pass with it); flat timing -209.2 ps; hold
-  -34.6 ps at FF from `recon_data` into `u_recon`, whose clock arrives late.
-  Port-register skew 140.3 ps against 47.3: all the port registers beyond it
-  are late, behind slew-repair buffers that the tree builder adds after
-  balancing, 150 to 200 um from the stage above (runs/r14); the top's tree
-  needs its own trunk to the west edge. Clock-pin slew 190.5 ps at TT
-  against 60: the clock-leaf hook with a reach rule takes it to 0 pins over
-  60 ps at global route (trial t14), not yet through a detailed route and
-  sign-off.
-- **Top routing** (run r12): 1,862 detailed-route violations after four
-  iterations, 132 shorts (`lvs`), 30 of 34 rule items and 11 kit rules
-  (`drc`) at the spine's west end; twelve iterations are allowed from
-  commit 1bc7909, and a trial on the partition's views after its tree came
-  to 4 after nine (runs/r14).
-- **Top supply** (run r12): VDD drop 36.9% on the spine's first cell row above
-  `u_part0`, whose rail had no via to the M5 straps; the grid's 0.5 um halo
-  (commit 6d5532e) gives it vias in a pdngen trial, not yet through a
-  layout. VSS 2.69% against 2.5 at an MPM SRAM.
-- **Partition** (run r14, `signoff run`): 9 pins over the slew limit at SS
-  (worst 0.3296 ns against 0.32), on two nets whose drivers are already in
-  the fastest Vt, so only a stronger cell and its rerouting mend them; one
-  clock pin at 74.8 ps against 60 at TT, a register on a branch net of the
-  tree that the leaf hook passes over.
-- **ECO repair:** the repair round after the Vt swaps now finds the pins
-  that the detailed router lacks access to and reroutes their nets, and
-  routed in its third round on run r14's partition, but the two drivers
-  that it made stronger for slew left 356 violations around their nets;
-  both levels take the Vt round alone, so the top's hold misses are not
-  repaired after routing.
-- **Own scripts** (run r12): flat timing fails (above); flow RC against
-  extraction fails at both levels (partition M2 +48.5%, M3 +22.6%; the layer
-  values on the routed wires are within 3% there, so the global route's
-  layer assignment is the gap); stage margins fail (partition: global route
-  107.5 ps below sign-off, which the Vt ECO raised; top: the tree 59.5 ps
-  below).
-- The planned size is now the count at RTL freeze (57,000 cells a partition,
-  23,000 in the top), and the locked `cells` ceilings are twice that
-  (114,000 and 46,000); both levels have a goal on `die_area_um2` (26,700 and
-  121,000 um2).
+- **No release since r12.** The changes of runs t15 to t19 have not been
+  through one `make signoff` from a clean checkout.
+- **Top timing:** after the reset register (commit cfacff7) the worst setup
+  path at global route is `flight_rd[0]` into `u_sched.queue_full`, -71.5 ps
+  in trial t19, launched 119 ps after its capture clock and through a hold
+  cell that the tree stage's hold repair put on a shared segment; hold in the
+  shift mode reads -15.0 ps at FF into `u_ingest.fill_data` (t19). Flat
+  timing was last run on r12.
+- **Top clock tree:** the designed branch holds the port registers within
+  37.7 ps of the mean at global route (t19), not yet through sign-off; about
+  250 ps of the strip's clock path is unshared with the spine, against about
+  100 ps in the plan.
+- **Top slew:** 18 pins over 0.32 ns at SS in run t17 (r12: 152).
+- **Top routing:** 3 M2 spacing violations at SRAM and partition edges
+  (t15, t17); the kit deck `drc` on the new outline is in the runs' records.
+- **Top supply:** VDD 2.87% and VSS 2.67% at the mode map SRAM (t15); the
+  denser M5 straps over the SRAMs (commit e60823d) were not in t15's grid.
+- **Partition:** its slew and clock-pin fixes (trials t16a, t16b) and the
+  generated RC table and margins (run t17, +26.6 ps at global route) have not
+  been routed and signed off.
+- **RC correlation:** the table's dense shares were set on runs r14 and r12;
+  on run t17 M4 and M5 read +5.6% and +6.0% and 261 of 1,000 paths lie
+  beyond 5%.
+- **Stage margins:** the top's margin is now 40 ps from run t17, not yet
+  checked on a signed-off run; the partition's 65 ps was derived from run
+  r14.
+- **Tests:** of the mutants that survive, only partition mutant 103 got a
+  catching test; the others are argued unobservable at the ports
+  (runs/v01_mutants.rst). The check of the `reset_cross` run has not been
+  seen to fail on a bad input. Neither model of the hand-off times `scan_en`.
 
 ## Use
 
@@ -175,6 +171,7 @@ Other targets:
 | `python3 model/make_cases.py --check` | regenerates the test cases and compares them |
 | `make ims_part-final`, `make ims-final` | the flow of each level to GDS (stages: synth, floorplan, place, cts, route, eco, final, handoff) |
 | `make signoff` | both levels from a clean checkout, `signoff run` at both levels (the partition's beside the top's flow), then `make checks`, the reset simulation and the scan shift |
+| `make handoff` | both levels' hand-off views (GDS, LEF, Liberty in func and shift at SS, TT and FF, netlist, SPEF, SDC of each mode) and the flow set-up, collected in `build/handoff` |
 | `make checks` | the project's own scripts on the final layouts |
 | `make early` | `signoff run --early` at both levels |
 | `make check-floorplan` | the floorplan and scan check on the placed levels |
@@ -187,6 +184,7 @@ Yosys with read_slang, Verilator 5, Python 3 with NumPy. Build output goes to
 ## Documents
 
 `doc/index.rst` lists the specification, the schedule and budgets, the
-interface, the floorplan, the integration notes and the design review.
+interface, the floorplan, the flow set-up, the integration notes and the
+design review.
 `runs/` holds the run table and the records of the runs that decided
 something.
