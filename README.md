@@ -85,9 +85,17 @@ Closed:
 
 - **RTL freeze** at commit 83bbd59 (the same RTL as c60ba95), declared in the
   specification: from here on an RTL change needs a reason from a report, a
-  review finding or a failing test. One change since, at 1eeeb8a: the
-  partition's assertions wait for a first reset, for the top's gate
-  simulation, which now passes on run r11's netlist (22 of 22 runs).
+  review finding or a failing test. Three changes since, each with its
+  reason in the specification: the partition's assertions wait for a first
+  reset (1eeeb8a), the MPM unit's neighbour-mode wire register (49cfe73) and
+  the partitions' reset register (cfacff7).
+- The top at 52% (die 120,832 um2 against the goal of 121,000), routed to 3
+  violations with no short, and its supply grid with the 0.5 um halo (VDD
+  from 36.9% to 2.87%), trial t15.
+- The designed top clock tree (port-register branch, fill bus registers,
+  padded clock gates), the per-layer RC table generated from the kit's
+  extraction rules, the derived stage margins and `make handoff` with the
+  flow set-up folder.
 - Specification, interface, schedule, floorplan, integration notes and the
   design review in `doc/`.
 - Reference model with its own tests; every CU list word of every test case is
