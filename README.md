@@ -89,13 +89,6 @@ Closed:
   reason in the specification: the partition's assertions wait for a first
   reset (1eeeb8a), the MPM unit's neighbour-mode wire register (49cfe73) and
   the partitions' reset register (cfacff7).
-- The top at 52% (die 120,832 um2 against the goal of 121,000), routed to 3
-  violations with no short, and its supply grid with the 0.5 um halo (VDD
-  from 36.9% to 2.87%), trial t15.
-- The designed top clock tree (port-register branch, fill bus registers,
-  padded clock gates), the per-layer RC table generated from the kit's
-  extraction rules, the derived stage margins and `make handoff` with the
-  flow set-up folder.
 - Specification, interface, schedule, floorplan, integration notes and the
   design review in `doc/`.
 - Reference model with its own tests; every CU list word of every test case is
@@ -124,6 +117,16 @@ Closed:
   Icarus), flat timing, utilization and channels, SLVT share, RC against
   extraction and stage margins (`make checks`), each seen to fail on a bad
   input.
+
+Built in this pass and not yet through a release:
+
+- The top at 52% (die 120,832 um2 against the goal of 121,000), routed to 3
+  violations with no short, and its supply grid with the 0.5 um halo (VDD
+  from 36.9% to 2.87%), trial t15.
+- The designed top clock tree (port-register branch, fill bus registers,
+  padded clock gates), the per-layer RC table generated from the kit's
+  extraction rules, the derived stage margins, the partition's tree hooks,
+  and `make handoff` with the flow set-up folder.
 
 Open (each with its figure in `signoff/pending`):
 
