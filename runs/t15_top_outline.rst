@@ -112,5 +112,76 @@ points, failed run r12's final top and passed run r14's final partition::
 Detailed route
 --------------
 
-The detailed route went on at 4 threads for the violation map of the new
-outline. Iteration 0 left 15,592 violations (r14: 16,424).
+The detailed route went on at 4 threads (1 h 49 min) for the violation map
+of the new outline. A script that sorts the router's reports by floorplan
+region gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - where
+   * - 0
+     - 15,592 (r14: 16,424)
+     -
+   * - 1
+     - 3,783 (r14: 3,947)
+     -
+   * - 5
+     - 37
+     - 28 in the spine's west half (M2 8, M3 13, M4 5, M5 1, V3 1), 9 in the
+       strip's rows
+   * - 12
+     - 3
+     - M2 spacing at the east edge of ``u_recon.g_bank[0]``'s SRAM (2) and
+       the west edge of ``u_part2`` (1)
+
+Sign-off of the outline
+-----------------------
+
+The ECO stage (Vt round, extracted before it: setup -164.8 ps, hold
+-90.9 ps, 90 slew pins) and the final stage followed, and ``signoff run -j
+4 signoff/ims.toml`` ran on the final layout with run r14's partition views,
+GDS and sign-off report. Against run r12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r12
+     - t15
+   * - ``lvs``
+     - 132 shorts
+     - no short; the only miss is the pending row ``ims:lvs``, now removed
+   * - ``routing``
+     - 30 of 34 rule items fail
+     - 3 M2 spacing violations
+   * - ``ir``
+     - VDD 36.9% on a spine rail, VSS 2.69%
+     - VDD 2.867% and VSS 2.674%, both at the mode map SRAM
+   * - ``electrical``
+     - 152 slew pins at SS
+     - 38, worst 0.6256 ns
+   * - ``clocks``
+     - port-register skew 140.3 ps
+     - 132.5 ps (146 of 323 port registers over 47.3), clock-pin slew passes
+   * - ``slack``
+     - setup -158.2 ps, hold -34.6 ps at FF
+     - setup -131.5 ps (``u_mpm.q_rd`` into ``u_sched.queue_full``), hold
+       -91.5 ps at FF (``u_refdist`` into ``fill_data_s``)
+
+``crossings`` failed on the scan inputs into the partitions in the func mode,
+which commit 6a302ed lists as a static crossing. ``grid``, ``equiv``,
+``gatesim`` (22 of 22), ``mutants``, ``coverage``, ``bench`` (15 of 15),
+``power``, ``macros``, ``sdc``, ``constrained`` and ``exceptions`` passed.
+The run was stopped in ``drc`` (238 of 252 windows done) to free the cores
+for run t17's sign-off, so ``drc``, ``levels``, ``goals`` and ``record`` did
+not report.
+
+The halo fix of the supply grid works: VDD fell from 36.9% to 2.9%. Both
+rails now peak at the mode map SRAM, whose denser M5 straps (commit
+e60823d) came after this run's grid. The clock and timing misses belong to
+the builder's tree, which run t17 replaces.
+
+.. image:: t15_top_final.png
