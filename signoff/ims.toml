@@ -88,7 +88,7 @@ plusargs = ["+test=reset_first", "+test=reset_cross"]
 [[coverage.exclude]]
 module = "ims"
 text = ["(|far_wait_s) && (far_waits != 12'hfff)"]
-reason = "no far-line slot waits at 8 lanes. The MPM list of a CU reaches the partitions at least five cycles before its far-line group (Design review, finding 1), and a stall at any port delays the dispatch of the CU, which only adds to that margin."
+reason = "no far-line slot waits at 8 lanes. The MPM list of a CU reaches the partitions at least four cycles before its far-line group (Design review, finding 1, with the neighbour-mode wire register), and a stall at any port delays the dispatch of the CU, which only adds to that margin."
 
 [[coverage.exclude]]
 module = "ims_seq"
@@ -98,7 +98,7 @@ reason = "behind the top, the MPM list of a CU arrives before its fixed slots en
 [[coverage.exclude]]
 module = "ims_mpm"
 text = ["assign ev_mode = pend_valid ? pend_mode : best_mode;", "if (best_valid && (pend_valid || !consume)) begin", "if (prev_ranked) begin"]
-reason = "a best entry never waits in the pending register. It arrives after the MPM list of its own CU has been formed, because that list comes at least five cycles before the far-line group (Design review, finding 1), and at least 32 cycles after the best entry before it (an 8x8 CU at 8 lanes), when the map write of at most 16 words has ended."
+reason = "a best entry never waits in the pending register. It arrives after the MPM list of its own CU has been formed, because that list comes at least four cycles before the far-line group (Design review, finding 1, with the neighbour-mode wire register), and at least 32 cycles after the best entry before it (an 8x8 CU at 8 lanes), when the map write of at most 16 words has ended."
 
 [[coverage.exclude]]
 module = "ims_merge"
