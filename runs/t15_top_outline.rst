@@ -180,8 +180,9 @@ for run t17's sign-off, so ``drc``, ``levels``, ``goals`` and ``record`` did
 not report.
 
 The halo fix of the supply grid works: VDD fell from 36.9% to 2.9%. Both
-rails now peak at the mode map SRAM, whose denser M5 straps (commit
-e60823d) came after this run's grid. The clock and timing misses belong to
+rails now peak at the mode map SRAM. Run t17, with M5 straps every 1.08 um
+over the SRAMs (commit e60823d), read the same there (VDD 2.86%, VSS
+2.81%), so those straps were taken out again. The clock and timing misses belong to
 the builder's tree, which run t17 replaces.
 
 .. image:: t15_top_final.png

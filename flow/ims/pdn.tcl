@@ -32,12 +32,9 @@ define_pdn_grid -name partitions -macro -cells ims_part -voltage_domains CORE -h
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM GRID
-# M5 straps every 1.08 um over each SRAM land on its M4 supply strips and join the core's M6.
-# With only the core's M5 straps at 5.4 um, the mode map's current ran up to 2.7 um along
-# 0.096 um strips, and its ground read 18.8 mV against 9.4 mV in the cells beside it (2.69%
-# against 2.5%, run r12).
+# The core's M5 straps run over the SRAMs and land on their M4 supply strips. M5 straps every
+# 1.08 um over the SRAMs left the mode map's drop as it was (VSS 2.81% in run t17, 2.67% without
+# them in trial t15), since only one M6 strap of each net crosses its 6 um.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x28} -voltage_domains CORE \
   -halo {1 1 1 1}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}

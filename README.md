@@ -35,8 +35,8 @@ these changes has been through a release yet. Figures name their run.
   route, 3 detailed-route violations after twelve iterations (M2 spacing at
   the edges of an SRAM and of `u_part2`). Its `signoff run` on run r14's
   partition: `lvs` now finds no short, `ir` VDD 2.87% (r12: 36.9%; the 0.5 um
-  grid halo works) and VSS 2.67%, both at the mode map SRAM, whose denser
-  M5 straps (commit e60823d) came after t15's grid; `clocks` port-register
+  grid halo works) and VSS 2.67%, both at the mode map SRAM (2.86% and 2.81%
+  in run t17 with denser M5 straps there, since taken out); `clocks` port-register
   skew 132.5 ps with the old tree. See runs/t15_top_outline.rst.
 - **Run t17, both levels to global route** with the per-layer RC table
   generated from the kit's extraction rules, the derived stage margins, the
@@ -74,7 +74,7 @@ partition views and checked by `signoff run` there; they are not releases.
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | 48.0% partition (r14); top 51.2% (t15), 52.8% (t17) | `scripts/check_utilization.tcl` |
 | channels | at most 12 um | spine 11.87 um, column gap 1.94 um | t15, t17 |
 | routing | no open or short, DRC clean | partition 0 violations (r12, r14); top 3 M2 spacing violations at the edges of an SRAM and of a partition after twelve iterations, no short in `lvs` | t15, t17 `signoff run` |
-| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition passes (r12); top VDD 2.87%, VSS 2.67%, both at the mode map SRAM (t15; r12: VDD 36.9%) | t15 `signoff run` |
+| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition passes (r12); top VDD 2.87%, VSS 2.67% (t15), 2.86% and 2.81% (t17), both at the mode map SRAM (r12: VDD 36.9% on a spine rail) | t15, t17 `signoff run` |
 | power | no target; a sign-off figure | top 155.58 mW; partition 30.87 mW | r12, `signoff run` |
 | RC correlation | 5% on every layer and on the 1,000 worst paths | top on t17: M4 +5.6%, M5 +6.0%, 261 paths beyond 5%; partition on r14 re-timed: 19 paths beyond 5% | `make check-rc-ims` on t17; flow set-up note |
 | stage margins | reading at or below sign-off, at most 50 ps below | top shifts +38.4 ps (tree) and +5.1 ps (global route) on t17, from which the 40 ps margin is derived; not yet checked on a signed-off run | flow set-up note |
@@ -145,8 +145,10 @@ Open (each with its figure in `signoff/pending`):
 - **Top slew:** 18 pins over 0.32 ns at SS in run t17 (r12: 152).
 - **Top routing:** 3 M2 spacing violations at SRAM and partition edges
   (t15, t17); the kit deck `drc` on the new outline is in the runs' records.
-- **Top supply:** VDD 2.87% and VSS 2.67% at the mode map SRAM (t15); the
-  denser M5 straps over the SRAMs (commit e60823d) were not in t15's grid.
+- **Top supply:** VDD 2.86% and VSS 2.81% at the mode map SRAM (t17), over
+  which only one M6 strap of each net and two V6 cuts lead up; denser M5
+  straps there changed nothing and were taken out, and denser M6 straps
+  stopped pdngen (PDN-0179) in a scratch trial.
 - **Partition:** its slew and clock-pin fixes (trials t16a, t16b) and the
   generated RC table and margins (run t17, +26.6 ps at global route) have not
   been routed and signed off.
