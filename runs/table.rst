@@ -223,10 +223,30 @@ cells' (taps left out), then the core's.
    * - t17
      - ims with the designed tree, the generated RC table and stage margins, on the r14 partition's views
      - detailed route
-     - 0 placed, -51.0 after the tree, -84.3 at global route
+     - 0 placed, -51.0 after the tree, -84.3 at global route; -89.4 extracted before the ECO, -80.1 at sign-off
      - -146.6 after the tree, -700.8 at global route
-     - -49.1 after the tree, -79.1 at global route
+     - -49.1 after the tree, -79.1 at global route; -80.4 at sign-off (FF)
      - 0 (global route)
-     - see runs/t17
+     - 3 after iteration 12; 4 at sign-off
      - 4,363 / 119,311
      - 1347e64 to placement, 5c158be from the tree, RTL 49cfe73
+   * - t18
+     - ims with the partitions' reset register, on the r14 partition's views
+     - global route
+     - 0 placed, -58.7 after the tree, -74.0 at global route
+     - -63.1 after the tree, -161.0 at global route
+     - +8.4 after the tree, -5.7 at global route
+     - 0 (global route)
+     - not routed
+     - 4,364 / 119,311
+     - cfacff7, RTL cfacff7
+   * - t19
+     - ims trial: t18's placement, the fill bus on the designed branch and the clock gates padded
+     - global route
+     - -71.5 at global route
+     - -71.5 at global route
+     - +2.7 at global route (shift mode -15.0)
+     - 0 (global route)
+     - not routed
+     - 4,350 / 119,311
+     - ec33f2c (tree script), RTL cfacff7
