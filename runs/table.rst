@@ -222,7 +222,7 @@ cells' (taps left out), then the core's.
      - 69d39d0 to placement, 1347e64 from the tree, RTL 49cfe73
    * - t17
      - ims with the designed tree, the generated RC table and stage margins, on the r14 partition's views
-     - detailed route
+     - Vt ECO, final, ``signoff run`` of the layout checks
      - 0 placed, -51.0 after the tree, -84.3 at global route; -89.4 extracted before the ECO, -80.1 at sign-off
      - -146.6 after the tree, -700.8 at global route
      - -49.1 after the tree, -79.1 at global route; -80.4 at sign-off (FF)
