@@ -285,10 +285,11 @@ the same way. The last column says what the covering run has shown so far.
      - ``signoff`` checks ``clocks`` (port-register skew) and ``slack`` at SS
        and FF, with the paths from the strip to the spine in the worst-path
        report
-     - Not yet through sign-off. At global route the designed branch put
-       the port registers within 28.8 ps of the mean at SS and 13.1 ps at FF
-       (trial ct3), and within 51.1 ps and 22.1 ps with the generated RC
-       table (run t17). About 250 ps of the strip's clock path is unshared.
+     - Sign-off ``clocks`` passes on run t17's final top: port registers
+       within 42.0 ps of the mean, clock-pin slew at most 39.3 ps. Its
+       ``slack`` still misses at FF into ``fill_data_s`` (-80.4 ps), which
+       the fill bus on the branch took to +2.7 ps at global route (trial
+       t19). About 250 ps of the strip's clock path is unshared.
    * - 15
      - The stage-margin rule contradicted itself across the ECO after
        routing, and the path figure measured cell swaps. In the partition

@@ -62,7 +62,7 @@ partition views and checked by `signoff run` there; they are not releases.
 | main clock at SS, top, extracted | 946.9 ps | -158.2 ps (r12); -80.1 ps on 5 endpoints from the reset synchronizer into the partitions (t17), a path that the partitions' reset register (commit cfacff7) takes out: -71.5 ps at global route in trial t19, into `u_sched.queue_full` | r12, t17 `signoff run`; t19 global route |
 | hold, both modes and corners | at least 0 | partition +5.7 ps (r12); top -80.4 ps at FF into `fill_data_s` (t17), +2.7 ps at global route with the fill bus on the designed branch (t19) | r12, t17 `signoff run`; t19 |
 | flat timing across the levels | as above | setup -209.2 ps, hold -45.4 ps at FF | r12, `make checks` |
-| port-register skew | at most 47.3 ps from the mean arrival | partition 36.4 ps (r14); top 140.3 ps (r12), 132.5 ps with the builder's tree on the new outline (t15), 37.7 ps at SS and 16.9 ps at FF at global route with the designed tree (t19) | r12, r14, t15 `signoff run`; t19 |
+| port-register skew | at most 47.3 ps from the mean arrival | partition 36.4 ps (r14); top 140.3 ps (r12), 132.5 ps with the builder's tree on the new outline (t15), 42.0 ps with the designed tree (t17, `clocks` passes with clock-pin slew at most 39.3 ps), 37.7 ps at global route in trial t19 | r12, r14, t15, t17 `signoff run`; t19 |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0, with both RTL changes after the freeze | `signoff run --only bench` at commit cfacff7 |
 | bench | every run ends in BENCH PASS | 15 of 15 items pass at the top (11 design runs and 4 reset runs) | `signoff run --only bench` at commit cfacff7 |
 | coverage | 90% of lines and branches | 99.8% / 99.8% at both levels | runs/v02_coverage.rst; `coverage` passes in t15 |
@@ -138,10 +138,11 @@ Open (each with its figure in `signoff/pending`):
   cell that the tree stage's hold repair put on a shared segment; hold in the
   shift mode reads -15.0 ps at FF into `u_ingest.fill_data` (t19). Flat
   timing was last run on r12.
-- **Top clock tree:** the designed branch holds the port registers within
-  37.7 ps of the mean at global route (t19), not yet through sign-off; about
-  250 ps of the strip's clock path is unshared with the spine, against about
-  100 ps in the plan.
+- **Top clock tree:** sign-off's `clocks` passed on run t17 (port registers
+  within 42.0 ps of the mean, clock-pin slew at most 39.3 ps); the fill bus
+  registers joined the branch after it (trial t19, not yet signed off).
+  About 250 ps of the strip's clock path is unshared with the spine, against
+  about 100 ps in the plan.
 - **Top slew:** 18 pins over 0.32 ns at SS in run t17 (r12: 152).
 - **Top routing:** 3 M2 spacing violations at SRAM and partition edges
   (t15, t17); the kit deck `drc` on the new outline is in the runs' records.
