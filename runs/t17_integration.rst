@@ -102,6 +102,63 @@ strip's wires slower than the old one. The hold misses at FF run into
 by 53.4 ps behind two ``HB4xp67`` that the tree stage's hold repair put in it
 with the 25 ps hold margin.
 
+Top, routed and signed off in part
+----------------------------------
+
+The top went on through detailed route (4 threads; 15,610, 3,960 and 2,829
+violations after iterations 0 to 2, 3 after twelve), the Vt ECO (35 swaps;
+extracted before it setup -89.4 ps, hold -80.4 ps, 22 slew pins) and the
+final stage. ``signoff run`` then ran the layout checks with run r14's
+partition views and report (``--only``, so the verdict is partial), and
+``clocks`` ran again alone while ``drc`` was still going:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r12
+     - t15
+     - t17
+   * - ``clocks``
+     - port registers 140.3 ps off the mean, clock-pin slew 190.5 ps
+     - 132.5 ps, slew passes
+     - passes: 42.0 ps, clock-pin slew at most 39.3 ps (only the stale pending row fails)
+   * - ``slack``, setup at SS
+     - -158.2 ps
+     - -131.5 ps
+     - -80.1 ps on 5 endpoints, ``u_reset_sync`` into ``u_part0/rst_n``
+   * - ``slack``, hold at FF
+     - -34.6 ps
+     - -91.5 ps
+     - -80.4 ps into ``fill_data_s`` (150 endpoints)
+   * - ``electrical``, slew pins at SS
+     - 152
+     - 38
+     - 18, worst 0.5248 ns
+   * - ``lvs``
+     - 132 shorts
+     - no short
+     - no short
+   * - ``routing``
+     - 30 of 34 items fail
+     - 3 M2 spacing
+     - 3 M2 spacing at SRAM edges, 1 M3 corner spacing
+   * - ``ir`` VDD / VSS
+     - 36.9% / 2.69%
+     - 2.867% / 2.674%
+     - 2.862% / 2.810%
+
+``grid``, ``parasitics``, ``corners``, ``power``, ``macros``, ``coverage``,
+``rtl`` and ``gatesim`` passed. The extraction before the ECO read 5.1 ps
+below the global route and 38.4 ps below the tree, so the top's setup margin
+is now 40 ps (flow set-up note). The RC check on the routed database before
+the ECO read M4 +5.6% and M5 +6.0% and 261 of 1,000 paths beyond 5%.
+
+Both setup and hold misses have their fixes in later runs: the reset
+register (run t18) and the fill bus on the branch (trial t19). The M5 straps
+every 1.08 um over the SRAMs, new in this run's grid, left the mode map's
+drop where trial t15 had it, and were taken out again.
+
 Run t18: the top with the partitions' reset register
 ----------------------------------------------------
 
