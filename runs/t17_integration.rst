@@ -159,6 +159,8 @@ register (run t18) and the fill bus on the branch (trial t19). The M5 straps
 every 1.08 um over the SRAMs, new in this run's grid, left the mode map's
 drop where trial t15 had it, and were taken out again.
 
+.. image:: t17_top_final.png
+
 Run t18: the top with the partitions' reset register
 ----------------------------------------------------
 

@@ -9,7 +9,7 @@ hardened partitions (`ims_part`, `u_part0` to `u_part3`). The target is
 1.056 GHz at the slow corner of ASAP7, with OpenROAD-flow-scripts and our own
 Tcl hooks.
 
-![The top at GDS, release run r12: the four partitions in grey, the SRAMs and logic of the west strip, the spine between the partition rows and the column gap](runs/r12_top_final.png)
+![The top at GDS, run t17 (not a release): the four partitions in grey, the SRAM column and logic of the west strip, the spine between the partition rows and the 2 um column gap](runs/t17_top_final.png)
 
 ## Status
 
