@@ -38,13 +38,17 @@ these changes has been through a release yet. Figures name their run.
   grid halo works) and VSS 2.67%, both at the mode map SRAM (2.86% and 2.81%
   in run t17 with denser M5 straps there, since taken out); `clocks` port-register
   skew 132.5 ps with the old tree. See runs/t15_top_outline.rst.
-- **Run t17, both levels to global route** with the per-layer RC table
-  generated from the kit's extraction rules, the derived stage margins, the
-  partition's tree hooks and the designed top tree: partition setup +56.0 ps
-  after the tree and +26.6 ps at global route (r14: +23.4 and -7.1), no
-  overflow; top -84.3 ps at global route from the reset synchronizer into
-  the partitions, with the port registers within 51.1 ps of the mean at SS.
-  See runs/t17_integration.rst.
+- **Run t17** with the per-layer RC table generated from the kit's
+  extraction rules, the derived stage margins, the partition's tree hooks
+  and the designed top tree: the partition read +56.0 ps after the tree and
+  +26.6 ps at global route (r14: +23.4 and -7.1) and was not routed. The top
+  was routed to 3 violations and went through the ECO and final stage; its
+  layout checks in `signoff run`: `clocks` passes (port registers within
+  42.0 ps of the mean, clock-pin slew at most 39.3 ps), no short in `lvs`,
+  setup -80.1 ps on 5 endpoints (the reset path, fixed in t18), hold
+  -80.4 ps at FF into the fill bus (fixed at global route in t19), 18 slew
+  pins, IR 2.86% and 2.81% at the mode map SRAM. See
+  runs/t17_integration.rst.
 - **Run t18, the top** with the partitions' reset register (commit
   cfacff7): -74.0 ps at global route (`u_sched.queue_full`, behind a hold
   cell and 119 ps of clock skew), hold -5.7 ps, port registers within
