@@ -47,8 +47,13 @@ mean in ``func`` (500 ps in ``shift``).
    * - ``ims``, ``clk``
      - SS / TT / FF
      - 689.0 / 512.4 / 413.7
-     - 140.3 / 124.0 / 114.9, over the limit (open)
+     - 140.3 / 124.0 / 114.9, over the limit
      - r12
+   * - ``ims``, ``clk``, designed tree
+     - SS / TT / FF
+     - 679.9 / 504.3 / 407.4
+     - 42.0 at worst over the three corners
+     - t17
    * - ``ims``, ``ring_clk``
      - SS / TT / FF
      - 94.7 / 68.6 / 54.2
