@@ -148,8 +148,14 @@ partition views and report (``--only``, so the verdict is partial), and
      - 2.867% / 2.674%
      - 2.862% / 2.810%
 
-``grid``, ``parasitics``, ``corners``, ``power``, ``macros``, ``coverage``,
-``rtl`` and ``gatesim`` passed. The extraction before the ECO read 5.1 ps
+``drc`` found nothing beyond the rules that stock blocks break too, on the
+252 windows that it drew (r12: 11 kit rules), and only its stale pending row
+failed. ``grid``, ``parasitics``, ``corners``, ``power``, ``macros``,
+``coverage``, ``rtl``, ``gatesim``, ``mutants`` and ``goals`` (die 120,830
+um2, ``ctu_cycles`` 32,768) passed. The verdict was SIGNOFF FAIL with 20
+checks passed: ``drc``, ``lvs`` and ``clocks`` failed only on their stale
+pending rows, ``record`` on the release's figures in runs/signoff.csv, and
+``levels`` because the partition's report predates the MPM change. The extraction before the ECO read 5.1 ps
 below the global route and 38.4 ps below the tree, so the top's setup margin
 is now 40 ps (flow set-up note). The RC check on the routed database before
 the ECO read M4 +5.6% and M5 +6.0% and 261 of 1,000 paths beyond 5%.

@@ -47,7 +47,8 @@ these changes has been through a release yet. Figures name their run.
   42.0 ps of the mean, clock-pin slew at most 39.3 ps), no short in `lvs`,
   setup -80.1 ps on 5 endpoints (the reset path, fixed in t18), hold
   -80.4 ps at FF into the fill bus (fixed at global route in t19), 18 slew
-  pins, IR 2.86% and 2.81% at the mode map SRAM. See
+  pins, IR 2.86% and 2.81% at the mode map SRAM, `drc` clean of kit rules,
+  `goals` met (die 120,830 um2). SIGNOFF FAIL with 20 checks passed. See
   runs/t17_integration.rst.
 - **Run t18, the top** with the partitions' reset register (commit
   cfacff7): -74.0 ps at global route (`u_sched.queue_full`, behind a hold
@@ -148,8 +149,9 @@ Open (each with its figure in `signoff/pending`):
   About 250 ps of the strip's clock path is unshared with the spine, against
   about 100 ps in the plan.
 - **Top slew:** 18 pins over 0.32 ns at SS in run t17 (r12: 152).
-- **Top routing:** 3 M2 spacing violations at SRAM and partition edges
-  (t15, t17); the kit deck `drc` on the new outline is in the runs' records.
+- **Top routing:** 3 M2 spacing violations at SRAM edges and 1 M3 corner
+  spacing in the spine (t17); the kit deck `drc` finds nothing beyond the
+  rules that stock blocks break (t17).
 - **Top supply:** VDD 2.86% and VSS 2.81% at the mode map SRAM (t17), over
   which only one M6 strap of each net and two V6 cuts lead up; denser M5
   straps there changed nothing and were taken out, and denser M6 straps
