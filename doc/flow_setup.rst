@@ -161,10 +161,17 @@ the blend meets OpenRCX's capacitance per um on the routed wires of run r14
    * - ``ims``
      - 0.40
      - 0.10
-     - 0.60
-     - 0.25
+     - 0.50
+     - 0.15
      - 0.80
      - 0.25
+
+The top's M4 and M5 shares were set again on the 52% outline. With 0.60 and
+0.25 from run r12, its M4 and M5 read +5.6% and +6.0% against OpenRCX on
+run t17 and +5.1% and +5.4% in release run rel1, where every other layer
+of both levels lay within 3.2%. At 0.50 and 0.15 the table gives 0.2163
+and 0.1803 fF/um against rel1's 0.2146 and 0.1803 fF/um. No layout has been
+built with these two shares yet.
 
 The via allowance covers the vias with which detailed routes reach pins and
 jog, which global routes lack. OpenRCX merges their resistance into the wire
@@ -431,8 +438,13 @@ the ECO (-48.4 ps) in place of sign-off's, both readings lie within the
 Not yet run
 -----------
 
-- No layout has been built with the generated table and margins. The
-  margins and dense shares come from runs r14 and r12 alone.
+- Release run rel1 was built with the generated table and margins. Its
+  ``make checks`` read every layer of the partition within 1.7% and 15 of
+  its 1,000 worst paths beyond 5% (median +0.8%), and the top's M4 +5.1%,
+  M5 +5.4%, the other layers within 3.2%, and 253 paths beyond 5% (median
+  -0.7%, the largest the ``fill_data`` wires from the spine into the
+  partitions at up to +22.9% and -18.1%). The top's M4 and M5 shares were
+  set from that run since.
 - The path figure was not run on a top that routes clean.
 - The wire estimate before routing (mean of M2 to M5) was not weighed by
   the routed layer shares, which may close part of the tree's shift.
