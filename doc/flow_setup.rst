@@ -375,6 +375,44 @@ as extracted over stage ratios.
      - -80.4 ps
      -
      -
+   * - rel1 partition, tree
+     - +56.0 ps (+29.6)
+     - not read
+     - not read
+     - not read
+   * - rel1 partition, global route
+     - +26.6 ps (+0.2)
+     - not read
+     - not read
+     - not read
+   * - rel1 partition, extracted
+     - +26.4 ps
+     -
+     -
+     -
+   * - rel1 top, tree
+     - -44.1 ps (+49.7)
+     - not read
+     - not read
+     - not read
+   * - rel1 top, global route
+     - -77.2 ps (+16.6)
+     - not read
+     - not read
+     - not read
+   * - rel1 top, extracted
+     - -93.8 ps
+     -
+     -
+     -
+
+The rel1 rows come from ``make checks`` on release run rel1 (stage
+reports and ``check_rc``), whose top skipped repair on its global routes.
+Its top read the tree 33.1 ps kinder than global route, so no single
+margin keeps both readings within 50 ps of its sign-off (-60.2 ps after
+the Vt ECO gained 33.6 ps), and the check fails at both levels there (top
+global route 57.0 ps, partition global route 64.7 ps below sign-off, with
+margins of 40 and 65 ps).
 
 Run r12's top had stopped its detailed route with 1,862 violations, and its
 shifts did not hold on the next top. Run t17, the first top routed (3
@@ -388,8 +426,11 @@ The margins follow from these shifts:
 
 - **Setup:** a margin below the larger shift leaves a reading above
   extraction, and one over the smaller shift plus 50 ps leaves a reading
-  more than 50 ps below it. The partition allows 62.7 to 81.6 ps, and we
-  take 65 ps. From run r12 the top allowed nothing, since its tree read
+  more than 50 ps below it. Run r14's partition allowed 62.7 to 81.6 ps,
+  and 65 ps was taken. Release run rel1, the first partition built with the
+  generated table, read the tree 29.6 ps and global route 0.2 ps above its
+  extraction before the ECO (+26.4 ps), which allows 29.6 to 50.2 ps, so the
+  partition now takes 40 ps. From run r12 the top allowed nothing, since its tree read
   63.9 ps kinder than its global route. From run t17 it allows 38.4 to
   55.1 ps, and we take 40 ps.
 - **Hold:** the partition's stages read hold 1.7 and 4.6 ps below
@@ -412,7 +453,7 @@ The margins follow from these shifts:
      - ``ims_part``
      - ``ims``
    * - setup (ps)
-     - 65
+     - 40 (release run rel1)
      - 40 (run t17)
    * - hold (ps)
      - 10

@@ -44,12 +44,13 @@ CLOCK_LAYER = "M5"
 
 # Stage margins (ps or percent) of each level, partition first; the reasons go into the
 # generated files. Each comes from the shift of the stage databases, read with the generated
-# table, against the extraction of the routed database before the ECO (runs r14 and r12).
+# table, against the extraction of the routed database before the ECO (runs rel1, t17 and r12).
 MARGINS = [
-    ("SETUP_SLACK_MARGIN", {"ims_part": "65", "ims": "40"},
-     "the tree read setup 62.7 ps and global route 31.6 ps above extraction in the partition (run r14), "
+    ("SETUP_SLACK_MARGIN", {"ims_part": "40", "ims": "40"},
+     "the tree read setup 29.6 ps and global route 0.2 ps above extraction in the partition (release run "
+     "rel1, the first partition built with the generated table; run r14 read 62.7 and 31.6 ps), "
      "38.4 and 5.1 ps in the top (run t17, the first top routed with the generated table; run r12's "
-     "unfinished route read 104.1 and 40.2 ps); the margin is the larger shift rounded up, so that neither "
+     "unfinished route read 104.1 and 40.2 ps); the margin lies above the larger shift, so that neither "
      "reading lies above extraction, and within the smaller shift plus 50 ps, so that neither lies more than "
      "50 ps below it"),
     ("HOLD_SLACK_MARGIN", {"ims_part": "10", "ims": "25"},
