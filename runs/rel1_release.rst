@@ -6,8 +6,9 @@ with ``build/`` a link to an empty folder, at the default 8 threads, started
 at 05:47 (UTC) on 2026-12-26. Both levels reached GDS and their hand-off
 views, both ``signoff run`` passes ended, and the reset simulation and the
 scan shift passed. ``make checks`` (flat timing, utilization, SLVT share, RC
-correlation and stage margins) is given below as far as it had run when this
-record was written.
+correlation and stage margins) was stopped with the session after the flat
+timing of the func mode, and was run again whole on the same build folder
+afterwards (``make -k checks``, 2 threads each, about 35 minutes).
 
 Partition
 ---------
@@ -198,10 +199,50 @@ Own checks
    * - flat timing, func at SS
      - fail: setup -93.9 ps (TNS -1,565.4 ps), hold -9.3 ps
    * - flat timing, func at FF
-     - fail: hold -34.5 ps
-   * - the rest of ``make checks`` (flat timing in shift, utilization, SLVT
-       share, RC correlation, stage margins)
-     - still running when this pass closed; not reported here
+     - fail: hold -34.5 ps (TNS -2,080.4 ps), setup met
+   * - flat timing, shift at SS
+     - fail: hold -17.4 ps, setup met
+   * - flat timing, shift at FF
+     - fail: hold -25.8 ps, setup met
+   * - utilization and channels
+     - pass: top 52.7% (target 52% within 3 points), spine 11.87 um, column
+       gap 1.94 um; partition 47.8% (48%)
+   * - SLVT share
+     - pass: top 5.5%, partition 16.1% (at most 35%)
+   * - RC correlation, partition
+     - fail: every layer within 1.7% (M2 +0.9%, M3 +0.6%, M4 +0.4%, M5
+       +1.7%, M6 -1.0%); 15 of the 1,000 worst paths beyond 5% (median
+       +0.8%)
+   * - RC correlation, top
+     - fail: M4 +5.1%, M5 +5.4% (M2 +1.6%, M3 -0.4%, M6 +2.5%, M7 -3.2%);
+       253 paths beyond 5% (median -0.7%, largest +22.9% at
+       ``u_part1/fill_data[84]``)
+   * - stage margins, partition
+     - fail: tree 56.0 ps and global route 26.6 ps less the 65 ps margin
+       lie 35.3 and 64.7 ps below sign-off's +26.3 ps
+   * - stage margins, top
+     - fail: tree -44.1 ps and global route -77.2 ps less the 40 ps margin
+       lie 23.9 and 57.0 ps below sign-off's -60.2 ps
+
+The flat setup miss is a path from the spine into a partition that the
+top's sign-off passes with +61.4 ps: ``fill_data_s[82]`` into
+``u_part1/fill_data_q[82]``. The partition's model gives its pins single
+check values taken at no input slew, and its pins carry no slew limit, so
+neither the top's repair nor its sign-off sees the slew at them. Flat
+timing reads 386 ps of slew at ``u_part1/fill_data[82]``, where the hold
+buffer at the pin takes 227.6 ps, and 214 of the partitions' 828 input pins
+lie over 320 ps at SS (the scan inputs up to 1.87 ns). In the func mode the
+flat hold miss at FF is the top's own (``u_refdist`` into scan inputs, as
+in its sign-off). In the shift mode the hold misses run from the top's
+input ports (``luma_tvalid``, ``luma_tlast``, ``luma_tdata``,
+``recon_data``) into its port registers, which the top's sign-off passes;
+their port delays are placed against the mean clock arrival, which in the
+flat session also counts the partitions' registers. They were not traced
+further.
+
+The two correlation misses of the top's M4 and M5 set the top's dense
+shares since, and the stage readings set the partition's setup margin
+(the flow set-up note).
 
 Pictures of the final layouts (``scripts/flow_image.tcl``):
 ``runs/rel1_part_final.png`` (the partition) and ``runs/rel1_top_final.png``

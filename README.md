@@ -17,10 +17,10 @@ The design is **not signed off**. Release 1.0 is commit 3d45ae2 (branch
 `release-1.0`). Its `make signoff` from a clean checkout (run rel1, started
 05:47 UTC on 2026-12-26) reached GDS and the hand-off views at both levels,
 ran both levels' `signoff run` to its verdict, and passed the reset
-simulation and the scan shift. Its `make checks` had reported flat timing in
-the func mode (setup -93.9 ps at SS, hold -34.5 ps at FF) when this pass
-closed, and the rest of it had not. See
-runs/rel1_release.rst. Figures name their run; commits after 3d45ae2 (the
+simulation and the scan shift. Its `make checks`, stopped with the session
+and run again whole on the same build folder, passed utilization, channels
+and SLVT share at both levels and failed flat timing, RC correlation and
+stage margins at both levels. See runs/rel1_release.rst. Figures name their run; commits after 3d45ae2 (the
 flow changes of trials t20 to t28, the mode map's grid, the partition's SRAM
 hold and clock buffers, and the assertions' reset count) are not in the
 release.
@@ -56,7 +56,7 @@ there; they are not releases.
 | main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | every setup item passes, +26.3 ps on the extraction before the ECO, which had nothing to do (rel1); +30.2 ps (r12) | rel1, r12 `signoff run` |
 | main clock at SS, top, extracted | 946.9 ps | -60.2 ps into `u_sched.queue_full`, 2 endpoints (rel1); -60.6 ps at global route with repair there (trial t23); r12: -158.2 ps | rel1 `signoff run`; t23 |
 | hold, both modes and corners | at least 0 | partition -3.1 ps at FF into the SRAM write data, 10 endpoints (rel1); top -34.5 ps at FF into scan inputs of the reference distributor, 97 endpoints (rel1), +24.5 ps at global route with repair there (t23) | rel1 `signoff run`; t23 |
-| flat timing across the levels | as above | func: setup -93.9 ps at SS, hold -34.5 ps at FF (rel1; shift not reported); r12: setup -209.2 ps, hold -45.4 ps at FF | rel1, r12 `make checks` |
+| flat timing across the levels | as above | func: setup -93.9 ps at SS into `u_part1` (the partition's model, timed at no input slew, reads that path +61.4 ps), hold -34.5 ps at FF; shift: hold -17.4 ps at SS, -25.8 ps at FF (rel1); r12: setup -209.2 ps, hold -45.4 ps at FF | rel1, r12 `make checks` |
 | port-register skew | at most 47.3 ps from the mean arrival | partition passes (rel1); top passes with the designed tree (rel1, `clocks` 16 of 16), 42.0 ps in t17 (r12: 140.3 ps) | rel1, t17 `signoff run` |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0, with both RTL changes after the freeze | `signoff run --only bench` at commit cfacff7 |
 | bench | every run ends in BENCH PASS | 15 of 15 items pass at the top (11 design runs and 4 reset runs) | `signoff run --only bench` at commit cfacff7 |
@@ -65,14 +65,14 @@ there; they are not releases.
 | cells a partition | 57,000 planned, at most 114,000 | 57,009 after synthesis, 65,610 routed | rel1 |
 | cells in the top | 23,000 planned, at most 46,000 | 22,712 after synthesis, 30,145 routed | rel1 |
 | die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2; 120,830 um2, `goals` passes | r14; rel1 |
-| SLVT share | at most 35% a level | 14.7% partition (r12); 6.1% top (t17) | `make checks`, `scripts/check_slvt.tcl` |
-| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | 48.0% partition (r14); top 51.2% (t15), 52.8% (t17) | `scripts/check_utilization.tcl` |
-| channels | at most 12 um | spine 11.87 um, column gap 1.94 um | t15, t17 |
+| SLVT share | at most 35% a level | partition 16.1%, top 5.5% | rel1 `make checks` |
+| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 47.8%, top 52.7% | rel1 `make checks` |
+| channels | at most 12 um | spine 11.87 um, column gap 1.94 um | rel1 `make checks` |
 | routing | no open or short, DRC clean | partition 0 violations, `drc` and `lvs` pass (rel1); top 4 M2 spacing violations at SRAM and partition edges after twelve iterations, `lvs` passes (rel1), `drc` clean of kit rules in t17 | rel1, t17 `signoff run` |
 | static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition passes (rel1); top VSS 2.69%, VDD 2.89% at the mode map SRAM (rel1); 1.61% and 1.50% with the mode map's own grid on t17's layout re-gridded (trial t17e5, not in the release) | rel1 `signoff run`; t17e5 |
 | power | no target; a sign-off figure | top 156.46 mW; partition 31.03 mW | rel1 `signoff run` |
-| RC correlation | 5% on every layer and on the 1,000 worst paths | top on t17: M4 +5.6%, M5 +6.0%, 261 paths beyond 5%; partition on r14 re-timed: 19 paths beyond 5% | `make check-rc-ims` on t17; flow set-up note |
-| stage margins | reading at or below sign-off, at most 50 ps below | top shifts +38.4 ps (tree) and +5.1 ps (global route) on t17, from which the 40 ps margin is derived; not yet checked on a signed-off run | flow set-up note |
+| RC correlation | 5% on every layer and on the 1,000 worst paths | partition: every layer within 1.7%, 15 paths beyond 5%; top: M4 +5.1%, M5 +5.4%, 253 paths beyond 5% | rel1 `make checks` |
+| stage margins | reading at or below sign-off, at most 50 ps below | partition: global route 64.7 ps below sign-off (65 ps margin); top: global route 57.0 ps below (40 ps margin) | rel1 `make checks` |
 
 ## Closed and open
 
@@ -134,14 +134,15 @@ On `main` since the release, not yet through a flow run to GDS:
 
 Open (each with its figure in `signoff/pending`):
 
-- **Release run rel1:** its `make checks` had not finished when this pass
-  closed: flat timing in the func mode missed (setup -93.9 ps at SS, hold
-  -34.5 ps at FF); the shift mode, utilization, SLVT share, RC correlation
-  and stage margins had not reported.
+- **Flat timing (rel1):** setup -93.9 ps at SS from the spine into
+  `u_part1`, hold -34.5 ps at FF (func), -17.4 and -25.8 ps (shift). The
+  partition's model is timed at no input slew and its pins have no slew
+  limit, so neither the top's repair nor its sign-off sees the slew at
+  them (214 of 828 partition input pins over 320 ps at SS).
 - **Top timing:** setup -60.2 ps into `u_sched.queue_full` and hold -34.5 ps
   at FF into scan inputs (rel1). The setup path is launched 115 to 124 ps
   after its capture clock and runs through a hold cell that its scan
-  neighbour needs. Flat timing was last run on r12.
+  neighbour needs.
 - **Top gatesim in the release:** 11 of 22 items failed from one start state
   on a partition assertion armed by a one-edge reset at power-up (rel1). The
   assertion fix on `main` passes all 22 on rel1's netlist, but is not in the
@@ -154,8 +155,11 @@ Open (each with its figure in `signoff/pending`):
   is on `main`.
 - **Partition:** hold at FF -3.1 ps into the SRAM write data and one clock
   pin at 83.3 ps (rel1); fixes on `main`.
-- **RC correlation and stage margins:** last measured on runs t17 and r14;
-  the release's `make checks` has not reported.
+- **RC correlation and stage margins (rel1):** the path figure fails at
+  both levels (15 and 253 paths beyond 5%), the top's M4 and M5 read +5.1%
+  and +5.4%, and global route reads 64.7 ps (partition) and 57.0 ps (top)
+  below sign-off. The top's M4 and M5 shares and the partition's setup
+  margin are set from rel1 on `main` since.
 - **Tests:** of the mutants that survive, only partition mutant 103 got a
   catching test; the others are argued unobservable at the ports
   (runs/v01_mutants.rst). The check of the `reset_cross` run has not been
