@@ -423,8 +423,14 @@ build, in which the top was made on the partition views beside it.
 ``build/handoff/SHA256SUMS`` the sums of every file.
 
 Each model is written from the final netlist and SPEF in the mode's own SDC,
-without the port driver. The two modes differ only where ``scan_en`` changes
-the timing:
+without the port driver. A model's checks are single values taken at one
+input slew. The partition's models take 150 ps of slew on every input at SS
+and TT, and none at FF, where hold binds, and each of their input pins
+carries a 150 ps limit, so the level above must drive them at least that
+fast. Timed at no slew, the rel1 model read the top's worst wire into
+``u_part1`` 155 ps kinder than flat timing, at 386 ps of slew on the pin.
+The top's own models are timed at no input slew. The two modes differ only
+where ``scan_en`` changes the timing:
 
 * In the partition every data arc is the same in both modes. The clock
   insertion is not, because the kit's clock gate times its clock arc by the

@@ -50,8 +50,36 @@ if {[info exists ::env(IMS_SPEF)]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# PIN SLEW BUDGET
+# The model's checks are single values at one input slew. At no slew the top's wires into a
+# partition looked 155 ps faster than flat timing read through the hold buffer at the pin
+# (u_part1/fill_data[82], 386 ps of slew, release run rel1), so with IMS_PIN_SLEW set the model
+# is timed at that slew at SS and TT, and at none at FF, where hold binds. The same value is
+# every input pin's limit in the model, so that the level above repairs to it.
+set pin_slew [expr {[info exists ::env(IMS_PIN_SLEW)] && $::env(IMS_PIN_SLEW) ne "" ? $::env(IMS_PIN_SLEW) : ""}]
+if {$pin_slew ne "" && $corner ne "fast"} {
+  set_input_transition $pin_slew [all_inputs -no_clocks]
+}
+
 set model [expr {$mode eq "func" ? "${design}_$corner" : "${design}_shift_$corner"}]
 write_timing_model -library_name $model -cell_name $design $::env(IMS_OUT)/$model.lib
+if {$pin_slew ne ""} {
+  set file [open $::env(IMS_OUT)/$model.lib]
+  set text [read $file]
+  close $file
+  # The timer takes a library's default limit for output pins only, so each input pin gets its own.
+  # Every input direction outside a bus header must belong to a pin that gets one.
+  set inputs [regexp -all {direction : input;} $text]
+  set buses [regexp -all {\n +bus\("[^"]+"\) \{\n[^\n]*\n +direction : input;} $text]
+  if {![regexp {\n  time_unit *: "1ps";\n} $text]
+      || [regsub -all {\n( +)pin\("[^"]+"\) \{\n +direction : input;\n} $text "&\\1  max_transition : [format %.1f $pin_slew];\n" text] != $inputs - $buses} {
+    puts "flow_abstract: $model.lib has no time unit of 1ps, or input pins that take no limit"
+    exit 1
+  }
+  set file [open $::env(IMS_OUT)/$model.lib w]
+  puts -nonewline $file $text
+  close $file
+}
 if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(IMS_OUT)/$design.lef
   # A layer under a signal keep-out is blocked only where the partition's signals may run on

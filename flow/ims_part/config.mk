@@ -113,3 +113,9 @@ export IMS_ECO_HOLD_MARGIN = 5
 # REPORTS
 # Our own timing report follows each stage, so the stock metrics are skipped.
 export SKIP_REPORT_METRICS = 1
+
+# HAND-OFF
+# The models are timed at 150 ps of input slew at SS and TT, and each input pin carries that limit
+# for the top's repair. Timed at no slew, the top's wires into u_part1 read 155 ps kinder than flat
+# timing (release run rel1); at 150 ps the model costs that pin 51 ps of setup.
+export IMS_PIN_SLEW = 150
