@@ -90,57 +90,151 @@ start of zeros). In sign-off's mutant check, which starts from all ones, the
 
    BENCH FAIL: partition in reset: rank_valid 0 rank_first 1 stat_far_wait 0 (clk cycle 2)
 
-Survivors that no test can catch
---------------------------------
-
-``ims`` 14, an inverted bit of a planar product in ``u_part2``. Partition 2
-evaluates slots 2, 6, 10 and 14, and none of them is planar at 8 lanes, so
-its planar terms never reach an output.
-
-``ims`` 97 (``take_arrival`` stuck at 0 in ``u_part3``). The list of CU
-``n+1`` is formed only after CU ``n``'s best entry, so it arrives after CU
-``n`` has started its far-line group, and no list arrives in the very cycle
-its CU starts that group. The top's coverage excludes the same lines for that
-reason (Coverage of the testbench, Exclusions).
-
-``ims`` 106, the reset of ``cu_valid`` of the scheduler lost. The register
-loads from reset logic in the next cycle, and every register it feeds is held
-in reset in that cycle too, so it differs only inside a reset and never at a
-port of the top.
+Survivors that a proof replaced
+-------------------------------
 
 ``ims_part`` 95, the second place of the MPM list queue written on every push.
 That place is read only when the queue holds two lists, and then it holds the
 second list, so the extra writes change no output. In trial v03 the proof
 finished, marked it equivalent and replaced it with another draw.
 
-``ims_part`` 109, ``load`` stuck at 1 for ``prep_planar``. The planar flag
-is the same in both halves of an issue, so loading it in the second half
-changes nothing.
+Survivors of release run rel1
+-----------------------------
 
-``ims_part`` 102 and 105 turn the wait for the next CU's references
-(``WAIT_CU``) into passes through ``IDLE`` and ``LOAD``. The ranking does not
-change and the CU starts at most two cycles after its references are
-complete. The specification fixes no delay from the last reference word to
-the start of a CU, so no port check can tell the two apart.
+Release run rel1 (commit ``3d45ae2``) left eight survivors, four at each
+level. In trial v04 we gave each of them a unit test or a proof under
+``tb/unit``, on the RTL of commit ``b3bcb3d``, which differs from ``3d45ae2``
+in assertion lines only. Each fault was written into a scratch copy of its
+module, as the sign-off tool describes it in its mutant list, and the same
+script was run on that copy and on the unmodified RTL. None of these tests is
+part of sign-off, so the mutant counts of rel1 do not change, and no test went
+into the sign-off bench.
 
-``ims`` 15, bit 1 of the side-window index of position 3 stuck at 0 in the
-carry compare of ``u_part1`` (index 16 then also matches 18), and
-``ims_part`` 12, entry 2 of the side window's shift-by-4 stage always shifted.
-Both act only on wide negative angles. We replayed each fault in a scratch
-copy of its module with the lanes unit bench (``tb/unit/lanes_run.sh``, 8
-lanes), whose exhaustive run puts every mode on every size, line and block
-of random samples. Fault 15 misses 4 block costs, all on line 0 of a 64x64
-CU in modes 32 and 36::
+.. list-table::
+   :header-rows: 1
 
-   MISS rank 968: cost 401197 mode 32 line 0 slot 0, expected cost 400953 mode 32 line 0 slot 0
+   * - mutant
+     - fault
+     - test or proof
+     - unmodified RTL
+     - with the fault
+   * - ``ims_part`` 12
+     - entry 2 of the side window's shift-by-4 stage always shifted
+     - ``tb/unit/shift_run.sh``
+     - PASS
+     - 1530 misses
+   * - ``ims_part`` 102
+     - ``state_next`` bit 2 cleared after the case, so no ``WAIT_CU``
+     - ``tb/unit/seq_run.sh``
+     - PASS, 4 of 4 runs
+     - FAIL, 4 of 4 runs
+   * - ``ims_part`` 105
+     - ``WAIT_CU`` after the last span of a CU becomes ``IDLE``
+     - ``tb/unit/seq_run.sh``
+     - PASS, 4 of 4 runs
+     - FAIL, 4 of 4 runs
+   * - ``ims_part`` 109
+     - ``prep_planar`` loaded in every cycle
+     - ``tb/unit/fault_proof.sh interp_load``
+     - proved
+     - (the proof)
+   * - ``ims`` 14
+     - bit 0 of the column 1 planar product inverted
+     - ``tb/unit/lanes_run.sh``, exhaustive runs
+     - PASS
+     - 7 misses at 8 lanes, 11 at 16
+   * - ``ims`` 15
+     - position 3's index 18 also taken as 16 for the lower triple
+     - ``tb/unit/lanes_run.sh``, exhaustive runs
+     - PASS
+     - 4 misses at 8 lanes, 3 at 16
+   * - ``ims`` 97
+     - ``take_arrival`` stuck at 0
+     - ``tb/unit/seq_run.sh``, and the partition's port bench
+     - PASS, 4 of 4 and 3 of 3 runs
+     - FAIL, 4 of 4 and 2 of 3 runs
+   * - ``ims`` 106
+     - ``cu_valid`` of the scheduler without its reset
+     - ``tb/unit/fault_proof.sh sched_reset``
+     - proved
+     - (the proof)
 
-At 8 lanes line 0 carries only the twelve fixed modes and the spare modes 34,
-42, 26 and 58, and a 64x64 CU has no far lines, so no partition issues either
-mode there. Fault 12 passes the exhaustive run and seed 1. The exhaustive
-run draws one set of samples for each mode, size and line, so this is strong
-evidence but no proof that no issue reads that entry while it differs. The
-lanes unit bench is not part of sign-off, and the figures above do not count
-it.
+``ims_part`` 12 acts only on window position 5 of modes 25 and 43. A scratch
+sweep in trial v04 ran the geometry and window RTL over every mode, line, size
+and block and listed the issues whose rows read an entry that the fault
+changes. Of the issues that a partition can make, only a 32x32 CU on line 2
+reaches the changed entry (block (7, 0) in mode 25, block (0, 7) in mode 43),
+and its rows read positions 0 to 4 only. Rows read position 5 only on far lines
+of a 64x64 CU, which the specification excludes (Candidates), so no port test
+and no lanes test can see the fault. The sweep is not in the repository. The
+new shifter testbench checks every shift of the five shifters of the lanes
+against ``out[j] = data[j + shift]`` and catches the fault::
+
+   MISS ENTRIES 87 OUTS 23: shift 0 out[2] = 4e, expected 4c
+   ims_lane_shift_tb: ENTRIES 87 OUTS 23 SHIFT_W 6: 94208 outputs checked, 1530 misses
+
+``ims_part`` 102 and 105 start a CU one cycle late when its lines complete
+while the CU before ends. The specification asks for no bubble between CUs
+(Partition interface) but fixes no delay from the last reference word to the
+start, and the reference store completes the lines after a prefetch walk and
+up to three substitution passes, so no port check can tell the extra cycle.
+The new ``ims_seq`` testbench drives the sequencer alone with 600 CUs a run,
+lines that complete 0 to 60 cycles after the descriptor and lists up to 90
+cycles late. It checks every issue, its original block, and that a CU starts
+in the first cycle that has its lines, its first block read and the CU before
+done. Fault 105 needs lines that complete exactly one cycle after the CU
+before ends, which each run meets one to five times::
+
+   MISS cycle 67: CU 1 started in cycle 67, expected 66 (lines 66, first block 42, CU before ends 43)          (102)
+   MISS cycle 23866: CU 172 started in cycle 23866, expected 23865 (lines 23865, first block 23863, CU before ends 23864)   (105)
+
+``ims`` 97 keeps a list that arrives in the cycle its far-line group starts
+and drops the list of the next CU, which then takes the stale mode. At the top
+no list arrives in that cycle (see the top's coverage exclusions). The
+partition's port bench meets the case in its late runs, and the ``ims_seq``
+testbench in every run::
+
+   BENCH FAIL: CU 3 (8x8 at 136, 136, far 1): entry 2 is 57:1/9114 slot 3, its slot holds mode 17 line 1 (clk cycle 33777)
+   MISS cycle 201: CU 2: issue slot 3 mode 33 line 1 block (0,0) flags 100, expected slot 3 mode 61 line 1 block (0,0) flags 100
+
+The port bench's run ``+test=late +part=3 +seed=2`` stops on the assertion
+``a_far_list`` instead, and its ``reset`` run, whose lists all come on time,
+passes.
+
+``ims`` 14 and 15 sit in partitions that never issue the modes they change
+(no planar slot in partition 2, and modes 32 and 36 never on line 0 of a
+64x64 CU in partition 1). The exhaustive runs of the lanes testbench put every
+mode on every size, line and block and catch both::
+
+   MISS rank 919: cost 375506 mode 0 line 0 slot 0, expected cost 375509 mode 0 line 0 slot 0     (14)
+   MISS rank 968: cost 401197 mode 32 line 0 slot 0, expected cost 400953 mode 32 line 0 slot 0   (15)
+
+Their random runs (seed 1) pass with either fault.
+
+``ims_part`` 109 and ``ims`` 106 are equivalent under stated conditions, and
+``tb/unit/fault_proof.sh`` proves them. It builds the module and its faulted
+copy into a miter, starts both from zeros as the sign-off proof does, and
+needs ABC's ``dprove`` to report the miter's output constant. The same miter
+with its conditions off must show the fault, so the script can fail. For 109
+the condition is that ``planar`` changes only in a cycle with ``load``, since
+the issue registers hold the mode for both cycles of an issue. For 106 a reset
+lasts at least two cycles (the specification asks for eight, Resets), and
+``cu_valid`` is compared only while ``rst_n`` is high, every other output in
+every cycle. That rests on the three registers that take the scheduler's
+``cu_valid`` in ``ims`` (``cu_valid_s``, the flight table and the MPM push),
+which all load it only outside the same reset. We checked this by reading the
+RTL, not by a proof::
+
+   fault_proof: interp_load: without its conditions the miter fails (asserted in frame 2)
+   fault_proof: interp_load: proved
+   fault_proof: sched_reset: without its conditions the miter fails (asserted in frame 8)
+   fault_proof: sched_reset: proved
+
+All trial v04 builds and runs used two threads. Not checked: the tool's own
+mutated netlists were not simulated with the new tests, and the faults were
+written by hand from the tool's descriptions. Faults 12, 14 and 15 were traced
+to their entry, column and compare in the mutated netlists of rel1, and 102
+and 105 to their multiplexers in the RTL as Yosys reads it.
 
 Run time
 --------

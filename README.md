@@ -160,9 +160,10 @@ Open (each with its figure in `signoff/pending`):
   and +5.4%, and global route reads 64.7 ps (partition) and 57.0 ps (top)
   below sign-off. The top's M4 and M5 shares and the partition's setup
   margin are set from rel1 on `main` since.
-- **Tests:** of the mutants that survive, only partition mutant 103 got a
-  catching test; the others are argued unobservable at the ports
-  (runs/v01_mutants.rst). The check of the `reset_cross` run has not been
+- **Tests:** each of the eight mutants that survived rel1's `mutants`
+  check now fails a unit testbench or a proof under `tb/unit` (trial v04,
+  runs/v01_mutants.rst), but none of them can be seen at the ports, so
+  none of these tests is part of sign-off and the counts do not change. The check of the `reset_cross` run has not been
   seen to fail on a bad input. Neither model of the hand-off times `scan_en`.
 
 ## Use
