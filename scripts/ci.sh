@@ -64,6 +64,12 @@ top_job=$!
 step model_tests timeout 10m python3 model/test_model.py
 step cases_check timeout 10m python3 model/make_cases.py --check
 
+# UNIT TESTS AND PROOFS
+# The tests of mutants that no port check can see
+step unit_shift timeout 20m tb/unit/shift_run.sh
+step unit_seq timeout 20m tb/unit/seq_run.sh
+step fault_proofs timeout 30m tb/unit/fault_proof.sh
+
 # FLOW
 step flow_ims_part timeout 150m make ci-flow
 step floorplan_check timeout 30m make ci-check-floorplan
