@@ -57,9 +57,27 @@ if {[llength $partitions] != 4 || [get_property [lindex $partitions 0] is_hierar
   puts "$label: the top does not hold the partition's netlist at u_part0 to u_part3"
   exit 1
 }
-read_parasitics
 
 # CONSTRAINTS
+# The top's port delays count from the register that its sign-off found nearest the mean
+# arrival. Here that mean would also count the partitions' registers.
+set facts $::env(IMS_TOP_SIGNOFF)/timing/$mode/[dict get {slow SS fast FF} $corner]/sta.tsv
+if {[catch {open $facts} file]} {
+  puts "$label: no reference registers, $facts cannot be read"
+  exit 1
+}
+foreach line [split [read $file] "\n"] {
+  lassign [split $line "\t"] kind clock pin
+  if {$kind eq "reference"} { set ::ims_reference($clock) $pin }
+}
+close $file
+foreach clock {clk ring_clk} {
+  if {![info exists ::ims_reference($clock)] || [get_pins -quiet $::ims_reference($clock)] eq ""} {
+    puts "$label: no reference register for $clock in $facts"
+    exit 1
+  }
+  puts "$label: $clock port delays from $::ims_reference($clock), as in the top's sign-off"
+}
 set ::clock_tree_built 1
 read_sdc $::env(IMS_SDC)
 # The top's SDC derates only its own SRAMs. The partition's SDC gives its typical-only SRAM the
@@ -70,7 +88,9 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-# The SDC's port loads reach a net's delay model only once its parasitics are read again.
+# Parasitics are read once, after the SDC, so that its port loads reach each net's delay model.
+# Read before and after it with no timing update between, they left a partition path at -357.9
+# ps that reads -93.9 ps from a single read (release run rel1's layouts).
 read_parasitics
 
 # ANNOTATION

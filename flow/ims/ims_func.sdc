@@ -15,6 +15,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 if {![info exists ::env(IMS_FLOW)]} {
   # Scan enable is held low in function. The flow leaves it free, so that shift paths get their hold repair.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Sign-off holds scan_en constant in both modes, so no setup path starts at it. Timed here, its
+  # tree into every SE pin read -415 ps and took all of the top's repair after global route
+  # (trial t29).
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -23,7 +28,15 @@ set_load 10 [all_outputs]
 
 # CLK INTERFACE
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing names the register that the top's sign-off chose, since the flattened partitions'
+# registers would move the mean.
+proc port_reference {clock} {
+  if {[info exists ::ims_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::ims_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+set outside [port_reference clk]
 set luma [get_ports {luma_tdata* luma_tvalid luma_tlast luma_tuser}]
 set recon [get_ports {recon_data* recon_valid}]
 # Scan chains 0 to 10 hold clk registers; chain 11 holds the ring_clk registers, so its ports
@@ -48,7 +61,7 @@ set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
 # RING INTERFACE
-set ring_outside [at_mean_arrival ring_clk]
+set ring_outside [port_reference ring_clk]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_in ring_in scan_in[11]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_frame_in ring_in scan_in[11]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_out ring_out scan_out[11]}]

@@ -21,7 +21,15 @@ set_load 10 [all_outputs]
 
 # CLK INTERFACE
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing names the register that the top's sign-off chose, since the flattened partitions'
+# registers would move the mean.
+proc port_reference {clock} {
+  if {[info exists ::ims_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::ims_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+set outside [port_reference clk]
 # Scan chains 0 to 10 hold clk registers; chain 11 holds the ring_clk registers, so its ports
 # count from ring_clk (ring interface below).
 set inputs [get_ports {luma_tdata* luma_tvalid luma_tlast luma_tuser recon_data* recon_valid list_ready scan_en
@@ -34,7 +42,7 @@ set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # RING INTERFACE
-set ring_outside [at_mean_arrival ring_clk]
+set ring_outside [port_reference ring_clk]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_in ring_in scan_in[11]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {ring_frame_in ring_in scan_in[11]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {ring_frame_out ring_out scan_out[11]}]
