@@ -14,6 +14,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {![info exists ::env(IMS_FLOW)]} {
   # Scan enable is held low in function. The flow leaves it free, so that shift paths get their hold repair.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Sign-off holds scan_en constant in both modes, so no setup path starts at it. Timed here, its
+  # tree into every SE pin read -415 ps and took all of the top's repair after global route
+  # (trial t29).
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
