@@ -289,7 +289,11 @@ the same way. The last column says what the covering run has shown so far.
        within 42.0 ps of the mean, clock-pin slew at most 39.3 ps. Its
        ``slack`` still misses at FF into ``fill_data_s`` (-80.4 ps), which
        the fill bus on the branch took to +2.7 ps at global route (trial
-       t19). About 250 ps of the strip's clock path is unshared.
+       t19). About 250 ps of the strip's clock path is unshared. In release
+       run rel1 ``clocks`` passes 16 of 16 items at the top, and ``slack``
+       misses at SS by -60.2 ps into ``u_sched.queue_full`` and at FF by
+       -34.5 ps into scan inputs of ``u_refdist``, neither a path from the
+       strip to the spine.
    * - 15
      - The stage-margin rule contradicted itself across the ECO after
        routing, and the path figure measured cell swaps. In the partition
@@ -304,10 +308,13 @@ the same way. The last column says what the covering run has shown so far.
        from the tree.
      - the RC script's path figure and the stage-margin script on the release
        run, and the ECO log's figures before and after
-     - Not yet run on a release. Re-timed on run r14's routed partition
-       before the ECO, 19 of the 1,000 worst paths lie beyond 5%. The
-       margins are derived from runs r14 and r12, and the top has no setup
-       margin that meets the rule (flow set-up note).
+     - Run on release run rel1 (``make checks``). The path figure fails at
+       both levels (15 and 253 of the 1,000 paths beyond 5%). Global route
+       reads 64.7 ps (partition, 65 ps margin) and 57.0 ps (top, 40 ps
+       margin) below sign-off. The top's Vt ECO took -93.8 ps before it to
+       -60.2 ps, a gain of 33.6 ps; the partition's had nothing to do. The
+       partition's margin is 40 ps since, derived from rel1 (flow set-up
+       note).
    * - 16
      - A west strip of 20 um would leave no row beside the SRAM column. The
        column's east edge lies at 18.9 um from the core edge and rows stop
@@ -334,7 +341,8 @@ the same way. The last column says what the covering run has shown so far.
        closure raise the utilization a little above 48% rather than the die.
        The utilization script holds the target within its tolerance.
      - ``die_area_um2`` goal and the utilization script
-     - The utilization script passed run r14's final partition at 48.0%.
+     - The utilization script passed run r14's final partition at 48.0% and
+       release run rel1's at 47.8%.
    * - 18
      - The ``cells`` ceilings are three times the planned size. Sign-off
        allows 1.5 times ``cells``, that is 171,000 and 69,000 cells against
