@@ -173,7 +173,8 @@ The test command, which CI runs:
     scripts/ci.sh
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
-at both levels, the model's own tests, the partition flow through
+at both levels, the model's own tests, the unit testbenches and proofs of
+the mutants that no port check can see, the partition flow through
 placement with its constraint and supply checks, `signoff run --early`
 at both levels and the floorplan check.
 
