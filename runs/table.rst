@@ -272,7 +272,7 @@ cells' (taps left out), then the core's.
      - 3d45ae2
    * - rel1
      - ims, release 1.0 from a clean checkout, on rel1's partition views
-     - final, hand-off views, ``signoff run`` (not finished in this pass)
+     - final, hand-off views, ``signoff run`` (SIGNOFF FAIL, 23 passed)
      - -44.1 after the tree, -77.2 at global route; -93.5 extracted before the ECO, -60.2 after it and at sign-off
      - -44.1 after the tree, -683.0 at global route, -64.0 final
      - +16.9 after the tree, -35.0 at global route; -34.5 at sign-off (FF)
@@ -280,3 +280,33 @@ cells' (taps left out), then the core's.
      - 4 after iteration 12
      - 4,354 / 119,311
      - 3d45ae2
+   * - p30
+     - ims_part, trial on rel1's placement (SRAM hold cells, leaf reach)
+     - global route
+     - +48.0 after the tree, +37.1 at global route
+     - 0
+     - -6.3 after the tree, -2.0 at global route
+     - 0 (global route)
+     - not routed
+     - 9,495 / 25,961
+     - b3bcb3d
+   * - t29
+     - ims, trial from rel1's synthesis on rel1's partition views (mode map grid, repair at global route, hold cleanup, useful skew)
+     - global route
+     - +24.0 after the tree, -43.5 at global route
+     - -395.4 at global route
+     - +4.5 after the tree, +2.6 at global route
+     - 0 (global route)
+     - not routed
+     - 4,428 / 119,311
+     - b3bcb3d with the macro edge blockages
+   * - t30
+     - ims, as t29 on rel1's partition re-modelled at 150 ps of input slew, with setup from scan_en dropped in the flow
+     - global route
+     - +12.7 after the tree, +8.5 at global route
+     - 0
+     - +4.7 after the tree, +20.6 at global route
+     - 0 (global route)
+     - routing
+     - 4,440 / 119,311
+     - a4cae88 with 12a4241's SDC

@@ -1,0 +1,104 @@
+Trials t29, t30 and p30: the flow changes after release 1.0
+============================================================
+
+After release run rel1 the flow gained repair on the top's global routes,
+the hold cleanup and useful skew after the top's tree, delay cells at the
+partition's SRAM inputs, a clock buffer beside far registers on the
+partition's branch nets, and the mode map SRAM's own supply grid. None of
+them had been through a flow run. We ran them in trial clones on rel1's
+databases, each to global route, at two to four threads beside the next
+release run.
+
+- **p30** (partition, ``main`` at ``b3bcb3d``): rel1's placement, tree and
+  global route.
+- **t29** (top, ``b3bcb3d`` with the macro edge blockages of ``main``):
+  rel1's synthesis, then floorplan to global route on rel1's partition views.
+- **t30** (top, ``main`` at ``a4cae88`` with the scan enable exception of
+  ``12a4241``): as t29, on rel1's partition re-modelled at 150 ps of input
+  slew (``IMS_PIN_SLEW``), with the top's new M4 and M5 dense shares.
+
+Partition
+---------
+
+The SRAM hold step placed 132 delay cells at 140 SRAM inputs, and the leaf
+split 395 nets behind 1,616 buffers (rel1: 394 and 1,615)::
+
+   [INFO FLW-0961] sram hold: 132 delay cells at 140 SRAM inputs
+
+.. list-table:: Partition, ``scripts/flow_report.tcl`` (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - rel1
+     - p30
+   * - tree
+     - +56.0 ps, hold -6.3 ps
+     - +48.0 ps, hold -6.3 ps
+   * - global route
+     - +26.6 ps, hold -8.2 ps
+     - +37.1 ps, hold -2.0 ps
+
+At global route the worst hold paths of p30 run from the ``fill_data``
+inputs into ``fill_data_q`` (-2.0 ps), which the ECO's hold repair covers.
+The SRAM write data no longer leads. p30 was not routed, so its clock-pin
+slew at TT, the other miss of rel1, was not measured.
+
+Top
+---
+
+In t29 the hold cleanup moved 15 loads ahead of 58 hold cells and removed
+14, and useful skew padded 13 of the 14 registers below the setup margin,
+which took the tree's reading from -44.1 ps (rel1) to +24.0 ps. Global
+route then read -43.5 ps (TNS -395.4 ps), into ``u_merge.best_mode`` from
+``rank_cost_s``, a port register 69.7 ps later than its capture register.
+
+The repair after global route never reached that path. The flow's SDC
+leaves ``scan_en`` free so that shift paths get their hold repair, and its
+tree into every SE pin then read -415 ps at func speed. The repair spent
+all its moves there::
+
+   [INFO RSZ-0094] Found 4471 endpoints with setup violations.
+       0* | ... | -415.415 |   -55888.9 |  -382228.4 |   4471 | u_ring.settings_hold\[26\]$_DFFE_PP_/SE
+    final | ... | -409.736 |   -55883.3 |  -274088.1 |   4055 | u_ring.settings_hold\[24\]$_DFFE_PP_/SE
+
+Sign-off holds ``scan_en`` constant in both modes, so the flow's SDC now
+drops setup from it at both levels and keeps its hold checks (commit
+``12a4241``). The same SE pins had stood below the partition's margin too.
+
+t30 adds that exception and the partition's 150 ps models. Placement
+buffered the partition inputs to the new limit (1,588 and 717 buffers in
+its two repairs against 1,239 and 783 in t29). The repair after the tree
+found 14 endpoints below the margin instead of thousands, and global route
+ended with no overflow:
+
+.. list-table:: Top, ``scripts/flow_report.tcl`` (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - rel1
+     - t29
+     - t30
+   * - tree
+     - -44.1 ps, hold +16.9 ps
+     - +24.0 ps, hold +4.5 ps
+     - +12.7 ps, hold +4.7 ps
+   * - global route
+     - -77.2 ps (TNS -683.0), hold -35.0 ps
+     - -43.5 ps (TNS -395.4), hold +2.6 ps
+     - +8.5 ps, hold +20.6 ps
+   * - cells at global route
+     - 30,145
+     - 30,760
+     - 31,149
+
+The repair after global route in t30 found 79 endpoints below the 40 ps
+margin and placed 361 hold buffers in 151 s; in t29 it ran 899 s.
+
+Not checked
+-----------
+
+- None of these trials was extracted or checked by ``signoff run``.
+- The partition's models at 150 ps were made from rel1's final partition,
+  not from p30.
+- t30's mode map grid was checked only by the floorplan stage (no pdngen
+  error); its IR drop was not computed.
