@@ -173,6 +173,71 @@ We ran the new runs on scratch copies of the RTL with one fault each:
   rank_first 1``, from a start of zeros in clk cycle 35,488, within the
   sweep.
 
+In trial v05, on the RTL of commit ``82cdafc``, we looked for a fault that
+only the checks of ``reset_cross`` itself would catch. Beyond the checks
+that every run makes, the run checks that the next write reaches the ``clk``
+side after each reset of both sweeps, that the read-back after each ring
+reset shows the reset settings and the CTU count of the ``clk`` domain, that
+the status after the ``rst_n`` sweep shows one CTU and nothing else, and
+that the ring sweep reaches both outcomes. Eight faults were placed in one scratch copy of
+``ims_ring``, each switched on by a plusarg (``+ring_fault=N``). The bench was
+built once on that copy and run with ``scripts/bench.sh -n -d cross.json -o
+<folder> reset_cross``, then with all 13 runs, where ``cross.json`` is the
+design's bench with ``reset_first`` and ``reset_cross`` added. Without a fault
+the same build setup passes all 13 runs, with 8 old and 15 new outcomes in
+the ring sweep of ``reset_cross``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - fault
+     - 13 runs of ``ims_tb``
+   * - 1, ``settings_ack`` held through ``rst_n``
+     - pass, 8 old and 15 new
+   * - 2, ``settings_ack`` and the request synchronizer of the ``clk`` side
+       without ``rst_n``
+     - pass, 8 old and 15 new
+   * - 3, ``settings_req`` held through ``ring_rst_n``
+     - pass, 3 old and 20 new
+   * - 4, ``write_pending`` held through ``ring_rst_n``
+     - ``reset_ring`` and ``reset_cross`` fail, the other 11 pass
+   * - 5, a launch that does not wait for the acknowledge to fall
+     - pass, 8 old and 15 new
+   * - 6, requests taken while ``ring_live`` is low
+     - pass, 3 old and 20 new
+   * - 7, ``ring_live`` taken from the ring's synchronized reset instead of
+       the pin
+     - pass, 5 old and 18 new
+   * - 8, the status request held while ``ring_live`` is low
+     - pass, 8 old and 15 new
+
+With fault 4 a write that meets the ring reset before its launch is sent
+once the ring leaves reset, and it carries the ring's reset settings. The
+``clk`` side then searches at 1920x1080, and the probe picture completes no
+CTU::
+
+   FAIL  test=reset_ring,ring_fault=4      3.3 s  BENCH FAIL: an 8-beat zero picture listed no complete CTU within 20000 cycles (clk cycle 29552, 27985.744 ns)
+   FAIL  test=reset_cross,ring_fault=4    12.1 s  BENCH FAIL: an 8-beat zero picture listed no complete CTU within 20000 cycles (clk cycle 173026, 163855.622 ns)
+
+This is the probe's own check, and ``reset_ring`` fails on it first, at its
+second offset (ring reset one ring cycle after the frame end). No fault made
+a check of ``reset_cross`` itself fail. A reset in any phase cannot leave the
+handshake stuck, because every flag of the ``clk`` side is cleared by
+``rst_n`` or follows the synchronized request within two cycles, and
+``ring_rst_n`` clears every flag of the ring side. A fault in a reset term
+therefore changes only how the cut transfer ends, which the run leaves open,
+as faults 3, 6 and 7 show. The two read-back checks after a ring reset can
+never fail first, because ``ring_frame`` compares the same word with the same
+settings and CTU count before it returns.
+
+The ring unit bench was built on the same scratch copy and run with seed 1.
+It passes without a fault and with faults 1, 3, 5, 6, 7 and 8. Fault 2 fails
+on its write during ``rst_n`` (``write during a transfer: cfg 60870780,
+expected 1f5768da``), which the top bench never makes, and fault 4 fails in
+its ring reset sweep (``ring reset -19.04 ns after the frame end: cfg took
+3f82f6ff 60870780``).
+
 Not checked
 -----------
 
@@ -186,6 +251,13 @@ Not checked
 - In ``reset_cross`` the outcome of the cut transfer itself is not checked
   at the top, only that the next write arrives. The ring unit bench checks
   the outcome, and it is not part of sign-off.
-- The three-flop fault is caught first by the ring port check that every run
-  makes, so the sweep's own checks were not seen to fail.
+- No check of ``reset_cross`` itself has been seen to fail. The three-flop
+  fault is caught first by the ring port check that every run makes, and of
+  the eight ring faults of v05 only the held ``write_pending`` fails, on the
+  probe's check and in ``reset_ring`` first. The read-back checks after a
+  ring reset repeat the check in ``ring_frame``, so they cannot fail first.
+- Fault 6 of v05 changes the settings while the ``clk`` side sees the ring in
+  reset, against the interface (Resets), and passes every run of both
+  benches. Neither bench checks when the settings change during a ring
+  reset.
 - ``reset_cross`` takes 14.7 s, so sign-off's mutant check runs longer.
