@@ -130,7 +130,16 @@ On `main` since the release, not yet through a flow run to GDS:
 - delay cells at the partition's SRAM inputs and a clock buffer beside far
   registers on its branch nets.
 - the partition's assertions counting a reset after eight low edges (the
-  top's gate simulation of rel1's netlist passes 22 of 22 with it).
+  top's gate simulation of rel1's netlist passes 22 of 22 with it);
+- the flow's SDC without setup from `scan_en` at both levels, and the
+  partition's models timed at 150 ps of input slew with that limit on every
+  input pin: together the top reads +8.5 ps and hold +20.6 ps at global
+  route (trial t30, against -77.2 ps in rel1; runs/t29_trials.rst);
+- the top's M4 and M5 dense shares and the partition's 40 ps setup margin,
+  both derived from rel1;
+- flat timing with the top's port delays from the register that its
+  sign-off chose, and parasitics read once (rel1's layouts then pass the
+  shift mode at SS).
 
 Open (each with its figure in `signoff/pending`):
 
