@@ -125,6 +125,11 @@ Requirements and runs
      - ``reset_ring`` (12 offsets, whole ring cycles), ``reset_cross`` (new,
        23 offsets), ``tb/unit/ims_ring_tb.sv`` (132 offsets)
      - pass
+   * - no setting of the ``clk`` domain changes while the ``clk`` side sees
+       the ring in reset
+     - ``tb/ims_tb_ring.svh``, check at every ``clk`` edge, armed in the ring
+       sweep of ``reset_cross`` (v06)
+     - pass, for enable only
    * - each reset in each cycle of the status transfer
      - ``reset_cross`` and ``tb/unit/ims_ring_tb.sv``: the read-back after
        every reset of both sweeps
@@ -238,6 +243,96 @@ expected 1f5768da``), which the top bench never makes, and fault 4 fails in
 its ring reset sweep (``ring reset -19.04 ns after the frame end: cfg took
 3f82f6ff 60870780``).
 
+Settings during a ring reset
+----------------------------
+
+The interface (Resets) states that while the ``clk`` side sees the ring in
+reset it holds its handshake idle and ignores requests, so no setting changes
+in the middle of a ring reset. The specification (Register ring) says the same
+for the time a synchronized copy of the ring reset is asserted, and the
+specification (Resets) has the ``clk`` domain keep its settings through
+``ring_rst_n``. Fault 6 of v05 breaks this rule and passed both benches.
+
+The settings of the ``clk`` domain are not in the read-back word, which holds
+the ring's own settings, and the top bench reaches nothing inside the block.
+Width, height and far lines show only in how a picture is searched, not in
+the cycle in which they changed. Enable shows at a port in a known cycle,
+because no first beat of a picture is taken while it is 0 (the interface,
+Register ring). In trial v06, on the RTL of commit ``2782752``, we check the
+rule through enable:
+
+- ``tb/ims_tb_ring.svh`` counts the ``clk`` edges that sample ``ring_rst_n``
+  low. From the third such edge until the first edge that samples it high
+  the ``clk`` side must ignore requests. A picture's first beat that is held
+  back by enable 0 and still waits at the eleventh edge must not be taken
+  before that span ends. The eight edges of slack allow for a write applied
+  just before the span, which can still open the luma port a few cycles
+  later.
+- The ring sweep of ``reset_cross`` arms the check at each of its 23
+  offsets. It writes the current size with enable 0, queues the probe
+  picture, and the write that the ring reset cuts carries the other size
+  with enable 1. ``list_ready`` stays low until the read-back after the
+  reset, so the CTU count there is still exact. If the first beat was not
+  taken, the old size is written with enable 1 to release it. The probe must
+  be searched at the new size exactly when its first beat was taken.
+
+The first build of the check passed with fault 6. A variable declared with an
+initial value in the check's ``always`` block is static, so it was set once at
+time zero and the check never saw a beat taken. It is now assigned at every
+edge.
+
+The bench was built on a scratch copy of the RTL with the faults of v05 and
+one more, and run with ``scripts/bench.sh -d <fault>.json``, where the
+design's bench with ``reset_first`` and ``reset_cross`` added carries
+``+ring_fault=N`` in every run. Fault 9 is a ``clk`` side that takes only
+enable from a word that changes enable. With fault 6 the other 12 runs pass,
+and with fault 9 ``edges`` fails as well, on a deadlock::
+
+   FAIL  test=reset_cross,ring_fault=6    12.5 s  BENCH FAIL: a first beat held back by enable 0 taken 26 clk edges into ring_rst_n: a setting changed while the clk side saw the ring in reset (clk cycle 163761, 155082.141 ns)
+   FAIL  test=reset_cross,ring_fault=9    12.2 s  BENCH FAIL: ring_rst_n 3 half ring cycles after a settings frame ended: enable and size of the cut write took effect apart (clk cycle 185244, 175426.068 ns)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - RTL
+     - ring sweep of ``reset_cross``, v05
+     - ring sweep of ``reset_cross``, v06
+   * - as designed
+     - pass, 8 old and 15 new
+     - pass, 7 old and 16 new. The latest first beat was taken 4 ``clk``
+       edges into the reset (offset 3 half ring cycles).
+   * - fault 6
+     - pass, 3 old and 20 new
+     - fail at offset -1, first beat taken 26 ``clk`` edges into the reset
+
+The write with enable 0 before each offset moves the phase of ``clk`` against
+the ring, so one offset now keeps the old settings. On the RTL as committed
+every run passes, built from the repository with ``scripts/bench.sh -d
+cross.json``::
+
+   PASS  test=workload                    10.0 s
+   PASS  test=edges                        0.9 s
+   PASS  test=narrow                       3.6 s
+   PASS  test=partial                      4.5 s
+   PASS  test=flat                         0.9 s
+   PASS  test=backpressure,seed=1          1.0 s
+   PASS  test=starved,seed=2               1.3 s
+   PASS  test=framing                      0.9 s
+   PASS  test=reset_clk                    1.4 s
+   PASS  test=reset_ring                   1.8 s
+   PASS  test=reset_both,seed=3            0.9 s
+   PASS  test=reset_first                  0.6 s
+   PASS  test=reset_cross                 17.3 s
+   13 passed, 0 failed
+
+The bench check of sign-off (``signoff run signoff/ims.toml --only bench``)
+runs the design's eleven runs and passes. Its figure ``rtl_simulation_s`` is
+29.4 s against the 28 s that ``design.json`` gives the bench::
+
+   PASS  bench        15 of 15 items passed, 141 s
+   figures: bench_ctu_cycles=32768 bench_far_waits=0
+
 Not checked
 -----------
 
@@ -249,15 +344,23 @@ Not checked
   cycle of it. The sweeps meet it at many phases, but the ports do not show
   which cycles were met.
 - In ``reset_cross`` the outcome of the cut transfer itself is not checked
-  at the top, only that the next write arrives. The ring unit bench checks
+  at the top, only that the next write arrives and, from v06, that the cut
+  write's enable and size take effect together. The ring unit bench checks
   the outcome, and it is not part of sign-off.
-- No check of ``reset_cross`` itself has been seen to fail. The three-flop
-  fault is caught first by the ring port check that every run makes, and of
-  the eight ring faults of v05 only the held ``write_pending`` fails, on the
-  probe's check and in ``reset_ring`` first. The read-back checks after a
-  ring reset repeat the check in ``ring_frame``, so they cannot fail first.
-- Fault 6 of v05 changes the settings while the ``clk`` side sees the ring in
-  reset, against the interface (Resets), and passes every run of both
-  benches. Neither bench checks when the settings change during a ring
-  reset.
-- ``reset_cross`` takes 14.7 s, so sign-off's mutant check runs longer.
+- Only the two checks added in v06 have been seen to fail in
+  ``reset_cross`` itself. The three-flop fault is caught first by the ring
+  port check that every run makes, and of the eight ring faults of v05 the
+  held ``write_pending`` fails first on the probe's check in ``reset_ring``.
+  The next-write checks have not been seen to fail, and the read-back checks
+  after a ring reset repeat the check in ``ring_frame``, so they cannot fail
+  first.
+- The settings check of v06 sees enable alone. A change of width, height or
+  far lines during a ring reset with enable unchanged is not seen, because
+  no port shows when those settings change. The check also allows eight
+  ``clk`` edges after the ``clk`` side must see the reset, a bound that the
+  specification does not give, so a change that lands in the first eleven
+  edges passes. Only ``reset_cross`` arms the check, and it is not a release
+  run. The ring unit bench still passes with fault 6.
+- ``reset_cross`` takes 17.3 s in v06 (14.7 s in v03), so sign-off's mutant
+  check runs longer. Coverage, the mutant check and the random-start runs
+  were not run again in v06.

@@ -45,6 +45,36 @@ always @(posedge ring_clk) begin : ring_side
   if (ring_cycle >= 3) ring_armed = 1'b1;
 end
 
+// RING RESET SEEN FROM CLK
+// From the third clk edge with ring_rst_n low the clk side ignores requests, so
+// no setting may change until ring_rst_n rises. Only enable shows at a port: a
+// picture's first beat held back by enable 0 must not be taken in that span.
+// A write applied just before the span may still open the port a few cycles
+// into it, so the check starts ENABLE_LAG edges later.
+localparam int ENABLE_LAG = 8;
+
+int ring_low_edges = 0;        // consecutive clk edges that sampled ring_rst_n low
+bit enable_awaited = 1'b0;     // set by a run once enable 0 holds a first beat back
+bit enable_watch = 1'b0;
+int enable_taken_edges = -1;   // ring_low_edges when that beat was taken
+
+always @(posedge clk) begin : ring_reset_settings
+  bit taken;
+  taken = luma_tvalid && luma_tready;
+  ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
+  if (!rst_n) begin
+    enable_awaited = 1'b0;
+    enable_watch = 1'b0;
+  end
+  if (ring_low_edges == 3 + ENABLE_LAG) enable_watch = enable_awaited && !taken;
+  if (ring_low_edges == 0) enable_watch = 1'b0;
+  if (enable_watch && taken)
+    bench_fail($sformatf("a first beat held back by enable 0 taken %0d clk edges into ring_rst_n: a setting changed while the clk side saw the ring in reset",
+                         ring_low_edges));
+  if (taken && enable_awaited) enable_taken_edges = ring_low_edges;
+  if (taken) enable_awaited = 1'b0;
+end
+
 function automatic string settings_text(logic [30:0] settings);
   return $sformatf("%0dx%0d enable %0d far %0d", settings[12:0], settings[28:13], settings[29], settings[30]);
 endfunction

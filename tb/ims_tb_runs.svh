@@ -157,16 +157,18 @@ task automatic write_probe_size(int size);
   ring_frame(settings_frame(probe_width(size), probe_height(size), 1'b1, 1'b1), unused);
 endtask
 
-task automatic probe_size(output int found, input fault_t fault = FAULT_NONE);
-  logic [11:0] layout[$];
-  int id;
-  longint start;
+task automatic queue_probe(output int id, input fault_t fault = FAULT_NONE);
   @(negedge clk);
   list_mode = LIST_CAPTURE;
   captured.delete();
   queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 8, fault: fault, fault_beat: 5,
                          tlast_from: -1, mark_beat: fault == FAULT_TUSER_MID ? 5 : fault == FAULT_TUSER_MISSING ? 0 : -1,
                          mark_bits: 2'b01}, id);
+endtask
+
+task automatic finish_probe(output int found);
+  logic [11:0] layout[$];
+  longint start;
   start = cycle;
   while (captured.size() == 0 || !captured[captured.size() - 1][121]) begin
     if (cycle - start > 20000)
@@ -189,6 +191,12 @@ task automatic probe_size(output int found, input fault_t fault = FAULT_NONE);
   list_mode = LIST_CHECK;
   recon_queue.push_back(recon_job_t'{zeros: 1'b1, first: 0, count: probe_width(found) / 8, end_may_wait: 1'b0});
   while (recon_queue.size() != 0) @(negedge clk);
+endtask
+
+task automatic probe_size(output int found, input fault_t fault = FAULT_NONE);
+  int id;
+  queue_probe(id, fault);
+  finish_probe(found);
 endtask
 
 // A zero picture framed as 128x64. Its tlast at beat 512 is a mid-CTU beat
@@ -547,11 +555,20 @@ task automatic run_reset_cross();
   expect_status(1, 0, 0, 0, status);
   $display("rst_n swept over a settings transfer at %0d offsets", offsets);
 
-  // ring_rst_n from 2 ring cycles before the frame end to 9 after it, in half cycles
+  // ring_rst_n from 2 ring cycles before the frame end to 9 after it, in half cycles.
+  // Each cut write also sets enable, with a probe's first beat waiting for it.
   new_count = 0;
   old_count = 0;
   for (int half = -4; half <= 18; half += cross_step) begin
     int ctus = ctus_since_reset;
+    int id;
+    bit took_new;
+    ring_frame(settings_frame(probe_width(size), probe_height(size), 1'b0, 1'b1), unused);
+    settle();
+    queue_probe(id);
+    enable_awaited = 1'b1;
+    enable_taken_edges = -1;
+    ready_mode = READY_LOW;
     fork
       ring_frame(settings_frame(probe_width(1 - size), probe_height(1 - size), 1'b1, 1'b1), unused);
       begin
@@ -570,8 +587,19 @@ task automatic run_reset_cross();
       bench_fail($sformatf("read-back settings %s after ring_rst_n", settings_text(status[31:1])));
     if (int'(status[47:32]) != ctus)
       bench_fail($sformatf("read-back CTU count %0d after ring_rst_n, %0d listed", status[47:32], ctus));
+    ready_mode = READY_HIGH;
     settle();
-    probe_size(found);
+    enable_awaited = 1'b0;
+    took_new = luma_started_id >= id;
+    if (!took_new) ring_frame(settings_frame(probe_width(size), probe_height(size), 1'b1, 1'b1), unused);
+    finish_probe(found);
+    if (found != (took_new ? 1 - size : size))
+      bench_fail($sformatf("ring_rst_n %0d half ring cycles after a settings frame ended: enable and size of the cut write took effect apart", half));
+    if (took_new)
+      $display("ring_rst_n %0d half ring cycles after the frame end: new settings, first beat taken with ring_rst_n low at %0d clk edges",
+               half, enable_taken_edges);
+    else
+      $display("ring_rst_n %0d half ring cycles after the frame end: old settings", half);
     if (found == size) old_count++;
     else new_count++;
     write_probe_size(1 - found);
