@@ -390,6 +390,21 @@ as extracted over stage ratios.
      -
      -
      -
+   * - rel2 partition, tree
+     - +37.1 ps (+20.4)
+     - not read
+     - not read
+     - not read
+   * - rel2 partition, global route
+     - +35.0 ps (+18.3)
+     - not read
+     - not read
+     - not read
+   * - rel2 partition, extracted (the ECO's reading before it)
+     - +16.7 ps
+     -
+     -
+     -
    * - rel1 top, tree
      - -44.1 ps (+49.7)
      - not read
@@ -429,8 +444,11 @@ The margins follow from these shifts:
   more than 50 ps below it. Run r14's partition allowed 62.7 to 81.6 ps,
   and 65 ps was taken. Release run rel1, the first partition built with the
   generated table, read the tree 29.6 ps and global route 0.2 ps above its
-  extraction before the ECO (+26.4 ps), which allows 29.6 to 50.2 ps, so the
-  partition now takes 40 ps. From run r12 the top allowed nothing, since its tree read
+  extraction before the ECO (+26.4 ps), which allows 29.6 to 50.2 ps. Release
+  run rel2 read +37.1 ps, +35.0 ps and +16.7 ps extracted, which allows 20.4
+  to 68.3 ps. With 40 ps, trial p31 (rel1's floorplan) reached global route
+  at -6.1 ps, where closure asks for setup met before routing, so the
+  partition takes 50 ps, the top of both ranges. From run r12 the top allowed nothing, since its tree read
   63.9 ps kinder than its global route. From run t17 it allows 38.4 to
   55.1 ps, and we take 40 ps.
 - **Hold:** the partition's stages read hold 1.7 and 4.6 ps below
@@ -453,7 +471,7 @@ The margins follow from these shifts:
      - ``ims_part``
      - ``ims``
    * - setup (ps)
-     - 40 (release run rel1)
+     - 50 (release runs rel1 and rel2)
      - 40 (run t17)
    * - hold (ps)
      - 10

@@ -46,9 +46,10 @@ CLOCK_LAYER = "M5"
 # generated files. Each comes from the shift of the stage databases, read with the generated
 # table, against the extraction of the routed database before the ECO (runs rel1, t17 and r12).
 MARGINS = [
-    ("SETUP_SLACK_MARGIN", {"ims_part": "40", "ims": "40"},
-     "the tree read setup 29.6 ps and global route 0.2 ps above extraction in the partition (release run "
-     "rel1, the first partition built with the generated table; run r14 read 62.7 and 31.6 ps), "
+    ("SETUP_SLACK_MARGIN", {"ims_part": "50", "ims": "40"},
+     "the tree read setup 29.6 and 20.4 ps and global route 0.2 and 18.3 ps above extraction in the "
+     "partition (release runs rel1 and rel2, built with the generated table; run r14 read 62.7 and 31.6 ps), "
+     "and with 40 ps its global route read -6.1 ps (trial p31), "
      "38.4 and 5.1 ps in the top (run t17, the first top routed with the generated table; run r12's "
      "unfinished route read 104.1 and 40.2 ps); the margin lies above the larger shift, so that neither "
      "reading lies above extraction, and within the smaller shift plus 50 ps, so that neither lies more than "
