@@ -38,6 +38,13 @@ split 395 nets behind 1,616 buffers (rel1: 394 and 1,615)::
      - +26.6 ps, hold -8.2 ps
      - +37.1 ps, hold -2.0 ps
 
+Trial p31 ran the partition from rel1's floorplan with the 40 ps setup
+margin then derived from rel1 and the scan enable exception (``main`` at
+``ef3bc88``). The repair after the tree found 399 endpoints below the
+margin (rel1: 1,705 below 65 ps), and the tree read +26.8 ps with hold
+-6.2 ps, but global route read -6.1 ps (TNS -6.6 ps) with hold +3.9 ps. The
+margin is 50 ps since (the flow set-up note).
+
 At global route the worst hold paths of p30 run from the ``fill_data``
 inputs into ``fill_data_q`` (-2.0 ps), which the ECO's hold repair covers.
 The SRAM write data no longer leads. p30 was not routed, so its clock-pin

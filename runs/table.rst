@@ -310,3 +310,13 @@ cells' (taps left out), then the core's.
      - routing
      - 4,440 / 119,311
      - a4cae88 with 12a4241's SDC
+   * - p31
+     - ims_part, trial from rel1's floorplan with a 40 ps setup margin and setup from scan_en dropped
+     - global route
+     - +26.8 after the tree, -6.1 at global route
+     - -6.6 at global route
+     - -6.2 after the tree, +3.9 at global route
+     - 0 (global route)
+     - not routed
+     - 9,525 / 25,961
+     - ef3bc88

@@ -135,8 +135,8 @@ On `main` since the release, not yet through a flow run to GDS:
   partition's models timed at 150 ps of input slew with that limit on every
   input pin: together the top reads +8.5 ps and hold +20.6 ps at global
   route (trial t30, against -77.2 ps in rel1; runs/t29_trials.rst);
-- the top's M4 and M5 dense shares and the partition's 40 ps setup margin,
-  both derived from rel1;
+- the top's M4 and M5 dense shares and the partition's 50 ps setup margin,
+  derived from rel1 (and the margin from rel2);
 - flat timing with the top's port delays from the register that its
   sign-off chose, and parasitics read once (rel1's layouts then pass the
   shift mode at SS).
