@@ -7,3 +7,5 @@ source $::env(IMS_FLOW_DIR)/common/pre_global_route.tcl
 # none at 0 in a scratch global route of the same database (run r11). The router gets the
 # layers' whole capacity, and the detailed router's violation count shows what that cost.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+
+source $::env(IMS_FLOW_DIR)/common/macro_edges.tcl
