@@ -43,6 +43,8 @@ export SYNTH_ARGS = -noabc
 # FLOORPLAN
 export IMS_UTILIZATION = 48
 export IMS_UTILIZATION_TOLERANCE = 3
+# The specification's goal for the partition's die, in um2
+export IMS_DIE_GOAL = 26700
 export IMS_GROWTH = 15
 export IMS_ASPECT = 1.41
 export IMS_SRAM_CHANNEL = 10
