@@ -320,3 +320,13 @@ cells' (taps left out), then the core's.
      - not routed
      - 9,525 / 25,961
      - ef3bc88
+   * - rel2
+     - ims_part, make signoff from a clean checkout
+     - final, hand-off views, ``signoff run`` (SIGNOFF FAIL, 25 passed: a stale pending row and the die goal)
+     - +37.1 after the tree, +35.0 at global route; +16.7 extracted before the ECO and at sign-off
+     - 0
+     - +8.8 after the tree, +3.5 at global route; -1.6 at sign-off (FF, one scan input)
+     - 0 (global route)
+     - 0 after iteration 8
+     - 9,491 / 26,094
+     - b3bcb3d

@@ -1,0 +1,78 @@
+Run rel2: make signoff from a clean checkout of commit b3bcb3d
+==============================================================
+
+``make signoff`` in a fresh clone of commit ``b3bcb3d``, with ``build/`` a
+link to an empty folder, at the default 8 threads, started at 12:19 (UTC)
+on 2026-12-26, beside trials at two to four threads. The commit holds the
+flow changes after release 1.0: the mode map SRAM's own supply grid, repair
+on the top's global routes, the hold cleanup and useful skew at the top,
+delay cells at the partition's SRAM inputs, a clock buffer beside far
+registers on the partition's branch nets, and the assertions' reset count.
+It does not hold the later changes of trials t29 to t30 (runs/t29_trials.rst).
+
+Partition
+---------
+
+Synthesis gave 57,458 cells (rel1: 57,009 from the same RTL but for
+assertion lines, which synthesis drops), and the floorplan made the die
+26,807 um2 from them. The partition reached its hand-off views at 15:33.
+
+.. list-table:: Partition stages, ``scripts/flow_report.tcl`` (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - cells
+   * - placement
+     - met
+     - -0.3
+     - 56,456
+   * - clock tree
+     - +37.1
+     - +8.8
+     - 64,711
+   * - global route
+     - +35.0
+     - +3.5
+     - 65,269
+   * - routed, extracted, before the ECO
+     - +16.7
+     - -1.0
+     -
+
+The detailed route ended with 0 violations after eight iterations. The ECO swaps Vt flavours for
+setup only and had nothing to do.
+
+``signoff run`` of the partition ended in SIGNOFF FAIL with 25 checks
+passed::
+
+   FAIL  clocks       10 of 11 items passed, 2277 s
+   FAIL  goals        0 of 1 items passed, 0 s
+   SIGNOFF FAIL ims_part (not signed off): 25 passed; failed: clocks, goals; open: slack; ...
+
+- ``clocks`` fails only on its pending row: every clock pin lies within
+  26.1 ps of slew at TT (rel1: 83.3 ps on one pin) and the port registers
+  within 17.3 ps of the mean, so the row ``ims_part:clocks`` no longer
+  covers a miss (``nothing fails under the pending row ims_part:clocks:
+  remove the row``). The clock buffer beside far registers fixed it.
+- ``goals`` fails on the die: ``die_area_um2 26807 (at most 26700)``. The
+  larger netlist of this synthesis grew the core at the 48% target. The
+  floorplan now shrinks the core to the goal where it would pass it (commit
+  ``87ea37e``); with rel2's netlist that gives rel1's 26,672 um2.
+- ``slack`` stays open under its row: hold at FF -1.6 ps on one scan input
+  (``u_seq.issue_line[0]`` into a ``u_refstore`` store register), where
+  rel1 missed by -3.1 ps on ten SRAM write-data pins. The SRAM delay cells
+  cleared those. Setup at SS is +16.7 ps.
+
+``ir`` passes at 0.135%, ``drc`` with 0 kit violations, ``power`` reads
+31.05 mW, ``mutants`` 96.7% and 85.0%, ``coverage`` 99.8% of lines and
+branches, and ``bench`` (7 of 7), ``gatesim`` (8 of 8), ``equiv``, ``lvs``,
+``electrical`` and ``routing`` pass.
+
+The final layout is in ``runs/rel2_part_final.png``.
+
+Top
+---
+
+The top's flow was at global route when this record was written.
