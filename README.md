@@ -37,6 +37,18 @@ release.
   violations at SRAM edges, IR 2.69% and 2.89% at the mode map SRAM, and
   `gatesim` (11 of 22 items fail on a partition assertion armed too early at
   power-up, fixed on `main` since).
+- **Run rel2** (`make signoff` from a clean checkout of commit b3bcb3d,
+  started 12:19 UTC): the partition ends SIGNOFF FAIL with 25 checks passed,
+  failing only on a pending row that no longer covers a miss (every clock
+  pin within 26.1 ps at TT) and on its die (26,807 um2 against 26,700, from
+  a synthesis 0.5% larger; the floorplan holds the die to the goal since).
+  Its slack stays open at hold -1.6 ps on one scan input at FF; setup is
+  +16.7 ps. The top was still in its flow when this was written. See
+  runs/rel2_run.rst.
+- **Trials t29, t30, p30 and p31:** with setup from `scan_en` dropped in
+  the flow's SDC and the partition's models timed at 150 ps of input slew,
+  the top reads +8.5 ps and hold +20.6 ps at global route and routes with
+  0 violations (t30). See runs/t29_trials.rst.
 - **Trials t20 to t28** on run t18's placement: repair on the global routes
   and a cleanup of hold cells took the top from -71.5 ps to -60.6 ps at
   global route, TNS -62.8 ps and hold +24.5 ps (t23). See
