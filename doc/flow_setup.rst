@@ -164,14 +164,16 @@ the blend meets OpenRCX's capacitance per um on the routed wires of run r14
      - 0.50
      - 0.15
      - 0.80
-     - 0.25
+     - 0.35
 
-The top's M4 and M5 shares were set again on the 52% outline. With 0.60 and
+The top's M4, M5 and M7 shares were set again on the 52% outline. With 0.60 and
 0.25 from run r12, its M4 and M5 read +5.6% and +6.0% against OpenRCX on
 run t17 and +5.1% and +5.4% in release run rel1, where every other layer
 of both levels lay within 3.2%. At 0.50 and 0.15 the table gives 0.2163
-and 0.1803 fF/um against rel1's 0.2146 and 0.1803 fF/um. No layout has been
-built with these two shares yet.
+and 0.1803 fF/um against rel1's 0.2146 and 0.1803 fF/um. Trial t30, routed
+with them, read M2 to M6 within 2.9% and M7 at -6.1% (rel1: -3.2%), so M7
+takes 0.35, at which the table gives 0.1998 fF/um against 0.2017 (t30) and
+0.1957 (rel1).
 
 The via allowance covers the vias with which detailed routes reach pins and
 jog, which global routes lack. OpenRCX merges their resistance into the wire

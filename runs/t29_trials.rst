@@ -101,11 +101,39 @@ ended with no overflow:
 The repair after global route in t30 found 79 endpoints below the 40 ps
 margin and placed 361 hold buffers in 151 s; in t29 it ran 899 s.
 
+t30 to sign-off
+---------------
+
+t30 went on to detailed route with the macro edge blockages added to its
+global-route database (``main`` at ``4d94033``). The route ended with 0
+violations after 12 iterations (17,032 after the first, 5 after the tenth
+and eleventh). Extracted before the ECO it read -42.5 ps with hold +1.9 ps
+and no slew or capacitance violation, and the Vt ECO swapped 12 cells. The
+final stage and ``signoff run signoff/ims.toml -j 4`` with the layout
+checks (``--only`` slack, clocks, electrical, ir, drc, routing, lvs, grid,
+placement, macros, power, corners, parasitics, sdc, constrained,
+exceptions, levels, goals, structure, size) followed, on rel1's final
+partition and its 150 ps views:
+
+- slack: setup +5.4 ps at SS (into ``u_part1/fill_data[84]``), hold
+  +11.2 ps at FF, in both modes; every corner passes;
+- no pin over its slew, capacitance or fanout limit at SS, TT or FF,
+  including the partitions' 150 ps input limit;
+- static IR drop VDD 1.73% and VSS 1.61% with the mode map's own grid
+  (rel1: 2.89% and 2.69%);
+- ``clocks`` 16 of 16 and ``lvs`` 7 of 7 pass.
+
+The top's RC figures on the routed database before the ECO (``check_rc.tcl``)
+read M2 to M6 within 2.9% with the new shares, M7 -6.1%, and 523 of the
+1,000 worst paths beyond 5% (median -4.3%): the global-route estimate is
+faster than the extraction on most of them, and the setup WNS moves from
+-9.2 ps to -42.4 ps.
+
 Not checked
 -----------
 
-- None of these trials was extracted or checked by ``signoff run``.
 - The partition's models at 150 ps were made from rel1's final partition,
-  not from p30.
-- t30's mode map grid was checked only by the floorplan stage (no pdngen
-  error); its IR drop was not computed.
+  not from p30 or p31, and t30's sign-off used rel1's partition sign-off.
+- t30 is a trial: its stages ran in a clone with uncommitted files, and its
+  function checks (bench, coverage, mutants, gate simulation, equivalence)
+  were not run.

@@ -16,7 +16,8 @@ VT_TAG = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 # neighbours one free track away, for each routed layer (see RC TABLE in main). Each is the share,
 # to 0.05, at which the table meets OpenRCX per um on the routed wires of run r14 (partition) and
 # run r12 (top) before their ECO. The top's M4 and M5 read +5.6% and +6.0% on the 52% outline
-# (run t17) and +5.1% and +5.4% in release run rel1, so their shares come from rel1.
+# (run t17) and +5.1% and +5.4% in release run rel1, so their shares come from rel1. M7 read
+# -3.2% in rel1 and -6.1% in trial t30, and takes 0.35, between the two.
 LEVELS = {
     "ims_part": {
         "min_routing": "M2", "max_routing": "M6", "min_clock": "M4",
@@ -26,7 +27,7 @@ LEVELS = {
     "ims": {
         "min_routing": "M2", "max_routing": "M7", "min_clock": "M4",
         "pins_horizontal": "M4", "pins_vertical": "M5", "supply_pins": "M9",
-        "dense_share": {"M2": 0.40, "M3": 0.10, "M4": 0.50, "M5": 0.15, "M6": 0.80, "M7": 0.25},
+        "dense_share": {"M2": 0.40, "M3": 0.10, "M4": 0.50, "M5": 0.15, "M6": 0.80, "M7": 0.35},
     },
 }
 
