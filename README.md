@@ -59,29 +59,31 @@ release.
 ## Targets and results
 
 Figures from release run rel1 (commit 3d45ae2) where it has
-reported, else from the run named. Runs t15 and t17 were built in trial
-clones on run r14's final partition views and checked by `signoff run`
-there; they are not releases.
+reported, else from the run named. Runs t15, t17 and t30 were built in
+trial clones on an earlier run's final partition and checked by `signoff
+run` there; they are not releases. Run rel2 is a `make signoff` from a clean
+checkout of b3bcb3d.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | every setup item passes, +26.3 ps on the extraction before the ECO, which had nothing to do (rel1); +30.2 ps (r12) | rel1, r12 `signoff run` |
-| main clock at SS, top, extracted | 946.9 ps | -60.2 ps into `u_sched.queue_full`, 2 endpoints (rel1); -60.6 ps at global route with repair there (trial t23); r12: -158.2 ps | rel1 `signoff run`; t23 |
-| hold, both modes and corners | at least 0 | partition -3.1 ps at FF into the SRAM write data, 10 endpoints (rel1); top -34.5 ps at FF into scan inputs of the reference distributor, 97 endpoints (rel1), +24.5 ps at global route with repair there (t23) | rel1 `signoff run`; t23 |
+| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +26.3 ps (rel1), +16.7 ps (rel2), every setup item passes | rel1, rel2 `signoff run` |
+| main clock at SS, top, extracted | 946.9 ps | +5.4 ps, every corner and mode (trial t30); -60.2 ps into `u_sched.queue_full` (rel1) | t30, rel1 `signoff run` |
+| hold, both modes and corners | at least 0 | partition -1.6 ps at FF on one scan input (rel2; rel1: -3.1 ps on 10 SRAM inputs); top +11.2 ps (t30), -34.5 ps at FF into scan inputs of the reference distributor (rel1) | rel2, t30, rel1 `signoff run` |
 | flat timing across the levels | as above | func: setup -93.9 ps at SS into `u_part1` (the partition's model, timed at no input slew, reads that path +61.4 ps), hold -34.5 ps at FF; shift: hold -17.4 ps at SS, -25.8 ps at FF (rel1); r12: setup -209.2 ps, hold -45.4 ps at FF | rel1, r12 `make checks` |
-| port-register skew | at most 47.3 ps from the mean arrival | partition passes (rel1); top passes with the designed tree (rel1, `clocks` 16 of 16), 42.0 ps in t17 (r12: 140.3 ps) | rel1, t17 `signoff run` |
+| port-register skew | at most 47.3 ps from the mean arrival | partition 17.3 ps (rel2); top passes with the designed tree (rel1 and t30, `clocks` 16 of 16) | rel2, rel1, t30 `signoff run` |
+| clock-pin slew | at most 60 ps at TT | partition 26.1 ps (rel2; rel1: 83.3 ps on one pin); top passes (rel1, t30) | rel2, rel1, t30 `signoff run` |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0, with both RTL changes after the freeze | `signoff run --only bench` at commit cfacff7 |
 | bench | every run ends in BENCH PASS | 15 of 15 items pass at the top (11 design runs and 4 reset runs) | `signoff run --only bench` at commit cfacff7 |
 | coverage | 90% of lines and branches | 99.8% / 99.8% at both levels | runs/v02_coverage.rst; `coverage` passes in t15 |
 | mutants | 26 of 30 and 14 of 20 | top 28 and 18; partition 29 and 17 | runs/v01_mutants.rst (trial v03b); `mutants` passes in t15 |
 | cells a partition | 57,000 planned, at most 114,000 | 57,009 after synthesis, 65,610 routed | rel1 |
 | cells in the top | 23,000 planned, at most 46,000 | 22,712 after synthesis, 30,145 routed | rel1 |
-| die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2; 120,830 um2, `goals` passes | r14; rel1 |
+| die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2 (rel1; rel2: 26,807 um2 from a larger synthesis, held to the goal by the floorplan since); 120,830 um2, `goals` passes | rel1, rel2 |
 | SLVT share | at most 35% a level | partition 16.1%, top 5.5% | rel1 `make checks` |
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 47.8%, top 52.7% | rel1 `make checks` |
 | channels | at most 12 um | spine 11.87 um, column gap 1.94 um | rel1 `make checks` |
-| routing | no open or short, DRC clean | partition 0 violations, `drc` and `lvs` pass (rel1); top 4 M2 spacing violations at SRAM and partition edges after twelve iterations, `lvs` passes (rel1), `drc` clean of kit rules in t17 | rel1, t17 `signoff run` |
-| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition passes (rel1); top VSS 2.69%, VDD 2.89% at the mode map SRAM (rel1); 1.61% and 1.50% with the mode map's own grid on t17's layout re-gridded (trial t17e5, not in the release) | rel1 `signoff run`; t17e5 |
+| routing | no open or short, DRC clean | partition 0 violations, `drc` and `lvs` pass (rel1, rel2); top 0 violations after twelve iterations with the M3 blockages at macro edges, `lvs` passes (t30); 4 M2 spacing violations at SRAM and partition edges (rel1) | rel1, rel2, t30 `signoff run` |
+| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.14% (rel2); top VDD 1.73%, VSS 1.61% with the mode map's own grid (t30); 2.89% and 2.69% (rel1) | rel2, t30, rel1 `signoff run` |
 | power | no target; a sign-off figure | top 156.46 mW; partition 31.03 mW | rel1 `signoff run` |
 | RC correlation | 5% on every layer and on the 1,000 worst paths | partition: every layer within 1.7%, 15 paths beyond 5%; top: M4 +5.1%, M5 +5.4%, 253 paths beyond 5% | rel1 `make checks` |
 | stage margins | reading at or below sign-off, at most 50 ps below | partition: global route 64.7 ps below sign-off (65 ps margin); top: global route 57.0 ps below (40 ps margin) | rel1 `make checks` |
