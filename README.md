@@ -157,37 +157,38 @@ On `main` since the release, not yet through a flow run to GDS:
 
 Open (each with its figure in `signoff/pending`):
 
+- **No release signs off yet.** The fixes below are on `main` and were shown
+  in trials (t29 to t31) and in run rel2's partition, but no single `make
+  signoff` from a clean checkout holds them all. That run is next.
 - **Flat timing (rel1):** setup -93.9 ps at SS from the spine into
-  `u_part1`, hold -34.5 ps at FF (func), -17.4 and -25.8 ps (shift). The
-  partition's model is timed at no input slew and its pins have no slew
-  limit, so neither the top's repair nor its sign-off sees the slew at
-  them (214 of 828 partition input pins over 320 ps at SS).
-- **Top timing:** setup -60.2 ps into `u_sched.queue_full` and hold -34.5 ps
-  at FF into scan inputs (rel1). The setup path is launched 115 to 124 ps
-  after its capture clock and runs through a hold cell that its scan
-  neighbour needs.
-- **Top gatesim in the release:** 11 of 22 items failed from one start state
-  on a partition assertion armed by a one-edge reset at power-up (rel1). The
-  assertion fix on `main` passes all 22 on rel1's netlist, but is not in the
-  release.
-- **Top slew:** 46 pins over 0.32 ns at SS (rel1), where the release skips
-  repair on the global routes.
-- **Top routing:** 4 M2 spacing violations at SRAM and partition edges
-  (rel1).
-- **Top supply:** 2.69% and 2.89% at the mode map SRAM (rel1); its own grid
-  is on `main`.
-- **Partition:** hold at FF -3.1 ps into the SRAM write data and one clock
-  pin at 83.3 ps (rel1); fixes on `main`.
-- **RC correlation and stage margins (rel1):** the path figure fails at
-  both levels (15 and 253 paths beyond 5%), the top's M4 and M5 read +5.1%
-  and +5.4%, and global route reads 64.7 ps (partition) and 57.0 ps (top)
-  below sign-off. The top's M4 and M5 shares and the partition's setup
-  margin are set from rel1 on `main` since.
+  `u_part1`, hold -34.5 ps at FF (func), -25.8 ps at FF (shift). The
+  partition's model was timed at no input slew and its pins had no slew
+  limit (214 of 828 partition input pins over 320 ps at SS). With the
+  150 ps models the top had no pin over a limit (t30); flat timing was not
+  run on t30.
+- **Top timing (rel1):** setup -60.2 ps and hold -34.5 ps at FF; trial t30,
+  with the flow's SDC freed of setup from `scan_en` and the 150 ps models,
+  signs off setup +5.4 ps and hold +11.2 ps.
+- **Top slew, routing and supply (rel1):** 46 slew pins, 4 M2 spacing
+  violations at macro edges and IR 2.89% at the mode map SRAM; none in t30.
+- **Top gatesim in release 1.0:** 11 of 22 items failed on a partition
+  assertion armed by a one-edge reset at power-up (rel1); the fix on `main`
+  passes all 22 on rel1's netlist.
+- **Partition (rel2):** hold at FF -1.6 ps on one scan input. The
+  partition's ECO swaps Vt flavours for setup only, so nothing repairs it
+  after routing. The die goal and the clock-pin slew of rel1 are fixed.
+- **RC correlation and stage margins:** the path figure fails at both
+  levels (rel1: 15 and 253 paths beyond 5%; t30: 523 at the top, median
+  -4.3%), and stage margins failed at both levels in rel1. The top's M4, M5
+  and M7 shares and the partition's 50 ps margin are set from rel1, rel2
+  and t30 since.
 - **Tests:** each of the eight mutants that survived rel1's `mutants`
-  check now fails a unit testbench or a proof under `tb/unit` (trial v04,
-  runs/v01_mutants.rst), but none of them can be seen at the ports, so
-  none of these tests is part of sign-off and the counts do not change. The check of the `reset_cross` run has not been
-  seen to fail on a bad input. Neither model of the hand-off times `scan_en`.
+  check fails a unit testbench or a proof under `tb/unit` (trial v04), but
+  none can be seen at the ports, so none of these tests counts in sign-off.
+  No check of the `reset_cross` run itself has been seen to fail on a bad
+  input (trial v05); its new check on the enable during a ring reset fails
+  on a fault (trial v06), while width, height and far-line changes during
+  a ring reset stay unseen. Neither model of the hand-off times `scan_en`.
 
 ## Use
 
