@@ -75,4 +75,35 @@ The final layout is in ``runs/rel2_part_final.png``.
 Top
 ---
 
-The top's flow was at global route when this record was written.
+The top's flow ran on rel2's partition views, which are timed at no input
+slew, and with ``scan_en`` still timed for setup in the flow. The hold
+cleanup moved 19 loads ahead of 54 hold cells, and useful skew padded 7 of
+7 registers that missed setup. The repair after global route again met
+4,399 endpoints below its margin, nearly all of them SE pins.
+
+.. list-table:: Top stages, ``scripts/flow_report.tcl`` (setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+   * - placement
+     - +87.4
+     - -60.5
+   * - clock tree
+     - +16.7
+     - -1.9
+   * - global route
+     - -20.2 (TNS -46.2)
+     - +5.4
+   * - routed, extracted, before the ECO
+     - -5.3
+     - -4.4
+
+The detailed route left 8 violations after twelve iterations: 6 metal
+spacing (two M2 at the east edge of ``u_edge``'s SRAM, as in rel1) and 2
+shorts, some against the supply beside the SRAM column. The ECO saw 25 pins
+over the slew limit and swapped 2 cells. The partition's larger die grew
+the top's core to 119,878 um2 (rel1: 119,311 um2). The top's ``signoff
+run`` started at about 17:38 and had not ended when this record was
+written.
