@@ -121,7 +121,18 @@ partition and its 150 ps views:
   including the partitions' 150 ps input limit;
 - static IR drop VDD 1.73% and VSS 1.61% with the mode map's own grid
   (rel1: 2.89% and 2.69%);
-- ``clocks`` 16 of 16 and ``lvs`` 7 of 7 pass.
+- ``clocks`` 16 of 16, ``lvs`` 7 of 7 and ``drc`` (0 kit violations) pass.
+
+The verdict lists only misses that the layout does not have::
+
+   SIGNOFF FAIL ims (not signed off): 14 passed; failed: routing, ir, slack, electrical, goals; open: levels; ...
+   routing | nothing fails under the pending row ims:routing: remove the row
+   slack | nothing fails under the pending row ims:slack: remove the row
+
+``routing``, ``ir``, ``slack`` and ``electrical`` fail only on their
+pending rows, which no longer cover a miss and are removed since.
+``goals`` wants the bench's CTU figure, which this run left out, and
+``levels`` reads rel1's partition report.
 
 The top's RC figures on the routed database before the ECO (``check_rc.tcl``)
 read M2 to M6 within 2.9% with the new shares, M7 -6.1%, and 523 of the
