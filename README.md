@@ -13,7 +13,8 @@ Tcl hooks.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit 3d45ae2 (branch
+The design is **not signed off**. The figures below come from commits up
+to 4d94033 and the runs named with them. Release 1.0 is commit 3d45ae2 (branch
 `release-1.0`). Its `make signoff` from a clean checkout (run rel1, started
 05:47 UTC on 2026-12-26) reached GDS and the hand-off views at both levels,
 ran both levels' `signoff run` to its verdict, and passed the reset
@@ -48,7 +49,11 @@ release.
 - **Trials t29, t30, p30 and p31:** with setup from `scan_en` dropped in
   the flow's SDC and the partition's models timed at 150 ps of input slew,
   the top reads +8.5 ps and hold +20.6 ps at global route and routes with
-  0 violations (t30). See runs/t29_trials.rst.
+  0 violations (t30). Its layout checks in `signoff run` (not the function
+  checks) fail only on pending rows that no longer cover a miss, on the
+  bench figure they left out, and on rel1's partition report: setup
+  +5.4 ps, hold +11.2 ps, no slew pin, IR 1.73% and 1.61%, `drc` and `lvs`
+  pass. See runs/t29_trials.rst.
 - **Trials t20 to t28** on run t18's placement: repair on the global routes
   and a cleanup of hold cells took the top from -71.5 ps to -60.6 ps at
   global route, TNS -62.8 ps and hold +24.5 ps (t23). See
