@@ -140,6 +140,13 @@ read M2 to M6 within 2.9% with the new shares, M7 -6.1%, and 523 of the
 faster than the extraction on most of them, and the setup WNS moves from
 -9.2 ps to -42.4 ps.
 
+Flat timing (``make check-flat-timing`` on t30's sign-off netlist and
+extraction with rel1's partition, ``main`` at ``d4e059c``) passes at SS in
+both modes, setup +16.0 ps and hold +0.3 ps, where rel1 read -93.9 ps. At FF
+it misses hold by -3.1 ps in both modes, into ``g_bank[0].u_mem.u_macro``
+of each partition from ``fill_data_q[107]``: rel1's own partition miss,
+which rel2's SRAM delay cells cleared.
+
 Not checked
 -----------
 

@@ -74,7 +74,7 @@ checkout of b3bcb3d.
 | main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +26.3 ps (rel1), +16.7 ps (rel2), every setup item passes | rel1, rel2 `signoff run` |
 | main clock at SS, top, extracted | 946.9 ps | +5.4 ps, every corner and mode (trial t30); -60.2 ps into `u_sched.queue_full` (rel1) | t30, rel1 `signoff run` |
 | hold, both modes and corners | at least 0 | partition -1.6 ps at FF on one scan input (rel2; rel1: -3.1 ps on 10 SRAM inputs); top +11.2 ps (t30), -34.5 ps at FF into scan inputs of the reference distributor (rel1) | rel2, t30, rel1 `signoff run` |
-| flat timing across the levels | as above | func: setup -93.9 ps at SS into `u_part1` (the partition's model, timed at no input slew, reads that path +61.4 ps), hold -34.5 ps at FF; shift: hold -17.4 ps at SS, -25.8 ps at FF (rel1); r12: setup -209.2 ps, hold -45.4 ps at FF | rel1, r12 `make checks` |
+| flat timing across the levels | as above | setup +16.0 ps and hold +0.3 ps at SS, hold -3.1 ps at FF into the partitions' SRAM write data (t30 on rel1's partition); rel1: setup -93.9 ps at SS into `u_part1` (the partition's model, timed at no input slew, read that path +61.4 ps), hold -34.5 ps at FF | t30, rel1 `make check-flat-timing` |
 | port-register skew | at most 47.3 ps from the mean arrival | partition 17.3 ps (rel2); top passes with the designed tree (rel1 and t30, `clocks` 16 of 16) | rel2, rel1, t30 `signoff run` |
 | clock-pin slew | at most 60 ps at TT | partition 26.1 ps (rel2; rel1: 83.3 ps on one pin); top passes (rel1, t30) | rel2, rel1, t30 `signoff run` |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0, with both RTL changes after the freeze | `signoff run --only bench` at commit cfacff7 |
@@ -169,8 +169,9 @@ Open (each with its figure in `signoff/pending`):
   `u_part1`, hold -34.5 ps at FF (func), -25.8 ps at FF (shift). The
   partition's model was timed at no input slew and its pins had no slew
   limit (214 of 828 partition input pins over 320 ps at SS). With the
-  150 ps models the top had no pin over a limit (t30); flat timing was not
-  run on t30.
+  150 ps models the top had no pin over a limit, and flat timing passes at
+  SS in both modes (setup +16.0 ps) with hold -3.1 ps at FF, rel1's
+  partition miss (t30).
 - **Top timing (rel1):** setup -60.2 ps and hold -34.5 ps at FF; trial t30,
   with the flow's SDC freed of setup from `scan_en` and the 150 ps models,
   signs off setup +5.4 ps and hold +11.2 ps.
