@@ -105,5 +105,30 @@ spacing (two M2 at the east edge of ``u_edge``'s SRAM, as in rel1) and 2
 shorts, some against the supply beside the SRAM column. The ECO saw 25 pins
 over the slew limit and swapped 2 cells. The partition's larger die grew
 the top's core to 119,878 um2 (rel1: 119,311 um2). The top's ``signoff
-run`` started at about 17:38 and had not ended when this record was
-written.
+run -j 8 --record`` ran from about 17:38 to 18:47::
+
+   SIGNOFF FAIL ims (not signed off): 22 passed; failed: ir, lvs, goals; open: routing, slack, electrical, levels; ...
+
+- ``slack`` (open): setup +8.0 ps at SS; hold -3.9 ps at FF on 2 endpoints
+  in ``u_list_fifo`` (``shown_q`` into ``store_count[1]``), both modes.
+- ``electrical`` (open): 27 pins over 0.32 ns at FF, worst ``_27990_/A``
+  at 0.3337 ns; none at SS.
+- ``routing`` (open) and ``lvs``: the 8 route violations, 4 of them M2
+  spacing at the east edge of ``u_edge``'s SRAM and 2 shorts to VDD on M3
+  beside the SRAM column, which ``lvs`` counts as one short.
+- ``ir`` fails only on its pending row: the drop is 1.62% with the mode
+  map's own grid (rel1: 2.89%).
+- ``goals``: ``die_area_um2 1.214e+05 (at most 1.21e+05)``, from the
+  partition's larger die.
+- ``levels`` (open): the partition's report says FAIL.
+
+``gatesim`` passes 22 of 22 (rel1: 11 of 22), with the assertions' reset
+count, and ``bench`` 15 of 15, ``clocks`` 16 of 16, ``drc``, ``mutants``,
+``coverage``, ``equiv`` and ``crossings`` pass. ``power`` reads
+156.67 mW.
+
+rel2 does not hold the changes of trial t30 (runs/t29_trials.rst), which
+cleared the slack, slew and route misses of the same flow on rel1's
+partition. The die cap is on ``main`` since. ``make checks``, the reset
+simulation and the scan shift of rel2 were still running when this record
+was written.

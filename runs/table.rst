@@ -330,3 +330,13 @@ cells' (taps left out), then the core's.
      - 0 after iteration 8
      - 9,491 / 26,094
      - b3bcb3d
+   * - rel2
+     - ims, make signoff from a clean checkout, on rel2's partition views
+     - final, hand-off views, ``signoff run`` (SIGNOFF FAIL, 22 passed)
+     - +16.7 after the tree, -20.2 at global route; -5.3 extracted before the ECO, +8.0 at sign-off
+     - -46.2 at global route
+     - -1.9 after the tree, +5.4 at global route; -3.9 at sign-off (FF, 2 endpoints)
+     - 0 (global route)
+     - 8 after iteration 12
+     - 4,425 / 119,878
+     - b3bcb3d

@@ -44,8 +44,10 @@ release.
   pin within 26.1 ps at TT) and on its die (26,807 um2 against 26,700, from
   a synthesis 0.5% larger; the floorplan holds the die to the goal since).
   Its slack stays open at hold -1.6 ps on one scan input at FF; setup is
-  +16.7 ps. The top was still in its flow when this was written. See
-  runs/rel2_run.rst.
+  +16.7 ps. The top ends SIGNOFF FAIL with 22 passed: setup +8.0 ps, hold
+  -3.9 ps on 2 endpoints, 27 slew pins at FF, 8 route violations (one LVS
+  short), the die 121,400 um2 from the partition's larger die; `gatesim`
+  passes 22 of 22 and IR is 1.62%. See runs/rel2_run.rst.
 - **Trials t29, t30, p30 and p31:** with setup from `scan_en` dropped in
   the flow's SDC and the partition's models timed at 150 ps of input slew,
   the top reads +8.5 ps and hold +20.6 ps at global route and routes with
