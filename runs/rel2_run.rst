@@ -129,6 +129,15 @@ count, and ``bench`` 15 of 15, ``clocks`` 16 of 16, ``drc``, ``mutants``,
 
 rel2 does not hold the changes of trial t30 (runs/t29_trials.rst), which
 cleared the slack, slew and route misses of the same flow on rel1's
-partition. The die cap is on ``main`` since. ``make checks``, the reset
-simulation and the scan shift of rel2 were still running when this record
-was written.
+partition. The die cap is on ``main`` since.
+
+The reset simulation and the scan shift pass on rel2. Of ``make checks``,
+these lines were read before the machine was replaced and the build folder
+with it, so the stage-margin figures of rel2 were never read:
+
+- flat timing fails: func at SS setup -165.8 ps and hold -32.6 ps, hold at FF
+  -36.3 ps (rel2's partition models were timed at no input slew, as rel1's);
+- utilization passes (47.5% and 53.1%), and so does the SLVT share;
+- RC correlation fails at both levels: 4 of the partition's 1,000 worst
+  paths beyond 5% with every layer within it, and the top's M5 at +5.9% with
+  358 paths beyond 5%.
