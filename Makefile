@@ -8,17 +8,20 @@ NUM_CORES ?= 8
 # 1 repairs setup, hold and slew and routes the change; vt swaps cells for faster Vt flavours of
 # the same footprint only (for setup, and the drivers of pins over their slew limit), which need
 # no new routing; 0 measures only; "vt 1" makes the swaps and then, on the swapped database and
-# its own extraction, a round of full repair. The full repair's incremental detailed route
+# its own extraction, a round of full repair; "vt hold" such a round of hold repair alone, which
+# inserts delay cells and routes them, but sizes no cell. The full repair's incremental detailed route
 # stopped on DRT-1231 at a pin that it had not touched (run r10): its retry, which reroutes the
 # nets of such pins, read the pins from the session's log, which is written only at the end of
 # the session, and so found none. With that mended, the partition's repair round in run r14
 # met DRT-1231 on one more SE pin in each round and routed in the third, but the two drivers
 # that it had made stronger for slew (BUFx12f to BUFx16f, BUFx6f to BUFx8, with 27 and 17
 # sinks) left 356 violations, 180 of them shorts, over 60 x 30 um around their nets, where the
-# Vt round had left none. So the partition takes the Vt round alone, and so does the top until
-# its repair round has routed clean in a trial.
+# Vt round had left none. So the partition takes the Vt round alone. The top takes both rounds:
+# after its Vt round, run rel3's top missed setup by 23.2 ps on a port path through two hold cells
+# (the Vt round may not resize them) and hold by 3.6 ps on 12 endpoints, and kept one route
+# violation, all of which the repair round is for; it has no slew pin to size.
 ims_part_ECO_REPAIR ?= vt
-ims_ECO_REPAIR ?= vt
+ims_ECO_REPAIR ?= vt 1
 eco_mode = $(or $(ECO_REPAIR),$($(1)_ECO_REPAIR))
 TIMEOUT ?= 5h
 
@@ -38,9 +41,10 @@ $(SETUP)/setup.mk: flow/setup/generate.py
 # STAGES BY CONTENT
 # Each stage depends on a sum of its inputs' content, which is rewritten only when the content
 # changes, so that a checkout laid anew over an old build reruns nothing that is the same.
+# Words in a second argument, such as the ECO's repair mode, enter the sum too.
 define sum
 @mkdir -p $(dir $@)
-@{ echo $(sort $(1)); cat $(sort $(1)); } | sha256sum > $@.new
+@{ echo $(sort $(1))$(if $(2), $(2)); cat $(sort $(1)); } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -56,6 +60,7 @@ orfs = timeout $(TIMEOUT) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(
   DONT_USE_CELLS="$(filter-out $(if $(filter synth,$(2)),,SDF*),$(IMS_DONT_USE))" \
   $(if $(3),IMS_VERILOG="$(abspath $(3))") $(2)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
+route_drc = $(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt
 
 # REPORTS AND CHECKS
 # Runs an own script in a session with the level's libraries and settings, as ORFS would.
@@ -125,7 +130,7 @@ $(BUILD)/$(1)/cts.sum: FORCE
 $(BUILD)/$(1)/route.sum: FORCE
 	$$(call sum,flow/common/pre_global_route.tcl $(wildcard flow/$(1)/pre_global_route.tcl))
 $(BUILD)/$(1)/eco.sum: FORCE
-	$$(call sum,flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_swap.tcl)
+	$$(call sum,flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_swap.tcl,repair $$(call eco_mode,$(1)))
 $(BUILD)/$(1)/handoff.sum: FORCE
 	$$(call sum,scripts/flow_abstract.tcl scripts/handoff_sdc.tcl flow/$(1)/$(1)_func.sdc flow/$(1)/$(1)_shift.sdc)
 
@@ -169,12 +174,13 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$$(firstword $$(call eco_mode,$(1))) \
+	  IMS_ECO_DRC=$(call route_drc,$(1)) \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco.log flow/common/eco.tcl
 	$$(if $$(filter vt,$$(call eco_mode,$(1))),IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb \
 	  IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  timeout 1h openroad -exit -no_splash -log $(BUILD)/$(1)/eco_swap.log flow/common/eco_swap.tcl)
-	$$(if $$(filter vt,$$(firstword $$(call eco_mode,$(1)))),$$(if $$(filter 1,$$(call eco_mode,$(1))), \
+	$$(if $$(filter vt,$$(firstword $$(call eco_mode,$(1)))),$$(if $$(word 2,$$(call eco_mode,$(1))), \
 	  cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_vt.odb && \
 	  IMS_ECO_IN=$(call results,$(1))/5_route_vt.odb IMS_ECO_SPEF=$(BUILD)/$(1)/eco_vt.spef \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
@@ -182,7 +188,8 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	  -log $(BUILD)/$(1)/eco_vt_extract.log flow/common/eco_extract.tcl && \
 	  IMS_ECO_IN=$(call results,$(1))/5_route_vt.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_vt.spef \
-	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=1 \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$$(word 2,$$(call eco_mode,$(1))) \
+	  IMS_ECO_DRC=$(call route_drc,$(1)) \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco_repair.log flow/common/eco.tcl))
 	touch $$@

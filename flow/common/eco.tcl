@@ -215,8 +215,12 @@ set changed 0
 # IMS_ECO_REPAIR=0 measures only, and passes the router's database on unchanged.
 # IMS_ECO_REPAIR=vt swaps cells for faster Vt flavours of the same size alone: their pins and
 # outlines are the same, so the routing stands as it is and no cell moves.
+# IMS_ECO_REPAIR=hold inserts delay cells for hold alone, where hold under the extraction reads
+# below IMS_ECO_HOLD_MARGIN, and routes them as 1 does: no cell is sized for slew or setup, which
+# left 356 violations around two stronger drivers in the partition (run r14).
 set mode [expr {[info exists ::env(IMS_ECO_REPAIR)] ? $::env(IMS_ECO_REPAIR) : 1}]
-set repair [expr {$mode eq "vt" ? 0 : $mode}]
+set hold_only [expr {$mode eq "hold"}]
+set repair [expr {$mode eq "vt" ? 0 : ($hold_only ? 1 : $mode)}]
 set swaps {}
 file delete -force $::env(IMS_ECO_OUT).swaps
 if {$mode eq "vt" && ($setup < 0 || $slew > 0)} {
@@ -277,14 +281,41 @@ if {$mode eq "vt" && ($setup < 0 || $slew > 0)} {
 if {!$repair && $mode ne "vt"} {
   puts "ECO repair off: the router's database goes on unchanged"
 }
-if {$repair && ($setup < 0 || $hold < 0 || $slew > 0 || $cap > 0)} {
+# The signal nets that the detailed router's violation report names (IMS_ECO_DRC, where set) are
+# routed again in a repair round, with the nets of what the repair changes: the top's router
+# ended on one M4 spacing violation between a signal and VSS, which sign-off counted (run rel3).
+set drc_nets {}
+if {$repair && [info exists ::env(IMS_ECO_DRC)] && $::env(IMS_ECO_DRC) ne ""} {
+  if {![file exists $::env(IMS_ECO_DRC)]} { error "eco: no violation report $::env(IMS_ECO_DRC)" }
+  set file [open $::env(IMS_ECO_DRC)]
+  set text [read $file]
+  close $file
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source - name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: net $name of the violation report is not in the database" }
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set drc_nets $name $net
+    }
+  }
+  puts "ECO [dict size $drc_nets] signal nets in the router's violation report"
+}
+set needed [expr {$hold_only ? $hold < $hold_margin : ($setup < 0 || $hold < 0 || $slew > 0 || $cap > 0)}]
+if {$hold_only && !$needed} {
+  puts "ECO hold repair: hold reads [format %.1f $hold] ps, not below the $hold_margin ps margin"
+}
+if {$repair && !$needed && ![dict size $drc_nets]} {
+  puts "ECO nothing to repair: the database goes on unchanged"
+}
+if {$repair && ($needed || [dict size $drc_nets])} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   remove_fillers
   set before [ims_snapshot $block]
   global_route -start_incremental
-  if {$slew > 0 || $cap > 0} {
+  if {!$hold_only && ($slew > 0 || $cap > 0)} {
     # The drivers are found under the extraction before the repair: each takes the next
     # stronger size in the fastest Vt flavour (a Vt swap alone where that is all it lacks).
     set sized 0
@@ -299,10 +330,10 @@ if {$repair && ($setup < 0 || $hold < 0 || $slew > 0 || $cap > 0)} {
     puts "ECO $sized drivers of pins over their slew limit made stronger"
     repair_design -slew_margin 0 -cap_margin 0
   }
-  if {$setup < 0} {
+  if {!$hold_only && $setup < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
-  if {$hold < 0} {
+  if {$hold < ($hold_only ? $hold_margin : 0)} {
     unset_dont_use $::ims_hold_cells
     repair_timing -hold -hold_margin $hold_margin -repair_tns 100
     set_dont_use $::ims_hold_cells
@@ -327,7 +358,7 @@ if {$repair && ($setup < 0 || $hold < 0 || $slew > 0 || $cap > 0)} {
   # The scan flops' SE pins have few access points, and the detailed router, which works out the
   # access of every pin again, found none on such pins of cells that nothing had touched: one
   # more in each of three rounds (DRT-1231, run r14). Their nets are all routed again.
-  set names {}
+  set names $drc_nets
   foreach net $touched { dict set names [$net getName] $net }
   set scan_enable 0
   foreach inst [$block getInsts] {
