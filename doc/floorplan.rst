@@ -448,10 +448,17 @@ faster Vt flavours of the same footprint, for setup and for the drivers of
 pins over their slew limit, with no new routing (``flow/common/eco_swap.tcl``
 makes the swaps in a session of its own); ``1`` repairs in full and routes
 the change again, rerouting the nets of any pin that the detailed router
-finds no access to, five rounds at most; ``vt 1`` makes the swaps and then a
-full round on the swapped database; ``0`` only measures and passes the
-router's database on. Both levels take ``vt``: the full round's stronger
-drivers left routing violations on the partition (runs/r14).
+finds no access to, five rounds at most; ``hold`` is such a round for hold
+alone, where hold reads below the ECO's hold margin, and sizes no cell;
+``vt 1`` and ``vt hold`` make the swaps and then that round on the swapped
+database; ``0`` only measures and passes the router's database on. A repair
+round also routes again the signal nets that the detailed router's
+violation report names. The partition takes ``vt``: the full round's
+stronger drivers left routing violations there (runs/r14), and its Vt round
+alone signed off in run rel3. The top takes ``vt 1``: after its Vt round
+rel3's top missed setup on port paths through hold cells that only the full
+round may resize, missed hold by 3.6 ps, and kept one route violation
+(runs/rel3_run.rst).
 
 Hand-off
 --------
