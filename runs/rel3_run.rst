@@ -141,6 +141,69 @@ and 106), each with its unit test or proof (runs/v01_mutants.rst).
 
 The reset simulation and the scan shift pass.
 
+Project checks
+--------------
+
+``make checks`` ran to its end on rel3's build (22:40 to 22:55)::
+
+   check_flat_timing func slow: MISS negative setup slack -23.2 ps
+   check_flat_timing func fast: MISS negative hold slack -3.6 ps
+   check_flat_timing shift slow: pass
+   check_flat_timing shift fast: MISS negative hold slack -3.6 ps
+   check_utilization ims_part: utilization 48.1%, target 48% within 3 points
+   check_utilization ims: utilization 53.4%, target 52% within 3 points
+   check_utilization ims: channels 11.87 11.87 um (spine west, east), 1.94 1.94 um (column gap south, north), at most 12 um
+   check_slvt ims_part: SLVT 9796 of 66584 standard cells, 14.7%, at most 35%
+   check_slvt ims: SLVT 1664 of 31076 standard cells, 5.4%, at most 35%
+   check_rc ims_part: M6 ... flow 525.5 fF, extracted 496.9 fF (0.1441 fF/um), +5.8%
+   check_rc ims_part: 1000 worst setup paths, 9 beyond 5%, median -1.9%, largest +10.4% at u_refstore.g_above[16].g_line[2].g_block.store[0][7]$_DFF_P_/D
+   check_rc ims: 1000 worst setup paths, 245 beyond 5%, median -0.4%, largest +12.5% at u_part3/cu_size[1]
+   check_stage_margin ims_part: 4_cts setup slack 19.2 ps, less the 50 ps margin -30.8 ps, -36.4 ps from sign-off
+   check_stage_margin ims_part: 5_1_grt setup slack 16.3 ps, less the 50 ps margin -33.7 ps, -39.3 ps from sign-off
+   check_stage_margin ims_part: pass
+   check_stage_margin ims: MISS 4_cts reads 2.5 ps above sign-off
+   check_stage_margin ims: MISS 5_1_grt reads 63.6 ps below sign-off, more than 50 ps
+
+- **Flat timing** fails only on the top's own misses (the same two
+  endpoints and hold paths as its sign-off). Every path across the
+  partition boundary passes now that the models carry 150 ps of input slew
+  (rel1: -93.9 ps into ``u_part1``).
+- **Utilization, channels and SLVT share** pass at both levels.
+- **RC:** the top's layers all lie within 2.7% (M7 -0.3% with its 0.35
+  share; rel1 +5.1% and +5.4% on M4 and M5), and the partition's within
+  1.3% but for M6 (+5.8% on 225 nets, whose share is already the sparsest
+  pattern). The path figure fails at both levels: 9 partition paths and 245
+  top paths beyond 5%, with medians of -1.9% and -0.4%.
+- **Stage margins** pass in the partition (both readings within 40 ps
+  below sign-off) and fail at the top, where global route read the port
+  paths through two hold cells at -46.8 ps.
+
+``scripts/rc_fit.tcl`` (a derivation aid, not a check) timed the same
+1,000 paths with each layer's resistance moved toward the resistance per
+um that OpenRCX gives its routed segments (partition M2 to M6 +34.5%,
++34.6%, +19.0%, +6.2%, +2.8% over the table; top M2 to M7 +24.7%,
++29.8%, +13.9%, +12.3%, +6.5%, +1.1%):
+
+.. list-table:: Paths beyond 5% against the share of the resistance gap closed
+   :header-rows: 1
+
+   * - level
+     - table (0)
+     - half (0.5)
+     - all (1.0)
+   * - ``ims_part``
+     - 9, median -1.92%
+     - 9, median +0.01%
+     - 16, median +1.86%
+   * - ``ims``
+     - 245, median -0.35%
+     - 206, median +0.48%
+     - 197, median +1.21%
+
+Resistance moves the median, not the spread, so the top's 245 paths come
+from routes that differ between global and detailed routing (layer and
+detour), not from the table. The table was left as it is.
+
 Trials on rel3's routed top
 ---------------------------
 
