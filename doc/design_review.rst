@@ -293,7 +293,10 @@ the same way. The last column says what the covering run has shown so far.
        run rel1 ``clocks`` passes 16 of 16 items at the top, and ``slack``
        misses at SS by -60.2 ps into ``u_sched.queue_full`` and at FF by
        -34.5 ps into scan inputs of ``u_refdist``, neither a path from the
-       strip to the spine.
+       strip to the spine. In run rel3 ``clocks`` passes 16 of 16 again,
+       and ``slack`` misses setup by -23.2 ps on two ``luma_tdata`` port
+       paths through hold cells and hold by -3.6 ps inside ``u_merge``,
+       again no path from the strip to the spine.
    * - 15
      - The stage-margin rule contradicted itself across the ECO after
        routing, and the path figure measured cell swaps. In the partition
@@ -314,7 +317,13 @@ the same way. The last column says what the covering run has shown so far.
        margin) below sign-off. The top's Vt ECO took -93.8 ps before it to
        -60.2 ps, a gain of 33.6 ps; the partition's had nothing to do. The
        partition's margin is 40 ps since, derived from rel1 (flow set-up
-       note).
+       note). In run rel3, with the partition at 50 ps, the tree and global
+       route read 36.4 and 39.3 ps below sign-off's +5.6 ps and the
+       partition's check passes; its Vt ECO gained 7.5 ps (-1.9 to
+       +5.6 ps). The top's global route read 63.6 ps below sign-off, on port
+       paths that its hold repair had slowed, and its ECO gained nothing
+       there. The path figure fails at both levels (9 and 245 paths,
+       medians -1.9% and -0.4%; runs/rel3_run.rst).
    * - 16
      - A west strip of 20 um would leave no row beside the SRAM column. The
        column's east edge lies at 18.9 um from the core edge and rows stop
@@ -342,7 +351,9 @@ the same way. The last column says what the covering run has shown so far.
        The utilization script holds the target within its tolerance.
      - ``die_area_um2`` goal and the utilization script
      - The utilization script passed run r14's final partition at 48.0% and
-       release run rel1's at 47.8%.
+       release run rel1's at 47.8%. Run rel2's larger synthesis grew the die
+       to 26,807 um2 and failed the goal; the floorplan caps the die at the
+       goal since, and run rel3's partition passed at 26,672 um2 with 48.1%.
    * - 18
      - The ``cells`` ceilings are three times the planned size. Sign-off
        allows 1.5 times ``cells``, that is 171,000 and 69,000 cells against

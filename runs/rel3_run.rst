@@ -215,3 +215,10 @@ Both trials copy rel3's top build folder and rerun only its ECO stage, at
   inserted 14 hold buffers, routed 1,401 nets again with 0 violations, and
   read hold +5.5 ps and setup -18.4 ps after it (``ECO after setup_ps -18.4
   hold_ps 5.5``).
+- **t32**, ``ims_ECO_REPAIR="vt 1"`` with the router's violation nets
+  routed again (commit ``ce676f2``): the full round's setup repair made 2
+  Vt swaps on the port paths (-18.4 to +5.1 ps), its hold repair inserted
+  hold buffers for the 45 endpoints under the 5 ps margin, and it routed
+  1,493 nets again (among them ``net5843`` from the router's report) with
+  0 violations: ``ECO after setup_ps 5.1 hold_ps 5.5 slew_violations 0
+  cap_violations 0``.
