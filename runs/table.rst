@@ -340,3 +340,43 @@ cells' (taps left out), then the core's.
      - 8 after iteration 12
      - 4,425 / 119,878
      - b3bcb3d
+   * - rel3
+     - ims_part, make signoff from a clean checkout
+     - final, hand-off views, ``signoff run`` (SIGNOFF FAIL, 27 passed: only a stale pending row)
+     - +19.2 after the tree, +16.3 at global route; -1.9 extracted before the ECO, +5.6 at sign-off
+     - 0
+     - +9.1 after the tree, +7.6 at global route; +3.1 at sign-off (FF)
+     - 0 (global route)
+     - 0 after iteration 8
+     - 9,581 / 25,961
+     - f391e45
+   * - rel3
+     - ims, make signoff from a clean checkout, on rel3's partition views
+     - final, hand-off views, ``signoff run`` (SIGNOFF FAIL, 25 passed)
+     - +19.3 after the tree, -46.8 at global route; -18.4 extracted before the ECO, -23.2 at sign-off
+     - -36.6 at the final report
+     - +19.3 after the tree, +24.8 at global route; -3.6 at sign-off (FF, 12 endpoints)
+     - 0 (global route)
+     - 1 after iteration 13
+     - 4,443 / 119,311
+     - f391e45
+   * - t31
+     - ims, rel3's routed top, ECO run again with a hold-only round after the Vt round
+     - ECO
+     - -18.4 after the ECO (its own extraction)
+     - not read
+     - +5.5 after the ECO (its own extraction)
+     - not run
+     - 0 after the ECO's incremental route
+     - not read
+     - ce676f2 (working tree)
+   * - t32
+     - ims, rel3's routed top, ECO run again with a full round after the Vt round
+     - final, ``signoff run --only slack,routing,drc,lvs,electrical,clocks``
+     - +5.1 after the ECO, +4.0 at sign-off
+     - 0 at sign-off
+     - +5.5 after the ECO, +1.0 at sign-off (FF)
+     - not run
+     - 0 after the ECO's incremental route, ``routing`` passes
+     - not read
+     - ce676f2

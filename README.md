@@ -9,91 +9,72 @@ hardened partitions (`ims_part`, `u_part0` to `u_part3`). The target is
 1.056 GHz at the slow corner of ASAP7, with OpenROAD-flow-scripts and our own
 Tcl hooks.
 
-![The top at GDS in release run rel1 (not signed off): the four partitions in grey, the SRAM column and logic of the west strip, the spine between the partition rows and the 2 um column gap](runs/rel1_top_final.png)
+![The top at GDS in run rel3 (not signed off): the four partitions in grey, the SRAM column and logic of the west strip, the spine between the partition rows and the 2 um column gap](runs/rel3_top_final.png)
 
 ## Status
 
-The design is **not signed off**. The figures below come from commits up
-to 4d94033 and the runs named with them. Release 1.0 is commit 3d45ae2 (branch
-`release-1.0`). Its `make signoff` from a clean checkout (run rel1, started
-05:47 UTC on 2026-12-26) reached GDS and the hand-off views at both levels,
-ran both levels' `signoff run` to its verdict, and passed the reset
-simulation and the scan shift. Its `make checks`, stopped with the session
-and run again whole on the same build folder, passed utilization, channels
-and SLVT share at both levels and failed flat timing, RC correlation and
-stage margins at both levels. See runs/rel1_release.rst. Figures name their run; commits after 3d45ae2 (the
-flow changes of trials t20 to t28, the mode map's grid, the partition's SRAM
-hold and clock buffers, and the assertions' reset count) are not in the
-release.
+The design is **not signed off**: no single `make signoff` from a clean
+checkout has yet given SIGNOFF PASS at both levels. The figures below come
+from commits up to 8edd2d8 and the runs named with them.
 
-- **Partition (rel1):** SIGNOFF FAIL with 25 checks passed. Setup passes at
-  every corner and no pin is over the slew limit. Open: hold at FF 3.1 ps
-  short into the SRAM write data (10 endpoints) and one clock pin at 83.3 ps
-  of slew at TT (against 60), a register alone on a branch net of the tree.
-- **Top (rel1):** SIGNOFF FAIL with 23 checks passed. `clocks` passes (port
-  registers and clock-pin slew), and so do `drc`, `lvs`, `goals`, `bench`
-  (15 of 15), `coverage`, `mutants`, `crossings` and `equiv`. Open: setup -60.2 ps into
-  `u_sched.queue_full`, hold at FF -34.5 ps into scan inputs of the
-  reference distributor (97 endpoints), 46 slew pins, 4 M2 spacing
-  violations at SRAM edges, IR 2.69% and 2.89% at the mode map SRAM, and
-  `gatesim` (11 of 22 items fail on a partition assertion armed too early at
-  power-up, fixed on `main` since).
-- **Run rel2** (`make signoff` from a clean checkout of commit b3bcb3d,
-  started 12:19 UTC): the partition ends SIGNOFF FAIL with 25 checks passed,
-  failing only on a pending row that no longer covers a miss (every clock
-  pin within 26.1 ps at TT) and on its die (26,807 um2 against 26,700, from
-  a synthesis 0.5% larger; the floorplan holds the die to the goal since).
-  Its slack stays open at hold -1.6 ps on one scan input at FF; setup is
-  +16.7 ps. The top ends SIGNOFF FAIL with 22 passed: setup +8.0 ps, hold
-  -3.9 ps on 2 endpoints, 27 slew pins at FF, 8 route violations (one LVS
-  short), the die 121,400 um2 from the partition's larger die; `gatesim`
-  passes 22 of 22 and IR is 1.62%. See runs/rel2_run.rst.
-- **Trials t29, t30, p30 and p31:** with setup from `scan_en` dropped in
-  the flow's SDC and the partition's models timed at 150 ps of input slew,
-  the top reads +8.5 ps and hold +20.6 ps at global route and routes with
-  0 violations (t30). Its layout checks in `signoff run` (not the function
-  checks) fail only on pending rows that no longer cover a miss, on the
-  bench figure they left out, and on rel1's partition report: setup
-  +5.4 ps, hold +11.2 ps, no slew pin, IR 1.73% and 1.61%, `drc` and `lvs`
-  pass. See runs/t29_trials.rst.
-- **Trials t20 to t28** on run t18's placement: repair on the global routes
-  and a cleanup of hold cells took the top from -71.5 ps to -60.6 ps at
-  global route, TNS -62.8 ps and hold +24.5 ps (t23). See
-  runs/t20_top_timing.rst.
-- **Earlier release r12** (commit 82ba719): both levels SIGNOFF FAIL, with
-  every miss listed in runs/r12_release.rst.
+- **Run rel3** (`make signoff` from a clean checkout of commit f391e45,
+  started 19:31 UTC on 2026-12-26, runs/rel3_run.rst): the partition
+  passes every `signoff run` check (setup +5.6 ps at SS, hold +3.1 ps at
+  FF, die 26,672 um2, clock-pin slew 26.9 ps) but ends in SIGNOFF FAIL on
+  one pending row that no longer covers a miss (`ims_part:slack`, removed
+  since). The top ends in SIGNOFF FAIL with 25 checks passed: setup
+  -23.2 ps on two `luma_tdata` port paths through two hold cells each,
+  hold -3.6 ps at FF on 12 endpoints in `u_merge` and `u_list_fifo`, and
+  one M4 spacing violation to VSS (`routing`, `drc`); `levels` is open on
+  the partition's verdict. `clocks`, `electrical`, `lvs`, `ir` (1.61%),
+  `goals` (die 120,832 um2), `gatesim`, `bench`, `mutants` and `coverage`
+  pass. The reset simulation and the scan shift pass. Of `make checks`,
+  utilization, channels and SLVT share pass at both levels and the stage
+  margins in the partition; flat timing fails only on the top's own two
+  misses, and RC correlation and the top's stage margins fail.
+- **Trial t32** (rel3's routed top, its ECO stage run again with a full
+  repair round after the Vt round, commit ce676f2): the ECO read setup
+  +5.1 ps and hold +5.5 ps and routed 1,493 nets again with 0 violations.
+  `signoff run --only slack,routing,drc,lvs,electrical,clocks` on its final
+  top: `slack` (setup +4.0 ps at SS, hold +1.0 ps at FF), `routing`,
+  `electrical`, `clocks` and `lvs` pass.
+- **Run rel4**, a `make signoff` from a clean checkout of commit ce676f2
+  (the top's ECO with both rounds, `ims_part:slack` and `ims:levels` out of
+  `signoff/pending`), started 22:23 UTC on 2026-12-26.
+- **Release 1.0** is commit 3d45ae2 (branch `release-1.0`), run rel1,
+  SIGNOFF FAIL at both levels (runs/rel1_release.rst); every run since is a
+  candidate for the next release.
 
 ## Targets and results
 
-Figures from release run rel1 (commit 3d45ae2) where it has
-reported, else from the run named. Runs t15, t17 and t30 were built in
-trial clones on an earlier run's final partition and checked by `signoff
-run` there; they are not releases. Run rel2 is a `make signoff` from a clean
-checkout of b3bcb3d.
+Figures from run rel3 (a `make signoff` from a clean checkout of commit
+f391e45) unless another run is named. Trials t30 and t32 were built in
+trial clones on an earlier run's database and checked by `signoff run`
+there; they are not releases.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +26.3 ps (rel1), +16.7 ps (rel2), every setup item passes | rel1, rel2 `signoff run` |
-| main clock at SS, top, extracted | 946.9 ps | +5.4 ps, every corner and mode (trial t30); -60.2 ps into `u_sched.queue_full` (rel1) | t30, rel1 `signoff run` |
-| hold, both modes and corners | at least 0 | partition -1.6 ps at FF on one scan input (rel2; rel1: -3.1 ps on 10 SRAM inputs); top +11.2 ps (t30), -34.5 ps at FF into scan inputs of the reference distributor (rel1) | rel2, t30, rel1 `signoff run` |
-| flat timing across the levels | as above | setup +16.0 ps and hold +0.3 ps at SS, hold -3.1 ps at FF into the partitions' SRAM write data (t30 on rel1's partition); rel1: setup -93.9 ps at SS into `u_part1` (the partition's model, timed at no input slew, read that path +61.4 ps), hold -34.5 ps at FF | t30, rel1 `make check-flat-timing` |
-| port-register skew | at most 47.3 ps from the mean arrival | partition 17.3 ps (rel2); top passes with the designed tree (rel1 and t30, `clocks` 16 of 16) | rel2, rel1, t30 `signoff run` |
-| clock-pin slew | at most 60 ps at TT | partition 26.1 ps (rel2; rel1: 83.3 ps on one pin); top passes (rel1, t30) | rel2, rel1, t30 `signoff run` |
-| CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0, with both RTL changes after the freeze | `signoff run --only bench` at commit cfacff7 |
-| bench | every run ends in BENCH PASS | 15 of 15 items pass at the top (11 design runs and 4 reset runs) | `signoff run --only bench` at commit cfacff7 |
-| coverage | 90% of lines and branches | 99.8% / 99.8% at both levels | runs/v02_coverage.rst; `coverage` passes in t15 |
-| mutants | 26 of 30 and 14 of 20 | top 28 and 18; partition 29 and 17 | runs/v01_mutants.rst (trial v03b); `mutants` passes in t15 |
-| cells a partition | 57,000 planned, at most 114,000 | 57,009 after synthesis, 65,610 routed | rel1 |
-| cells in the top | 23,000 planned, at most 46,000 | 22,712 after synthesis, 30,145 routed | rel1 |
-| die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2 (rel1; rel2: 26,807 um2 from a larger synthesis, held to the goal by the floorplan since); 120,830 um2, `goals` passes | rel1, rel2 |
-| SLVT share | at most 35% a level | partition 16.1%, top 5.5% | rel1 `make checks` |
-| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 47.8%, top 52.7% | rel1 `make checks` |
-| channels | at most 12 um | spine 11.87 um, column gap 1.94 um | rel1 `make checks` |
-| routing | no open or short, DRC clean | partition 0 violations, `drc` and `lvs` pass (rel1, rel2); top 0 violations after twelve iterations with the M3 blockages at macro edges, `lvs` passes (t30); 4 M2 spacing violations at SRAM and partition edges (rel1) | rel1, rel2, t30 `signoff run` |
-| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.14% (rel2); top VDD 1.73%, VSS 1.61% with the mode map's own grid (t30); 2.89% and 2.69% (rel1) | rel2, t30, rel1 `signoff run` |
-| power | no target; a sign-off figure | top 156.46 mW; partition 31.03 mW | rel1 `signoff run` |
-| RC correlation | 5% on every layer and on the 1,000 worst paths | partition: every layer within 1.7%, 15 paths beyond 5%; top: M4 +5.1%, M5 +5.4%, 253 paths beyond 5% | rel1 `make checks` |
-| stage margins | reading at or below sign-off, at most 50 ps below | partition: global route 64.7 ps below sign-off (65 ps margin); top: global route 57.0 ps below (40 ps margin) | rel1 `make checks` |
+| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +5.6 ps, every setup item passes | rel3 `signoff run` |
+| main clock at SS, top, extracted | 946.9 ps | -23.2 ps on two `luma_tdata` port paths through hold cells (rel3); +4.0 ps after the full ECO round (t32) | rel3, t32 `signoff run` |
+| hold, both modes and corners | at least 0 | partition +3.1 ps at FF; top -3.6 ps at FF on 12 endpoints (rel3), +1.0 ps after the ECO's hold repair (t32) | rel3, t32 `signoff run` |
+| flat timing across the levels | as above | fails only on the top's own misses: setup -23.2 ps at SS, hold -3.6 ps at FF; the shift mode passes at SS; every path across the partition boundary passes | rel3 `make checks` |
+| port-register skew | at most 47.3 ps from the mean arrival | partition 16.3 ps; top passes (`clocks` 16 of 16) | rel3 `signoff run` |
+| clock-pin slew | at most 60 ps at TT | partition 26.9 ps; top passes | rel3 `signoff run` |
+| CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | rel3 `signoff run` (`bench`) |
+| bench | every run ends in BENCH PASS | 15 of 15 items at the top, 7 of 7 in the partition | rel3 `signoff run` |
+| coverage | 90% of lines and branches | 99.8% / 99.8% at both levels | rel3 `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | top 28 and 18; partition 29 and 17; the eight survivors each fail a unit test or proof (runs/v01_mutants.rst) | rel3 `signoff run` |
+| cells a partition | 57,000 planned, at most 114,000 | 57,458 after synthesis, 66,584 routed | rel3 |
+| cells in the top | 23,000 planned, at most 46,000 | 22,712 after synthesis, 31,076 routed | rel3 |
+| die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2 and 120,832 um2, `goals` passes at both levels | rel3 `signoff run` |
+| SLVT share | at most 35% a level | partition 14.7%, top 5.4% | rel3 `make checks` |
+| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 48.1%, top 53.4% | rel3 `make checks` |
+| channels | at most 12 um | spine 11.87 um, column gap 1.94 um | rel3 `make checks` |
+| routing | no open or short, DRC clean | partition 0 violations, `drc` and `lvs` pass; top 1 M4 spacing violation to VSS (rel3), 0 after the ECO routed its net again (t32) | rel3, t32 `signoff run` |
+| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.127%; top 1.61% (VDD) and 1.50% (VSS) | rel3 `signoff run` |
+| power | no target; a sign-off figure | top 156.5 mW; partition 30.99 mW (workload, func, TT) | rel3 `signoff run` |
+| RC correlation | 5% on every layer and on the 1,000 worst paths | partition: M6 +5.8% (225 nets), the other layers within 1.3%, 9 paths beyond 5%; top: every layer within 2.7%, 245 paths beyond 5% (median -0.4%) | rel3 `make checks` |
+| stage margins | reading at or below sign-off, at most 50 ps below | partition passes (36.4 and 39.3 ps below); top: tree 2.5 ps above, global route 63.6 ps below | rel3 `make checks` |
 
 ## Closed and open
 
@@ -142,61 +123,47 @@ Closed:
   extraction rules, the derived stage margins and `make handoff` with the
   flow set-up folder, all in the release.
 
-On `main` since the release, not yet through a flow run to GDS:
+- **Run rel3** (commit f391e45) holds every flow change since release 1.0:
+  the mode map SRAM's own grid, repair on the top's global routes, the hold
+  cleanup and useful skew, the partition's SRAM hold cells and far-register
+  clock buffers, setup from `scan_en` dropped in the flow's SDC, the
+  150 ps partition models, the M3 blockages at macro edges, the die cap and
+  the derived shares and margins. Its partition passes every sign-off
+  check's measurement, and utilization, channels, SLVT share and the
+  partition's stage margins pass.
 
-- the mode map SRAM's own supply grid (sign-off `ir` 1.61% and 1.50% on run
-  t17's layout re-gridded);
-- repair on the top's global routes, the hold cleanup and useful skew at the
-  top (trials t23 to t28);
-- delay cells at the partition's SRAM inputs and a clock buffer beside far
-  registers on its branch nets.
-- the partition's assertions counting a reset after eight low edges (the
-  top's gate simulation of rel1's netlist passes 22 of 22 with it);
-- the flow's SDC without setup from `scan_en` at both levels, and the
-  partition's models timed at 150 ps of input slew with that limit on every
-  input pin: together the top reads +8.5 ps and hold +20.6 ps at global
-  route (trial t30, against -77.2 ps in rel1; runs/t29_trials.rst);
-- the top's M4 and M5 dense shares and the partition's 50 ps setup margin,
-  derived from rel1 (and the margin from rel2);
-- flat timing with the top's port delays from the register that its
-  sign-off chose, and parasitics read once (rel1's layouts then pass the
-  shift mode at SS).
+On `main` since rel3 (commit ce676f2, in run rel4):
 
-Open (each with its figure in `signoff/pending`):
+- the top's ECO takes a full repair round after the Vt round, and a repair
+  round routes the router's violation nets again (trial t32: setup
+  +4.0 ps, hold +1.0 ps, 0 route violations, `lvs` passes);
+- a hold-only repair round (`vt hold`), tried on the top in trial t31;
+- `scripts/rc_fit.tcl`, a derivation aid for the wire resistance.
 
-- **No release signs off yet.** The fixes below are on `main` and were shown
-  in trials (t29 to t31) and in run rel2's partition, but no single `make
-  signoff` from a clean checkout holds them all. That run is next.
-- **Flat timing (rel1):** setup -93.9 ps at SS from the spine into
-  `u_part1`, hold -34.5 ps at FF (func), -25.8 ps at FF (shift). The
-  partition's model was timed at no input slew and its pins had no slew
-  limit (214 of 828 partition input pins over 320 ps at SS). With the
-  150 ps models the top had no pin over a limit, and flat timing passes at
-  SS in both modes (setup +16.0 ps) with hold -3.1 ps at FF, rel1's
-  partition miss (t30).
-- **Top timing (rel1):** setup -60.2 ps and hold -34.5 ps at FF; trial t30,
-  with the flow's SDC freed of setup from `scan_en` and the 150 ps models,
-  signs off setup +5.4 ps and hold +11.2 ps.
-- **Top slew, routing and supply (rel1):** 46 slew pins, 4 M2 spacing
-  violations at macro edges and IR 2.89% at the mode map SRAM; none in t30.
-- **Top gatesim in release 1.0:** 11 of 22 items failed on a partition
-  assertion armed by a one-edge reset at power-up (rel1); the fix on `main`
-  passes all 22 on rel1's netlist.
-- **Partition (rel2):** hold at FF -1.6 ps on one scan input. The
-  partition's ECO swaps Vt flavours for setup only, so nothing repairs it
-  after routing. The die goal and the clock-pin slew of rel1 are fixed.
-- **RC correlation and stage margins:** the path figure fails at both
-  levels (rel1: 15 and 253 paths beyond 5%; t30: 523 at the top, median
-  -4.3%), and stage margins failed at both levels in rel1. The top's M4, M5
-  and M7 shares and the partition's 50 ps margin are set from rel1, rel2
-  and t30 since.
-- **Tests:** each of the eight mutants that survived rel1's `mutants`
-  check fails a unit testbench or a proof under `tb/unit` (trial v04), but
-  none can be seen at the ports, so none of these tests counts in sign-off.
-  No check of the `reset_cross` run itself has been seen to fail on a bad
-  input (trial v05); its new check on the enable during a ring reset fails
-  on a fault (trial v06), while width, height and far-line changes during
-  a ring reset stay unseen. Neither model of the hand-off times `scan_en`.
+Open (each own-check item with its figure in `signoff/pending`):
+
+- **No run signs off both levels yet.** Run rel4 holds the top's ECO fix
+  of trial t32 and a pending file without the rows that rel3 left stale.
+- **Top timing and routing (rel3):** setup -23.2 ps, hold -3.6 ps and one
+  route violation, all three cleared by the ECO's full round in trial t32,
+  not yet in a clean-checkout run.
+- **Flat timing (rel3):** only the top's own two misses.
+- **RC correlation:** the path figure fails at both levels (rel3: 9 and 245
+  of the 1,000 worst paths beyond 5%, medians -1.9% and -0.4%), and the
+  partition's M6 reads +5.8% on 225 nets with the sparsest share the table
+  has. Moving the wire resistance toward the extraction's does not narrow
+  the spread (runs/rel3_run.rst), so it comes from routes that differ
+  between global and detailed routing; no fix is in hand.
+- **Top stage margins (rel3):** global route read 63.6 ps below sign-off,
+  on port paths that its hold repair (25 ps margin) slowed by a second hold
+  cell; the tree read 2.5 ps above.
+- **Tests:** the eight mutants that survive `mutants` (the same in rel1
+  and rel3) fail unit tests or proofs under `tb/unit`, but none can be seen
+  at the ports, so none of these tests counts in sign-off. No check of the
+  `reset_cross` run itself has been seen to fail on a bad input (trial v05);
+  its check on the enable during a ring reset fails on a fault (trial v06),
+  while width, height and far-line changes during a ring reset stay unseen.
+  Neither model of the hand-off times `scan_en`.
 
 ## Use
 
