@@ -6,11 +6,11 @@ clocks, two resets, a luma source, the RDO stage as list consumer and row
 source, a place in the register ring, scan access and one supply. The ports
 and their protocols are in the interface chapter.
 
-Figures below name the run that produced them: the release run r12 (both
-levels, with its sign-off) and the closure pass r14 (the partition to GDS and
-its sign-off). The views were written by ``make handoff`` from the final
-layouts of the r14 partition and the r12 top. The design is not signed off,
-and the items still open are listed at the end.
+Figures below come from run rel3 unless another run is named. Run rel3 is a
+``make signoff`` from a clean checkout of commit ``f391e45``, which built both
+levels to GDS, wrote their views and ran sign-off on each. Its top was built
+on the partition views of the same run. The design is not signed off, and
+the items still open are listed at the end.
 
 Clocks
 ------
@@ -26,8 +26,8 @@ clocks are timed as asynchronous. In ``shift`` both clocks run at 100 MHz and
 Every port budget counts from the mean clock arrival at the block's registers,
 so the chip sees the block's clock insertion delay in the Liberty models
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin) and must
-balance its own tree against it. In the SS models that path spans 311.6 to
-472.9 ps in the partition (r14) and 243.4 to 895.3 ps in the top (r12). The
+balance its own tree against it. In the SS models of run rel3 that path spans
+327.2 to 469.6 ps in the partition and 194.1 to 827.9 ps in the top. The
 budgets assume that every register on a port path lies within 47.3 ps of the
 mean in ``func`` (500 ps in ``shift``).
 
@@ -41,24 +41,22 @@ mean in ``func`` (500 ps in ``shift``).
      - run
    * - ``ims_part``, ``clk``
      - SS / TT / FF
-     - 381.4 / 282.9 / 227.6
-     - 36.4 / 27.1 / 21.9
-     - r14
+     - 385.6 / 285.4 / 229.1
+     - 16.3 / 11.7 / 14.0
+     - rel3
    * - ``ims``, ``clk``
      - SS / TT / FF
-     - 689.0 / 512.4 / 413.7
-     - 140.3 / 124.0 / 114.9, over the limit
-     - r12
-   * - ``ims``, ``clk``, designed tree
-     - SS / TT / FF
-     - 679.9 / 504.3 / 407.4
-     - 42.0 at worst over the three corners
-     - t17
+     - 692.5 / 512.1 / 412.5
+     - 34.5 / 31.5 / 28.5
+     - rel3
    * - ``ims``, ``ring_clk``
      - SS / TT / FF
-     - 94.7 / 68.6 / 54.2
-     - 2.3 / 2.5 / 2.7
-     - r12
+     - 90.4 / 65.2 / 51.3
+     - 3.2 / 2.6 / 2.2
+     - rel3
+
+In run rel3 every port register lies within the 47.3 ps limit at both
+levels.
 
 Resets
 ------
@@ -140,7 +138,7 @@ CTU row wait for it.
 Register ring
 -------------
 
-The ring runs on ``ring_clk`` alone, 161 flops in the r12 top. ``ring_out``
+The ring runs on ``ring_clk`` alone, 161 flops in the rel3 top. ``ring_out``
 and ``ring_frame_out`` drive ``ring_in`` and ``ring_frame_in`` of the next
 block of the chain, and each block adds one ``ring_clk`` cycle. The host sends
 a frame of 64 cycles for every block in the chain, the data for the farthest
@@ -154,8 +152,9 @@ Pins
 
 The top's signal pins stand on the west edge on M4 and on the south edge,
 under the west strip, on M5, each bus from bit 0. The order is fixed by the
-floorplan script. The positions below are those of the r12 layout (die
-426.816 x 290.79 um), where both edges have a pitch of 0.72 um.
+floorplan script. The positions below are those of the rel3 layout, whose
+die is 415.53 x 290.79 um (120,832 um2). The west edge has a pitch of
+0.72 um and the south edge 0.672 um.
 
 .. list-table:: West edge, M4, north to south (378 pins)
    :header-rows: 1
@@ -186,14 +185,14 @@ floorplan script. The positions below are those of the r12 layout (die
        ``ring_frame_out``, ``ring_out``
      - 2.124
    * - ``scan_en``
-     - 6.444
+     - 6.156
    * - ``scan_in[0]`` to ``[11]``
-     - 7.164
+     - 6.828
    * - ``scan_out[0]`` to ``[11]``
-     - 15.804
+     - 14.892
 
 Inside the top, each partition has its 244 pins on its north edge on M5,
-16 tracks (0.768 um) apart from x = 2.124 um in run r14, in the groups clock
+16 tracks (0.768 um) apart from x = 2.124 um in run rel3, in the groups clock
 and reset, fill bus, dispatch, MPM list, rank return and scan (the floorplan
 notes, section Partition). The north row is mirrored, so every pin edge faces the spine.
 
@@ -265,22 +264,22 @@ drives each ``scan_out``.
    * - ``ims_part`` 0 and 1
      - ``clk``
      - 4,998 and 4,999
-     - r12 and r14
+     - rel3
    * - ``ims`` 0 to 7, two through each partition (``u_part0`` first, its
        chain 0 on the even index)
      - ``clk``
      - the partition's, 4,998 or 4,999
-     - r12
+     - rel3
    * - ``ims`` 8, 9 and 10, the top's own flops
      - ``clk``
-     - 1,626, 1,627 and 1,627
-     - r12
+     - 1,632 each
+     - rel3
    * - ``ims`` 11, the ring
      - ``ring_clk``
      - 161
-     - r12
+     - rel3
 
-The scan shift simulation of run r12 shifted 10,000 cycles through every
+The scan shift simulation of run rel3 shifted 10,000 cycles through every
 chain at both levels (2 of 2 and 12 of 12) and passed.
 
 Power and supply
@@ -290,7 +289,7 @@ The block has one supply (``VDD``) and one ground (``VSS``). The chip grid
 connects to the top's pins on M9, and the top's grid reaches each partition's
 M6 pins through its M7 straps.
 
-.. list-table:: Supply pins and straps, runs r14 (partition) and r12 (top)
+.. list-table:: Supply pins and straps, run rel3
    :header-rows: 1
 
    * - level
@@ -302,18 +301,22 @@ M6 pins through its M7 straps.
        pitch), M6 (0.288 um, 4.32 um pitch), M5 landing on the SRAMs' M4
        strips
    * - ``ims``
-     - ``VDD`` and ``VSS`` on M9, 20 shapes each
+     - ``VDD`` and ``VSS`` on M9, 19 shapes each
      - M1 and M2 rails, M5 and M6 (5.4 um pitch), M7 (0.544 um, 10.8 um
-       pitch), M8 and M9 (1.6 um, 21.6 um pitch)
+       pitch), M8 and M9 (1.6 um, 21.6 um pitch), M5 landing on the large
+       SRAMs' M4 strips
 
-The top's grid has since gained M5 straps every 1.08 um over its SRAMs,
-joined to M6, which no layout has been through yet.
+The top gives the mode map SRAM (64x28) a grid of its own, because the macro
+draws its current within 6 um of height. M5 straps every 1.08 um and M6
+straps every 3.456 um cover it, and a pair of M8 straps joins them to the M9
+pins above.
 
 The static IR drop budget of the block is 3% a rail, shared as 0.5% inside a
 partition and 2.5% in the top. Sign-off computes it with ideal sources on the
 top's M9 pins, so the chip grid's own drop to those pins comes on top. The
 SRAMs are counted with 4 mW for each 256x128 macro, 3 mW for each 256x64 and
-1 mW for the 64x28, so the drop figures are estimates.
+1 mW for the 64x28, so the drop figures are estimates. Both rails of the top
+meet their budget in run rel3, and both peak at the mode map SRAM.
 
 .. list-table:: Static IR drop, from sign-off
    :header-rows: 1
@@ -324,15 +327,15 @@ SRAMs are counted with 4 mW for each 256x128 macro, 3 mW for each 256x64 and
      - budget
      - run
    * - ``ims_part``
-     - 0.13%
-     - 0.14%
+     - 0.123%
+     - 0.127%
      - 0.5%
-     - r14
+     - rel3
    * - ``ims``
-     - 36.9% (open)
-     - 2.69% (open)
+     - 1.50%
+     - 1.61%
      - 2.5%
-     - r12
+     - rel3
 
 The block's power comes from sign-off's workload run, test ``workload`` of
 the bench (138.3 us), in ``func`` at the typical corner, with activity from a
@@ -348,21 +351,22 @@ figure is an estimate.
      - of which
      - run
    * - ``ims``
-     - 155.6
-     - 145.3 in macros (the four partitions at 30.87 mW each and the
-       SRAMs), 5.6 clock, 4.2 registers, 0.4 logic
-     - r12
+     - 156.5
+     - 145.9 in macros (the four partitions at 30.99 mW each and the
+       SRAMs), 6.0 clock, 4.3 registers, 0.4 logic
+     - rel3
    * - ``ims_part``
-     - 30.94
+     - 30.99
      - 13.95 in its two SRAMs
-     - r14
+     - rel3
 
 Abstracts
 ---------
 
 The top's abstract blocks every metal layer over the whole die, so the chip
 routes over none of it. The partition's abstract leaves most of M6 open for
-the top.
+the top. In run rel3 the dies are 120,832 um2 (top) and 26,672 um2
+(partition), within their goals of 121,000 and 26,700 um2.
 
 .. list-table:: LEF abstracts
    :header-rows: 1
@@ -377,12 +381,12 @@ the top.
      - M1 to M5 over the whole block, M6 over the SRAM region
        (0, 0) to (46.52, 87.104)
      - the rest of M6, for the top beside the supply pins
-     - r14
+     - rel3
    * - ``ims``
-     - 426.816 x 290.79
-     - M1 to M9 over (0, 0) to (425.736, 289.733)
+     - 415.53 x 290.79
+     - M1 to M9 over (0, 0) to (414.45, 289.733)
      - none
-     - r12
+     - rel3
 
 The partition routes signals on M2 to M6 and clocks on M4 to M6. The top
 routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and M9 for
@@ -429,15 +433,16 @@ and TT, and none at FF, where hold binds, and each of their input pins
 carries a 150 ps limit, so the level above must drive them at least that
 fast. Timed at no slew, the rel1 model read the top's worst wire into
 ``u_part1`` 155 ps kinder than flat timing, at 386 ps of slew on the pin.
-The top's own models are timed at no input slew. The two modes differ only
-where ``scan_en`` changes the timing:
+With the 150 ps models every path across the partition boundary passes flat
+timing in run rel3. The top's own models are timed at no input slew. The two
+modes differ only where ``scan_en`` changes the timing:
 
 * In the partition every data arc is the same in both modes. The clock
   insertion is not, because the kit's clock gate times its clock arc by the
-  state of its enable and scan enable pins: the late rise at SS is 438.9 ps
-  in ``func`` and 402.7 ps in ``shift`` (r14).
+  state of its enable and scan enable pins. The late rise at SS is 435.5 ps
+  in ``func`` and 414.8 ps in ``shift`` (rel3).
 * In the top the scan inputs have only hold arcs in ``func``, where setup
-  from them is not timed, and setup arcs as well in ``shift`` (r12).
+  from them is not timed, and setup arcs as well in ``shift`` (rel3).
 * ``scan_en`` is held constant in each mode, so neither model has an arc on
   it. Its own timing into the block is checked only from the netlist and
   SPEF.
@@ -448,16 +453,28 @@ FF. The kit gives no factors from which to derive other corners. The SRAM
 arcs come from typical-only models, derated by 10% in both directions, so
 the SS and FF figures that pass through an SRAM are estimates.
 
-We read the views back in OpenSTA, with the kit's Liberty and SRAM models
-and, for the top, the partition's models of the same mode. Every model loads
-(415 arc sets in each partition model, 556 in the top's ``func`` models and
-567 in its ``shift`` models, the difference being the scan inputs' setup
-arcs). The timing from the netlist, SPEF and SDC of each level is given
-below. The partition's ``func`` figures equal those of its sign-off. Its
-``shift`` hold at SS reads 5 ps below sign-off's +19.8 ps, which we have not
-yet explained. The top's figures come from the r12 layout with the r14
-partition's models, so they belong to no single run and only show that the
-views work together.
+We read the rel3 views back in OpenSTA, one corner a session, with the
+kit's Liberty and SRAM models and, for the top, the partition's models of
+the same mode. Every model loads (415 arc sets in each partition model, 556
+in the top's ``func`` models and 565 in its ``shift`` models). The top's
+``shift`` models add setup arcs on the 12 scan inputs, but they have no
+clock-to-output arc on ``scan_out[8]`` to ``[10]``. Those chains end in
+``u_refdist`` registers behind clock gates, and with the kit's clock gate
+model in ``shift`` the timer finds no path from them to the port. Sign-off
+times the gate without the state condition on its clock arc and reads
+5.6 ns of setup slack on ``scan_out[8]`` in ``shift``. Until the models
+carry these three arcs, the outputs can be timed only from the netlist and
+SPEF.
+
+The timing from the netlist, SPEF and SDC of each level is given below. The
+partition's ``func`` figures equal those of its sign-off, and so does the
+top's hold in ``func``. Port paths can read a few ps apart, because the
+hand-off SDC counts every port delay from one register in all corners,
+while sign-off takes the register nearest the mean arrival in each corner.
+The top's setup therefore reads -18.0 ps here and -23.2 ps in sign-off, on
+the same ``luma_tdata`` path. In ``shift`` the hold at SS reads higher than
+in sign-off, which gives +5.5 ps in the partition and +11.0 ps in the top,
+because the views keep the state condition on the clock gate's arc.
 
 .. list-table:: Worst slack from the hand-off views (ps)
    :header-rows: 1
@@ -467,33 +484,36 @@ views work together.
      - setup at SS
      - hold at SS
      - hold at FF
-   * - ``ims_part`` (r14)
+   * - ``ims_part`` (rel3)
      - ``func``
-     - +30.0
-     - +19.8
-     - +3.2
-   * - ``ims_part`` (r14)
+     - +5.6
+     - +5.5
+     - +3.1
+   * - ``ims_part`` (rel3)
      - ``shift``
-     - +5,433.3
-     - +14.8
-     - +3.2
-   * - ``ims`` (r12, r14 partition models)
+     - +5,472.7
+     - +23.3
+     - +4.6
+   * - ``ims`` (rel3, rel3 partition models)
      - ``func``
-     - -142.8
-     - -16.5
-     - -34.8
-   * - ``ims`` (r12, r14 partition models)
+     - -18.0
+     - +11.0
+     - -3.6
+   * - ``ims`` (rel3, rel3 partition models)
      - ``shift``
-     - +5,384.2
-     - -16.5
-     - -25.7
+     - +4,963.6
+     - +16.1
+     - -3.6
 
 Open items
 ----------
 
-These stand in the sign-off's pending list, with their figures.
+In run rel3 the partition passed every sign-off measurement. Its report
+still said FAIL, on a pending row that no longer covered a miss
+(``ims_part:slack``), and that row has since been removed. The top left
+these open.
 
-.. list-table:: Open at hand-off
+.. list-table:: Open after run rel3
    :header-rows: 1
 
    * - level
@@ -501,40 +521,34 @@ These stand in the sign-off's pending list, with their figures.
      - figure
      - run
    * - ``ims``
-     - setup and hold
-     - setup -158.2 ps at SS from ``scan_in[6]`` (the scan ports were still
-       timed for setup in ``func`` in that run), scan output -61.6 ps, hold
-       -34.6 ps at FF from ``recon_data[78]``
-     - r12
+     - setup
+     - -23.2 ps at SS in ``func`` on 2 of 11,112 endpoints, both
+       ``luma_tdata`` port paths into ``u_ingest.fill_data``, each through
+       two hold cells
+     - rel3
    * - ``ims``
-     - port-register skew
-     - 140.3 ps against 47.3 at SS, 123 of 328 port registers
-     - r12
+     - hold
+     - -3.6 ps at FF in both modes on 12 of 11,122 endpoints in ``u_merge``
+       and ``u_list_fifo``
+     - rel3
    * - ``ims``
-     - clock-pin slew
-     - 190.5 ps against 60 at TT on 312 of 5,041 pins
-     - r12
+     - routing and DRC
+     - one M4 spacing violation between ``net5843`` and ``VSS`` at
+       (39.18, 143.66) um, left by the router after 13 iterations
+     - rel3
    * - ``ims``
-     - slew
-     - 152 pins over 0.32 ns at SS, worst 0.4687 ns
-     - r12
-   * - ``ims``
-     - routing, LVS and DRC
-     - 1,862 detailed-route violations after four iterations, 132 shorts
-     - r12
-   * - ``ims``
-     - IR drop
-     - ``VDD`` 36.9%, ``VSS`` 2.69% against 2.5%
-     - r12
-   * - ``ims_part``
-     - slew
-     - 9 pins over 0.32 ns at SS, worst 0.3296 ns
-     - r14
-   * - ``ims_part``
-     - clock-pin slew
-     - 74.8 ps against 60 at TT on 1 of 9,997 pins
-     - r14
+     - levels
+     - open, because the partition's report said FAIL on its stale row
+     - rel3
    * - both
      - flat timing across the levels
-     - setup -209.2 ps at SS, hold -45.4 ps at FF
-     - r12
+     - the top's own misses only (setup -23.2 ps at SS, hold -3.6 ps at
+       FF), and every path across the partition boundary passes
+     - rel3
+
+Trial t32 ran the ECO stage again on rel3's routed top, with the full repair
+round after the Vt round. The sign-off checks ``slack`` (setup +4.0 ps at
+SS, hold +1.0 ps at FF), ``routing``, ``lvs``, ``electrical`` and
+``clocks`` passed on its layout. Run rel4, a ``make signoff`` from a clean
+checkout with that fix, is running. No run has yet passed sign-off at both
+levels.

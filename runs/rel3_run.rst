@@ -133,7 +133,7 @@ run`` of the top ended in SIGNOFF FAIL with 25 checks passed::
   stale row.
 
 ``clocks`` passes (16 of 16), and so do ``electrical`` (no slew pin),
-``lvs``, ``ir`` (1.61% and 1.50%), ``goals`` (die 120,832 um2),
+``lvs``, ``ir`` (VSS 1.61%, VDD 1.50%), ``goals`` (die 120,832 um2),
 ``gatesim`` (22 of 22), ``bench`` (15 of 15), ``mutants`` (93.3% and
 90.0%), ``coverage``, ``crossings`` and ``equiv``. ``power`` reads
 156.5 mW. The four survivors of ``mutants`` are those of rel1 (14, 15, 97

@@ -26,7 +26,7 @@ from commits up to 8edd2d8 and the runs named with them.
   -23.2 ps on two `luma_tdata` port paths through two hold cells each,
   hold -3.6 ps at FF on 12 endpoints in `u_merge` and `u_list_fifo`, and
   one M4 spacing violation to VSS (`routing`, `drc`); `levels` is open on
-  the partition's verdict. `clocks`, `electrical`, `lvs`, `ir` (1.61%),
+  the partition's verdict. `clocks`, `electrical`, `lvs`, `ir` (VSS 1.61%, VDD 1.50%),
   `goals` (die 120,832 um2), `gatesim`, `bench`, `mutants` and `coverage`
   pass. The reset simulation and the scan shift pass. Of `make checks`,
   utilization, channels and SLVT share pass at both levels and the stage
@@ -71,7 +71,7 @@ there; they are not releases.
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 48.1%, top 53.4% | rel3 `make checks` |
 | channels | at most 12 um | spine 11.87 um, column gap 1.94 um | rel3 `make checks` |
 | routing | no open or short, DRC clean | partition 0 violations, `drc` and `lvs` pass; top 1 M4 spacing violation to VSS (rel3), 0 after the ECO routed its net again (t32) | rel3, t32 `signoff run` |
-| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.127%; top 1.61% (VDD) and 1.50% (VSS) | rel3 `signoff run` |
+| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.127%; top VDD 1.50% and VSS 1.61%, both at the mode map SRAM | rel3 `signoff run` |
 | power | no target; a sign-off figure | top 156.5 mW; partition 30.99 mW (workload, func, TT) | rel3 `signoff run` |
 | RC correlation | 5% on every layer and on the 1,000 worst paths | partition: M6 +5.8% (225 nets), the other layers within 1.3%, 9 paths beyond 5%; top: every layer within 2.7%, 245 paths beyond 5% (median -0.4%) | rel3 `make checks` |
 | stage margins | reading at or below sign-off, at most 50 ps below | partition passes (36.4 and 39.3 ps below); top: tree 2.5 ps above, global route 63.6 ps below | rel3 `make checks` |
@@ -164,6 +164,11 @@ Open (each own-check item with its figure in `signoff/pending`):
   its check on the enable during a ring reset fails on a fault (trial v06),
   while width, height and far-line changes during a ring reset stay unseen.
   Neither model of the hand-off times `scan_en`.
+- **Hand-off models (rel3):** the top's `shift` Liberty models carry no
+  clock-to-output arc on `scan_out[8]` to `scan_out[10]`, whose chains end
+  behind clock gates that the kit's model times by the state of their
+  enables; those outputs are timed only from the netlist and SPEF
+  (doc/integration.rst, Hand-off views).
 
 ## Use
 
