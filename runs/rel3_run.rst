@@ -221,4 +221,16 @@ Both trials copy rel3's top build folder and rerun only its ECO stage, at
   hold buffers for the 45 endpoints under the 5 ps margin, and it routed
   1,493 nets again (among them ``net5843`` from the router's report) with
   0 violations: ``ECO after setup_ps 5.1 hold_ps 5.5 slew_violations 0
-  cap_violations 0``.
+  cap_violations 0``. ``signoff run --only
+  slack,routing,drc,lvs,electrical,clocks`` on its final top passed all
+  six::
+
+     PASS  electrical   13 of 13 items passed, 343 s
+     PASS  slack        36 of 36 items passed, 367 s
+     PASS  routing      6 of 6 items passed, 377 s
+     PASS  clocks       16 of 16 items passed, 408 s
+     PASS  lvs          7 of 7 items passed, 561 s
+     PASS  drc          3 of 3 items passed, 3111 s
+
+  Setup reads +4.0 ps at SS and hold +1.0 ps at FF in both modes, 4.5 ps
+  below the ECO's own reading of hold on its extraction.

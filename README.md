@@ -37,7 +37,7 @@ from commits up to 8edd2d8 and the runs named with them.
   +5.1 ps and hold +5.5 ps and routed 1,493 nets again with 0 violations.
   `signoff run --only slack,routing,drc,lvs,electrical,clocks` on its final
   top: `slack` (setup +4.0 ps at SS, hold +1.0 ps at FF), `routing`,
-  `electrical`, `clocks` and `lvs` pass.
+  `drc`, `electrical`, `clocks` and `lvs` pass.
 - **Run rel4**, a `make signoff` from a clean checkout of commit ce676f2
   (the top's ECO with both rounds, `ims_part:slack` and `ims:levels` out of
   `signoff/pending`), started 22:23 UTC on 2026-12-26.
@@ -136,7 +136,7 @@ On `main` since rel3 (commit ce676f2, in run rel4):
 
 - the top's ECO takes a full repair round after the Vt round, and a repair
   round routes the router's violation nets again (trial t32: setup
-  +4.0 ps, hold +1.0 ps, 0 route violations, `lvs` passes);
+  +4.0 ps, hold +1.0 ps, 0 route violations, `drc` and `lvs` pass);
 - a hold-only repair round (`vt hold`), tried on the top in trial t31;
 - `scripts/rc_fit.tcl`, a derivation aid for the wire resistance.
 
