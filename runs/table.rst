@@ -380,3 +380,13 @@ cells' (taps left out), then the core's.
      - 0 after the ECO's incremental route, ``routing`` passes
      - not read
      - ce676f2
+   * - rel4
+     - ims_part, make signoff from a clean checkout
+     - final, hand-off views, ``signoff run`` (SIGNOFF PASS, 28 passed)
+     - +19.2 after the tree, +16.3 at global route; -1.9 extracted before the ECO, +5.6 at sign-off
+     - 0
+     - +9.1 after the tree, +7.6 at global route; +3.1 at sign-off (FF)
+     - 0 (global route)
+     - 0 after iteration 8
+     - 9,581 / 25,961
+     - ce676f2

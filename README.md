@@ -14,7 +14,8 @@ Tcl hooks.
 ## Status
 
 The design is **not signed off**: no single `make signoff` from a clean
-checkout has yet given SIGNOFF PASS at both levels. The figures below come
+checkout has yet given SIGNOFF PASS at both levels. The partition `ims_part`
+signed off in run rel4. The figures below come
 from commits up to 8edd2d8 and the runs named with them.
 
 - **Run rel3** (`make signoff` from a clean checkout of commit f391e45,
@@ -40,7 +41,11 @@ from commits up to 8edd2d8 and the runs named with them.
   `drc`, `electrical`, `clocks` and `lvs` pass.
 - **Run rel4**, a `make signoff` from a clean checkout of commit ce676f2
   (the top's ECO with both rounds, `ims_part:slack` and `ims:levels` out of
-  `signoff/pending`), started 22:23 UTC on 2026-12-26.
+  `signoff/pending`), started 22:23 UTC on 2026-12-26. **The partition is
+  signed off:** `SIGNOFF PASS ims_part: 28 passed` at 00:58 UTC, with the
+  same figures as rel3 (setup +5.6 ps at SS, hold +3.1 ps at FF, die
+  26,672 um2, 30.99 mW). The top's flow was still running when this was
+  written.
 - **Release 1.0** is commit 3d45ae2 (branch `release-1.0`), run rel1,
   SIGNOFF FAIL at both levels (runs/rel1_release.rst); every run since is a
   candidate for the next release.
