@@ -1,0 +1,57 @@
+Run rel4: make signoff from a clean checkout of commit ce676f2
+==============================================================
+
+``make signoff`` in a fresh clone of commit ``ce676f2``, with ``build/`` a
+link to an empty folder, at the default 8 threads, started at 22:23 (UTC)
+on 2026-12-26, beside trials at four threads. The commit is run rel3's
+(runs/rel3_run.rst) with two changes: the top's ECO takes a full repair
+round after its Vt round, which also routes the nets of the router's
+violation report again (trial t32), and the rows ``ims_part:slack`` and
+``ims:levels``, which rel3 left stale, are out of ``signoff/pending``.
+
+Partition
+---------
+
+The partition's inputs are those of rel3, and every stage repeated rel3's
+figures: the ECO read setup -1.9 ps and hold +1.4 ps before its 13 Vt
+swaps, as in rel3. It reached its views at 00:09, and ``signoff run`` gave
+the first SIGNOFF PASS of a level from a clean checkout::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 67 s
+   PASS  crossings    2 of 2 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 83 s
+   PASS  lvs          7 of 7 items passed, 170 s
+   PASS  equiv        6 of 6 items passed, 335 s
+   PASS  macros       7 of 7 items passed, 462 s
+   PASS  coverage     5 of 5 items passed, 790 s
+   PASS  bench        7 of 7 items passed, 798 s
+   PASS  electrical   13 of 13 items passed, 828 s
+   PASS  parasitics   3 of 3 items passed, 831 s
+   PASS  corners      11 of 11 items passed, 833 s
+   PASS  slack        36 of 36 items passed, 833 s
+   PASS  routing      6 of 6 items passed, 1082 s
+   PASS  power        3 of 3 items passed, 1197 s
+   PASS  exceptions   3 of 3 items passed, 1392 s
+   PASS  clocks       10 of 10 items passed, 1392 s
+   PASS  constrained  19 of 19 items passed, 1392 s
+   PASS  sdc          20 of 20 items passed, 1393 s
+   PASS  ir           2 of 2 items passed, 1398 s
+   PASS  gatesim      8 of 8 items passed, 1498 s
+   PASS  drc          3 of 3 items passed, 1797 s
+   PASS  rtl          6 of 6 items passed, 1858 s
+   PASS  mutants      2 of 2 items passed, 1933 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ims_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +5.6 ps at SS and hold +3.1 ps at FF in both modes, the die
+26,672 um2 and the power 30.99 mW (workload run, func, TT).
