@@ -55,3 +55,20 @@ the first SIGNOFF PASS of a level from a clean checkout::
 
 Setup is +5.6 ps at SS and hold +3.1 ps at FF in both modes, the die
 26,672 um2 and the power 30.99 mW (workload run, func, TT).
+
+Top
+---
+
+The top's stages repeated rel3's up to the ECO (tree +19.3 ps, global
+route -46.8 ps, one route violation after 13 iterations, and the ECO's
+reading before it of setup -18.4 ps and hold -5.6 ps). The ECO's Vt round
+made the same 12 swaps. Its full round then did what it did in trial t32::
+
+   ECO before setup_ps -18.4 hold_ps -5.6 slew_violations 0 cap_violations 0
+   ECO 1 signal nets in the router's violation report
+   ECO 1493 nets routed again
+   ECO after setup_ps 5.1 hold_ps 5.5 slew_violations 0 cap_violations 0
+
+The incremental route ended with an empty violation report, and the final
+report read setup +4.0 ps and hold +1.0 ps. The top reached its views at
+01:44, and its ``signoff run`` started then.

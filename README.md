@@ -44,8 +44,10 @@ from commits up to 8edd2d8 and the runs named with them.
   `signoff/pending`), started 22:23 UTC on 2026-12-26. **The partition is
   signed off:** `SIGNOFF PASS ims_part: 28 passed` at 00:58 UTC, with the
   same figures as rel3 (setup +5.6 ps at SS, hold +3.1 ps at FF, die
-  26,672 um2, 30.99 mW). The top's flow was still running when this was
-  written.
+  26,672 um2, 30.99 mW). The top repeated rel3 up to its ECO, whose full
+  round read setup +5.1 ps and hold +5.5 ps and routed clean, as in trial
+  t32; its `signoff run` started at 01:44 UTC and had not ended when this
+  was written.
 - **Release 1.0** is commit 3d45ae2 (branch `release-1.0`), run rel1,
   SIGNOFF FAIL at both levels (runs/rel1_release.rst); every run since is a
   candidate for the next release.
