@@ -72,3 +72,40 @@ made the same 12 swaps. Its full round then did what it did in trial t32::
 The incremental route ended with an empty violation report, and the final
 report read setup +4.0 ps and hold +1.0 ps. The top reached its views at
 01:44, and its ``signoff run`` started then.
+
+Trial t33: the top's hold margin at 15 ps
+-----------------------------------------
+
+rel3's top lost setup on its ``luma_tdata`` port paths to a second hold
+cell that the 25 ps hold margin before routing had asked for (hold +70.0 ps
+at FF with both cells, about +22 ps with one). Trial t33 ran rel3's placed
+top again from the tree with ``HOLD_SLACK_MARGIN=15`` at 4 threads, with
+the ECO of commit ``ce676f2``.
+
+.. list-table:: Top stages, hold margin 25 ps (rel3) and 15 ps (t33)
+   :header-rows: 1
+
+   * - stage
+     - rel3 setup / hold (ps)
+     - t33 setup / hold (ps)
+   * - clock tree
+     - +19.3 / +19.3
+     - +27.3 / +8.4
+   * - global route
+     - -46.8 / +24.8
+     - +11.5 / +15.0
+   * - extracted, before the ECO
+     - -18.4 / -5.6, no slew pin
+     - -1.7 / -9.0, 13 slew pins
+   * - after the ECO (its own extraction)
+     - +5.1 / +5.5, 0 route violations
+     - +5.9 / +5.1, 635 route violations
+
+Global route then lies within the stage-margin window (+11.5 ps less the
+40 ps margin). But the extraction read 13 pins over their slew limit, and
+the ECO's full round made their driver stronger (``place4893`` from
+``BUFx5`` to ``BUFx6f``), moved 66 cells and routed 3,044 nets again, and
+the incremental route ended with 635 violations (217 end-of-line
+keep-out, 174 shorts, 149 metal spacing), as the partition's full round
+did in run r14. The final report read hold -2.3 ps. The margin stays at
+25 ps, and the top's stage margins stay open.
