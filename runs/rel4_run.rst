@@ -109,3 +109,49 @@ the incremental route ended with 635 violations (217 end-of-line
 keep-out, 174 shorts, 149 metal spacing), as the partition's full round
 did in run r14. The final report read hold -2.3 ps. The margin stays at
 25 ps, and the top's stage margins stay open.
+
+``signoff run`` of the top ended at 02:20 in SIGNOFF PASS, so this run
+signs off both levels from a clean checkout::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  grid         7 of 7 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  parasitics   3 of 3 items passed, 82 s
+   PASS  electrical   13 of 13 items passed, 82 s
+   PASS  slack        36 of 36 items passed, 82 s
+   PASS  corners      11 of 11 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  crossings    6 of 6 items passed, 96 s
+   PASS  bench        15 of 15 items passed, 399 s
+   PASS  constrained  19 of 19 items passed, 428 s
+   PASS  clocks       16 of 16 items passed, 428 s
+   PASS  routing      6 of 6 items passed, 428 s
+   PASS  exceptions   3 of 3 items passed, 453 s
+   PASS  power        4 of 4 items passed, 454 s
+   PASS  sdc          21 of 21 items passed, 454 s
+   PASS  macros       15 of 15 items passed, 484 s
+   PASS  coverage     14 of 14 items passed, 497 s
+   PASS  ir           2 of 2 items passed, 506 s
+   PASS  gatesim      22 of 22 items passed, 533 s
+   PASS  lvs          7 of 7 items passed, 701 s
+   PASS  rtl          6 of 6 items passed, 864 s
+   PASS  mutants      2 of 2 items passed, 1452 s
+   PASS  drc          3 of 3 items passed, 2148 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ims: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +4.0 ps at SS and hold +1.0 ps at FF in both modes (the ECO read
+hold 4.5 ps higher on its own extraction), the die 120,832 um2, IR drop
+1.50% on VDD and 1.61% on VSS at the mode map SRAM, the power 156.5 mW,
+and ``levels`` reads the partition's PASS. The detailed route left 0
+violations and ``drc`` reads 0 kit markers. ``mutants`` reads 93.3% and
+90.0% with the four survivors of rel1 and rel3.

@@ -390,3 +390,13 @@ cells' (taps left out), then the core's.
      - 0 after iteration 8
      - 9,581 / 25,961
      - ce676f2
+   * - rel4
+     - ims, make signoff from a clean checkout, on rel4's partition views
+     - final, hand-off views, ``signoff run`` (SIGNOFF PASS, 29 passed)
+     - +19.3 after the tree, -46.8 at global route; -18.4 extracted before the ECO, +5.1 after it, +4.0 at sign-off
+     - 0 at sign-off
+     - +19.3 after the tree, +24.8 at global route; -5.6 before the ECO, +1.0 at sign-off (FF)
+     - 0 (global route)
+     - 1 after iteration 13, 0 after the ECO's route
+     - 4,443 / 119,311
+     - ce676f2

@@ -13,9 +13,14 @@ Tcl hooks.
 
 ## Status
 
-The design is **not signed off**: no single `make signoff` from a clean
-checkout has yet given SIGNOFF PASS at both levels. The partition `ims_part`
-signed off in run rel4. The figures below come
+**Both levels are signed off** by `signoff` in run rel4, one `make
+signoff` from a clean checkout of commit ce676f2 (`SIGNOFF PASS ims_part:
+28 passed`, `SIGNOFF PASS ims: 29 passed`). The project's own scripts of
+that run (`make checks`) were still running when this was written; run
+rel3, whose layouts rel4 repeats but for the top's ECO, passed
+utilization, channels, SLVT share and the partition's stage margins and
+failed the RC path figure at both levels and the top's stage margins, so
+issues of closure stay open there. The figures below come
 from commits up to 8edd2d8 and the runs named with them.
 
 - **Run rel3** (`make signoff` from a clean checkout of commit f391e45,
@@ -46,8 +51,10 @@ from commits up to 8edd2d8 and the runs named with them.
   same figures as rel3 (setup +5.6 ps at SS, hold +3.1 ps at FF, die
   26,672 um2, 30.99 mW). The top repeated rel3 up to its ECO, whose full
   round read setup +5.1 ps and hold +5.5 ps and routed clean, as in trial
-  t32; its `signoff run` started at 01:44 UTC and had not ended when this
-  was written.
+  t32. **The top is signed off:** `SIGNOFF PASS ims: 29 passed` at
+  02:20 UTC, setup +4.0 ps at SS, hold +1.0 ps at FF, 0 route violations,
+  `drc` and `lvs` pass, IR 1.50% (VDD) and 1.61% (VSS), die 120,832 um2,
+  156.5 mW, `levels` passes on the partition's PASS (runs/rel4_run.rst).
 - **Release 1.0** is commit 3d45ae2 (branch `release-1.0`), run rel1,
   SIGNOFF FAIL at both levels (runs/rel1_release.rst); every run since is a
   candidate for the next release.
