@@ -61,16 +61,18 @@ from commits up to 8edd2d8 and the runs named with them.
 
 ## Targets and results
 
-Figures from run rel3 (a `make signoff` from a clean checkout of commit
-f391e45) unless another run is named. Trials t30 and t32 were built in
+Sign-off figures from run rel4 (a `make signoff` from a clean checkout of
+commit ce676f2, SIGNOFF PASS at both levels) where the row names it, else
+from run rel3 (commit f391e45), whose layouts rel4 repeats but for the
+top's ECO. Trials t30 and t32 were built in
 trial clones on an earlier run's database and checked by `signoff run`
 there; they are not releases.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +5.6 ps, every setup item passes | rel3 `signoff run` |
-| main clock at SS, top, extracted | 946.9 ps | -23.2 ps on two `luma_tdata` port paths through hold cells (rel3); +4.0 ps after the full ECO round (t32) | rel3, t32 `signoff run` |
-| hold, both modes and corners | at least 0 | partition +3.1 ps at FF; top -3.6 ps at FF on 12 endpoints (rel3), +1.0 ps after the ECO's hold repair (t32) | rel3, t32 `signoff run` |
+| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +5.6 ps, every setup item passes (rel3 and rel4) | rel4 `signoff run` |
+| main clock at SS, top, extracted | 946.9 ps | +4.0 ps after the ECO's full round (rel4, t32); -23.2 ps on two `luma_tdata` port paths through hold cells with the Vt round alone (rel3) | rel4 `signoff run` |
+| hold, both modes and corners | at least 0 | partition +3.1 ps at FF; top +1.0 ps at FF after the ECO's hold repair (rel4; rel3: -3.6 ps on 12 endpoints) | rel4 `signoff run` |
 | flat timing across the levels | as above | fails only on the top's own misses: setup -23.2 ps at SS, hold -3.6 ps at FF; the shift mode passes at SS; every path across the partition boundary passes | rel3 `make checks` |
 | port-register skew | at most 47.3 ps from the mean arrival | partition 16.3 ps; top passes (`clocks` 16 of 16) | rel3 `signoff run` |
 | clock-pin slew | at most 60 ps at TT | partition 26.9 ps; top passes | rel3 `signoff run` |
@@ -84,7 +86,7 @@ there; they are not releases.
 | SLVT share | at most 35% a level | partition 14.7%, top 5.4% | rel3 `make checks` |
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 48.1%, top 53.4% | rel3 `make checks` |
 | channels | at most 12 um | spine 11.87 um, column gap 1.94 um | rel3 `make checks` |
-| routing | no open or short, DRC clean | partition 0 violations, `drc` and `lvs` pass; top 1 M4 spacing violation to VSS (rel3), 0 after the ECO routed its net again (t32) | rel3, t32 `signoff run` |
+| routing | no open or short, DRC clean | 0 violations at both levels, `routing`, `drc` and `lvs` pass (rel4; rel3's top kept one M4 spacing violation, which the ECO's round routes again) | rel4 `signoff run` |
 | static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.127%; top VDD 1.50% and VSS 1.61%, both at the mode map SRAM | rel3 `signoff run` |
 | power | no target; a sign-off figure | top 156.5 mW; partition 30.99 mW (workload, func, TT) | rel3 `signoff run` |
 | RC correlation | 5% on every layer and on the 1,000 worst paths | partition: M6 +5.8% (225 nets), the other layers within 1.3%, 9 paths beyond 5%; top: every layer within 2.7%, 245 paths beyond 5% (median -0.4%) | rel3 `make checks` |
