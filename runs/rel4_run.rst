@@ -155,3 +155,38 @@ hold 4.5 ps higher on its own extraction), the die 120,832 um2, IR drop
 and ``levels`` reads the partition's PASS. The detailed route left 0
 violations and ``drc`` reads 0 kit markers. ``mutants`` reads 93.3% and
 90.0% with the four survivors of rel1 and rel3.
+
+Project scripts
+---------------
+
+The reset simulation and the scan shift pass. ``make checks`` ran to its
+end at 02:35::
+
+   check_flat_timing func slow: worst setup slack 5.6 ps, worst hold slack 5.5 ps
+   check_flat_timing func fast: worst setup slack 271.0 ps, worst hold slack 1.0 ps
+   check_flat_timing shift slow: worst setup slack 4965.1 ps, worst hold slack 20.8 ps
+   check_flat_timing shift fast: worst setup slack 5712.7 ps, worst hold slack 1.0 ps
+   check_utilization ims_part: pass
+   check_utilization ims: pass
+   check_slvt ims_part: pass
+   check_slvt ims: pass
+   check_rc ims_part: MISS M6 wire capacitance differs by +5.8%
+   check_rc ims_part: MISS 9 path delays differ by more than 5%
+   check_rc ims: MISS 245 path delays differ by more than 5%
+   check_stage_margin ims_part: pass
+   check_stage_margin ims: 4_cts setup slack 19.3 ps, less the 40 ps margin -20.7 ps, -24.7 ps from sign-off
+   check_stage_margin ims: MISS 5_1_grt reads 90.8 ps below sign-off, more than 50 ps
+
+Flat timing passes at every corner in both modes, and utilization,
+channels, SLVT share and the partition's stage margins pass. The RC
+figures are those of rel3, whose routed databases before the ECO rel4
+repeats (runs/rel3_run.rst), and they fail at both levels. The top's stage
+margins fail at global route, whose reading of the port paths through two
+hold cells only the ECO's full round mends (trial t33 tried a lower hold
+margin). Both misses stay in ``signoff/pending`` with their figures and
+causes.
+
+``make signoff`` builds both levels' hand-off views but does not collect
+them. ``make handoff`` was run afterwards on rel4's build: it rebuilt no
+stage and collected 29 files, with the flow set-up folder, in
+``build/handoff`` (``handoff_collect: 29 files``).

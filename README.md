@@ -9,19 +9,22 @@ hardened partitions (`ims_part`, `u_part0` to `u_part3`). The target is
 1.056 GHz at the slow corner of ASAP7, with OpenROAD-flow-scripts and our own
 Tcl hooks.
 
-![The top at GDS in run rel3 (not signed off): the four partitions in grey, the SRAM column and logic of the west strip, the spine between the partition rows and the 2 um column gap](runs/rel3_top_final.png)
+![The signed-off top at GDS in run rel4: the four partitions in grey, the SRAM column and logic of the west strip, the spine between the partition rows and the 2 um column gap](runs/rel4_top_final.png)
 
 ## Status
 
 **Both levels are signed off** by `signoff` in run rel4, one `make
 signoff` from a clean checkout of commit ce676f2 (`SIGNOFF PASS ims_part:
-28 passed`, `SIGNOFF PASS ims: 29 passed`). The project's own scripts of
-that run (`make checks`) were still running when this was written; run
-rel3, whose layouts rel4 repeats but for the top's ECO, passed
-utilization, channels, SLVT share and the partition's stage margins and
-failed the RC path figure at both levels and the top's stage margins, so
-issues of closure stay open there. The figures below come
-from commits up to 8edd2d8 and the runs named with them.
+28 passed`, `SIGNOFF PASS ims: 29 passed`), with the reset simulation and
+the scan shift passing. Of the project's own scripts in that run, flat
+timing (every corner and mode), utilization, channels, SLVT share and the
+partition's stage margins pass. Two stay open after three attempts each,
+with their figures and causes in `signoff/pending`: the RC path figure at
+both levels (9 and 245 of the 1,000 worst paths beyond 5%) and the top's
+stage margins (global route 90.8 ps below sign-off). The hand-off folder
+with the flow set-up was collected by `make handoff` on rel4's build after
+the run, with no stage rebuilt (29 files). The figures below come
+from commit ce676f2 (run rel4) and f391e45 (run rel3), as each names.
 
 - **Run rel3** (`make signoff` from a clean checkout of commit f391e45,
   started 19:31 UTC on 2026-12-26, runs/rel3_run.rst): the partition
@@ -73,7 +76,7 @@ there; they are not releases.
 | main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +5.6 ps, every setup item passes (rel3 and rel4) | rel4 `signoff run` |
 | main clock at SS, top, extracted | 946.9 ps | +4.0 ps after the ECO's full round (rel4, t32); -23.2 ps on two `luma_tdata` port paths through hold cells with the Vt round alone (rel3) | rel4 `signoff run` |
 | hold, both modes and corners | at least 0 | partition +3.1 ps at FF; top +1.0 ps at FF after the ECO's hold repair (rel4; rel3: -3.6 ps on 12 endpoints) | rel4 `signoff run` |
-| flat timing across the levels | as above | fails only on the top's own misses: setup -23.2 ps at SS, hold -3.6 ps at FF; the shift mode passes at SS; every path across the partition boundary passes | rel3 `make checks` |
+| flat timing across the levels | as above | passes at SS and FF in both modes: setup +5.6 ps, hold +1.0 ps (rel3 failed on the top's own two misses) | rel4 `make checks` |
 | port-register skew | at most 47.3 ps from the mean arrival | partition 16.3 ps; top passes (`clocks` 16 of 16) | rel3 `signoff run` |
 | clock-pin slew | at most 60 ps at TT | partition 26.9 ps; top passes | rel3 `signoff run` |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | rel3 `signoff run` (`bench`) |
@@ -83,14 +86,14 @@ there; they are not releases.
 | cells a partition | 57,000 planned, at most 114,000 | 57,458 after synthesis, 66,584 routed | rel3 |
 | cells in the top | 23,000 planned, at most 46,000 | 22,712 after synthesis, 31,076 routed | rel3 |
 | die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2 and 120,832 um2, `goals` passes at both levels | rel3 `signoff run` |
-| SLVT share | at most 35% a level | partition 14.7%, top 5.4% | rel3 `make checks` |
-| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 48.1%, top 53.4% | rel3 `make checks` |
+| SLVT share | at most 35% a level | partition 14.7%, top 5.4% (rel3); passes at both levels | rel4 `make checks` |
+| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 48.1%, top 53.4% (rel3); passes at both levels | rel4 `make checks` |
 | channels | at most 12 um | spine 11.87 um, column gap 1.94 um | rel3 `make checks` |
 | routing | no open or short, DRC clean | 0 violations at both levels, `routing`, `drc` and `lvs` pass (rel4; rel3's top kept one M4 spacing violation, which the ECO's round routes again) | rel4 `signoff run` |
 | static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.127%; top VDD 1.50% and VSS 1.61%, both at the mode map SRAM | rel3 `signoff run` |
 | power | no target; a sign-off figure | top 156.5 mW; partition 30.99 mW (workload, func, TT) | rel3 `signoff run` |
-| RC correlation | 5% on every layer and on the 1,000 worst paths | partition: M6 +5.8% (225 nets), the other layers within 1.3%, 9 paths beyond 5%; top: every layer within 2.7%, 245 paths beyond 5% (median -0.4%) | rel3 `make checks` |
-| stage margins | reading at or below sign-off, at most 50 ps below | partition passes (36.4 and 39.3 ps below); top: tree 2.5 ps above, global route 63.6 ps below | rel3 `make checks` |
+| RC correlation | 5% on every layer and on the 1,000 worst paths | open: partition M6 +5.8% (225 nets), the other layers within 1.3%, 9 paths beyond 5%; top: every layer within 2.7%, 245 paths beyond 5% (median -0.4%) | rel4 `make checks` |
+| stage margins | reading at or below sign-off, at most 50 ps below | partition passes (36.4 and 39.3 ps below); open at the top: tree 24.7 ps below, global route 90.8 ps below | rel4 `make checks` |
 
 ## Closed and open
 
@@ -158,21 +161,17 @@ On `main` since rel3 (commit ce676f2, in run rel4):
 
 Open (each own-check item with its figure in `signoff/pending`):
 
-- **No run signs off both levels yet.** Run rel4 holds the top's ECO fix
-  of trial t32 and a pending file without the rows that rel3 left stale.
-- **Top timing and routing (rel3):** setup -23.2 ps, hold -3.6 ps and one
-  route violation, all three cleared by the ECO's full round in trial t32,
-  not yet in a clean-checkout run.
-- **Flat timing (rel3):** only the top's own two misses.
 - **RC correlation:** the path figure fails at both levels (rel3: 9 and 245
   of the 1,000 worst paths beyond 5%, medians -1.9% and -0.4%), and the
   partition's M6 reads +5.8% on 225 nets with the sparsest share the table
   has. Moving the wire resistance toward the extraction's does not narrow
   the spread (runs/rel3_run.rst), so it comes from routes that differ
   between global and detailed routing; no fix is in hand.
-- **Top stage margins (rel3):** global route read 63.6 ps below sign-off,
+- **Top stage margins (rel4):** global route read 90.8 ps below sign-off,
   on port paths that its hold repair (25 ps margin) slowed by a second hold
-  cell; the tree read 2.5 ps above.
+  cell, which only the ECO's full round could resize. A 15 ps hold margin
+  (trial t33) put global route at +11.5 ps but left 13 slew pins after
+  routing and an ECO that routed with 635 violations.
 - **Tests:** the eight mutants that survive `mutants` (the same in rel1
   and rel3) fail unit tests or proofs under `tb/unit`, but none can be seen
   at the ports, so none of these tests counts in sign-off. No check of the
