@@ -151,7 +151,8 @@ Closed:
   check's measurement, and utilization, channels, SLVT share and the
   partition's stage margins pass.
 
-On `main` since rel3 (commit ce676f2, in run rel4):
+- **Run rel4** (commit ce676f2) signs off both levels. On top of rel3 it
+  holds:
 
 - the top's ECO takes a full repair round after the Vt round, and a repair
   round routes the router's violation nets again (trial t32: setup
@@ -172,8 +173,11 @@ Open (each own-check item with its figure in `signoff/pending`):
   cell, which only the ECO's full round could resize. A 15 ps hold margin
   (trial t33) put global route at +11.5 ps but left 13 slew pins after
   routing and an ECO that routed with 635 violations.
-- **Tests:** the eight mutants that survive `mutants` (the same in rel1
-  and rel3) fail unit tests or proofs under `tb/unit`, but none can be seen
+- **Release:** `release-1.0` (commit 3d45ae2) is still the last release
+  branch; rel4's commit has not been frozen as a release, and CI was run
+  on `main` after it.
+- **Tests:** the eight mutants that survive `mutants` (the same in rel1,
+  rel3 and rel4) fail unit tests or proofs under `tb/unit`, but none can be seen
   at the ports, so none of these tests counts in sign-off. No check of the
   `reset_cross` run itself has been seen to fail on a bad input (trial v05);
   its check on the enable during a ring reset fails on a fault (trial v06),
