@@ -296,7 +296,9 @@ the same way. The last column says what the covering run has shown so far.
        strip to the spine. In run rel3 ``clocks`` passes 16 of 16 again,
        and ``slack`` misses setup by -23.2 ps on two ``luma_tdata`` port
        paths through hold cells and hold by -3.6 ps inside ``u_merge``,
-       again no path from the strip to the spine.
+       again no path from the strip to the spine. Run rel4, with the ECO's
+       full round at the top, passes ``clocks`` and ``slack`` at the top
+       (setup +4.0 ps, hold +1.0 ps) and signs off both levels.
    * - 15
      - The stage-margin rule contradicted itself across the ECO after
        routing, and the path figure measured cell swaps. In the partition
@@ -323,7 +325,11 @@ the same way. The last column says what the covering run has shown so far.
        +5.6 ps). The top's global route read 63.6 ps below sign-off, on port
        paths that its hold repair had slowed, and its ECO gained nothing
        there. The path figure fails at both levels (9 and 245 paths,
-       medians -1.9% and -0.4%; runs/rel3_run.rst).
+       medians -1.9% and -0.4%; runs/rel3_run.rst). In run rel4 the top's
+       ECO took setup from -18.4 to +5.1 ps and hold from -5.6 to +5.5 ps
+       with a full round after its Vt round, a gain above the 50 ps rule's
+       intent only in that it also inserts hold cells, and the top's
+       global route read 90.8 ps below sign-off (runs/rel4_run.rst).
    * - 16
      - A west strip of 20 um would leave no row beside the SRAM column. The
        column's east edge lies at 18.9 um from the core edge and rows stop
