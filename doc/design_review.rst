@@ -327,9 +327,9 @@ the same way. The last column says what the covering run has shown so far.
        there. The path figure fails at both levels (9 and 245 paths,
        medians -1.9% and -0.4%; runs/rel3_run.rst). In run rel4 the top's
        ECO took setup from -18.4 to +5.1 ps and hold from -5.6 to +5.5 ps
-       with a full round after its Vt round, a gain above the 50 ps rule's
-       intent only in that it also inserts hold cells, and the top's
-       global route read 90.8 ps below sign-off (runs/rel4_run.rst).
+       with a full round after its Vt round. The setup gain of 23.5 ps
+       lies within the 50 ps that the rule allows, but the top's global
+       route still read 90.8 ps below sign-off (runs/rel4_run.rst).
    * - 16
      - A west strip of 20 um would leave no row beside the SRAM column. The
        column's east edge lies at 18.9 um from the core edge and rows stop
