@@ -174,8 +174,9 @@ Open (each own-check item with its figure in `signoff/pending`):
   (trial t33) put global route at +11.5 ps but left 13 slew pins after
   routing and an ECO that routed with 635 violations.
 - **Release:** `release-1.0` (commit 3d45ae2) is still the last release
-  branch; rel4's commit has not been frozen as a release, and CI was run
-  on `main` after it.
+  branch; rel4's commit has not been frozen as a release. The CI script
+  (`.ci/run` with an empty HOME) passed 10 of 10 on commit 709cadf, which
+  holds rel4's flow.
 - **Tests:** the eight mutants that survive `mutants` (the same in rel1,
   rel3 and rel4) fail unit tests or proofs under `tb/unit`, but none can be seen
   at the ports, so none of these tests counts in sign-off. No check of the
