@@ -258,7 +258,8 @@ $(PART)/cts_views.done: $(PART)/cts.done $(PART)/handoff.sum
 # top's run follows both, since its supply and level checks read the partition's report. The
 # four-state reset simulation and the scan shift through every chain need only the final
 # netlists, so they run beside the top's signoff run. The own checks come last, since flat
-# timing and stage margins read the signoff runs' extractions. Every part runs, and the target
+# timing and stage margins read the signoff runs' extractions. The hand-off folder with the flow
+# set-up is collected last, with the correlation logs of those checks. Every part runs, and the target
 # fails if any part failed. A failed flow stage stops it. The runs write their figures to
 # runs/signoff.csv, which is committed as the record of the release.
 SIGNOFF_STATUS := $(BUILD)/signoff_status
@@ -273,6 +274,7 @@ signoff:
 	  echo "signoff, $$part: exit $${code:-missing}"; [ "$$code" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-levels: signoff-ims_part signoff-ims

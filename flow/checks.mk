@@ -60,6 +60,7 @@ $(addprefix check-margin-,$(LEVELS)): check-margin-%:
 	    IMS_ODB=$($*_RESULTS)/$$stage.odb $(call env,$*) \
 	    timeout 30m openroad -exit -no_splash -threads $(CHECK_THREADS) scripts/flow_report.tcl) ) || exit 1; \
 	done
-	@$(call env,$*) python3 scripts/check_stage_margin.py --level $* \
+	@$(call logged,$(CHECKS)/$*/margin.log, \
+	  $(call env,$*) python3 scripts/check_stage_margin.py --level $* \
 	  --report $(SIGNOFF_OUT)/$*/report.json --layout $($*_RESULTS)/6_final.odb \
-	  $(CHECKS)/$*/4_cts.report.log $(CHECKS)/$*/5_1_grt.report.log
+	  $(CHECKS)/$*/4_cts.report.log $(CHECKS)/$*/5_1_grt.report.log)

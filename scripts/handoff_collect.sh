@@ -41,6 +41,23 @@ for name in setup.mk cells.tcl rc.tcl ims_part.mk ims.mk; do
   [ -s "$setup/$name" ] || fail "$setup/$name is missing or empty"
   cp "$setup/$name" "$out/flow_setup/$name"
 done
+note=$(dirname "$0")/../doc/flow_setup.rst
+[ -s "$note" ] || fail "$note is missing or empty"
+cp "$note" "$out/flow_setup/flow_setup.rst"
+
+# CORRELATION
+# The RC and stage-margin logs of the last own checks on this build, which justify the table and
+# the margins. Without them the folder holds the set-up alone, and that is said.
+for level in ims_part ims; do
+  for name in rc margin; do
+    log=$build/checks/$level/$name.log
+    if [ -s "$log" ]; then
+      cp "$log" "$out/flow_setup/${level}_$name.log"
+    else
+      echo "handoff_collect: no $log, so the folder has no $name figures of $level"
+    fi
+  done
+done
 
 # SUMS
 (cd "$out" && find ims_part ims flow_setup -type f | sort | xargs sha256sum) > "$out/SHA256SUMS"
