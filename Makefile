@@ -128,11 +128,11 @@ $(BUILD)/$(1)/place.sum: FORCE
 $(BUILD)/$(1)/cts.sum: FORCE
 	$$(call sum,$(addprefix flow/common/,pre_cts.tcl macro_clocks.tcl clock_leaves.tcl post_cts.tcl hold_cleanup.tcl useful_skew.tcl sram_hold.tcl) $(wildcard flow/$(1)/clock_tree.tcl) $(SETUP)/cells.tcl $(SETUP)/rc.tcl)
 $(BUILD)/$(1)/route.sum: FORCE
-	$$(call sum,flow/common/pre_global_route.tcl $(wildcard flow/$(1)/pre_global_route.tcl))
+	$$(call sum,flow/common/pre_global_route.tcl flow/common/post_global_route.tcl $(wildcard flow/$(1)/pre_global_route.tcl))
 $(BUILD)/$(1)/eco.sum: FORCE
 	$$(call sum,flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_swap.tcl,repair $$(call eco_mode,$(1)))
 $(BUILD)/$(1)/handoff.sum: FORCE
-	$$(call sum,scripts/flow_abstract.tcl scripts/handoff_sdc.tcl flow/$(1)/$(1)_func.sdc flow/$(1)/$(1)_shift.sdc)
+	$$(call sum,scripts/flow_abstract.tcl scripts/scan_enable.tcl scripts/handoff_sdc.tcl flow/$(1)/$(1)_func.sdc flow/$(1)/$(1)_shift.sdc)
 
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
 	$$(call orfs,$(1),clean_synth,$$($(1)_VERILOG))

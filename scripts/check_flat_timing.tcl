@@ -80,6 +80,23 @@ foreach clock {clk ring_clk} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(IMS_SDC)
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] scan_enable.tcl]
+  lassign [hold_scan_enable_at_loads] held freed
+  puts "$label: scan_en held at $held pins, $freed clock gate SE pins left free"
+  if {$held == 0 || $freed == 0} {
+    puts "$label: scan_en reaches no load or no clock gate"
+    exit 1
+  }
+  # The freed SE pins only let the clock through. scan_en is constant while the chains shift, so
+  # its gating checks at the clock gates are not timed.
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $gates] != $freed} {
+    puts "$label: [llength $gates] clock gates, but $freed SE pins left free"
+    exit 1
+  }
+  set_disable_timing -from CLK -to SE $gates
+}
 # The top's SDC derates only its own SRAMs. The partition's SDC gives its typical-only SRAM the
 # same 10%, so it is added here.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]

@@ -43,37 +43,17 @@ read_sdc $::env(IMS_SDC)
 rename set_driving_cell {}
 rename ims_set_driving_cell set_driving_cell
 
-# SCAN ENABLE AT THE CLOCK GATES
-# With SE held at 1 the timer passes no clock edge through the kit's clock gate, and the registers
-# behind a gate lose their arcs to the scan outputs. In shift the case moves from the scan_en port
-# to each of its loads through the buffer tree, and the gates' SE pins are left free.
+# SCAN ENABLE
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set nets [list [list [get_nets scan_en] 1]]
-  set cased 0
-  set freed 0
-  while {[llength $nets]} {
-    lassign [lindex $nets 0] net value
-    set nets [lrange $nets 1 end]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set cell [get_property [get_cells -of_objects $pin] ref_name]
-      if {[regexp {^(BUF|HB|INV)} $cell]} {
-        set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
-        lappend nets [list [get_nets -of_objects $output] [expr {[string match INV* $cell] ? 1 - $value : $value}]]
-      } elseif {[string match ICG* $cell] && [get_property $pin lib_pin_name] eq "SE"} {
-        incr freed
-      } else {
-        set_case_analysis $value $pin
-        incr cased
-      }
-    }
-  }
-  puts "flow_abstract: scan_en held at $cased pins, $freed clock gate SE pins left free"
-  if {$cased == 0} {
+  source [file join [file dirname [info script]] scan_enable.tcl]
+  lassign [hold_scan_enable_at_loads] held freed
+  puts "flow_abstract: scan_en held at $held pins, $freed clock gate SE pins left free"
+  if {$held == 0} {
     puts "flow_abstract: scan_en reaches no load"
     exit 1
   }
 }
+
 if {[info exists ::env(IMS_SPEF)]} {
   read_spef $::env(IMS_SPEF)
 } else {

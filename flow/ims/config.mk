@@ -153,6 +153,8 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # where the top repaired after its tree only, with slew repaired on a trial global route, read
 # -90.0 ps and -37.6 ps (trials t23 and t21).
 export SKIP_INCREMENTAL_REPAIR = 0
+# Setup is repaired again after the hold round and its legalisation (flow/common/post_global_route.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(IMS_FLOW_DIR)/common/post_global_route.tcl
 
 # ECO
 # The repair after routing reads the extraction, so 5 ps covers the incremental route alone.
