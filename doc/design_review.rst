@@ -298,7 +298,8 @@ the same way. The last column says what the covering run has shown so far.
        paths through hold cells and hold by -3.6 ps inside ``u_merge``,
        again no path from the strip to the spine. Run rel4, with the ECO's
        full round at the top, passes ``clocks`` and ``slack`` at the top
-       (setup +4.0 ps, hold +1.0 ps) and signs off both levels.
+       (setup +4.0 ps, hold +1.0 ps) and signs off both levels, and release
+       run rel5 repeats it.
    * - 15
      - The stage-margin rule contradicted itself across the ECO after
        routing, and the path figure measured cell swaps. In the partition
@@ -329,7 +330,10 @@ the same way. The last column says what the covering run has shown so far.
        ECO took setup from -18.4 to +5.1 ps and hold from -5.6 to +5.5 ps
        with a full round after its Vt round. The setup gain of 23.5 ps
        lies within the 50 ps that the rule allows, but the top's global
-       route still read 90.8 ps below sign-off (runs/rel4_run.rst).
+       route still read 90.8 ps below sign-off (runs/rel4_run.rst), and
+       release run rel5 repeats these figures. A setup round after the hold
+       round at global route brought the top's global route to 17.1 ps
+       below sign-off's +5.7 ps in trial t34 (runs/t34_grt_setup.rst).
    * - 16
      - A west strip of 20 um would leave no row beside the SRAM column. The
        column's east edge lies at 18.9 um from the core edge and rows stop
@@ -359,7 +363,8 @@ the same way. The last column says what the covering run has shown so far.
      - The utilization script passed run r14's final partition at 48.0% and
        release run rel1's at 47.8%. Run rel2's larger synthesis grew the die
        to 26,807 um2 and failed the goal; the floorplan caps the die at the
-       goal since, and run rel3's partition passed at 26,672 um2 with 48.1%.
+       goal since, and the partitions of runs rel3, rel4 and rel5 passed at
+       26,672 um2 with 48.1%.
    * - 18
      - The ``cells`` ceilings are three times the planned size. Sign-off
        allows 1.5 times ``cells``, that is 171,000 and 69,000 cells against

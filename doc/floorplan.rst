@@ -468,7 +468,8 @@ the slow, typical and fast corners (each in a session of its own, from the
 final SPEF and without the port driver, which ``write_timing_model`` would
 count into every arc), for the func and the shift mode, each mode's SDC, and
 the final netlist, SPEF and GDS. ``make handoff`` builds both levels and
-collects their views and the flow set-up in ``build/handoff``.
+collects their views and the flow set-up in ``build/handoff``, and
+``make signoff`` does the same after its checks.
 
 ``make ci-flow`` runs the partition through global placement and then
 ``scripts/flow_check.tcl``, which fails on an unconstrained endpoint, a

@@ -10,6 +10,8 @@ which derives them from the installed kit and writes them into
 ``ims.mk`` for each level, ``cells.tcl`` and ``rc.tcl``. Each generated
 file names its generator and its sources. A kit file that is missing, or a
 rule that no longer matches the kit, stops the generator.
+``make handoff`` collects these files, this note and the RC and
+stage-margin logs of the last ``make checks`` in ``build/handoff/flow_setup``.
 
 The same rules should serve the next blocks on this kit. Only the layer
 limits, the dense shares of the RC table and the stage margins belong to a
@@ -496,16 +498,142 @@ ps below sign-off, so the check fails there: that run was built with a
 the ECO (-48.4 ps) in place of sign-off's, both readings lie within the
 50 ps and the check passes. The top's margin check was not run.
 
+Correlation on the release run
+------------------------------
+
+Release run rel5, a ``make signoff`` from a clean checkout of commit
+``64c6a89``, signs off both levels with this set-up. Its ``make checks``
+gives the figures below, and ``make handoff`` copies the logs into the
+set-up folder (``LEVEL_rc.log`` and ``LEVEL_margin.log``).
+
+.. list-table:: Per-layer capacitance, run rel5 (fF/um, table against OpenRCX)
+   :header-rows: 1
+
+   * - layer
+     - ``ims_part`` table
+     - ``ims_part`` OpenRCX
+     - difference
+     - ``ims`` table
+     - ``ims`` OpenRCX
+     - difference
+   * - M2
+     - 0.1805
+     - 0.1791
+     - +0.8%
+     - 0.1805
+     - 0.1783
+     - +1.2%
+   * - M3
+     - 0.1605
+     - 0.1598
+     - +0.4%
+     - 0.1685
+     - 0.1689
+     - -0.2%
+   * - M4
+     - 0.1977
+     - 0.1982
+     - -0.2%
+     - 0.2163
+     - 0.2177
+     - -0.7%
+   * - M5
+     - 0.1658
+     - 0.1636
+     - +1.3%
+     - 0.1803
+     - 0.1827
+     - -1.3%
+   * - M6
+     - 0.1525
+     - 0.1441
+     - +5.8%
+     - 0.2321
+     - 0.2261
+     - +2.7%
+   * - M7
+     -
+     -
+     -
+     - 0.1998
+     - 0.2003
+     - -0.3%
+
+.. list-table:: Path delay, run rel5 (global-route estimate against OpenRCX)
+   :header-rows: 1
+
+   * - level
+     - setup WNS, estimate
+     - setup WNS, OpenRCX
+     - paths beyond 5%
+     - median
+     - largest
+   * - ``ims_part``
+     - +16.3 ps
+     - -1.6 ps
+     - 9 of 1,000
+     - -1.9%
+     - +10.4%, into a ``u_refstore`` store register
+   * - ``ims``
+     - -47.1 ps
+     - -18.3 ps
+     - 245 of 1,000
+     - -0.4%
+     - +12.5%, into ``u_part3/cu_size[1]``
+
+Every layer holds within 5% but the partition's M6, which carries 225 nets
+and 3,447 um of wire (under 1% of the partition's routed length) and already has
+the sparsest share of the table. The path figure fails at both levels, and
+around no bias at the top. The spread comes from single nets. On trial
+t34's routed top (rel4's tree with the setup round below), the long nets of
+the path from ``fill_data_s[6]`` into ``u_part1`` read 8 to 17% more load
+capacitance under OpenRCX than under the estimate (24.4 fF against 20.8 fF
+on the net of ``place5108``), and the last net of a path from
+``recon_data[54]`` read 4.2 fF under the estimate and 2.0 fF under
+OpenRCX. A per-layer table can only center such nets. Moving the wire
+resistance toward OpenRCX's (``scripts/rc_fit.tcl``, run rel3) left 9 and
+16 partition paths and 206 and 197 top paths beyond 5%.
+
+.. list-table:: Stage readings, run rel5 (setup WNS at SS less the level's setup margin)
+   :header-rows: 1
+
+   * - level and stage
+     - setup WNS
+     - reading
+     - against sign-off
+   * - ``ims_part``, tree (50 ps)
+     - +19.2 ps
+     - -30.8 ps
+     - 36.4 ps below +5.6 ps, passes
+   * - ``ims_part``, global route (50 ps)
+     - +16.3 ps
+     - -33.7 ps
+     - 39.3 ps below, passes
+   * - ``ims``, tree (40 ps)
+     - +19.3 ps
+     - -20.7 ps
+     - 24.7 ps below +4.0 ps, passes
+   * - ``ims``, global route (40 ps)
+     - -46.8 ps
+     - -86.8 ps
+     - 90.8 ps below, fails
+   * - ``ims`` in trial t34, global route (40 ps)
+     - +28.6 ps
+     - -11.4 ps
+     - 17.1 ps below +5.7 ps, passes
+
+The partition's margins hold at both stages. The top's 40 ps holds after
+the tree. At global route the flow's repair mends setup before hold, and
+legalizing the hold cells moved a port buffer 21 um, so the ``luma_tdata``
+port paths read -46.8 ps (runs/t34_grt_setup.rst). A second setup round
+after the hold round (``flow/common/post_global_route.tcl``) brings the
+top's global route inside the window in trial t34, with sign-off at
++5.7 ps.
+
 Not yet run
 -----------
 
-- Release run rel1 was built with the generated table and margins. Its
-  ``make checks`` read every layer of the partition within 1.7% and 15 of
-  its 1,000 worst paths beyond 5% (median +0.8%), and the top's M4 +5.1%,
-  M5 +5.4%, the other layers within 3.2%, and 253 paths beyond 5% (median
-  -0.7%, the largest the ``fill_data`` wires from the spine into the
-  partitions at up to +22.9% and -18.1%). The top's M4 and M5 shares were
-  set from that run since.
-- The path figure was not run on a top that routes clean.
+- The setup round after the hold round at global route has run only in
+  trial t34, on rel4's tree database, and not in a ``make signoff``.
 - The wire estimate before routing (mean of M2 to M5) was not weighed by
   the routed layer shares, which may close part of the tree's shift.

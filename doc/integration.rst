@@ -6,11 +6,13 @@ clocks, two resets, a luma source, the RDO stage as list consumer and row
 source, a place in the register ring, scan access and one supply. The ports
 and their protocols are in the interface chapter.
 
-Figures below come from run rel3 unless another run is named. Run rel3 is a
-``make signoff`` from a clean checkout of commit ``f391e45``, which built both
-levels to GDS, wrote their views and ran sign-off on each. Its top was built
-on the partition views of the same run. The design is not signed off, and
-the items still open are listed at the end.
+Figures below come from run rel5, the release run, unless another run is
+named. Run rel5 is a ``make signoff`` from a clean checkout of commit
+``64c6a89`` (branch ``release-1.1``), which built both levels to GDS, wrote
+their views, ran sign-off on each and collected the hand-off folder. Its top
+was built on the partition views of the same run. Both levels pass
+``signoff``. The block is still not signed off, because two of the flow's
+own correlation figures stay open, and they are listed at the end.
 
 Clocks
 ------
@@ -26,10 +28,10 @@ clocks are timed as asynchronous. In ``shift`` both clocks run at 100 MHz and
 Every port budget counts from the mean clock arrival at the block's registers,
 so the chip sees the block's clock insertion delay in the Liberty models
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pin) and must
-balance its own tree against it. In the SS models of run rel3 that path spans
-327.2 to 469.6 ps in the partition and 194.1 to 827.9 ps in the top. The
-budgets assume that every register on a port path lies within 47.3 ps of the
-mean in ``func`` (500 ps in ``shift``).
+balance its own tree against it. In the SS models of run rel5 that path spans
+327.2 to 469.6 ps in the partition and 194.1 to 827.8 ps in the top, in both
+modes. The budgets assume that every register on a port path lies within
+47.3 ps of the mean in ``func`` (500 ps in ``shift``).
 
 .. list-table:: Clock arrival at the registers, from sign-off
    :header-rows: 1
@@ -43,19 +45,19 @@ mean in ``func`` (500 ps in ``shift``).
      - SS / TT / FF
      - 385.6 / 285.4 / 229.1
      - 16.3 / 11.7 / 14.0
-     - rel3
+     - rel5
    * - ``ims``, ``clk``
      - SS / TT / FF
      - 692.5 / 512.1 / 412.5
-     - 34.5 / 31.5 / 28.5
-     - rel3
+     - 34.8 / 31.7 / 28.7
+     - rel5
    * - ``ims``, ``ring_clk``
      - SS / TT / FF
-     - 90.4 / 65.2 / 51.3
+     - 90.5 / 65.2 / 51.3
      - 3.2 / 2.6 / 2.2
-     - rel3
+     - rel5
 
-In run rel3 every port register lies within the 47.3 ps limit at both
+In run rel5 every port register lies within the 47.3 ps limit at both
 levels.
 
 Resets
@@ -138,7 +140,7 @@ CTU row wait for it.
 Register ring
 -------------
 
-The ring runs on ``ring_clk`` alone, 161 flops in the rel3 top. ``ring_out``
+The ring runs on ``ring_clk`` alone, 161 flops in the rel5 top. ``ring_out``
 and ``ring_frame_out`` drive ``ring_in`` and ``ring_frame_in`` of the next
 block of the chain, and each block adds one ``ring_clk`` cycle. The host sends
 a frame of 64 cycles for every block in the chain, the data for the farthest
@@ -152,7 +154,7 @@ Pins
 
 The top's signal pins stand on the west edge on M4 and on the south edge,
 under the west strip, on M5, each bus from bit 0. The order is fixed by the
-floorplan script. The positions below are those of the rel3 layout, whose
+floorplan script. The positions below are those of the rel5 layout, whose
 die is 415.53 x 290.79 um (120,832 um2). The west edge has a pitch of
 0.72 um and the south edge 0.672 um.
 
@@ -192,7 +194,7 @@ die is 415.53 x 290.79 um (120,832 um2). The west edge has a pitch of
      - 14.892
 
 Inside the top, each partition has its 244 pins on its north edge on M5,
-16 tracks (0.768 um) apart from x = 2.124 um in run rel3, in the groups clock
+16 tracks (0.768 um) apart from x = 2.124 um in run rel5, in the groups clock
 and reset, fill bus, dispatch, MPM list, rank return and scan (the floorplan
 notes, section Partition). The north row is mirrored, so every pin edge faces the spine.
 
@@ -264,22 +266,22 @@ drives each ``scan_out``.
    * - ``ims_part`` 0 and 1
      - ``clk``
      - 4,998 and 4,999
-     - rel3
+     - rel5
    * - ``ims`` 0 to 7, two through each partition (``u_part0`` first, its
        chain 0 on the even index)
      - ``clk``
      - the partition's, 4,998 or 4,999
-     - rel3
+     - rel5
    * - ``ims`` 8, 9 and 10, the top's own flops
      - ``clk``
      - 1,632 each
-     - rel3
+     - rel5
    * - ``ims`` 11, the ring
      - ``ring_clk``
      - 161
-     - rel3
+     - rel5
 
-The scan shift simulation of run rel3 shifted 10,000 cycles through every
+The scan shift simulation of run rel5 shifted 10,000 cycles through every
 chain at both levels (2 of 2 and 12 of 12) and passed.
 
 Power and supply
@@ -289,7 +291,7 @@ The block has one supply (``VDD``) and one ground (``VSS``). The chip grid
 connects to the top's pins on M9, and the top's grid reaches each partition's
 M6 pins through its M7 straps.
 
-.. list-table:: Supply pins and straps, run rel3
+.. list-table:: Supply pins and straps, run rel5
    :header-rows: 1
 
    * - level
@@ -316,7 +318,7 @@ partition and 2.5% in the top. Sign-off computes it with ideal sources on the
 top's M9 pins, so the chip grid's own drop to those pins comes on top. The
 SRAMs are counted with 4 mW for each 256x128 macro, 3 mW for each 256x64 and
 1 mW for the 64x28, so the drop figures are estimates. Both rails of the top
-meet their budget in run rel3, and both peak at the mode map SRAM.
+meet their budget in run rel5, and both peak at the mode map SRAM.
 
 .. list-table:: Static IR drop, from sign-off
    :header-rows: 1
@@ -330,12 +332,12 @@ meet their budget in run rel3, and both peak at the mode map SRAM.
      - 0.123%
      - 0.127%
      - 0.5%
-     - rel3
+     - rel5
    * - ``ims``
      - 1.50%
      - 1.61%
      - 2.5%
-     - rel3
+     - rel5
 
 The block's power comes from sign-off's workload run, test ``workload`` of
 the bench (138.3 us), in ``func`` at the typical corner, with activity from a
@@ -354,18 +356,18 @@ figure is an estimate.
      - 156.5
      - 145.9 in macros (the four partitions at 30.99 mW each and the
        SRAMs), 6.0 clock, 4.3 registers, 0.4 logic
-     - rel3
+     - rel5
    * - ``ims_part``
      - 30.99
      - 13.95 in its two SRAMs
-     - rel3
+     - rel5
 
 Abstracts
 ---------
 
 The top's abstract blocks every metal layer over the whole die, so the chip
 routes over none of it. The partition's abstract leaves most of M6 open for
-the top. In run rel3 the dies are 120,832 um2 (top) and 26,672 um2
+the top. In run rel5 the dies are 120,832 um2 (top) and 26,672 um2
 (partition), within their goals of 121,000 and 26,700 um2.
 
 .. list-table:: LEF abstracts
@@ -381,12 +383,12 @@ the top. In run rel3 the dies are 120,832 um2 (top) and 26,672 um2
      - M1 to M5 over the whole block, M6 over the SRAM region
        (0, 0) to (46.52, 87.104)
      - the rest of M6, for the top beside the supply pins
-     - rel3
+     - rel5
    * - ``ims``
      - 415.53 x 290.79
      - M1 to M9 over (0, 0) to (414.45, 289.733)
      - none
-     - rel3
+     - rel5
 
 The partition routes signals on M2 to M6 and clocks on M4 to M6. The top
 routes signals on M2 to M7 and clocks on M4 to M7, and keeps M8 and M9 for
@@ -395,8 +397,9 @@ its grid.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and collects their views and the flow
-set-up that built them into ``build/handoff``. A hand-off must come from one
+``make signoff`` builds both levels, signs each off and collects their views
+and the flow set-up that built them into ``build/handoff``. ``make handoff``
+collects the same folder without the sign-off. A hand-off must come from one
 build, in which the top was made on the partition views beside it.
 
 .. list-table:: Views of each level (``build/handoff/LEVEL``)
@@ -423,8 +426,16 @@ build, in which the top was made on the partition views beside it.
        clock arrival of the final layout
 
 ``build/handoff/flow_setup`` holds the flow set-up (``setup.mk``,
-``cells.tcl``, ``rc.tcl``, ``ims_part.mk``, ``ims.mk``), and
-``build/handoff/SHA256SUMS`` the sums of every file.
+``cells.tcl``, ``rc.tcl``, ``ims_part.mk``, ``ims.mk``), the Flow set-up note
+that derives it (``flow_setup.rst``) and the logs of the build's own checks
+that back its RC table and stage margins:
+
+* ``ims_part_rc.log`` and ``ims_rc.log`` compare the RC table with the
+  extracted layout, layer by layer and over the 1,000 worst setup paths.
+* ``ims_part_margin.log`` and ``ims_margin.log`` give the setup slack at
+  clock tree and global route, less the stage margin, against sign-off.
+
+``build/handoff/SHA256SUMS`` holds the sums of every file.
 
 Each model is written from the final netlist and SPEF in the mode's own SDC,
 without the port driver. A model's checks are single values taken at one
@@ -434,18 +445,29 @@ carries a 150 ps limit, so the level above must drive them at least that
 fast. Timed at no slew, the rel1 model read the top's worst wire into
 ``u_part1`` 155 ps kinder than flat timing, at 386 ps of slew on the pin.
 With the 150 ps models every path across the partition boundary passes flat
-timing in run rel3. The top's own models are timed at no input slew. The two
-modes differ only where ``scan_en`` changes the timing:
+timing in run rel5. The top's own models are timed at no input slew.
 
-* In the partition every data arc is the same in both modes. The clock
-  insertion is not, because the kit's clock gate times its clock arc by the
-  state of its enable and scan enable pins. The late rise at SS is 435.5 ps
-  in ``func`` and 414.8 ps in ``shift`` (rel3).
+The ``shift`` models are not timed with ``scan_en`` held on the port, as the
+mode's SDC has it. With its scan enable pin held at 1 the kit's clock gate
+passes no clock edge in the timer, and the registers behind every gate would
+lose their arcs. The model holds ``scan_en`` at each of its loads behind the
+buffer tree instead and leaves the clock gates' SE pins free (101 gates in
+the partition, 12 in the top). The two modes then differ only where
+``scan_en`` changes the timing:
+
+* In the partition every data arc is the same in both modes, and the clock
+  insertion differs by less than 0.01 ps (the late rise at SS is 435.5 ps
+  in each, rel5).
 * In the top the scan inputs have only hold arcs in ``func``, where setup
-  from them is not timed, and setup arcs as well in ``shift`` (rel3).
-* ``scan_en`` is held constant in each mode, so neither model has an arc on
-  it. Its own timing into the block is checked only from the netlist and
-  SPEF.
+  from them is not timed, and setup arcs as well in ``shift`` (rel5).
+* The ``func`` models have no arc on ``scan_en``, which is held low. The
+  ``shift`` models have a setup and a hold arc on it against ``clk``, which
+  come from the clock gates' SE pins alone, because the registers' SE pins
+  stay held at 1. A chip that switches ``scan_en`` while ``clk`` runs must
+  meet them, so that the gated clocks start and stop on the intended edge
+  (setup 1,973 ps at SS in the top's model, and a negative hold value at
+  every corner, rel5). The path from ``scan_en`` into the registers' SE
+  pins is not in the models and is timed only from the netlist and SPEF.
 
 The kit's extraction rules hold a single process corner (one density model),
 so OpenRCX writes one set of parasitics, and the same SPEF serves SS, TT and
@@ -453,28 +475,30 @@ FF. The kit gives no factors from which to derive other corners. The SRAM
 arcs come from typical-only models, derated by 10% in both directions, so
 the SS and FF figures that pass through an SRAM are estimates.
 
-We read the rel3 views back in OpenSTA, one corner a session, with the
+We read the rel5 views back in OpenSTA, one corner a session, with the
 kit's Liberty and SRAM models and, for the top, the partition's models of
-the same mode. Every model loads (415 arc sets in each partition model, 556
-in the top's ``func`` models and 565 in its ``shift`` models). The top's
-``shift`` models add setup arcs on the 12 scan inputs, but they have no
-clock-to-output arc on ``scan_out[8]`` to ``[10]``. Those chains end in
-``u_refdist`` registers behind clock gates, and with the kit's clock gate
-model in ``shift`` the timer finds no path from them to the port. Sign-off
-times the gate without the state condition on its clock arc and reads
-5.6 ns of setup slack on ``scan_out[8]`` in ``shift``. Until the models
-carry these three arcs, the outputs can be timed only from the netlist and
-SPEF.
+the same mode. Every model loads. Each partition model has 415 arc sets in
+``func`` and 417 in ``shift``, and each top model 556 and 570. The top's
+``shift`` models add to the ``func`` arcs the setup arcs on the 12 scan
+inputs and the two arcs on ``scan_en``. Like the ``func`` models, they carry
+a clock-to-output arc on all twelve scan outputs, ``scan_out[8]`` to ``[10]``
+included, whose chains end in ``u_refdist`` registers behind clock gates.
 
-The timing from the netlist, SPEF and SDC of each level is given below. The
-partition's ``func`` figures equal those of its sign-off, and so does the
-top's hold in ``func``. Port paths can read a few ps apart, because the
-hand-off SDC counts every port delay from one register in all corners,
-while sign-off takes the register nearest the mean arrival in each corner.
-The top's setup therefore reads -18.0 ps here and -23.2 ps in sign-off, on
-the same ``luma_tdata`` path. In ``shift`` the hold at SS reads higher than
-in sign-off, which gives +5.5 ps in the partition and +11.0 ps in the top,
-because the views keep the state condition on the clock gate's arc.
+The timing from the netlist, SPEF and SDC of each level is given below. In
+``func`` every figure equals that of sign-off at both levels. In ``shift``
+the worst setup path is a port path at both levels (from ``rst_n`` in the
+partition, from ``scan_in[6]`` into ``u_part3`` in the top), and it reads
+9.6 and 7.3 ps above sign-off's +5,463.0 and +4,956.2 ps, because the
+hand-off SDC counts every port delay from one register in all corners, while
+sign-off takes the register nearest the mean arrival in each corner. The
+``shift`` hold reads above sign-off (+5.5 ps at SS and +3.1 ps at FF in the
+partition, +11.1 ps at SS in the top, whose +1.0 ps at FF is matched),
+because the hand-off ``shift`` SDC holds ``scan_en`` at 1 on the port. The
+timer then clocks none of the registers behind the clock gates, and their
+endpoints go unconstrained (9,549 in the partition and 1,622 in the top at
+SS), sign-off's worst hold paths among them. A chip that times the block
+from its netlist in ``shift`` should therefore hold ``scan_en`` at its
+loads, as the models do.
 
 .. list-table:: Worst slack from the hand-off views (ps)
    :header-rows: 1
@@ -484,71 +508,55 @@ because the views keep the state condition on the clock gate's arc.
      - setup at SS
      - hold at SS
      - hold at FF
-   * - ``ims_part`` (rel3)
+   * - ``ims_part`` (rel5)
      - ``func``
      - +5.6
      - +5.5
      - +3.1
-   * - ``ims_part`` (rel3)
+   * - ``ims_part`` (rel5)
      - ``shift``
-     - +5,472.7
+     - +5,472.6
      - +23.3
      - +4.6
-   * - ``ims`` (rel3, rel3 partition models)
+   * - ``ims`` (rel5, rel5 partition models)
      - ``func``
-     - -18.0
-     - +11.0
-     - -3.6
-   * - ``ims`` (rel3, rel3 partition models)
+     - +4.0
+     - +11.1
+     - +1.0
+   * - ``ims`` (rel5, rel5 partition models)
      - ``shift``
-     - +4,963.6
-     - +16.1
-     - -3.6
+     - +4,963.5
+     - +15.7
+     - +1.0
 
 Open items
 ----------
 
-In run rel3 the partition passed every sign-off measurement. Its report
-still said FAIL, on a pending row that no longer covered a miss
-(``ims_part:slack``), and that row has since been removed. The top left
-these open.
+In run rel5 both levels give SIGNOFF PASS (28 checks passed at the
+partition, 29 at the top). The reset simulation and the scan shift pass,
+and so does flat timing across the levels at every corner in both modes.
+In ``shift`` that run's flat timing held ``scan_en`` on the port, as the
+hand-off SDC does, and so left the registers behind clock gates untimed.
+Held at its loads, flat timing of rel5's layouts passes in ``shift`` with
+setup +4,965.1 ps at SS and hold +5.5 ps at SS and +1.0 ps at FF (the
+check on a later commit, run on rel5's build).
+Two of the project's own figures stay open. They concern the flow's
+correlation, not the block's timing, and ask nothing of the chip.
 
-.. list-table:: Open after run rel3
+.. list-table:: Open after run rel5
    :header-rows: 1
 
    * - level
      - item
      - figure
      - run
+   * - ``ims_part`` and ``ims``
+     - RC paths, the flow's RC table against extraction
+     - 9 of the partition's and 245 of the top's 1,000 worst setup paths
+       differ by more than 5%, and the partition's M6 wire capacitance by
+       +5.8%
+     - rel5
    * - ``ims``
-     - setup
-     - -23.2 ps at SS in ``func`` on 2 of 11,112 endpoints, both
-       ``luma_tdata`` port paths into ``u_ingest.fill_data``, each through
-       two hold cells
-     - rel3
-   * - ``ims``
-     - hold
-     - -3.6 ps at FF in both modes on 12 of 11,122 endpoints in ``u_merge``
-       and ``u_list_fifo``
-     - rel3
-   * - ``ims``
-     - routing and DRC
-     - one M4 spacing violation between ``net5843`` and ``VSS`` at
-       (39.18, 143.66) um, left by the router after 13 iterations
-     - rel3
-   * - ``ims``
-     - levels
-     - open, because the partition's report said FAIL on its stale row
-     - rel3
-   * - both
-     - flat timing across the levels
-     - the top's own misses only (setup -23.2 ps at SS, hold -3.6 ps at
-       FF), and every path across the partition boundary passes
-     - rel3
-
-Trial t32 ran the ECO stage again on rel3's routed top, with the full repair
-round after the Vt round. The sign-off checks ``slack`` (setup +4.0 ps at
-SS, hold +1.0 ps at FF), ``routing``, ``lvs``, ``electrical`` and
-``clocks`` passed on its layout. Run rel4, a ``make signoff`` from a clean
-checkout with that fix, is running. No run has yet passed sign-off at both
-levels.
+     - stage margin at global route
+     - setup -46.8 ps, 90.8 ps below sign-off, where 50 ps is allowed
+     - rel5

@@ -1,30 +1,30 @@
 name,figure,value
 ims,bench_ctu_cycles,32768
 ims,bench_far_waits,0
-ims,cell_area_um2,4353.75
+ims,cell_area_um2,4446.19
 ims,core_area_um2,119311
 ims,die_area_um2,120832
 ims,excepted_endpoints,272
 ims,exceptions,20
-ims,hold_slack_ns,-0.034475
+ims,hold_slack_ns,0.001045
 ims,max_delays_ns,10.9469
 ims,period_ns,0.9469
-ims,power_mw,156.461
-ims,setup_slack_ns,-0.060168
+ims,power_mw,156.453
+ims,setup_slack_ns,0.004028
 ims,synth_cells,22712
 ims,timed_endpoints,22502
-ims,wire_length_um,290105
+ims,wire_length_um,295810
 ims_part,bench_ctu_cycles,32768
 ims_part,bench_far_waits,0
-ims_part,cell_area_um2,9505.1
+ims_part,cell_area_um2,9580.62
 ims_part,core_area_um2,25961.4
 ims_part,die_area_um2,26672.4
 ims_part,excepted_endpoints,0
 ims_part,exceptions,2
-ims_part,hold_slack_ns,-0.003118
+ims_part,hold_slack_ns,0.003113
 ims_part,period_ns,0.9469
-ims_part,power_mw,31.0299
-ims_part,setup_slack_ns,0.026314
-ims_part,synth_cells,57009
+ims_part,power_mw,30.9935
+ims_part,setup_slack_ns,0.005603
+ims_part,synth_cells,57458
 ims_part,timed_endpoints,40820
-ims_part,wire_length_um,418542
+ims_part,wire_length_um,417961

@@ -400,3 +400,43 @@ cells' (taps left out), then the core's.
      - 1 after iteration 13, 0 after the ECO's route
      - 4,443 / 119,311
      - ce676f2
+   * - t33
+     - ims, rel3's placed top from the tree with a 15 ps hold margin, 4 threads
+     - final
+     - +27.3 after the tree, +11.5 at global route; -1.7 before the ECO, +5.9 after it
+     - not read
+     - +8.4 after the tree, +15.0 at global route; -9.0 before the ECO, -2.3 in the final report
+     - not read
+     - 635 after the ECO's incremental route
+     - not read
+     - ce676f2 (working tree)
+   * - t34
+     - ims, rel4's top from the tree with a setup round after the hold round at global route
+     - final, ``signoff run --only slack,routing,drc,lvs,electrical,clocks`` (6 passed)
+     - +19.3 after the tree, +28.6 at global route; -14.4 before the ECO, +5.8 after it, +5.7 at sign-off
+     - 0 at sign-off
+     - +19.3 after the tree, +24.8 at global route; -3.2 before the ECO, +3.1 at sign-off (FF)
+     - 0 (global route)
+     - 0 after iteration 12, 0 after the ECO's route
+     - 4,446 / 119,311
+     - 64c6a89 (working tree)
+   * - rel5
+     - ims_part, release run: make signoff from a clean checkout
+     - final, hand-off views, ``signoff run`` (SIGNOFF PASS, 28 passed)
+     - +19.2 after the tree, +16.3 at global route; -1.9 extracted before the ECO, +5.6 at sign-off
+     - 0
+     - +9.1 after the tree, +7.6 at global route; +3.1 at sign-off (FF)
+     - 0 (global route)
+     - 0 after iteration 8
+     - 9,581 / 25,961
+     - 64c6a89
+   * - rel5
+     - ims, release run, on rel5's partition views
+     - final, hand-off views, ``signoff run`` (SIGNOFF PASS, 29 passed)
+     - +19.3 after the tree, -46.8 at global route; -18.4 extracted before the ECO, +5.1 after it, +4.0 at sign-off
+     - 0 at sign-off
+     - +19.3 after the tree, +24.8 at global route; -5.6 before the ECO, +1.0 at sign-off (FF)
+     - 0 (global route)
+     - 1 after iteration 13, 0 after the ECO's route
+     - 4,443 / 119,311
+     - 64c6a89
