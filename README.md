@@ -13,7 +13,8 @@ Tcl hooks.
 
 ## Status
 
-**Release 1.1** is commit 64c6a89 (branch `release-1.1`). Its release run
+**Release 1.1** is commit 64c6a89. Branch `release-1.1` holds it and,
+after it, only the documents of its run. Its release run
 rel5 is one `make signoff` from a clean checkout of that commit with an
 empty build folder, started 03:23 UTC on 2026-12-27 (runs/rel5_release.rst).
 Every figure below comes from rel5 unless a row names another run.
