@@ -108,10 +108,10 @@ Open (each own-check item with its figure in `signoff/pending`):
   `make signoff`.
 - **Tests:** the eight mutants that survive `mutants` (the same in rel1 to
   rel5) fail unit tests or proofs under `tb/unit`, but none can be seen at
-  the ports, so none of these tests counts in sign-off. No check of the
-  `reset_cross` run itself has been seen to fail on a bad input (trial v05);
-  its check on the enable during a ring reset fails on a fault (trial v06),
-  while width, height and far-line changes during a ring reset stay unseen.
+  the ports, so none of these tests counts in sign-off. Of the checks of
+  the `reset_cross` run, only the two added in trial v06 have been seen to
+  fail on a bad input, and a change of width, height or far lines during a
+  ring reset stays unseen (runs/v03_resets.rst).
 - **Hand-off timing in `shift`:** the `shift` models time `scan_en` only
   into the clock gates, and the `func` models not at all, so its timing to
   the scan flops comes only from the netlist and SPEF. The hand-off `shift`
