@@ -3,8 +3,9 @@ Release run rel5: make signoff from a clean checkout of release 1.1
 
 Release 1.1 is commit ``64c6a89`` (branch ``release-1.1``). Run rel5 is
 ``make signoff`` in a fresh clone of it, with ``build/`` a link to an empty
-folder, at the default 8 threads, started at 03:23 (UTC) on 2026-12-27. For
-its first two hours trial t34 and a CI run shared the machine. The commit
+folder, at the default 8 threads, started at 03:23 (UTC) on 2026-12-27.
+Trial t34, two CI runs and timing reads of rel4's views shared the machine
+for most of the run. The commit
 holds run rel4's flow (runs/rel4_run.rst) with three changes that leave
 every layout as it was: ``make signoff`` collects the hand-off folder with
 the flow set-up note and the correlation logs, the stage-margin check keeps
