@@ -35,7 +35,7 @@ Every figure below comes from rel5 unless a row names another run.
   ends with exit status 1, on the two open scripts below.
 - CI (`.ci/run` with an empty HOME) passed 10 of 10 on commit 64c6a89 in
   27 minutes, on the release branch's documents (commit b53553d) in
-  25 minutes, and on commit bc26a57 of `main` in 29 minutes.
+  19 minutes, and on commit bc26a57 of `main` in 29 minutes.
 - Since the release, `main` adds a setup round after the hold round at the
   top's global route (`flow/common/post_global_route.tcl`). Trial t34 ran it
   on rel4's tree database: global route read +28.6 ps instead of -46.8 ps,
