@@ -94,8 +94,10 @@ PART_VIEWS_DIR ?= $(PART)/handoff
 PART_VIEW_FILES := $(addprefix $(PART_VIEWS_DIR)/ims_part,.lef _slow.lib _typical.lib _fast.lib)
 
 # PART_VERILOG and TOP_VERILOG name fixed copies of the sources in place of the designs'
-# lists, for trials.
-ims_part_SOURCES := $(or $(PART_VERILOG),$(wildcard rtl/*.sv) designs/ims_part.json)
+# lists, for trials. The partition's stages read only the files that its synthesis reads, so
+# that a change to a module of the top alone leaves the partition's layout as it is.
+ims_part_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ims_part.json)
+ims_part_SOURCES := $(or $(PART_VERILOG),$(ims_part_FILES) designs/ims_part.json)
 ims_part_VERILOG := $(PART_VERILOG)
 ims_part_SYNTH_EXTRA :=
 ims_SOURCES := $(or $(TOP_VERILOG),$(wildcard rtl/*.sv) design.json)
