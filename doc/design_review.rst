@@ -83,10 +83,15 @@ what the check has shown where the fix could not be taken out in a run.
        mid-picture could push defaults into the search.
      - serious
      - A four-phase request and acknowledge whose idle state is the reset
-       state on both sides. The ``clk`` side ignores requests while the ring
-       is in reset, and new settings take effect at picture boundaries.
+       state on both sides. Each reset holds both sides of both handshakes
+       idle: the ``clk`` side while it sees the ring in reset, the ring side
+       while it sees ``rst_n``, which therefore lasts 5 ``ring_clk`` cycles.
+       New settings take effect at picture boundaries.
      - ``reset_clk``, ``reset_ring`` (each after one and after two writes,
-       ring reset in every cycle of a transfer), ``reset_both``
+       ring reset in every cycle of a transfer), ``reset_both``,
+       ``reset_power`` (from a random power-up state, ``rst_n`` released
+       before ``ring_rst_n``), ``reset_readback``, ``reset_status`` and the
+       assertions ``a_status_hold`` and ``a_settings_hold``
      - A toggle request replaced the handshake, and the clk side took
        requests during ring reset. ``reset_clk`` failed with the tuser sticky
        bit set, because the written size came back after ``rst_n``. It passed

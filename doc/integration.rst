@@ -23,7 +23,9 @@ hold uncertainty. ``ring_clk`` runs at 100 MHz and needs no frequency or phase
 relation to ``clk``. Every signal between the two domains crosses through a
 four-phase handshake with two-flop synchronizers, so at chip level the two
 clocks are timed as asynchronous. In ``shift`` both clocks run at 100 MHz and
-``scan_en`` is high.
+``scan_en`` is high. Either clock may stop while neither reset is low,
+``ring_clk`` only between frames. Transfers between the two domains then wait
+until it runs again.
 
 Every port budget counts from the mean clock arrival at the block's registers,
 so the chip sees the block's clock insertion delay in the Liberty models
@@ -78,12 +80,13 @@ reset is low.
      - what it resets
    * - ``rst_n``
      - ``clk``
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles and 5 ``ring_clk`` cycles
      - at most one ``clk`` period (946.9 ps) in ``func`` and 10 ns in
        ``shift``, no hold check
      - the ``clk`` domain and the four partitions: pictures in flight are
        lost, the settings return to 1920x1080, enable 1, far lines on, counts
-       and sticky bits restart from zero
+       and sticky bits restart from zero. Also the ring's side of both
+       handshakes, so a write not yet in force is dropped
    * - ``ring_rst_n``
      - ``ring_clk``
      - 4 ``ring_clk`` cycles

@@ -260,7 +260,8 @@ every 8x8 CU or larger this is far above the list rate.
      - zero
 
 ``list_ready`` may be low for any time. The block then stops dispatching CUs
-once the list FIFO cannot take the rankings of the CUs in flight, no word is
+once the list FIFO, which holds four words, cannot take the rankings of the
+CUs in flight, no word is
 lost, and ``luma_tready`` falls when ingest has run a quadrant ahead.
 
 Register ring
@@ -337,7 +338,9 @@ allowed, and the outcome of writing one is not specified.
 
 Applied settings move to the ``clk`` domain over a four-phase request and
 acknowledge, and status moves back over another that repeats without end.
-A write during a transfer is sent when that transfer ends, and then carries
+A write is in force in the ``clk`` domain once 16 ``ring_clk`` cycles and 40
+``clk`` cycles have both passed after its frame ends. A write during a
+transfer is sent when that transfer ends, and then carries
 the newest settings. A picture is searched with the settings in force at its
 first beat, with each stage switching on its own:
 
@@ -347,8 +350,8 @@ first beat, with each stage switching on its own:
 
 While enable is 0 no first beat of a picture is taken, and the picture that
 has started is finished. The read-back word is a snapshot of the status as
-last transferred, so its counts can lag the ``clk`` domain by a few ring
-cycles.
+last transferred, so its counts can lag the ``clk`` domain by at most 24
+cycles of the slower clock.
 
 Resets
 ------
@@ -357,17 +360,23 @@ Resets
 is synchronized by two flops in its own domain and then acts synchronously.
 A port goes to its reset state at most three clock edges after its reset pin
 falls and stays there until its domain leaves reset. No port takes a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. ``rst_n`` must be low for at
+least 8 ``clk`` cycles and 5 ``ring_clk`` cycles, since it also returns the
+ring's side of both handshakes to idle, and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles. The first bit of a frame may be sampled from the fourth
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises. An earlier frame may
+be lost.
 
 .. list-table:: Ports under reset
    :header-rows: 1
 
    * - port
-     - during ``rst_n`` (at least 8 ``clk`` cycles)
-     - during ``ring_rst_n`` (at least 4 ``ring_clk`` cycles)
+     - during ``rst_n``
+     - during ``ring_rst_n``
    * - ``luma_tready``
-     - low. It may rise from the fourth cycle after ``rst_n`` rises, and the
-       next beat taken is a picture's first
+     - low. The first beat can be taken at the fourth rising edge of ``clk``
+       after ``rst_n`` rises, and not before. The next beat taken is a
+       picture's first
      - unchanged
    * - ``recon_ready``
      - low. The row count restarts, so the next beat is row 0 of the next
@@ -380,15 +389,20 @@ transfer while the logic behind it is in reset.
      - unchanged, the ring shifts on
      - low, nothing shifts and no frame is applied
    * - read-back word
-     - counts and sticky bits restart from zero
+     - counts and sticky bits read zero in a word loaded 6 or more
+       ``ring_clk`` cycles after ``rst_n`` falls, and restart from zero when it
+       rises
      - settings show their reset values
 
 ``rst_n`` returns the ``clk`` domain's settings to their reset values while
 the ring keeps the written ones, so the host writes the settings again after
 an ``rst_n`` alone. ``ring_rst_n`` leaves the ``clk`` domain's settings and
-the search as they are, and the next write is applied as usual. While the
-``clk`` side sees the ring in reset it holds its handshake idle and ignores
-requests, so no setting changes in the middle of a ring reset.
+the search as they are, and the next write is applied as usual. Each reset
+holds both sides of both handshakes idle. While the ``clk`` side sees the ring
+in reset it ignores requests, so no setting changes in the middle of a ring
+reset. While the ring sees ``rst_n`` it drops a write that has not reached the
+``clk`` side. So after either reset, alone, with the other or from any
+power-up state, no request from before it reaches the other domain.
 
 Requests that meet
 ------------------
@@ -429,7 +443,8 @@ result.
      - a beat that would overwrite a sample still to be read is held by
        ``recon_ready``. The four samples ``cx - 4 .. cx - 1`` are copied to
        registers when the CTU at ``cx`` starts, so the beat that holds them
-       waits only until then. Otherwise the two touch different words and the
+       waits only until then, which is before that CTU's first list word is
+       offered. Otherwise the two touch different words and the
        order is free
    * - fill bus
      - quadrant word against reference word
@@ -450,6 +465,19 @@ result.
    * - settings
      - ring write against a transfer in flight
      - sent when the transfer ends, with the newest settings
+   * - settings
+     - ``rst_n`` against a write applied while it is low, or in transfer when
+       it falls
+     - the write may be lost, and so may a write whose frame ends before the
+       fourth rising edge of ``ring_clk`` after ``rst_n`` rises, because the
+       ring side leaves reset two of its edges after it sees ``rst_n`` high.
+       The host writes the settings after that
+   * - settings
+     - ``ring_rst_n`` against a frame being shifted in
+     - a frame cut by the reset is never applied
+   * - settings
+     - ``ring_rst_n`` against a settings transfer in flight
+     - the write takes effect before the reset ends or not at all
    * - settings
      - settings arriving in the ``clk`` domain in the cycle of a picture's
        first beat

@@ -259,7 +259,7 @@ The budget has no slack of its own. The partitions must issue without a
 bubble across CU and quadrant boundaries, which is why prefetch, staging and
 ingest run ahead. The workload run of the testbench checks it. Its
 ``ctu_cycles`` figure (cycles between the last list words of two consecutive
-full CTUs, with luma never starved and ``list_ready`` high) must not exceed
+full CTUs, also across a picture boundary, with luma never starved and ``list_ready`` high) must not exceed
 the CTU budget.
 
 MPM loop

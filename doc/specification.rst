@@ -452,10 +452,11 @@ and then acts synchronously on every flop of that domain.
      - minimum length
      - what it clears
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles and 5 ``ring_clk`` cycles
      - the whole ``clk`` domain and the partitions: pictures in flight are
        dropped, the settings return to their reset values, status counts
-       from zero. The ring's own registers keep their values.
+       from zero. The ring's settings and shift register keep their values,
+       and its side of both handshakes returns to idle.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring: settings and shift register return to reset values. The

@@ -60,13 +60,14 @@ reason = "each reset pin enters a two-flop synchronizer in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.settings_req", "u_ring.settings_ack", "u_ring.status_req", "u_ring.status_ack"]
-reason = "requests and acknowledges of the four-phase settings and status handshakes, each into a two-flop synchronizer"
+from = ["u_ring.settings_req", "u_ring.settings_ack", "u_ring.status_req", "u_ring.status_ack", "u_reset_sync.stage2"]
+gated_by = ["u_ring.u_clk_live_sync.stage2", "u_ring.u_ring_live_sync.stage2"]
+reason = "requests and acknowledges of the four-phase settings and status handshakes, and the clk domain's synchronized reset that holds the ring side of both handshakes idle, each into a two-flop synchronizer. The handshakes' synchronizers are cleared while either side sees the other domain in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.settings_hold", "u_ring.status_hold"]
-reason = "held words, captured only under the synchronized request and stable until the acknowledge falls"
+reason = "held words, captured only under the synchronized request. Each is loaded only while both sides of its handshake are out of reset and idle, and either reset holds both sides idle, so it stays stable from its request until the acknowledge falls"
 
 [[crossing]]
 scheme = "static"

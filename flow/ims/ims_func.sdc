@@ -75,7 +75,8 @@ set_max_delay 10000 -from [get_ports ring_rst_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CROSSINGS
-# Settings and status cross between clk and ring_clk over four-phase handshakes into two-flop synchronizers.
+# Settings and status cross between clk and ring_clk over four-phase handshakes into two-flop synchronizers,
+# and the synchronized rst_n enters one in ring_clk that holds the ring side of both handshakes idle.
 # The held words must settle within one clk period of their request, and the clocks are unrelated, so hold is not checked.
 set_max_delay 946.9 -from [get_clocks clk] -to [get_clocks ring_clk] -ignore_clock_latency
 set_max_delay 946.9 -from [get_clocks ring_clk] -to [get_clocks clk] -ignore_clock_latency

@@ -3,6 +3,7 @@
 module reset_tb;
 
   localparam int CLK_RESET = 8;                        // shortest rst_n, clk cycles
+  localparam int CLK_RESET_RING = 5;                   // and ring_clk cycles, at the top
   localparam int RING_RESET = 4;                       // shortest ring_rst_n, ring_clk cycles
   localparam int CLK_AFTER = 32;
   localparam int RING_AFTER = 8;
@@ -143,10 +144,15 @@ module reset_tb;
 `endif
 
   // CLK DOMAIN
-  // rst_n rises after the falling edge that follows its eighth rising edge. Outputs are read at
-  // that edge and at every falling edge after it, so each read sees the last rising edge's result.
+  // rst_n rises at the falling clk edge after its shortest time. Outputs are read at that edge
+  // and at every falling edge after it, so each read sees the last rising edge's result.
   initial begin
-    repeat (CLK_RESET) @(posedge clk);
+    fork
+      repeat (CLK_RESET) @(posedge clk);
+`ifdef IMS_TOP
+      repeat (CLK_RESET_RING) @(posedge ring_clk);
+`endif
+    join
     @(negedge clk);
     for (int i = 0; i < CLK_CONTROLS; i++) begin
       clk_at_release[i] = clk_controls[CLK_CONTROLS - 1 - i];
