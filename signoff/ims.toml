@@ -59,10 +59,16 @@ modes = ["func"]
 reason = "each reset pin enters a two-flop synchronizer in its own domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.sync_rst_n"]
+modes = ["func"]
+reason = "the clk domain's synchronized reset enters a two-flop synchronizer in ring_clk, which holds the ring side of both handshakes idle"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.settings_req", "u_ring.settings_ack", "u_ring.status_req", "u_ring.status_ack", "u_reset_sync.stage2"]
+from = ["u_ring.settings_req", "u_ring.settings_ack", "u_ring.status_req", "u_ring.status_ack"]
 gated_by = ["u_ring.u_clk_live_sync.stage2", "u_ring.u_ring_live_sync.stage2"]
-reason = "requests and acknowledges of the four-phase settings and status handshakes, and the clk domain's synchronized reset that holds the ring side of both handshakes idle, each into a two-flop synchronizer. The handshakes' synchronizers are cleared while either side sees the other domain in reset"
+reason = "requests and acknowledges of the four-phase settings and status handshakes, each into a two-flop synchronizer. The handshakes' synchronizers are cleared while either side sees the other domain in reset"
 
 [[crossing]]
 scheme = "qualified"
