@@ -97,7 +97,15 @@ what the check has shown where the fix could not be taken out in a run.
        bit set, because the written size came back after ``rst_n``. It passed
        until the run was changed to probe the reset size only once a
        left-over transfer would have arrived. ``reset_ring`` and
-       ``reset_both`` passed.
+       ``reset_both`` passed. With the ring side cleared by ``ring_rst_n``
+       alone, ``reset_power`` failed at its three ``rst_n``-first seeds (a
+       1920x1080 picture not taken, as if enable were 0, or a row wider than
+       1920 samples) and ``reset_readback`` read a CTU count of 2 in a word
+       loaded 6.4 ring cycles into ``rst_n``. With ``rst_n`` at 8 ``clk``
+       cycles ``a_status_hold`` fired in ``reset_status``. At the new minimum
+       that run passes on the old handshake too, so there the longer reset is
+       the fix. ``a_settings_hold`` fired only on a copy whose
+       ``settings_hold`` a ring reset cleared.
    * - 6
      - The line buffer could be read before the row above was written. In a
        picture one CTU wide, row 1 prefetches its row above while the RDO

@@ -440,8 +440,9 @@ result.
        share words
    * - line buffer
      - reconstructed beat write against a reference read
-     - a beat that would overwrite a sample still to be read is held by
-       ``recon_ready``. The four samples ``cx - 4 .. cx - 1`` are copied to
+     - a beat that would overwrite a sample still to be read waits in the
+       block's input register, and ``recon_ready`` stays low until it is
+       written. The four samples ``cx - 4 .. cx - 1`` are copied to
        registers when the CTU at ``cx`` starts, so the beat that holds them
        waits only until then, which is before that CTU's first list word is
        offered. Otherwise the two touch different words and the

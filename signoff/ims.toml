@@ -85,12 +85,17 @@ reason = "scan_en is held low in the func mode, so the scan inputs reach no regi
 [power]
 mode = "func"
 
-# Reset runs beyond the design's bench: a transfer in the first cycle after each reset, and each reset swept across the ring's settings transfer
+# Reset runs beyond the design's bench: a transfer in the first cycle after each reset, each reset swept across the ring's
+# settings transfer, the read-back during rst_n, rst_n swept across a status transfer, and power-up from a random state
 [[extra_bench]]
 top = "ims_tb"
 files = ["tb/ims_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=reset_first", "+test=reset_cross"]
+plusargs = ["+test=reset_first", "+test=reset_cross", "+test=reset_readback", "+test=reset_status",
+  "+test=reset_power +gap=5 +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=reset_power +gap=150 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=reset_power +gap=3000 +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=reset_power +gap=-20 +verilator+rand+reset+2 +verilator+seed+5"]
 
 [[coverage.exclude]]
 module = "ims"

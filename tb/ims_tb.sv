@@ -141,11 +141,38 @@ module ims_tb;
 
   `include "ims_tb_case.svh"
 
+  // RESET LENGTH
+  // rst_n must stay low for 8 clk cycles and 5 ring_clk cycles, so that the ring side of
+  // both handshakes is idle before the clk side launches again. Every pulse is measured.
+  localparam int RESET_CLK_CYCLES = 8;
+  localparam int RESET_RING_CYCLES = 5;
+
+  realtime clk_reset_fall_time = 0.0;
+  longint  clk_reset_fall_cycle = 0;
+
+  function automatic bit clk_reset_long_enough();
+    return cycle - clk_reset_fall_cycle >= RESET_CLK_CYCLES &&
+           $realtime - clk_reset_fall_time >= RESET_RING_CYCLES * RING_PERIOD_NS;
+  endfunction
+
+  always @(negedge rst_n) begin : reset_fall
+    clk_reset_fall_time = $realtime;
+    clk_reset_fall_cycle = cycle;
+  end
+
+  always @(posedge rst_n) begin : reset_rise
+    if (!clk_reset_long_enough())
+      bench_fail($sformatf("rst_n released after %0d clk cycles and %0.3f ns, below the minimum of %0d clk and %0d ring_clk cycles",
+                           cycle - clk_reset_fall_cycle, $realtime - clk_reset_fall_time,
+                           RESET_CLK_CYCLES, RESET_RING_CYCLES));
+  end
+
   // CLK SIDE STATE
   logic [2:0] rst_history = 3'b111;   // rst_n at the last three clk edges, newest in bit 0
   bit         clk_armed = 1'b0;
   longint     last_transfer = 0;
   int         clk_resets = 0;
+  int         rst_high_edges = 0;     // rising clk edges since rst_n rose, this one included
 
   luma_job_t  luma_queue[$];
   luma_job_t  luma_job = '{id: -1, zeros: 1'b0, first: 0, count: 0, fault: FAULT_NONE, fault_beat: 0,
@@ -200,6 +227,11 @@ module ims_tb;
     reset_edge = !rst_history[1];
 
     // RESET AND HANDSHAKE RULES
+    // No picture is in progress after rst_n and enable is back at 1, so the port must be
+    // open at the fourth edge whether or not a beat is offered.
+    rst_high_edges = rst_n ? rst_high_edges + 1 : 0;
+    if (clk_armed && rst_high_edges == 4)
+      assert (luma_tready) else bench_fail("luma_tready low at the fourth rising clk edge after rst_n rose");
     if (in_reset) begin
       assert (!luma_tready && !recon_ready && !list_valid)
         else bench_fail($sformatf("port open while rst_n holds the block in reset: luma_tready %b recon_ready %b list_valid %b",

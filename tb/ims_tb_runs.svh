@@ -4,18 +4,25 @@ task automatic power_on();
   ring_rst_n = 1'b0;
   repeat (6) @(negedge ring_clk);
   ring_rst_n = 1'b1;
-  @(negedge clk);
-  rst_n = 1'b1;
+  release_clk_reset();
   repeat (4) @(negedge ring_clk);
 endtask
 
-// Returns at the falling edge that releases rst_n. A job queued before the
-// third rising edge after it is offered in the first cycle that may take it.
-task automatic clk_reset(int cycles);
+// Releases rst_n at the first falling clk edge at which it has been low for its
+// minimum. The wait takes at least one edge, so that the fall of rst_n has been
+// recorded before it is measured.
+task automatic release_clk_reset();
+  do @(negedge clk); while (!clk_reset_long_enough());
+  rst_n = 1'b1;
+endtask
+
+// Returns at the falling edge that releases rst_n, held low for its minimum.
+// A job queued before the third rising edge after it is offered in the first
+// cycle that may take it.
+task automatic clk_reset();
   @(negedge clk);
   rst_n = 1'b0;
-  repeat (cycles) @(negedge clk);
-  rst_n = 1'b1;
+  release_clk_reset();
 endtask
 
 // Returns at the falling edge that releases ring_rst_n. A frame started after
@@ -295,13 +302,13 @@ task automatic run_framing();
   wait_luma_done(id, 100000, "framing picture not taken");
   expect_status(-1, 0, 1, -1, status);
   wait_idle();
-  clk_reset(8);
+  clk_reset();
   write_probe_size(0);
   settle();
   probe_size(size, FAULT_TUSER_MID);
   if (size != 0) bench_fail("zero picture searched in a size that was not written last");
   expect_status(1, 1, 0, -1, status);
-  clk_reset(8);
+  clk_reset();
   expect_status(0, 0, 0, 0, status);
   write_probe_size(0);
   settle();
@@ -325,10 +332,10 @@ task automatic run_reset_clk();
   settle();
   play(1, id);
   wait_words(pic_list_count[1] / 5);
-  clk_reset(8);
+  clk_reset();
   settle();
   probe_reset_size();
-  clk_reset(8);
+  clk_reset();
   list_mode = LIST_CHECK;
   expect_status(0, 0, 0, 0, status);
 
@@ -337,10 +344,10 @@ task automatic run_reset_clk();
   settle();
   play(1, id);
   wait_words(words_checked + pic_list_count[1] / 4);
-  clk_reset(8);
+  clk_reset();
   settle();
   probe_reset_size();
-  clk_reset(8);
+  clk_reset();
   list_mode = LIST_CHECK;
   expect_status(0, 0, 0, 0, status);
 
@@ -436,10 +443,7 @@ task automatic run_reset_both();
       rst_n = 1'b0;
       ring_rst_n = 1'b0;
       fork
-        begin
-          repeat (8) @(negedge clk);
-          rst_n = 1'b1;
-        end
+        release_clk_reset();
         begin
           repeat (4) @(posedge ring_clk);
           @(negedge ring_clk);
@@ -486,14 +490,15 @@ task automatic run_reset_first();
   list_mode = LIST_IGNORE;
   queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 512, fault: FAULT_NONE, fault_beat: 0,
                tlast_from: -1, mark_beat: 511, mark_bits: 2'b10}, id);
-  repeat (4) @(negedge clk);
-  rst_n = 1'b1;
+  release_clk_reset();
   released = cycle;
   wait_started(id);
-  $display("first beat after rst_n taken in cycle %0d after the release", cycle - released);
+  if (cycle - released != 4)
+    bench_fail($sformatf("first beat offered from within rst_n taken at rising clk edge %0d after its release, not at the fourth",
+                         cycle - released));
   wait_luma_done(id, 40000, "the block took fewer than 512 beats of a picture offered at the release of rst_n");
   expect_status(0, 0, 1, -1, status);
-  clk_reset(8);
+  clk_reset();
   list_mode = LIST_CHECK;
 
   // ring_rst_n, then a write from the first ring cycle out of reset
@@ -534,18 +539,18 @@ task automatic run_reset_cross();
   settle();
   probe_size(size);
 
-  // rst_n from 10 clk cycles before the frame end to 72 after it. The count starts
-  // six ring cycles (about 63 clk cycles) before the frame end.
+  // rst_n from 63 clk cycles before the frame end to 72 after it. At its minimum of 53 clk
+  // cycles this takes its release, as well as its start, across the transfer. The count
+  // starts seven ring cycles (about 74 clk cycles) before the frame end.
   offsets = 0;
-  for (int offset = -10; offset <= 72; offset += cross_step) begin
+  for (int offset = -63; offset <= 72; offset += cross_step) begin
     fork
       ring_frame(settings_frame(probe_width(1 - size), probe_height(1 - size), 1'b1, 1'b1), unused);
       begin
-        repeat (59) @(negedge ring_clk);
-        repeat (offset + 63) @(negedge clk);
+        repeat (58) @(negedge ring_clk);
+        repeat (offset + 74) @(negedge clk);
         rst_n = 1'b0;
-        repeat (8) @(negedge clk);
-        rst_n = 1'b1;
+        release_clk_reset();
       end
     join
     write_probe_size(size);
@@ -557,6 +562,49 @@ task automatic run_reset_cross();
   end
   expect_status(1, 0, 0, 0, status);
   $display("rst_n swept over a settings transfer at %0d offsets", offsets);
+
+  // rst_n at its minimum with a settings frame in flight that ends at the first to the
+  // seventh rising ring_clk edge after rst_n rises. From the fourth edge on the write must
+  // be in force once 16 ring_clk and 40 clk cycles have passed after the frame end. An
+  // earlier write may be lost, so it is written again.
+  for (int lead = 60; lead >= 54; lead--) begin
+    int next = 1 - size;
+    int edges = 0;
+    bit ended = 1'b0;
+    fork
+      begin
+        ring_frame(settings_frame(probe_width(next), probe_height(next), 1'b1, 1'b1), unused);
+        ended = 1'b1;
+      end
+      begin
+        repeat (lead) @(negedge ring_clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        release_clk_reset();
+        do begin
+          @(posedge ring_clk);
+          edges++;
+        end while (!ended);
+      end
+    join
+    fork
+      repeat (16) @(posedge ring_clk);
+      repeat (40) @(posedge clk);
+    join
+    if (edges >= 4) begin
+      probe_size(found);
+      if (found != next)
+        bench_fail($sformatf("a settings frame ending at rising ring_clk edge %0d after rst_n rose was not in force 16 ring_clk cycles later",
+                             edges));
+      $display("rst_n at its minimum, settings frame ending at rising ring_clk edge %0d after its release: in force", edges);
+    end else begin
+      write_probe_size(next);
+      settle();
+      $display("rst_n at its minimum, settings frame ending at rising ring_clk edge %0d after its release: may be lost, not checked",
+               edges);
+    end
+    size = next;
+  end
 
   // ring_rst_n from 2 ring cycles before the frame end to 9 after it, in half cycles.
   // Each cut write also sets enable, with a probe's first beat waiting for it.
@@ -664,6 +712,287 @@ task automatic run_reset_cross();
   finish_run(status);
 endtask
 
+// POWER-UP
+// A 1920x1080 picture of which only CTU 0 is sent, zero but for the settings probe's
+// far-line pattern in quadrant 0: flat rows 4 and 6 over a zero row 7 above a flat CU at
+// (0, 8). With far lines on, a far-line candidate of that CU costs 0 and ranks first.
+localparam int RESET_PICTURE_BEATS = 1024;
+localparam int RESET_ROW_BEATS = 1920 / 8;
+localparam int RING_RESET_SHORTEST = 4;   // ring_clk cycles
+
+task automatic load_reset_picture();
+  logic [168:0] word;
+  for (int beat = 0; beat < RESET_PICTURE_BEATS; beat++) begin
+    bit reference = beat >= 16 && beat < 24;
+    bit flat = beat inside {32, 33, 48, 49};
+    word = '0;
+    for (int row = 0; row < 4; row++)
+      if (flat || (reference && row % 2 == 0))
+        for (int column = 0; column < 4; column++) word[10 * (4 * row + column) +: 10] = 10'd1020;
+    word[161] = beat == 0;
+    word[160] = beat == RESET_PICTURE_BEATS - 1;
+    luma_mem[beat] = word;
+  end
+endtask
+
+task automatic queue_reset_picture(output int id);
+  list_mode = LIST_CAPTURE;
+  captured.delete();
+  queue_luma(luma_job_t'{id: 0, zeros: 1'b0, first: 0, count: RESET_PICTURE_BEATS, fault: FAULT_NONE, fault_beat: 0,
+                         tlast_from: -1, mark_beat: -1, mark_bits: 2'b00}, id);
+endtask
+
+// Called once the picture's first beat is taken. Row 0 of the reconstructed row must be
+// 240 beats wide: the block takes those and the first beat of row 1, which waits in its
+// beat register because row 1 has not started, and then holds recon_ready low. The first
+// CUs must list in the order of a 1920x1080 picture, one of them with a far-line rank.
+// Both reconstructed jobs may wait, so that a row of another width fails here rather than
+// in the general recon_ready check.
+task automatic check_reset_picture(string when);
+  logic [11:0] layout[$];
+  longint start = cycle;
+  longint progress = cycle;
+  int recon_start = recon_jobs_done;
+  int beats = 0;
+  bit far = 1'b0;
+  recon_queue.push_back(recon_job_t'{zeros: 1'b1, first: 0, count: RESET_ROW_BEATS + 1, end_may_wait: 1'b1});
+  recon_queue.push_back(recon_job_t'{zeros: 1'b1, first: 0, count: 1, end_may_wait: 1'b1});
+  recon_allowed_at.push_back(cycle);
+  recon_allowed_at.push_back(cycle);
+
+  while (recon_jobs_done == recon_start) begin
+    if (recon_beat != beats) progress = cycle;
+    beats = recon_beat;
+    if (cycle - progress > 48)
+      bench_fail($sformatf("%s: the block took %0d reconstructed beats and then held recon_ready low, a row of %0d samples where 1920 are in force",
+                           when, beats, 8 * (beats - 1)));
+    @(negedge clk);
+  end
+  while (captured.size() < 5) begin
+    if (cycle - start > 20000)
+      bench_fail($sformatf("%s: %0d list words within 20000 cycles of the first beat", when, captured.size()));
+    @(negedge clk);
+  end
+  repeat (1000) @(negedge clk);
+  if (recon_jobs_done != recon_start + 1 || recon_beat != 0)
+    bench_fail($sformatf("%s: the block took more than %0d reconstructed beats, a row wider than the 1920 samples in force",
+                         when, RESET_ROW_BEATS + 1));
+
+  cu_layout(128, 128, layout);
+  for (int i = 0; i < 5; i++) begin
+    if (captured[i][121:110] != layout[i] || captured[i][127:122] != 0) begin
+      foreach (captured[j]) $display("  list word %0d: %s", j, cu_text(captured[j], 0, 0));
+      bench_fail($sformatf("%s: list word %0d out of the CU order of a 1920x1080 picture", when, i));
+    end
+    for (int rank = 0; rank < 6; rank++)
+      if (captured[i][9 * rank + 7 +: 2] != 0) far = 1'b1;
+  end
+  if (!far) begin
+    for (int i = 0; i < 5; i++) $display("  list word %0d: %s", i, cu_text(captured[i], 0, 0));
+    bench_fail($sformatf("%s: no far-line rank in the first five list words, so far lines are off", when));
+  end
+  if (!failed)
+    $display("%s: first CUs listed in 1920x1080 order with a far-line rank, %0d reconstructed beats taken before recon_ready stayed low",
+             when, RESET_ROW_BEATS + 1);
+endtask
+
+// Power-up from the state that +verilator+rand+reset+2 gives every register, each reset at
+// its minimum. With +gap of 0 or more, rst_n is low from time 0 and ring_rst_n follows gap clk
+// cycles after rst_n rises. With a negative gap, both are low from time 0 and rst_n rises
+// -gap clk cycles after ring_rst_n, or later at its minimum. No write is made, so once both
+// are over a picture must be searched at the reset settings, whatever request either side
+// held from power-up. Then rst_n alone, with the picture offered from within it, so that
+// its first beat is taken at the fourth rising clk edge.
+task automatic run_reset_power();
+  logic [63:0] status;
+  int gap = 5;
+  int id;
+  longint offered, released;
+  string order;
+  void'($value$plusargs("gap=%d", gap));
+  load_reset_picture();
+  if (gap >= 0) begin
+    ring_rst_n = 1'b1;
+    release_clk_reset();
+    repeat (gap) @(negedge clk);
+    ring_rst_n = 1'b0;
+    #(RING_RESET_SHORTEST * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+    order = $sformatf("ring_rst_n %0d clk cycles after rst_n", gap);
+  end else begin
+    #(RING_RESET_SHORTEST * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+    released = cycle;
+    repeat (-gap) @(negedge clk);
+    release_clk_reset();
+    order = $sformatf("rst_n %0d clk cycles after ring_rst_n", cycle - released);
+  end
+
+  // The picture is offered once a request left from power-up would be in force.
+  fork
+    repeat (16) @(posedge ring_clk);
+    repeat (40) @(posedge clk);
+  join
+  @(negedge clk);
+  queue_reset_picture(id);
+  offered = cycle;
+  while (luma_started_id < id) begin
+    if (cycle - offered > 16)
+      bench_fail("first beat of a 1920x1080 picture not taken within 16 cycles after both resets, as if enable were 0");
+    @(negedge clk);
+  end
+  check_reset_picture({"power-up, ", order});
+
+  @(negedge clk);
+  rst_n = 1'b0;
+  repeat (4) @(negedge clk);
+  queue_reset_picture(id);
+  release_clk_reset();
+  offered = cycle;
+  while (luma_started_id < id) begin
+    if (cycle - offered > 16)
+      bench_fail("first beat of a 1920x1080 picture offered from within rst_n not taken within 16 cycles of its release");
+    @(negedge clk);
+  end
+  if (cycle - offered != 4)
+    bench_fail($sformatf("first beat offered from within rst_n taken at rising clk edge %0d after its release, not at the fourth",
+                         cycle - offered));
+  check_reset_picture("rst_n alone, first beat at the fourth rising clk edge");
+
+  clk_reset();
+  list_mode = LIST_CHECK;
+  expect_status(0, 0, 0, 0, status);
+  if (status[31:1] != RESET_SETTINGS) bench_fail("ring settings not at their reset values after ring_rst_n");
+endtask
+
+// READ-BACK IN RESET
+// Counts and sticky bits must read zero in a read-back word loaded 6 or more ring_clk
+// cycles after rst_n falls.
+localparam int READBACK_ZERO_RING_CYCLES = 6;
+
+// One beat of a picture with tlast high, which sets the tlast sticky bit at any allowed size
+task automatic queue_early_tlast(output int id);
+  queue_luma(luma_job_t'{id: 0, zeros: 1'b1, first: 0, count: 1, fault: FAULT_NONE, fault_beat: 0,
+                         tlast_from: -1, mark_beat: 0, mark_bits: 2'b10}, id);
+endtask
+
+task automatic check_reset_readback(logic [63:0] word, realtime loaded, realtime fall, inout int checked,
+                                    inout real first_lag);
+  if (loaded - fall < READBACK_ZERO_RING_CYCLES * RING_PERIOD_NS) return;
+  if (word[63:32] != 0)
+    bench_fail($sformatf("read-back word loaded %0.2f ring cycles after rst_n fell shows CTUs %0d, sticky tuser %0d tlast %0d, far-line waits %0d, expected zero",
+                         (loaded - fall) / RING_PERIOD_NS, word[47:32], word[48], word[49], word[63:52]));
+  if (checked == 0) first_lag = (loaded - fall) / RING_PERIOD_NS;
+  checked++;
+endtask
+
+// First a long rst_n with read frames back to back, the first word loaded about 6.5 ring
+// cycles after the fall. Then rst_n at its minimum, falling 60 to 70 ns before a word is
+// loaded and 1 ns earlier each time, with a sticky bit set before each fall and shown in
+// the word before.
+task automatic run_reset_readback();
+  localparam realtime HOLD_NS = 10000.0;
+  logic [63:0] status, word, unused;
+  realtime fall, loaded;
+  real first_lag = -1.0;
+  real lag_low = 1.0e9;
+  real lag_high = 0.0;
+  int id, checked;
+  load_case("strip");
+  recon_latency_low = 16;
+  recon_latency_high = 16;
+  configure(1);
+  settle();
+  play(1, id);
+  wait_idle();
+  expect_status(2, 0, 0, -1, status);
+
+  // Long rst_n
+  fork
+    ring_frame(READ_FRAME, unused);
+    begin
+      repeat (59) @(negedge ring_clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+      fall = $realtime;
+    end
+  join
+  loaded = $realtime + RING_PERIOD_NS / 2.0;
+  checked = 0;
+  while ($realtime - fall < HOLD_NS - 70.0 * RING_PERIOD_NS) begin
+    ring_frame(READ_FRAME, word);
+    check_reset_readback(word, loaded, fall, checked, first_lag);
+    loaded = $realtime + RING_PERIOD_NS / 2.0;
+  end
+  while ($realtime - fall < HOLD_NS) @(negedge clk);
+  release_clk_reset();
+  ring_frame(READ_FRAME, word);
+  check_reset_readback(word, loaded, fall, checked, first_lag);
+  $display("rst_n low for %0.0f ns: %0d read-back words loaded during it checked, the first %0.2f ring cycles after it fell, all with zero status",
+           $realtime - fall, checked, first_lag);
+  if (checked < 10) bench_fail($sformatf("only %0d read-back words checked during rst_n", checked));
+
+  // Shortest rst_n just over 6 ring cycles before the load
+  queue_early_tlast(id);
+  ring_frame(READ_FRAME, unused);
+  for (int step = 0; step < 10; step++) begin
+    realtime load;
+    fork
+      ring_frame(READ_FRAME, word);
+      begin
+        @(negedge ring_clk);
+        load = $realtime + 64.5 * RING_PERIOD_NS;
+        #(load - $realtime - READBACK_ZERO_RING_CYCLES * RING_PERIOD_NS - 1.05 - step);
+        @(negedge clk);
+        rst_n = 1'b0;
+        fall = $realtime;
+        release_clk_reset();
+      end
+    join
+    if (word[49] !== 1'b1)
+      bench_fail($sformatf("read-back word loaded before rst_n is %h, without the tlast sticky bit that the sweep relies on", word));
+    queue_early_tlast(id);
+    ring_frame(READ_FRAME, word);
+    check_reset_readback(word, load, fall, checked, first_lag);
+    if (load - fall < lag_low) lag_low = load - fall;
+    if (load - fall > lag_high) lag_high = load - fall;
+  end
+  $display("rst_n at its minimum falling %0.2f to %0.2f ns before a read-back word was loaded: 10 words with zero status",
+           lag_low, lag_high);
+  clk_reset();
+
+  configure(1);
+  settle();
+  play(1, id);
+  finish_run(status);
+endtask
+
+// RESET IN A STATUS TRANSFER
+// rst_n at its minimum, falling 120 to 215 clk cycles after the last release and one cycle
+// later each time. The status handshake starts again at each release and its cycle is
+// under 80 clk cycles, so the falls meet every phase of a transfer. A beat with tlast high
+// just after each release sets a sticky bit that the next status request carries, so the
+// word held for the ring side changes at the next reset. a_status_hold in the ring checks
+// that the word stays while the ring side may copy it.
+localparam int STATUS_SWEEP_START = 120;
+localparam int STATUS_SWEEP_OFFSETS = 96;
+
+task automatic run_reset_status();
+  logic [63:0] status;
+  list_mode = LIST_IGNORE;
+  for (int offset = 0; offset < STATUS_SWEEP_OFFSETS; offset++) begin
+    int id;
+    queue_early_tlast(id);
+    repeat (STATUS_SWEEP_START + offset) @(negedge clk);
+    rst_n = 1'b0;
+    release_clk_reset();
+  end
+  list_mode = LIST_CHECK;
+  expect_status(0, 0, 0, 0, status);
+  $display("rst_n at its minimum swept over the status handshake at %0d offsets, %0d to %0d clk cycles after the release before",
+           STATUS_SWEEP_OFFSETS, STATUS_SWEEP_START, STATUS_SWEEP_START + STATUS_SWEEP_OFFSETS - 1);
+endtask
+
 // HELD QUADRANT
 // In each picture of the strip case the last CU sits alone in the quadrant that the
 // picture's last luma beat completes, and follows the last CU of the quadrant before.
@@ -747,7 +1076,7 @@ initial begin : director
   random_state = 32'h2545f491 ^ (32'(seed) * 32'h9e3779b9);
   if (random_state == 0) random_state = 1;
   $display("test %s, seed %0d, clk period %0.4f ns", test, seed, clk_period_ns);
-  power_on();
+  if (test != "reset_power") power_on();
   case (test)
     "workload": run_workload();
     "edges": run_edges();
@@ -789,6 +1118,9 @@ initial begin : director
     "reset_both": run_reset_both();
     "reset_first": run_reset_first();
     "reset_cross": run_reset_cross();
+    "reset_power": run_reset_power();
+    "reset_readback": run_reset_readback();
+    "reset_status": run_reset_status();
     default: bench_fail({"unknown test ", test});
   endcase
   if (!failed) begin
