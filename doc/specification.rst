@@ -554,3 +554,16 @@ Changes after the freeze:
   before the pin reset had reached the partitions: the partitions' reset
   register and the synchronizer can start low and then rise, so one low edge
   armed the assertions over arbitrary state.
+- Each reset holds both sides of both register-ring handshakes idle. The ring
+  side sees the synchronized ``rst_n`` through a synchronizer of its own, and
+  ``rst_n`` lasts 5 ``ring_clk`` cycles as well as 8 ``clk`` cycles, so that
+  its reset acts on the ring side before the ``clk`` side launches again.
+  Two assertions check that a held word changes only while the other side of
+  its handshake is idle. Reason: ``rst_n`` alone left the ring side as it was.
+  From a power-up state with ``rst_n`` released before ``ring_rst_n``, the
+  ``clk`` side took a word that nobody wrote (enable 0, so ``luma_tready``
+  stayed low), a read-back word loaded during ``rst_n`` showed the status
+  from before it, and an 8-cycle ``rst_n`` could reload ``status_hold`` while
+  the ring side loaded it. The testbench runs ``reset_power`` and
+  ``reset_readback`` fail on the handshake before the change and pass after
+  it, and ``a_status_hold`` fires with ``rst_n`` at 8 cycles.
