@@ -16,15 +16,15 @@ ims,timed_endpoints,22502
 ims,wire_length_um,295810
 ims_part,bench_ctu_cycles,32768
 ims_part,bench_far_waits,0
-ims_part,cell_area_um2,9580.62
+ims_part,cell_area_um2,9502.57
 ims_part,core_area_um2,25961.4
 ims_part,die_area_um2,26672.4
 ims_part,excepted_endpoints,0
 ims_part,exceptions,2
-ims_part,hold_slack_ns,0.003113
+ims_part,hold_slack_ns,0.004909
 ims_part,period_ns,0.9469
-ims_part,power_mw,30.9935
-ims_part,setup_slack_ns,0.005603
+ims_part,power_mw,31.0007
+ims_part,setup_slack_ns,0.003768
 ims_part,synth_cells,57458
 ims_part,timed_endpoints,40820
-ims_part,wire_length_um,417961
+ims_part,wire_length_um,416594

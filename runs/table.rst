@@ -510,3 +510,23 @@ cells' (taps left out), then the core's.
      - 4 after the detailed route, routed again by the ECO
      - 4,449 / 119,311
      - cc8b2a7
+   * - t40
+     - ims, the register ring's reset change, on the partition's tree views
+     - global route; detailed route stopped
+     - +11.9 after the tree, +40.3 at global route
+     - 0 after the tree
+     - +10.7 after the tree, +18.1 at global route
+     - not read
+     - not routed
+     - not read
+     - 00b82a5
+   * - rel7
+     - ims_part, from a clean clone, with the ECO's hold round
+     - final, hand-off views, ``signoff run``
+     - +21.2 at global route; -1.6 extracted before the ECO, +5.7 after it, +3.8 at sign-off
+     - 0 at sign-off
+     - +1.9 at global route; -2.3 before the ECO, +5.0 after it, +4.9 at sign-off (FF)
+     - 0 (global route)
+     - 0 after the detailed route and after the ECO's route
+     - not read
+     - 1c99860, sign-off at 643ed03
