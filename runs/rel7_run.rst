@@ -97,7 +97,7 @@ What did not run
 The top's flow was started at commit ``77e4ed2`` in the same clone, with
 the partition's final views, and reached its clock tree: 22,462 cells after
 synthesis, setup +17.7 ps and hold +0.5 ps after the tree (hold is repaired
-again at global route). Its later stages, its sign-off, the scan shift, the top's reset simulation,
-flat timing and the top's project scripts have not run with the register
-ring's change. ``runs/rel7_part_final.png`` was drawn from the partition's
+again at global route). Its later stages, its sign-off, the scan shift,
+the top's reset simulation, flat timing and the top's project scripts have
+not run with the register ring's change. ``runs/rel7_part_final.png`` was drawn from the partition's
 final layout with ``scripts/flow_image.tcl`` and ``scripts/flow_image.py``.
