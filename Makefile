@@ -200,6 +200,7 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	  IMS_ECO_DRC=$(call route_drc,$(1)) \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco_repair.log flow/common/eco.tcl))
+	cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_eco.odb
 	touch $$@
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done
@@ -230,6 +231,30 @@ endef
 
 $(eval $(call level,ims_part))
 $(eval $(call level,ims))
+
+# PORT-REGISTER PADS (top only)
+# After the top's ECO, flow/ims/eco_port_pads.tcl pads the zones of the port-register branch that
+# the routed, extracted top shows early (run rel8's sign-off read 49.5 ps of port-register skew
+# against 47.3 ps). It reads the ECO's database, kept as 5_route_eco.odb (a build whose ECO ran
+# before that copy existed takes 5_route.odb, which the ECO wrote), and writes 5_route.odb, from
+# which ORFS makes the final layout.
+.PHONY: ims-pads
+ims-pads: $(TOP)/pads.done
+$(TOP)/pads.sum: FORCE
+	$(call sum,flow/ims/eco_port_pads.tcl flow/common/eco_extract.tcl)
+$(TOP)/pads.done: $(TOP)/eco.done $(TOP)/pads.sum
+	test -f $(TOP_RESULTS)/5_route_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco.odb
+	IMS_ECO_IN=$(TOP_RESULTS)/5_route_eco.odb IMS_ECO_SPEF=$(TOP)/pads_before.spef \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  timeout 1h openroad -exit -no_splash -threads $(NUM_CORES) \
+	  -log $(TOP)/pads_extract.log flow/common/eco_extract.tcl
+	IMS_ECO_IN=$(TOP_RESULTS)/5_route_eco.odb IMS_ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+	  IMS_ECO_SPEF=$(TOP)/pads_before.spef IMS_FLOW=1 \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(call env,ims) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
+	  -log $(TOP)/pads.log flow/ims/eco_port_pads.tcl
+	touch $@
+$(TOP)/final.done: $(TOP)/pads.done
 
 # HAND-OFF
 # Both levels' views and the flow set-up that built them, in one folder.

@@ -530,3 +530,23 @@ cells' (taps left out), then the core's.
      - 0 after the detailed route and after the ECO's route
      - not read
      - 1c99860, sign-off at 643ed03
+   * - rel8
+     - ims_part, make signoff in rel7's clone (rel7's layout, same input sums)
+     - ``signoff run`` (SIGNOFF PASS, 28 passed)
+     - +3.8 at sign-off
+     - 0 at sign-off
+     - +4.9 at sign-off (FF)
+     - 0 (global route)
+     - 0
+     - not read
+     - 4f560d8
+   * - rel8
+     - ims, make signoff, the register ring's change, on the partition's final views
+     - final, hand-off views, ``signoff run`` (FAIL on ``clocks``: port-register skew 49.5 ps; end not read)
+     - +83.2 placed, +17.7 after the tree, +40.0 at global route; -0.6 extracted before the ECO, +1.2 after it, +0.3 final
+     - not read
+     - -60.8 placed, +0.5 after the tree, +4.2 at global route; -1.2 before the ECO, +5.1 after it, +4.1 final
+     - 0 (global route)
+     - 2 after iteration 12, routed again by the ECO
+     - 4,454 at global route / 119,311
+     - 4f560d8, sign-off at ded96f5

@@ -1,0 +1,320 @@
+# PORT-REGISTER PADS ON THE ROUTED TOP
+# The tree stage balances the port-register branch's zones on placement estimates. On the routed
+# top of run rel8, under extraction at SS, the zones that the branch's root drives without a
+# delay buffer came out 39 to 50 ps before the mean arrival of the registers of clk, and sign-off
+# read 49.5 ps for u_ingest.fill_data[71] against its limit of 47.3 ps (5% of the period), with
+# 19 port registers over it. The padded zone beside them read 22 to 25 ps early, and at FF every
+# zone lay within 15 ps of the mean.
+#
+# This stage reads the top after its ECO and the ECO's extraction, measures every register
+# below each clkport_zone buffer against the mean arrival at both corners, and puts one delay
+# buffer of the branch's pad size in front of each zone whose earliest register lies more than
+# three quarters of the limit before the mean, where the pad's delay (measured on the branch's
+# own pads) keeps the zone's latest register inside that bound, the setup slack of the paths
+# that its registers launch and the hold slack of the paths that they capture. Only the new cells
+# move in legalization; the nets of the branch's root, of the new cells and of their neighbours
+# within 1 um lose their wires and are routed again. A zone with a pad of this stage in front of
+# it gets no second one, so the stage run on its own output changes nothing.
+#
+# Reads IMS_ECO_IN and its extraction IMS_ECO_SPEF (from eco_extract.tcl), writes IMS_ECO_OUT
+# and reports before and after, with lines that begin with PADS.
+foreach name {IMS_ECO_IN IMS_ECO_SPEF IMS_ECO_OUT IMS_SDC SLOW_LIB_FILES FAST_LIB_FILES IMS_CELLS_TCL IMS_RCX_RULES
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS LAYER_PARASITICS_FILE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "pads: $name is not set"
+    exit 1
+  }
+}
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(IMS_ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(IMS_SDC)
+source $::env(IMS_CELLS_TCL)
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::ims_dont_use
+read_spef $::env(IMS_ECO_SPEF)
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set corners {slow fast}
+set period [expr {[get_property [get_clocks clk] period]}]
+set limit [expr {0.05 * $period}]
+# IMS_PADS_BOUND_PS, where set, takes the place of three quarters of the limit, for trials.
+set bound [expr {[info exists ::env(IMS_PADS_BOUND_PS)] ? $::env(IMS_PADS_BOUND_PS) : 0.75 * $limit}]
+# Slack that a pad must leave on the paths that it shifts, in ps
+set keep 5.0
+
+# The register clock pins below a net, through buffers and inverters
+proc pads_registers_below {net} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pads_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc pads_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  error "pads: [$inst getName] drives no net"
+}
+
+proc pads_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  error "pads: [$inst getName] has no input net"
+}
+
+# The clock arrival of clk at a pin for each corner, in ps, midway between early and late
+proc pads_arrival {pin} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk]} { error "pads: no arrival of clk at [get_full_name $pin]" }
+  return [dict map {corner time} [dict get $found clk] { expr {$time * 1e12} }]
+}
+
+# Each zone's registers' offsets from the mean at each corner: {zone {corner {min max}}} and the
+# worst offset of any of them
+proc pads_measure {zones} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict size $means]} { error "pads: clk has no propagated arrival" }
+  set result {}
+  foreach zone $zones {
+    set registers [pads_registers_below [[pads_output $zone] getNet]]
+    if {![llength $registers]} { error "pads: no register below [$zone getName]" }
+    foreach corner $::corners {
+      set offsets {}
+      foreach iterm $registers {
+        set pin [pads_pin $iterm]
+        if {![dict exists $pins $pin $corner]} { error "pads: no arrival at [get_full_name $pin] at $corner" }
+        lappend offsets [expr {([dict get $pins $pin $corner] - [dict get $means $corner]) * 1e12}]
+      }
+      dict set result [$zone getName] $corner [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    dict set result [$zone getName] count [llength $registers]
+  }
+  return $result
+}
+
+proc pads_report {label offsets} {
+  set worst 0.0
+  dict for {zone entry} $offsets {
+    set words {}
+    foreach corner $::corners {
+      lassign [dict get $entry $corner] low high
+      lappend words [format "%s %+.1f to %+.1f" $corner $low $high]
+      set worst [expr {max($worst, abs($low), abs($high))}]
+    }
+    puts [format "PADS %s %s: %d registers, %s ps from the mean" $label $zone [dict get $entry count] [join $words {, }]]
+  }
+  puts [format "PADS %s: worst branch register %.1f ps from the mean, limit %.1f ps" $label $worst $::limit]
+}
+
+proc pads_slacks {label} {
+  set setup [worst_slack -max -corner slow]
+  set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+  puts [format "PADS %s setup_ps %.1f hold_ps %.1f" $label $setup $hold]
+}
+
+# The worst slack of the paths that a zone's registers launch (setup, slow) and capture (hold,
+# both corners), in ps
+proc pads_zone_slacks {zone} {
+  set cells [get_cells [lmap iterm [pads_registers_below [[pads_output $zone] getNet]] { [$iterm getInst] getName }]]
+  set setup 1e9
+  foreach path [find_timing_paths -from $cells -path_delay max -corner slow -group_path_count 1] {
+    set setup [expr {min($setup, [get_property $path slack])}]
+  }
+  set hold 1e9
+  foreach corner $::corners {
+    foreach path [find_timing_paths -to $cells -path_delay min -corner $corner -group_path_count 1] {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+  }
+  return [list $setup $hold]
+}
+
+# BEFORE
+set zones {}
+foreach inst [$block getInsts] {
+  if {[string match clkport_zone_* [$inst getName]]} { lappend zones $inst }
+}
+if {![llength $zones]} { error "pads: no clkport_zone buffer in the design" }
+set zones [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $zones]
+pads_slacks before
+set before [pads_measure $zones]
+pads_report before $before
+
+# The delay of the branch's pads at each corner: the largest over the tree stage's pads
+set pad_master ""
+set delay {slow 0.0 fast 0.0}
+foreach inst [$block getInsts] {
+  if {![string match clkport_pad_* [$inst getName]]} continue
+  set pad_master [$inst getMaster]
+  set in [pads_arrival [pads_pin [pads_input $inst]]]
+  set out [pads_arrival [pads_pin [pads_output $inst]]]
+  foreach corner $corners {
+    dict set delay $corner [expr {max([dict get $delay $corner], [dict get $out $corner] - [dict get $in $corner])}]
+  }
+}
+if {$pad_master eq ""} { error "pads: no clkport_pad buffer to take the pad size and delay from" }
+puts [format "PADS pad %s, delay %.1f ps at slow and %.1f ps at fast" [$pad_master getName] \
+  [dict get $delay slow] [dict get $delay fast]]
+
+# CHOICE
+set chosen {}
+foreach zone $zones {
+  set name [$zone getName]
+  set driver [[[pads_input $zone] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clkport_eco_pad_* [[$driver getInst] getName]]} {
+    puts "PADS $name: padded by this stage already"
+    continue
+  }
+  set earliest 1e9
+  set late_ok 1
+  foreach corner $corners {
+    lassign [dict get $before $name $corner] low high
+    set earliest [expr {min($earliest, $low)}]
+    if {$high + [dict get $delay $corner] > $bound} { set late_ok 0 }
+  }
+  if {$earliest >= -$bound} continue
+  if {!$late_ok} {
+    puts [format "PADS %s: %.1f ps early, but a pad would put its latest register beyond %.1f ps" $name $earliest $bound]
+    continue
+  }
+  lassign [pads_zone_slacks $zone] setup hold
+  if {$setup - [dict get $delay slow] < $keep || $hold - [dict get $delay fast] < $keep} {
+    puts [format "PADS %s: %.1f ps early, but its launch setup %.1f ps or capture hold %.1f ps leaves no room" \
+      $name $earliest $setup $hold]
+    continue
+  }
+  puts [format "PADS %s: %.1f ps early; launch setup %.1f ps, capture hold %.1f ps; padded" $name $earliest $setup $hold]
+  lappend chosen $zone
+}
+
+if {![llength $chosen]} {
+  puts "PADS no zone to pad: the database goes on unchanged"
+  write_db $::env(IMS_ECO_OUT)
+  exit 0
+}
+
+# PADS
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+remove_fillers
+global_route -start_incremental
+set new {}
+set nets {}
+set count 0
+foreach zone $chosen {
+  set input [pads_input $zone]
+  dict set nets [[$input getNet] getName] [$input getNet]
+  lassign [$input getAvgXY] found x y
+  if {!$found} {
+    set box [$zone getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set name clkport_eco_pad_[incr count]
+  insert_buffer -buffer_cell [$pad_master getName] -load_pins [list [pads_pin $input]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  set pad [$block findInst $name]
+  if {$pad eq "NULL"} { error "pads: $name was not inserted" }
+  [[pads_output $pad] getNet] setSigType CLOCK
+  lappend new $pad
+  dict set nets ${name}_net [[pads_output $pad] getNet]
+}
+
+# Only the new cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new $inst] >= 0} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# The nets of every cell within 1 um of a new cell are routed again too: the router found no
+# access point on an untouched neighbour's pin otherwise (DRT-1231, in the ECO stage).
+foreach pad $new {
+  set box [$pad getBBox]
+  set x0 [expr {[$box xMin] - $dbu}]
+  set y0 [expr {[$box yMin] - $dbu}]
+  set x1 [expr {[$box xMax] + $dbu}]
+  set y1 [expr {[$box yMax] + $dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  lassign [$pad getLocation] px py
+  puts [format "PADS %s at (%.2f, %.2f) before %s" [$pad getName] [expr {double($px) / $dbu}] \
+    [expr {double($py) / $dbu}] [[[[pads_output $pad] getNet] getFirstOutput] getInst] getName]]
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "PADS [llength $new] pads, [dict size $nets] nets routed again"
+global_route -end_incremental -allow_congestion
+
+# A pin without an access point stops the router: its net loses its wires and the router runs
+# again, five times at most.
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc [file rootname $::env(IMS_ECO_OUT)]_pads_drc.rpt -verbose 0} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set names [lsort -unique [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
+  if {$round == 5 || ![string match *DRT-1231* $message] || ![llength $names]} {
+    error "pads: detailed route failed in round $round: $message"
+  }
+  foreach name $names {
+    set slash [string last / $name]
+    set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} { error "pads: $name of the router's report is not in the design" }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "PADS round $round: [llength $names] pins without access point, their nets routed again"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# AFTER
+# extract_parasitics drops the router's patches from the database in memory, so the database is
+# written first.
+write_db $::env(IMS_ECO_OUT)
+extract_parasitics -ext_model_file $::env(IMS_RCX_RULES)
+pads_slacks after
+pads_report after [pads_measure $zones]

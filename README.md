@@ -13,37 +13,43 @@ Tcl hooks.
 
 ## Status
 
-**Release 1.2 is not made, and the top is not laid out with the current
-RTL.** Since run rel6 the register ring's two clock-crossing handshakes
-hold both sides idle under either reset (commit 00b82a5, the specification,
-Changes after the freeze). `rst_n` must now last 5 `ring_clk` cycles as
-well as 8 `clk` cycles. The change is in the top alone.
+**Release 1.2 is not made, and the block is not signed off.** Since run
+rel6 the register ring's two clock-crossing handshakes hold both sides idle
+under either reset (commit 00b82a5, the specification, Changes after the
+freeze). `rst_n` must now last 5 `ring_clk` cycles as well as 8 `clk`
+cycles. The change is in the top alone.
 
-- **Partition, run rel7** (runs/rel7_run.rst): built from a clean clone at
-  commit 1c99860 and signed off at commit 643ed03 with the same partition
-  inputs. **SIGNOFF PASS** with 28 checks passed: setup +3.8 ps at SS and
-  hold +4.9 ps at FF, after the ECO's new hold round (40 cells), which took
-  rel6's hold miss of -1.8 ps away. Its utilization, SLVT share, stage
-  margins and reset simulation pass (the project's scripts, by hand). Its
-  RC path figure still fails (107 paths beyond 5%), on the same routed
-  database as rel6.
-- **Top:** not laid out since the change, so it has no sign-off at the
-  current commit. The last top sign-off is rel6's on commit cc8b2a7
-  (SIGNOFF FAIL on `levels` alone, which read rel6's partition FAIL; setup
-  +6.8 ps, hold +14.4 ps). Trial t40 took the changed top through global
-  route on the partition's tree views (runs/t40_top_trial.rst): the tree
-  read setup +11.9 ps with its new setup round (rel6 -24.0 ps), global
-  route +40.3 ps, and `crossings`, `structure`, `equiv` and `rtl` pass on
-  the placed top.
+- **Run rel8** (runs/rel8_run.rst), `make signoff` at commit 4f560d8, with
+  the top's sign-off at ded96f5 (a pending row less): the first top laid
+  out with the change. The partition (rel7's layout, whose stage inputs are
+  unchanged) signed off again, **SIGNOFF PASS** with 28 checks. The top's
+  sign-off **failed `clocks`**: port-register skew 49.5 ps at SS against at
+  most 47.3 ps, at `u_ingest.fill_data[71]`, with 19 of 323 port registers
+  over. Every other top check that had ended passed, setup among them at
+  +0.3 ps at SS and hold at +4.1 ps at FF (`slack`, 36 of 36), with the
+  bench, gate-level simulation, coverage, crossings, equivalence, routing,
+  IR drop and LVS. The machine that held the run was replaced before the
+  top's `drc` and `mutants` checks, its scan shift, `make checks` and
+  `make handoff` ended, and its build folder went with it; the figures
+  were read from its logs while it ran.
+- **Port-register skew:** the four zones of the port-register branch that
+  its root drives without a delay buffer came out 39 to 50 ps before the
+  mean at SS on the routed top. `flow/ims/eco_port_pads.tcl` (`make
+  ims-pads`, between the ECO and the final stage) pads such zones on the
+  routed top under its extraction. It has not yet run on a routed top with
+  the ring change, so the item stays open.
+- **Run rel9**, `make signoff` from a clean clone at commit ded96f5, was
+  started to rebuild both levels after the machine was replaced; a whole
+  `make signoff` takes longer than a working session (see Open).
 - **Tests of the change** (commit 318be65): `reset_power` (from a random
   power-up state, `rst_n` released before `ring_rst_n`), `reset_readback`
   and `reset_status` in the top's extra bench, and the RTL assertions
   `a_status_hold` and `a_settings_hold`. On the RTL before the change
   `reset_power` and `reset_readback` fail, and `a_status_hold` fires with
   `rst_n` at its old 8-cycle minimum. All 19 runs of the bench pass on the
-  current RTL.
-- CI (`.ci/run` with an empty HOME) passed 13 of 13 on commit 318be65 in
-  30 minutes, beside rel7's partition ECO.
+  current RTL, and the top's `bench` and `gatesim` pass in rel8.
+- CI (`.ci/run` with an empty HOME) passed on commit ded96f5 in 33
+  minutes (1,983 s).
 - The last release is still **release 1.1**, commit 64c6a89 with its
   release run rel5 (runs/rel5_release.rst): SIGNOFF PASS at both levels,
   with the RC path figure and the top's stage margin open, so the block
@@ -51,29 +57,29 @@ well as 8 `clk` cycles. The change is in the top alone.
 
 ## Targets and results
 
-| target | specification | measured (partition run rel7, top run rel6 on commit cc8b2a7, unless named) | source |
+| target | specification | measured (partition runs rel7 and rel8 on rel7's layout, top run rel8 at commit ded96f5, unless named) | source |
 | --- | --- | --- | --- |
 | main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +3.8 ps (rel7) | `signoff run` |
-| main clock at SS, top, extracted | 946.9 ps, WNS at least 0 | +6.8 ps (rel6, before the ring change) | `signoff run` |
-| hold, both modes and corners | at least 0 | partition +4.9 ps at FF (rel7); top +14.4 ps at FF (rel6) | `signoff run` |
-| flat timing across the levels | as above | not run in rel6 or rel7 (it needs a top built with the current RTL); rel5 passes at every corner and mode | `make checks` |
-| port-register skew | at most 47.3 ps from the mean arrival | partition 17.4 ps; top passes (`clocks`) | `signoff run` |
-| clock-pin slew | at most 60 ps at TT | partition 27.9 ps, top passes (`clocks`) | `signoff run` |
+| main clock at SS, top, extracted | 946.9 ps, WNS at least 0 | +0.3 ps (rel8, final report and the hand-off views' read-back); `slack` passes, 36 of 36 | `signoff run` |
+| hold, both modes and corners | at least 0 | partition +4.9 ps at FF (rel7); top +4.1 ps at FF (rel8 final report; `slack` passes) | `signoff run` |
+| flat timing across the levels | as above | not run in rel6 to rel8 (rel8's `make checks` did not run); rel5 passes at every corner and mode | `make checks` |
+| port-register skew | at most 47.3 ps from the mean arrival | partition 17.4 ps; top **49.5 ps, fails** (rel8, `clocks`) | `signoff run` |
+| clock-pin slew | at most 60 ps at TT | partition 27.9 ps, top passes (rel8, `clocks`) | `signoff run` |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | `signoff run` (`bench`) |
-| bench | every run ends in BENCH PASS | 8 of 8 items in the partition; top 15 of 15 in rel6, and its bench with the new reset runs passes in CI on commit 318be65 | `signoff run` |
-| coverage | 90% of lines and branches | partition 99.8% and 99.8%; top passes (`coverage`, also in CI on commit 318be65) | `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 18 of 20; top passes (`mutants`, also in CI on commit 318be65) | `signoff run` |
+| bench | every run ends in BENCH PASS | 8 of 8 items in the partition; top 15 of 15 (rel8) | `signoff run` |
+| coverage | 90% of lines and branches | partition 99.8% and 99.8%; top passes (rel8, `coverage`) | `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 18 of 20; top passes in CI on commit ded96f5 (rel8's had not ended) | `signoff run` |
 | cells a partition | 57,000 planned, at most 114,000 | 57,458 after synthesis, 65,444 placed | `signoff run` |
-| cells in the top | 23,000 planned, at most 46,000 | 22,720 after synthesis, 31,194 placed (flow reports) | `signoff run` |
+| cells in the top | 23,000 planned, at most 46,000 | 22,462 after synthesis, 23,001 placed, 31,132 at global route (rel8 flow reports) | `signoff run` |
 | die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2 and 120,832 um2 | `signoff run` (`goals`) |
-| SLVT share | at most 35% a level | partition 15.2% (`make checks` target, by hand), top 5.2% (rel6 flow report) | `make checks` |
+| SLVT share | at most 35% a level | partition 15.2% (`make checks` target, by hand), top 5.2% at global route (rel8 flow report) | `make checks` |
 | utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 47.8% (rel7, by hand); top 53.4% in rel5 on the same floorplan | `make checks` |
 | channels | at most 12 um | spine 11.87 um, column gap 1.94 um (rel5; the floorplan is unchanged) | `make checks` |
-| routing | no open or short, DRC clean | 0 router violations in the partition, 4 at the top before its ECO and none after it; `routing`, `drc` and `lvs` pass  | `signoff run` |
-| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.128%; top passes (`ir`) | `signoff run` |
+| routing | no open or short, DRC clean | 0 router violations in the partition; 2 at the top before its ECO, which routed their nets again (rel8); `routing` and `lvs` pass, the top's `drc` had not ended in rel8 (passes in rel6) | `signoff run` |
+| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.128%; top passes (rel8, `ir`) | `signoff run` |
 | power | no target; a sign-off figure | partition 31.00 mW, top not read (workload, func, TT) | `signoff run` |
-| RC correlation | 5% on every layer and on the 1,000 worst paths | **open**: every layer within 1.5% in the partition (M6 -1.4%) and 3.2% at the top; 107 and 174 paths beyond 5% (medians -0.6% and -0.4%) | `make checks` |
-| stage margins | reading at or below sign-off, at most 50 ps below | partition passes (34.6 and 32.6 ps below +3.8 ps, rel7); top **open**: in rel6 the tree lay about 71 ps below +6.8 ps; trial t40's tree reads +11.9 ps, not yet against a sign-off figure | `make checks` |
+| RC correlation | 5% on every layer and on the 1,000 worst paths | **open**: every layer within 1.5% in the partition (M6 -1.4%) and 3.2% at the top; 107 and 174 paths beyond 5% (medians -0.6% and -0.4%), both rel6's; not run on rel8's top | `make checks` |
+| stage margins | reading at or below sign-off, at most 50 ps below | partition passes (34.6 and 32.6 ps below +3.8 ps, rel7); top **open**: rel8's tree (+17.7 ps) and global route (+40.0 ps), less the 40 ps margin, lie 22.6 and 0.3 ps below its final +0.3 ps, inside the window by reading, but the check did not run | `make checks` |
 
 Timing figures of paths through an SRAM rest on the kit's typical-only
 SRAM models, derated by 10%, and are estimates, as are the SRAMs' shares of
@@ -100,20 +106,20 @@ Closed:
   (commit ce676f2) and again in release run rel5. The partition signed off
   again in rel7, with its hold miss of rel6 repaired by the ECO.
 - The register ring's handshakes under both resets, in either order and
-  from a random power-up state (commit 00b82a5), in RTL and testbench. Its
-  layout at the top is open.
+  from a random power-up state (commit 00b82a5), in RTL and testbench, and
+  laid out at the top in run rel8 (its sign-off open, above).
 - The project's own scripts: scan shift through every chain, the four-state
   reset simulation, flat timing, utilization and channels, SLVT share, RC
   correlation and stage margins, each seen to fail on a bad input.
 
 Open (each item with its figure in `signoff/pending`):
 
-- **Top layout and sign-off with the register ring's change:** the top's
-  flow, its `signoff run`, the scan shift, the top's reset simulation,
-  flat timing and the top's project scripts have not run since commit
-  00b82a5, which adds a two-flop synchronizer to the ring. The next
-  `make signoff` reuses rel7's partition stages when their inputs are
-  unchanged, and builds the top.
+- **Top sign-off with the register ring's change** (`ims:clocks:port_skew/func/SS/clk`):
+  run rel8 laid the top out and its sign-off failed on port-register skew
+  (49.5 ps against 47.3 ps). The pad stage `flow/ims/eco_port_pads.tcl`
+  has not run on a routed top with the change. The end of rel8's top
+  sign-off (`drc`, `mutants`), the top's scan shift, flat timing and the
+  top's project scripts did not run before its build was lost.
 - **RC correlation** (`rc_ims_part`, `rc_ims`): every layer now lies within
   3.2% at both levels (the partition's M6 -1.4%, with the rules' isolated
   pattern), but the path figure fails at both levels in rel6 (107 and 174
@@ -127,10 +133,10 @@ Open (each item with its figure in `signoff/pending`):
   15% of the top's error, have not run.
 - **Top stage margins** (`margin_ims`): in rel6 the top's tree read setup
   -24.0 ps after its hold round, about 71 ps below sign-off with its 40 ps
-  margin, while global route read +35.4 ps, inside the window. On `main` a
-  setup round follows the tree's hold round: +40.0 ps on rel6's tree
-  database (trial t39) and +11.9 ps in trial t40 on the partition's tree
-  views, neither yet against a sign-off figure.
+  margin. A setup round now follows the tree's hold round (trial t39): in
+  rel8 the tree read +17.7 ps and global route +40.0 ps against +0.3 ps in
+  the final report, 22.6 and 0.3 ps below it less the margin, inside the
+  window by reading; `check_stage_margin` has not run on a top with it.
 - **Tests:** four mutants survive the top's mutant check in CI (`ims` 14,
   15, 97 and 106), and at the partition `ims_part` 12 and 109 survived in
   rel6. `ims_part` 12 and `ims` 14 and 15 reach no port, which
@@ -161,17 +167,20 @@ Open (each item with its figure in `signoff/pending`):
   rel5's build at every corner and mode, but has not yet run in a `make
   signoff`, because rel6 ended before its `make checks` and rel7 has no
   top.
-- **CI time:** CI took 30 minutes on commit 318be65, beside rel7's
-  partition ECO, against the aim of 20. The partition's flow through
-  detailed placement takes about 26 of them (1,587 s): synthesis 5,
-  timing-driven global placement 14 (its two repair rounds about 10) and
-  detailed placement with its repair 3. Without timing-driven mode global
-  placement took 3.4 minutes, but the repair after it ran over 15 and was
-  stopped, so the mode stays.
+- **CI time:** CI took 33 minutes (1,983 s) on commit ded96f5, against
+  the aim of 20. The partition's flow through detailed placement takes
+  about 26 of them (1,587 s on commit 318be65): synthesis 5, timing-driven
+  global placement 14 (its two repair rounds about 10) and detailed
+  placement with its repair 3. Without timing-driven mode global placement
+  took 3.4 minutes, but the repair after it ran over 15 and was stopped, so
+  the mode stays. Without routability-driven mode, at CI's 2 threads,
+  global placement took 13:00 against 14:13 and the whole step 25 min 37 s
+  against 26 min 27 s, too little to take.
 - **Build time:** a whole `make signoff` from an empty build folder now
   takes longer than a working session: rel6 took about 7.7 h to the top's
-  sign-off, and rel7's partition alone took 4 h 15 min to its views (the
-  ECO's hold round 1 h 5 min of it).
+  sign-off, rel7's partition alone took 4 h 15 min to its views (the ECO's
+  hold round 1 h 5 min of it), and rel8's top took about 3 h 30 min from
+  synthesis to its views and some 1 h 30 min more of sign-off.
 - **Earlier releases:** release 1.0 (commit 3d45ae2, run rel1) ended in
   SIGNOFF FAIL at both levels (runs/rel1_release.rst). The runs between
   it and release 1.1 are in `runs/table.rst`.
