@@ -294,7 +294,11 @@ for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc [file rootname $::env(IMS_ECO_OUT)]_pads_drc.rpt -verbose 0} message]
   set text [utl::teeStringEnd]
-  if {!$failed} break
+  if {!$failed} {
+    set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+    puts "PADS route violations [expr {[llength $counts] ? [lindex $counts end] : {not reported}}]"
+    break
+  }
   set names [lsort -unique [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
   if {$round == 5 || ![string match *DRT-1231* $message] || ![llength $names]} {
     error "pads: detailed route failed in round $round: $message"
