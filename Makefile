@@ -111,8 +111,11 @@ ims_SYNTH_EXTRA := $(PART_VIEW_FILES)
 DETAIL_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # One set of stage rules for each level. An ECO stage sits between routing and the final
-# stage: it reads the router's database, kept as 5_route_flow.odb, and writes 5_route.odb,
-# from which ORFS makes the final layout.
+# stage: it reads the router's database, kept as 5_route_flow.odb (at the top, that database
+# with the port-register pads, 5_route_pads.odb), and writes 5_route.odb, from which ORFS makes
+# the final layout.
+ims_part_ECO_INPUT := 5_route_flow
+ims_ECO_INPUT := 5_route_pads
 define level
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $(call results,$(1))
@@ -175,17 +178,17 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/route.sum
 	touch $$@
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
-	IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb IMS_ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
+	IMS_ECO_IN=$(call results,$(1))/$($(1)_ECO_INPUT).odb IMS_ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  timeout 1h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco_extract.log flow/common/eco_extract.tcl
-	IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
+	IMS_ECO_IN=$(call results,$(1))/$($(1)_ECO_INPUT).odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$$(firstword $$(call eco_mode,$(1))) \
 	  IMS_ECO_DRC=$(call route_drc,$(1)) \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco.log flow/common/eco.tcl
-	$$(if $$(filter vt,$$(call eco_mode,$(1))),IMS_ECO_IN=$(call results,$(1))/5_route_flow.odb \
+	$$(if $$(filter vt,$$(call eco_mode,$(1))),IMS_ECO_IN=$(call results,$(1))/$($(1)_ECO_INPUT).odb \
 	  IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  timeout 1h openroad -exit -no_splash -log $(BUILD)/$(1)/eco_swap.log flow/common/eco_swap.tcl)
 	$$(if $$(filter vt,$$(firstword $$(call eco_mode,$(1)))),$$(if $$(word 2,$$(call eco_mode,$(1))), \
@@ -200,7 +203,6 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	  IMS_ECO_DRC=$(call route_drc,$(1)) \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(BUILD)/$(1)/eco_repair.log flow/common/eco.tcl))
-	cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_eco.odb
 	touch $$@
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done
@@ -233,28 +235,27 @@ $(eval $(call level,ims_part))
 $(eval $(call level,ims))
 
 # PORT-REGISTER PADS (top only)
-# After the top's ECO, flow/ims/eco_port_pads.tcl pads the zones of the port-register branch that
-# the routed, extracted top shows early (run rel8's sign-off read 49.5 ps of port-register skew
-# against 47.3 ps). It reads the ECO's database, kept as 5_route_eco.odb (a build whose ECO ran
-# before that copy existed takes 5_route.odb, which the ECO wrote), and writes 5_route.odb, from
-# which ORFS makes the final layout.
+# Between the top's detailed route and its ECO, flow/ims/eco_port_pads.tcl pads the zones of the
+# port-register branch that the routed, extracted top shows early (run rel8's sign-off read
+# 49.5 ps of port-register skew against 47.3 ps). It reads the router's database and writes
+# 5_route_pads.odb, which the ECO reads, so that the ECO repairs the hold that a pad takes from
+# the paths into its zone.
 .PHONY: ims-pads
 ims-pads: $(TOP)/pads.done
 $(TOP)/pads.sum: FORCE
 	$(call sum,flow/ims/eco_port_pads.tcl flow/common/eco_extract.tcl)
-$(TOP)/pads.done: $(TOP)/eco.done $(TOP)/pads.sum
-	test -f $(TOP_RESULTS)/5_route_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco.odb
-	IMS_ECO_IN=$(TOP_RESULTS)/5_route_eco.odb IMS_ECO_SPEF=$(TOP)/pads_before.spef \
+$(TOP)/pads.done: $(TOP)/route.done $(TOP)/pads.sum
+	IMS_ECO_IN=$(TOP_RESULTS)/5_route_flow.odb IMS_ECO_SPEF=$(TOP)/pads_before.spef \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  timeout 1h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(TOP)/pads_extract.log flow/common/eco_extract.tcl
-	IMS_ECO_IN=$(TOP_RESULTS)/5_route_eco.odb IMS_ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+	IMS_ECO_IN=$(TOP_RESULTS)/5_route_flow.odb IMS_ECO_OUT=$(TOP_RESULTS)/5_route_pads.odb \
 	  IMS_ECO_SPEF=$(TOP)/pads_before.spef IMS_FLOW=1 \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  $(call env,ims) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(TOP)/pads.log flow/ims/eco_port_pads.tcl
 	touch $@
-$(TOP)/final.done: $(TOP)/pads.done
+$(TOP)/eco.done: $(TOP)/pads.done
 
 # HAND-OFF
 # Both levels' views and the flow set-up that built them, in one folder.

@@ -6,15 +6,17 @@
 # 19 port registers over it. The padded zone beside them read 22 to 25 ps early, and at FF every
 # zone lay within 15 ps of the mean.
 #
-# This stage reads the top after its ECO and the ECO's extraction, measures every register
-# below each clkport_zone buffer against the mean arrival at both corners, and puts one delay
-# buffer of the branch's pad size in front of each zone whose earliest register lies more than
-# three quarters of the limit before the mean, where the pad's delay (measured on the branch's
-# own pads) keeps the zone's latest register inside that bound, the setup slack of the paths
-# that its registers launch and the hold slack of the paths that they capture. Only the new cells
-# move in legalization; the nets of the branch's root, of the new cells and of their neighbours
-# within 1 um lose their wires and are routed again. A zone with a pad of this stage in front of
-# it gets no second one, so the stage run on its own output changes nothing.
+# This stage reads the router's database and its extraction, before the ECO, measures every
+# register below each clkport_zone buffer against the mean arrival at both corners, and puts one
+# delay buffer of the branch's pad size in front of each zone whose earliest register lies more
+# than three quarters of the limit before the mean, where the pad's shift keeps the zone's latest
+# register inside that bound at both corners and leaves setup slack on the paths that the zone
+# launches to registers and ports outside it. A pad takes hold slack from the paths that the
+# zone captures from outside it (in trial t41 such paths into the early zones kept 14 to 22 ps
+# at FF against a shift of 16 ps), which the ECO after this stage repairs under its own
+# extraction, as it does every hold miss. Only the new cells move in legalization; the nets of
+# the branch's root, of the new cells and of their neighbours within 1 um lose their wires and are
+# routed again.
 #
 # Reads IMS_ECO_IN and its extraction IMS_ECO_SPEF (from eco_extract.tcl), writes IMS_ECO_OUT
 # and reports before and after, with lines that begin with PADS.
@@ -47,8 +49,8 @@ set period [expr {[get_property [get_clocks clk] period]}]
 set limit [expr {0.05 * $period}]
 # IMS_PADS_BOUND_PS, where set, takes the place of three quarters of the limit, for trials.
 set bound [expr {[info exists ::env(IMS_PADS_BOUND_PS)] ? $::env(IMS_PADS_BOUND_PS) : 0.75 * $limit}]
-# Slack that a pad must leave on the paths that it shifts, in ps
-set keep 5.0
+# Slack that a pad must leave on the paths that it shifts, in ps (IMS_PADS_KEEP_PS, for trials)
+set keep [expr {[info exists ::env(IMS_PADS_KEEP_PS)] ? $::env(IMS_PADS_KEEP_PS) : 5.0}]
 
 # The register clock pins below a net, through buffers and inverters
 proc pads_registers_below {net} {
@@ -88,6 +90,15 @@ proc pads_input {inst} {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
   }
   error "pads: [$inst getName] has no input net"
+}
+
+# The names of the cells that a buffer drives
+proc pads_load {inst} {
+  set names {}
+  foreach iterm [[[pads_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend names [[$iterm getInst] getName] }
+  }
+  return [join $names {, }]
 }
 
 # The clock arrival of clk at a pin for each corner, in ps, midway between early and late
@@ -140,18 +151,31 @@ proc pads_slacks {label} {
   puts [format "PADS %s setup_ps %.1f hold_ps %.1f" $label $setup $hold]
 }
 
-# The worst slack of the paths that a zone's registers launch (setup, slow) and capture (hold,
-# both corners), in ps
+# The worst slack of the paths between a zone's registers and any point outside the zone, which a
+# pad shifts: those that they launch (setup, slow) and those that they capture (hold, both
+# corners), in ps. A path inside the zone keeps its slack.
+proc pads_outside {path side names} {
+  set pin [get_property $path $side]
+  if {[$pin is_top_level_port]} { return 1 }
+  return [expr {![dict exists $names [get_full_name [$pin instance]]]}]
+}
+
 proc pads_zone_slacks {zone} {
-  set cells [get_cells [lmap iterm [pads_registers_below [[pads_output $zone] getNet]] { [$iterm getInst] getName }]]
+  set cells {}
+  set names {}
+  foreach iterm [pads_registers_below [[pads_output $zone] getNet]] {
+    set cell [get_cells -of_objects [pads_pin $iterm]]
+    lappend cells $cell
+    dict set names [get_full_name $cell] 1
+  }
   set setup 1e9
-  foreach path [find_timing_paths -from $cells -path_delay max -corner slow -group_path_count 1] {
-    set setup [expr {min($setup, [get_property $path slack])}]
+  foreach path [find_timing_paths -from $cells -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1] {
+    if {[pads_outside $path endpoint $names]} { set setup [expr {min($setup, [get_property $path slack])}] }
   }
   set hold 1e9
   foreach corner $::corners {
-    foreach path [find_timing_paths -to $cells -path_delay min -corner $corner -group_path_count 1] {
-      set hold [expr {min($hold, [get_property $path slack])}]
+    foreach path [find_timing_paths -to $cells -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 10] {
+      if {[pads_outside $path startpoint $names]} { set hold [expr {min($hold, [get_property $path slack])}] }
     }
   }
   return [list $setup $hold]
@@ -168,31 +192,43 @@ pads_slacks before
 set before [pads_measure $zones]
 pads_report before $before
 
-# The delay of the branch's pads at each corner: the largest over the tree stage's pads
+# The shift that a pad brings, at each corner. On the tree stage's pads, every pad that the root's
+# long net feeds read 45 to 53 ps at SS under extraction and every pad that another pad feeds 25 to
+# 28 ps (trial t41): a pad put in front of a stage takes the root's slow slew from that stage,
+# which then runs faster. So the shift is taken as the largest delay of the tree stage's pads that
+# another pad feeds, or of all its pads where none is fed so, and the stage reports the arrivals
+# that come out.
 set pad_master ""
 set delay {slow 0.0 fast 0.0}
+set first {slow 0.0 fast 0.0}
 foreach inst [$block getInsts] {
   if {![string match clkport_pad_* [$inst getName]]} continue
   set pad_master [$inst getMaster]
   set in [pads_arrival [pads_pin [pads_input $inst]]]
   set out [pads_arrival [pads_pin [pads_output $inst]]]
+  set feeder [[[pads_input $inst] getNet] getFirstOutput]
+  set chained [expr {$feeder ne "NULL" && [string match clkport_*pad_* [[$feeder getInst] getName]]}]
+  set words {}
   foreach corner $corners {
-    dict set delay $corner [expr {max([dict get $delay $corner], [dict get $out $corner] - [dict get $in $corner])}]
+    set each [expr {[dict get $out $corner] - [dict get $in $corner]}]
+    if {$chained} {
+      dict set delay $corner [expr {max([dict get $delay $corner], $each)}]
+    } else {
+      dict set first $corner [expr {max([dict get $first $corner], $each)}]
+    }
+    lappend words [format "%.1f" $each]
   }
+  puts "PADS [$inst getName] before [pads_load $inst]: [join $words { and }] ps[expr {$chained ? ", fed by a pad" : ""}]"
 }
 if {$pad_master eq ""} { error "pads: no clkport_pad buffer to take the pad size and delay from" }
-puts [format "PADS pad %s, delay %.1f ps at slow and %.1f ps at fast" [$pad_master getName] \
-  [dict get $delay slow] [dict get $delay fast]]
+if {[dict get $delay slow] == 0.0} { set delay $first }
+puts [format "PADS pad %s, shift taken as %.1f ps at slow and %.1f ps at fast (a pad on the root's net: %.1f and %.1f)" \
+  [$pad_master getName] [dict get $delay slow] [dict get $delay fast] [dict get $first slow] [dict get $first fast]]
 
 # CHOICE
 set chosen {}
 foreach zone $zones {
   set name [$zone getName]
-  set driver [[[pads_input $zone] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match clkport_eco_pad_* [[$driver getInst] getName]]} {
-    puts "PADS $name: padded by this stage already"
-    continue
-  }
   set earliest 1e9
   set late_ok 1
   foreach corner $corners {
@@ -206,8 +242,8 @@ foreach zone $zones {
     continue
   }
   lassign [pads_zone_slacks $zone] setup hold
-  if {$setup - [dict get $delay slow] < $keep || $hold - [dict get $delay fast] < $keep} {
-    puts [format "PADS %s: %.1f ps early, but its launch setup %.1f ps or capture hold %.1f ps leaves no room" \
+  if {$setup - [dict get $delay slow] < $keep} {
+    puts [format "PADS %s: %.1f ps early, but its launch setup %.1f ps leaves no room (capture hold %.1f ps)" \
       $name $earliest $setup $hold]
     continue
   }
@@ -233,6 +269,7 @@ set count 0
 foreach zone $chosen {
   set input [pads_input $zone]
   dict set nets [[$input getNet] getName] [$input getNet]
+  set old_driver [[[$input getNet] getFirstOutput] getInst]
   lassign [$input getAvgXY] found x y
   if {!$found} {
     set box [$zone getBBox]
@@ -242,11 +279,15 @@ foreach zone $chosen {
   set name clkport_eco_pad_[incr count]
   insert_buffer -buffer_cell [$pad_master getName] -load_pins [list [pads_pin $input]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
-  set pad [$block findInst $name]
-  if {$pad eq "NULL"} { error "pads: $name was not inserted" }
-  [[pads_output $pad] getNet] setSigType CLOCK
+  # The buffer may come out under another name: it is the new driver of the zone's input.
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || [$driver getInst] eq $old_driver} {
+    error "pads: no pad was inserted before [$zone getName]"
+  }
+  set pad [$driver getInst]
+  [$input getNet] setSigType CLOCK
   lappend new $pad
-  dict set nets ${name}_net [[pads_output $pad] getNet]
+  dict set nets [[$input getNet] getName] [$input getNet]
 }
 
 # Only the new cells move in legalization.
@@ -279,7 +320,7 @@ foreach pad $new {
   }
   lassign [$pad getLocation] px py
   puts [format "PADS %s at (%.2f, %.2f) before %s" [$pad getName] [expr {double($px) / $dbu}] \
-    [expr {double($py) / $dbu}] [[[[pads_output $pad] getNet] getFirstOutput] getInst] getName]]
+    [expr {double($py) / $dbu}] [pads_load $pad]]
 }
 foreach net [dict values $nets] {
   set wire [$net getWire]
