@@ -197,7 +197,9 @@ pads_report before $before
 # 28 ps (trial t41): a pad put in front of a stage takes the root's slow slew from that stage,
 # which then runs faster. So the shift is taken as the largest delay of the tree stage's pads that
 # another pad feeds, or of all its pads where none is fed so, and the stage reports the arrivals
-# that come out.
+# that come out. In trial t41 that was 28.3 ps at SS and 15.8 ps at FF, and the two zones padded
+# there moved 15.4 and 7.2 ps under extraction, since a pad's smaller input also lightens the
+# root's net: the branch's other zones came 8 to 12 ps earlier at SS.
 set pad_master ""
 set delay {slow 0.0 fast 0.0}
 set first {slow 0.0 fast 0.0}
@@ -336,8 +338,12 @@ for {set round 1} {1} {incr round} {
   set failed [catch {detailed_route -output_drc [file rootname $::env(IMS_ECO_OUT)]_pads_drc.rpt -verbose 0} message]
   set text [utl::teeStringEnd]
   if {!$failed} {
-    set counts [regexp -all -inline {Number of violations = (\d+)} $text]
-    puts "PADS route violations [expr {[llength $counts] ? [lindex $counts end] : {not reported}}]"
+    set report [file rootname $::env(IMS_ECO_OUT)]_pads_drc.rpt
+    if {![file exists $report]} { error "pads: the router wrote no violation report $report" }
+    set file [open $report]
+    set violations [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    puts "PADS $violations violations in the router's report $report"
     break
   }
   set names [lsort -unique [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]]
@@ -358,8 +364,12 @@ global_connect
 
 # AFTER
 # extract_parasitics drops the router's patches from the database in memory, so the database is
-# written first.
+# written first. Its result reaches the timer only through a SPEF: read after extraction in the
+# same session, the timer kept the SPEF read before for the nets that stayed, and no wire at all on
+# the nets that the stage changed, which put the padded zones 30 ps early (trial t41).
 write_db $::env(IMS_ECO_OUT)
 extract_parasitics -ext_model_file $::env(IMS_RCX_RULES)
+write_spef [file rootname $::env(IMS_ECO_OUT)].spef
+read_spef [file rootname $::env(IMS_ECO_OUT)].spef
 pads_slacks after
 pads_report after [pads_measure $zones]
