@@ -244,16 +244,25 @@ $(eval $(call level,ims))
 ims-pads: $(TOP)/pads.done
 $(TOP)/pads.sum: FORCE
 	$(call sum,flow/ims/eco_port_pads.tcl flow/common/eco_extract.tcl)
+# Each round is a session on the last round's database and extraction; the rounds end when one
+# pads no zone, three at most.
+PADS_ROUNDS := 1 2 3
 $(TOP)/pads.done: $(TOP)/route.done $(TOP)/pads.sum
 	IMS_ECO_IN=$(TOP_RESULTS)/5_route_flow.odb IMS_ECO_SPEF=$(TOP)/pads_before.spef \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  timeout 1h openroad -exit -no_splash -threads $(NUM_CORES) \
 	  -log $(TOP)/pads_extract.log flow/common/eco_extract.tcl
-	IMS_ECO_IN=$(TOP_RESULTS)/5_route_flow.odb IMS_ECO_OUT=$(TOP_RESULTS)/5_route_pads.odb \
-	  IMS_ECO_SPEF=$(TOP)/pads_before.spef IMS_FLOW=1 \
-	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  $(call env,ims) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
-	  -log $(TOP)/pads.log flow/ims/eco_port_pads.tcl
+	in=$(TOP_RESULTS)/5_route_flow.odb; spef=$(TOP)/pads_before.spef; \
+	for round in $(PADS_ROUNDS); do \
+	  out=$(TOP_RESULTS)/5_route_pads_$$round.odb; \
+	  IMS_ECO_IN=$$in IMS_ECO_OUT=$$out IMS_ECO_SPEF=$$spef IMS_PADS_ROUND=$$round IMS_FLOW=1 \
+	    IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    $(call env,ims) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
+	    -log $(TOP)/pads_$$round.log flow/ims/eco_port_pads.tcl || exit 1; \
+	  if [ -f $$out.unchanged ]; then break; fi; \
+	  in=$$out; spef=$${out%.odb}.spef; \
+	done; \
+	cp $$in $(TOP_RESULTS)/5_route_pads.odb
 	touch $@
 $(TOP)/eco.done: $(TOP)/pads.done
 

@@ -18,8 +18,15 @@
 # the branch's root, of the new cells and of their neighbours within 1 um lose their wires and are
 # routed again.
 #
-# Reads IMS_ECO_IN and its extraction IMS_ECO_SPEF (from eco_extract.tcl), writes IMS_ECO_OUT
-# and reports before and after, with lines that begin with PADS.
+# The shift of the zones that a round pads, and the lighter, rerouted root net, which moved the
+# branch's other zones 5 to 12 ps earlier at SS in trial t41, are known only once the round is
+# routed and extracted. So the stage runs in rounds, each a session of its own on the last
+# round's database and extraction, until a round finds no zone to pad (the Makefile's loop).
+#
+# Reads IMS_ECO_IN and its extraction IMS_ECO_SPEF, writes IMS_ECO_OUT with its extraction beside
+# it (the same name, .spef), or, where it pads no zone, the database unchanged and a file
+# IMS_ECO_OUT.unchanged. IMS_PADS_ROUND numbers the round's pads. It reports before and after,
+# with lines that begin with PADS.
 foreach name {IMS_ECO_IN IMS_ECO_SPEF IMS_ECO_OUT IMS_SDC SLOW_LIB_FILES FAST_LIB_FILES IMS_CELLS_TCL IMS_RCX_RULES
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS LAYER_PARASITICS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -42,6 +49,8 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::ims_dont_use
 read_spef $::env(IMS_ECO_SPEF)
 
+set round [expr {[info exists ::env(IMS_PADS_ROUND)] ? $::env(IMS_PADS_ROUND) : 1}]
+file delete -force $::env(IMS_ECO_OUT).unchanged
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set corners {slow fast}
@@ -249,13 +258,14 @@ foreach zone $zones {
       $name $earliest $setup $hold]
     continue
   }
-  puts [format "PADS %s: %.1f ps early; launch setup %.1f ps, capture hold %.1f ps; padded" $name $earliest $setup $hold]
+  puts [format "PADS round $round, %s: %.1f ps early; launch setup %.1f ps, capture hold %.1f ps; padded" $name $earliest $setup $hold]
   lappend chosen $zone
 }
 
 if {![llength $chosen]} {
   puts "PADS no zone to pad: the database goes on unchanged"
   write_db $::env(IMS_ECO_OUT)
+  close [open $::env(IMS_ECO_OUT).unchanged w]
   exit 0
 }
 
@@ -278,7 +288,7 @@ foreach zone $chosen {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set name clkport_eco_pad_[incr count]
+  set name clkport_eco_pad_${round}_[incr count]
   insert_buffer -buffer_cell [$pad_master getName] -load_pins [list [pads_pin $input]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
   # The buffer may come out under another name: it is the new driver of the zone's input.
