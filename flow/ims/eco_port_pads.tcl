@@ -1,4 +1,4 @@
-# PORT-REGISTER PADS ON THE ROUTED TOP
+# PORT-REGISTER REPEATERS ON THE ROUTED TOP
 # The tree stage balances the port-register branch's zones on placement estimates. On the routed
 # top of run rel8, under extraction at SS, the zones that the branch's root drives without a
 # delay buffer came out 39 to 50 ps before the mean arrival of the registers of clk, and sign-off
@@ -7,26 +7,28 @@
 # zone lay within 15 ps of the mean.
 #
 # This stage reads the router's database and its extraction, before the ECO, measures every
-# register below each clkport_zone buffer against the mean arrival at both corners, and puts one
-# delay buffer of the branch's pad size in front of each zone whose earliest register lies more
-# than three quarters of the limit before the mean, where the pad's shift keeps the zone's latest
-# register inside that bound at both corners and leaves setup slack on the paths that the zone
-# launches to registers and ports outside it. A pad takes hold slack from the paths that the
-# zone captures from outside it (in trial t41 such paths into the early zones kept 14 to 22 ps
-# at FF against a shift of 16 ps), which the ECO after this stage repairs under its own
-# extraction, as it does every hold miss. Only the new cells move in legalization; the nets of
-# the branch's root, of the new cells and of their neighbours within 1 um lose their wires and are
-# routed again.
+# register below each clkport_zone buffer against the mean arrival at both corners, and puts a
+# repeater, a copy of the zone buffer, after each zone whose earliest register lies more than
+# three quarters of the limit before the mean: the zone buffer then drives the repeater alone,
+# and the repeater the zone's leaves. The repeater goes after the zone, not before it, so that the
+# root's net keeps its load and its wires: a pad put before two zones took their inputs off the
+# root's net, which was routed again, and the branch's other zones came 5 to 12 ps earlier at SS
+# (trial t41). A zone is repeated where the shift keeps its latest register inside the bound at
+# both corners and leaves setup slack on the paths that the zone launches to registers and ports
+# outside it. The shift takes hold slack from the paths that the zone captures from outside it
+# (in trial t41 such paths into the early zones kept 14 to 22 ps at FF), which the ECO after this
+# stage repairs under its own extraction, as it does every hold miss. Only the new cells move in
+# legalization; the nets of the zones, of the new cells and of their neighbours within 1 um lose
+# their wires and are routed again.
 #
-# The shift of the zones that a round pads, and the lighter, rerouted root net, which moved the
-# branch's other zones 5 to 12 ps earlier at SS in trial t41, are known only once the round is
-# routed and extracted. So the stage runs in rounds, each a session of its own on the last
-# round's database and extraction, until a round finds no zone to pad (the Makefile's loop).
+# The shift is known only once a round is routed and extracted, so the stage runs in rounds, each
+# a session of its own on the last round's database and extraction, until a round finds no zone
+# to repeat (the Makefile's loop).
 #
 # Reads IMS_ECO_IN and its extraction IMS_ECO_SPEF, writes IMS_ECO_OUT with its extraction beside
-# it (the same name, .spef), or, where it pads no zone, the database unchanged and a file
-# IMS_ECO_OUT.unchanged. IMS_PADS_ROUND numbers the round's pads. It reports before and after,
-# with lines that begin with PADS.
+# it (the same name, .spef), or, where it repeats no zone, the database unchanged and a file
+# IMS_ECO_OUT.unchanged. IMS_PADS_ROUND numbers the round's repeaters. It reports before and
+# after, with lines that begin with PADS.
 foreach name {IMS_ECO_IN IMS_ECO_SPEF IMS_ECO_OUT IMS_SDC SLOW_LIB_FILES FAST_LIB_FILES IMS_CELLS_TCL IMS_RCX_RULES
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS LAYER_PARASITICS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -201,40 +203,21 @@ pads_slacks before
 set before [pads_measure $zones]
 pads_report before $before
 
-# The shift that a pad brings, at each corner. On the tree stage's pads, every pad that the root's
-# long net feeds read 45 to 53 ps at SS under extraction and every pad that another pad feeds 25 to
-# 28 ps (trial t41): a pad put in front of a stage takes the root's slow slew from that stage,
-# which then runs faster. So the shift is taken as the largest delay of the tree stage's pads that
-# another pad feeds, or of all its pads where none is fed so, and the stage reports the arrivals
-# that come out. In trial t41 that was 28.3 ps at SS and 15.8 ps at FF, and the two zones padded
-# there moved 15.4 and 7.2 ps under extraction, since a pad's smaller input also lightens the
-# root's net: the branch's other zones came 8 to 12 ps earlier at SS.
-set pad_master ""
+# The shift that a repeater brings, at each corner, at most: the largest delay of the zone buffers
+# that a pad of the tree stage feeds, since the repeater drives the zone's load from a sharp slew,
+# as they do, and the zone buffer before it then drives one pin.
 set delay {slow 0.0 fast 0.0}
-set first {slow 0.0 fast 0.0}
-foreach inst [$block getInsts] {
-  if {![string match clkport_pad_* [$inst getName]]} continue
-  set pad_master [$inst getMaster]
-  set in [pads_arrival [pads_pin [pads_input $inst]]]
-  set out [pads_arrival [pads_pin [pads_output $inst]]]
-  set feeder [[[pads_input $inst] getNet] getFirstOutput]
-  set chained [expr {$feeder ne "NULL" && [string match clkport_*pad_* [[$feeder getInst] getName]]}]
-  set words {}
+foreach zone $zones {
+  set feeder [[[pads_input $zone] getNet] getFirstOutput]
+  if {$feeder eq "NULL" || ![string match clkport_*pad_* [[$feeder getInst] getName]]} continue
+  set in [pads_arrival [pads_pin [pads_input $zone]]]
+  set out [pads_arrival [pads_pin [pads_output $zone]]]
   foreach corner $corners {
-    set each [expr {[dict get $out $corner] - [dict get $in $corner]}]
-    if {$chained} {
-      dict set delay $corner [expr {max([dict get $delay $corner], $each)}]
-    } else {
-      dict set first $corner [expr {max([dict get $first $corner], $each)}]
-    }
-    lappend words [format "%.1f" $each]
+    dict set delay $corner [expr {max([dict get $delay $corner], [dict get $out $corner] - [dict get $in $corner])}]
   }
-  puts "PADS [$inst getName] before [pads_load $inst]: [join $words { and }] ps[expr {$chained ? ", fed by a pad" : ""}]"
 }
-if {$pad_master eq ""} { error "pads: no clkport_pad buffer to take the pad size and delay from" }
-if {[dict get $delay slow] == 0.0} { set delay $first }
-puts [format "PADS pad %s, shift taken as %.1f ps at slow and %.1f ps at fast (a pad on the root's net: %.1f and %.1f)" \
-  [$pad_master getName] [dict get $delay slow] [dict get $delay fast] [dict get $first slow] [dict get $first fast]]
+if {[dict get $delay slow] == 0.0} { error "pads: no zone buffer behind a pad to take the shift from" }
+puts [format "PADS shift taken as %.1f ps at slow and %.1f ps at fast" [dict get $delay slow] [dict get $delay fast]]
 
 # CHOICE
 set chosen {}
@@ -249,7 +232,7 @@ foreach zone $zones {
   }
   if {$earliest >= -$bound} continue
   if {!$late_ok} {
-    puts [format "PADS %s: %.1f ps early, but a pad would put its latest register beyond %.1f ps" $name $earliest $bound]
+    puts [format "PADS %s: %.1f ps early, but a repeater would put its latest register beyond %.1f ps" $name $earliest $bound]
     continue
   }
   lassign [pads_zone_slacks $zone] setup hold
@@ -258,12 +241,12 @@ foreach zone $zones {
       $name $earliest $setup $hold]
     continue
   }
-  puts [format "PADS round $round, %s: %.1f ps early; launch setup %.1f ps, capture hold %.1f ps; padded" $name $earliest $setup $hold]
+  puts [format "PADS round $round, %s: %.1f ps early; launch setup %.1f ps, capture hold %.1f ps; repeated" $name $earliest $setup $hold]
   lappend chosen $zone
 }
 
 if {![llength $chosen]} {
-  puts "PADS no zone to pad: the database goes on unchanged"
+  puts "PADS no zone to repeat: the database goes on unchanged"
   write_db $::env(IMS_ECO_OUT)
   close [open $::env(IMS_ECO_OUT).unchanged w]
   exit 0
@@ -279,27 +262,30 @@ set new {}
 set nets {}
 set count 0
 foreach zone $chosen {
-  set input [pads_input $zone]
-  dict set nets [[$input getNet] getName] [$input getNet]
-  set old_driver [[[$input getNet] getFirstOutput] getInst]
-  lassign [$input getAvgXY] found x y
-  if {!$found} {
-    set box [$zone getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set output [pads_output $zone]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [pads_pin $iterm] }
   }
-  set name clkport_eco_pad_${round}_[incr count]
-  insert_buffer -buffer_cell [$pad_master getName] -load_pins [list [pads_pin $input]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
-  # The buffer may come out under another name: it is the new driver of the zone's input.
-  set driver [[$input getNet] getFirstOutput]
-  if {$driver eq "NULL" || [$driver getInst] eq $old_driver} {
-    error "pads: no pad was inserted before [$zone getName]"
+  set box [$zone getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set name clkport_rep_${round}_[incr count]
+  insert_buffer -buffer_cell [[$zone getMaster] getName] -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  # The buffer may come out under another name: it is the one load left on the zone's net.
+  set left {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend left [$iterm getInst] }
   }
-  set pad [$driver getInst]
-  [$input getNet] setSigType CLOCK
-  lappend new $pad
-  dict set nets [[$input getNet] getName] [$input getNet]
+  if {[llength $left] != 1 || [lindex $left 0] eq $zone} { error "pads: no repeater was inserted after [$zone getName]" }
+  set repeater [lindex $left 0]
+  set repeated [[pads_output $repeater] getNet]
+  $repeated setSigType CLOCK
+  lappend new $repeater
+  dict set nets [$net getName] $net
+  dict set nets [$repeated getName] $repeated
 }
 
 # Only the new cells move in legalization.
@@ -312,8 +298,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# The nets of every cell within 1 um of a new cell are routed again too: the router found no
-# access point on an untouched neighbour's pin otherwise (DRT-1231, in the ECO stage).
+# The signal nets of every cell within 1 um of a new cell are routed again too: the router found
+# no access point on an untouched neighbour's pin otherwise (DRT-1231, in the ECO stage). Clock
+# nets keep their wires, the root's net among them, beside which each repeater sits; a pin that
+# the router still cannot reach has its net routed again below.
 foreach pad $new {
   set box [$pad getBBox]
   set x0 [expr {[$box xMin] - $dbu}]
@@ -326,19 +314,19 @@ foreach pad $new {
     if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       dict set nets [$net getName] $net
     }
   }
   lassign [$pad getLocation] px py
-  puts [format "PADS %s at (%.2f, %.2f) before %s" [$pad getName] [expr {double($px) / $dbu}] \
+  puts [format "PADS %s at (%.2f, %.2f) driving %s" [$pad getName] [expr {double($px) / $dbu}] \
     [expr {double($py) / $dbu}] [pads_load $pad]]
 }
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "PADS [llength $new] pads, [dict size $nets] nets routed again"
+puts "PADS [llength $new] repeaters, [dict size $nets] nets routed again"
 global_route -end_incremental -allow_congestion
 
 # A pin without an access point stops the router: its net loses its wires and the router runs
