@@ -550,3 +550,33 @@ cells' (taps left out), then the core's.
      - 2 after iteration 12, routed again by the ECO
      - 4,454 at global route / 119,311
      - 4f560d8, sign-off at ded96f5
+   * - t41
+     - ims, on rel9's partition tree views: the port-register stage (bound lowered to 30 ps)
+     - detailed route, port-register stage (two forms)
+     - +11.9 after the tree, +40.3 at global route; -4.5 extracted before the stage, -3.8 after it
+     - not read
+     - +10.7 after the tree, +18.1 at global route; +6.6 before the stage, +0.6 after it (scan_en free)
+     - not read
+     - 4 after iteration 12; 0 in the stage's route
+     - not read
+     - 03f14b4 to cb8eb4a
+   * - rel9
+     - ims_part, make signoff from a clean clone (rel7's layout again)
+     - final, hand-off views, ``signoff run`` (SIGNOFF PASS, 28 passed)
+     - +19.2 after the tree, +21.2 at global route; -1.6 extracted before the ECO, +3.8 final
+     - 0
+     - +9.1 after the tree, +1.9 at global route; -2.3 before the ECO, +4.6 final
+     - 0 (global route)
+     - 0 after the detailed route
+     - not read
+     - ded96f5, sign-off at f9eb16c
+   * - rel9
+     - ims, make signoff, with the port-register stage
+     - port-register stage; ECO running when recorded
+     - +83.2 placed, +17.7 after the tree, +40.0 at global route; -0.6 extracted before the stage, -0.3 after it
+     - not read
+     - -60.8 placed, +0.5 after the tree, +4.2 at global route; -12.8 before and after the stage (scan_en free)
+     - 0 (global route)
+     - 2 after iteration 12; 0 in the stage's route
+     - not read
+     - f9eb16c, stage script cb8eb4a

@@ -35,12 +35,20 @@ cycles. The change is in the top alone.
 - **Port-register skew:** the four zones of the port-register branch that
   its root drives without a delay buffer came out 39 to 50 ps before the
   mean at SS on the routed top. `flow/ims/eco_port_pads.tcl` (`make
-  ims-pads`, between the ECO and the final stage) pads such zones on the
-  routed top under its extraction. It has not yet run on a routed top with
-  the ring change, so the item stays open.
-- **Run rel9**, `make signoff` from a clean clone at commit ded96f5, was
-  started to rebuild both levels after the machine was replaced; a whole
-  `make signoff` takes longer than a working session (see Open).
+  ims-pads`, between the top's detailed route and its ECO) puts a repeater
+  after each such zone under the routed top's extraction, where the paths
+  that the zone launches keep the setup for it (trial t41,
+  runs/t41_port_repeaters.rst). On run rel9's top it repeated three zones,
+  which moved 21 to 23 ps, and left two for their setup, so the branch's
+  worst register went from 48.9 to 43.2 ps before the mean, 4.1 ps inside
+  the limit, by the stage's reading before the ECO. Sign-off has not read
+  it, so the item stays open.
+- **Run rel9** (runs/rel9_run.rst), `make signoff` from a clean clone,
+  rebuilt both levels after the machine was replaced. The partition
+  repeats rel7 and signed off again at commit f9eb16c, **SIGNOFF PASS** with
+  28 checks. The top's flow repeats rel8 through detailed route and ran the
+  port-register stage; its ECO was running when this was written, and its
+  sign-off has not run.
 - **Tests of the change** (commit 318be65): `reset_power` (from a random
   power-up state, `rst_n` released before `ring_rst_n`), `reset_readback`
   and `reset_status` in the top's extra bench, and the RTL assertions
@@ -98,7 +106,8 @@ Closed:
 - The flow to GDS by stage with our own hooks (scan swap and stitching by
   location, the designed top clock tree with the port-register branch,
   SRAM clock pins on the register tree, hold cleanup and useful skew, the
-  partition's M6 keep-out and its abstract, a scripted ECO after routing),
+  partition's M6 keep-out and its abstract, a scripted ECO after routing,
+  and at the top a port-register stage before it),
   with stages that rerun when their inputs' content changes.
 - The per-layer RC table and the stage margins generated from the kit, and
   `make handoff` with the views of both levels and the flow set-up folder.
@@ -116,10 +125,18 @@ Open (each item with its figure in `signoff/pending`):
 
 - **Top sign-off with the register ring's change** (`ims:clocks:port_skew/func/SS/clk`):
   run rel8 laid the top out and its sign-off failed on port-register skew
-  (49.5 ps against 47.3 ps). The pad stage `flow/ims/eco_port_pads.tcl`
-  has not run on a routed top with the change. The end of rel8's top
-  sign-off (`drc`, `mutants`), the top's scan shift, flat timing and the
-  top's project scripts did not run before its build was lost.
+  (49.5 ps against 47.3 ps). The port-register stage brought rel9's branch
+  to 43.2 ps before the ECO, by its own reading; rel9's top has not reached
+  sign-off. The end of rel8's top sign-off (`drc`, `mutants`), the top's
+  scan shift, flat timing and the top's project scripts did not run before
+  its build was lost.
+- **The ECO's `ECO after` line** reads the timer after an extraction in
+  the same session, which trial t41 showed keeps the extraction read before
+  for the nets that stayed and no wire on the nets that changed; so that
+  line is an estimate, not an extraction. The port-register stage writes
+  and reads a SPEF instead; `flow/common/eco.tcl` has not been changed,
+  since that would run the partition's ECO again. Sign-off's own
+  extraction is not affected.
 - **RC correlation** (`rc_ims_part`, `rc_ims`): every layer now lies within
   3.2% at both levels (the partition's M6 -1.4%, with the rules' isolated
   pattern), but the path figure fails at both levels in rel6 (107 and 174
@@ -205,7 +222,7 @@ Other targets:
 | `scripts/partcheck.sh all` | runs each partition alone against the reference model |
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/make_cases.py --check` | regenerates the test cases and compares them |
-| `make ims_part-final`, `make ims-final` | the flow of each level to GDS (stages: synth, floorplan, place, cts, route, eco, final, handoff) |
+| `make ims_part-final`, `make ims-final` | the flow of each level to GDS (stages: synth, floorplan, place, cts, route, the top's port-register stage `make ims-pads`, eco, final, handoff) |
 | `make signoff` | both levels from a clean checkout, `signoff run` at both levels (the partition's beside the top's flow), the reset simulation and the scan shift, then `make checks` and `make handoff` |
 | `make handoff` | both levels' hand-off views (GDS, LEF, Liberty in func and shift at SS, TT and FF, netlist, SPEF, SDC of each mode) and the flow set-up, collected in `build/handoff` |
 | `make checks` | the project's own scripts on the final layouts |
