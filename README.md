@@ -137,6 +137,11 @@ Open (each item with its figure in `signoff/pending`):
   and reads a SPEF instead; `flow/common/eco.tcl` has not been changed,
   since that would run the partition's ECO again. Sign-off's own
   extraction is not affected.
+- **Repeated code:** the port-register stage repeats the register walk of
+  `flow/ims/clock_tree.tcl` and the session set-up of
+  `flow/common/eco.tcl`. Sharing them would change those files' sums and
+  run the top's tree and the partition's ECO again, so it waits for the
+  next change to them.
 - **RC correlation** (`rc_ims_part`, `rc_ims`): every layer now lies within
   3.2% at both levels (the partition's M6 -1.4%, with the rules' isolated
   pattern), but the path figure fails at both levels in rel6 (107 and 174
