@@ -12,8 +12,7 @@ runs/t41_port_repeaters.rst) before the top's route ended. Make had read the
 Makefile of ``f9eb16c``, so the stage ran one round, the recipe of that
 commit; the rounds loop of ``3d4a8e9`` did not run here. The partition's
 stages and sign-off do not read the files that changed, and the top's
-stages before the route neither. This record was written while the top's
-ECO ran.
+stages before the route neither. 
 
 Partition
 ---------
@@ -81,9 +80,34 @@ register now lies 43.2 ps before the mean, 4.1 ps inside the limit, by the
 stage's own reading. Sign-off reads the same measure of the clock arrival,
 after the ECO, which may move it.
 
+ECO, final layout and sign-off
+------------------------------
+
+The ECO's Vt round swapped one cell (setup -0.3 to +1.2 ps) and dropped one
+change that was no swap; its repair round routed the 3 nets of the
+router's report again, placed 35 cells and routed 1,136 nets and 144 scan
+enable nets again, and read setup +1.2 ps and hold +5.1 ps. The final report
+reads setup -0.3 ps and hold +4.0 ps (31,170 cells, SLVT 5.2%).
+
+``signoff run -j 8`` of the top (commit ``cb8eb4a``) ended::
+
+   FAIL  slack        35 of 36 items passed, 77 s
+           fail setup/func/SS: -0.000263 ns (at least 0), u_refdist.g_entry[9].data_q[56]$_DFF_P_/QN to fill_data_s[56]$_DFF_P_/D; 1 of 11116 endpoints miss, by 0.000263 ns in all
+   FAIL  clocks       16 of 17 items passed, 271 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row ims:clocks:port_skew/func/SS/clk: remove the row
+   PASS  drc          3 of 3 items passed, 2228 s
+   SIGNOFF FAIL ims (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The port-register skew now passes, and its pending row goes. Setup misses
+by 0.26 ps on the path that read +0.3 ps in rel8. The ECO's repair round
+read +1.2 ps on it, an estimate (see the README, Open). A last Vt round on a
+fresh extraction of the final top's routed database, run by hand on a copy
+with the ECO's own script (``IMS_ECO_REPAIR=vt``), read setup -0.3 ps and
+found no Vt swap: its one change, the hold cell ``hold8158`` to a buffer,
+is no swap and was dropped. So that round was not added to the flow.
+
 Not yet run
 -----------
 
-When this record was written the top's ECO was running; its final layout,
-hand-off views and ``signoff run``, the top's scan shift and reset
-simulation, ``make checks`` and ``make handoff`` had not run.
+When this record was written the top's scan shift and reset simulation,
+``make checks`` and ``make handoff`` of ``make signoff`` were running.

@@ -1,19 +1,19 @@
 name,figure,value
 ims,bench_ctu_cycles,32768
 ims,bench_far_waits,0
-ims,cell_area_um2,4446.19
+ims,cell_area_um2,4458.51
 ims,core_area_um2,119311
 ims,die_area_um2,120832
-ims,excepted_endpoints,272
+ims,excepted_endpoints,276
 ims,exceptions,20
-ims,hold_slack_ns,0.001045
+ims,hold_slack_ns,0.003993
 ims,max_delays_ns,10.9469
 ims,period_ns,0.9469
-ims,power_mw,156.453
-ims,setup_slack_ns,0.004028
-ims,synth_cells,22712
-ims,timed_endpoints,22502
-ims,wire_length_um,295810
+ims,power_mw,156.413
+ims,setup_slack_ns,-0.000263
+ims,synth_cells,22462
+ims,timed_endpoints,22510
+ims,wire_length_um,290399
 ims_part,bench_ctu_cycles,32768
 ims_part,bench_far_waits,0
 ims_part,cell_area_um2,9502.57

@@ -572,10 +572,10 @@ cells' (taps left out), then the core's.
      - ded96f5, sign-off at f9eb16c
    * - rel9
      - ims, make signoff, with the port-register stage
-     - port-register stage; ECO running when recorded
-     - +83.2 placed, +17.7 after the tree, +40.0 at global route; -0.6 extracted before the stage, -0.3 after it
-     - not read
-     - -60.8 placed, +0.5 after the tree, +4.2 at global route; -12.8 before and after the stage (scan_en free)
+     - final, hand-off views, ``signoff run`` (SIGNOFF FAIL, 27 passed: setup -0.26 ps, a stale pending row)
+     - +83.2 placed, +17.7 after the tree, +40.0 at global route; -0.6 extracted before the stage, -0.3 after it; +1.2 after the ECO (estimate), -0.3 final, -0.26 at sign-off
+     - -0.3 final
+     - -60.8 placed, +0.5 after the tree, +4.2 at global route; -12.8 before and after the stage (scan_en free); +4.0 final
      - 0 (global route)
      - 2 after iteration 12; 0 in the stage's route
      - not read

@@ -32,23 +32,23 @@ cycles. The change is in the top alone.
   top's `drc` and `mutants` checks, its scan shift, `make checks` and
   `make handoff` ended, and its build folder went with it; the figures
   were read from its logs while it ran.
-- **Port-register skew:** the four zones of the port-register branch that
-  its root drives without a delay buffer came out 39 to 50 ps before the
-  mean at SS on the routed top. `flow/ims/eco_port_pads.tcl` (`make
-  ims-pads`, between the top's detailed route and its ECO) puts a repeater
-  after each such zone under the routed top's extraction, where the paths
-  that the zone launches keep the setup for it (trial t41,
-  runs/t41_port_repeaters.rst). On run rel9's top it repeated three zones,
-  which moved 21 to 23 ps, and left two for their setup, so the branch's
-  worst register went from 48.9 to 43.2 ps before the mean, 4.1 ps inside
-  the limit, by the stage's reading before the ECO. Sign-off has not read
-  it, so the item stays open.
 - **Run rel9** (runs/rel9_run.rst), `make signoff` from a clean clone,
   rebuilt both levels after the machine was replaced. The partition
   repeats rel7 and signed off again at commit f9eb16c, **SIGNOFF PASS** with
-  28 checks. The top's flow repeats rel8 through detailed route and ran the
-  port-register stage; its ECO was running when this was written, and its
-  sign-off has not run.
+  28 checks. The top, with the new port-register stage, ended in **SIGNOFF
+  FAIL** at commit cb8eb4a: port-register skew now passes, but setup misses
+  by 0.26 ps at SS on one path (`u_refdist.g_entry[9].data_q[56]` to
+  `fill_data_s[56]`, +0.3 ps in rel8), and `clocks` asked for the port-skew
+  pending row to go, which it has. Every other top check passed (27),
+  among them hold, DRC, LVS, IR, bench, gate-level simulation, coverage and
+  mutants. Its scan shift, reset simulation, `make checks` and `make
+  handoff` were still running when this was written.
+- **Port-register stage:** `flow/ims/eco_port_pads.tcl` (`make ims-pads`,
+  between the top's detailed route and its ECO) puts a repeater after each
+  zone of the port-register branch that the routed top's extraction shows
+  early, where the zone's launch setup has room (trial t41,
+  runs/t41_port_repeaters.rst). On rel9's top it repeated three zones and
+  took the branch's worst register from 48.9 to 43.2 ps before the mean.
 - **Tests of the change** (commit 318be65): `reset_power` (from a random
   power-up state, `rst_n` released before `ring_rst_n`), `reset_readback`
   and `reset_status` in the top's extra bench, and the RTL assertions
@@ -68,10 +68,10 @@ cycles. The change is in the top alone.
 | target | specification | measured (partition runs rel7 and rel8 on rel7's layout, top run rel8 at commit ded96f5, unless named) | source |
 | --- | --- | --- | --- |
 | main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +3.8 ps (rel7) | `signoff run` |
-| main clock at SS, top, extracted | 946.9 ps, WNS at least 0 | +0.3 ps (rel8, final report and the hand-off views' read-back); `slack` passes, 36 of 36 | `signoff run` |
-| hold, both modes and corners | at least 0 | partition +4.9 ps at FF (rel7); top +4.1 ps at FF (rel8 final report; `slack` passes) | `signoff run` |
+| main clock at SS, top, extracted | 946.9 ps, WNS at least 0 | **-0.26 ps, fails** on one endpoint (rel9 at commit cb8eb4a); +0.3 ps in rel8 | `signoff run` |
+| hold, both modes and corners | at least 0 | partition +4.9 ps at FF (rel7); top +4.0 ps (rel9 final report; hold passes in `slack`) | `signoff run` |
 | flat timing across the levels | as above | not run in rel6 to rel8 (rel8's `make checks` did not run); rel5 passes at every corner and mode | `make checks` |
-| port-register skew | at most 47.3 ps from the mean arrival | partition 17.4 ps; top **49.5 ps, fails** (rel8, `clocks`) | `signoff run` |
+| port-register skew | at most 47.3 ps from the mean arrival | partition 17.4 ps; top passes in rel9 (43.2 ps by the port-register stage's reading before the ECO); 49.5 ps failed in rel8 | `signoff run` |
 | clock-pin slew | at most 60 ps at TT | partition 27.9 ps, top passes (rel8, `clocks`) | `signoff run` |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | `signoff run` (`bench`) |
 | bench | every run ends in BENCH PASS | 8 of 8 items in the partition; top 15 of 15 (rel8) | `signoff run` |
@@ -123,13 +123,12 @@ Closed:
 
 Open (each item with its figure in `signoff/pending`):
 
-- **Top sign-off with the register ring's change** (`ims:clocks:port_skew/func/SS/clk`):
-  run rel8 laid the top out and its sign-off failed on port-register skew
-  (49.5 ps against 47.3 ps). The port-register stage brought rel9's branch
-  to 43.2 ps before the ECO, by its own reading; rel9's top has not reached
-  sign-off. The end of rel8's top sign-off (`drc`, `mutants`), the top's
-  scan shift, flat timing and the top's project scripts did not run before
-  its build was lost.
+- **Top sign-off with the register ring's change** (`ims:slack:setup/func/SS`):
+  rel9's top misses setup by 0.26 ps at SS on one path. The ECO's repair
+  round read +1.2 ps there (an estimate, below), and a Vt round on a fresh
+  extraction of the final top found no Vt swap on the path, so the mend is
+  still to be found. rel8's and rel9's top scan shift, flat timing and the
+  top's project scripts have not been read.
 - **The ECO's `ECO after` line** reads the timer after an extraction in
   the same session, which trial t41 showed keeps the extraction read before
   for the nets that stayed and no wire on the nets that changed; so that
