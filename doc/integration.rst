@@ -89,7 +89,7 @@ reset is low.
        handshakes, so a write not yet in force is dropped
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 4 ``ring_clk`` cycles
+     - 4 ``ring_clk`` cycles and 3 ``clk`` cycles
      - at most 10 ns in both modes, no hold check
      - the ring: nothing shifts, ``ring_out`` and ``ring_frame_out`` are
        low, the read-back word shows the reset settings

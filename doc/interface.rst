@@ -350,8 +350,8 @@ first beat, with each stage switching on its own:
 
 While enable is 0 no first beat of a picture is taken, and the picture that
 has started is finished. The read-back word is a snapshot of the status as
-last transferred, so its counts can lag the ``clk`` domain by at most 24
-cycles of the slower clock.
+last transferred, so outside the resets its counts can lag the ``clk`` domain
+by at most 24 cycles of the slower clock (see Ports under reset).
 
 Resets
 ------
@@ -363,7 +363,8 @@ falls and stays there until its domain leaves reset. No port takes a
 transfer while the logic behind it is in reset. ``rst_n`` must be low for at
 least 8 ``clk`` cycles and 5 ``ring_clk`` cycles, since it also returns the
 ring's side of both handshakes to idle, and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles. The first bit of a frame may be sampled from the fourth
+``ring_clk`` cycles and 3 ``clk`` cycles, since it also returns the ``clk``
+side of both handshakes to idle. The first bit of a frame may be sampled from the fourth
 rising edge of ``ring_clk`` after ``ring_rst_n`` rises. An earlier frame may
 be lost.
 
@@ -390,9 +391,11 @@ be lost.
      - low, nothing shifts and no frame is applied
    * - read-back word
      - counts and sticky bits read zero in a word loaded 6 or more
-       ``ring_clk`` cycles after ``rst_n`` falls, and restart from zero when it
-       rises
-     - settings show their reset values
+       ``ring_clk`` cycles after the third rising edge of ``clk`` after
+       ``rst_n`` falls, and restart from zero when it rises
+     - settings show their reset values, and counts and sticky bits read zero
+       in a word loaded before the fourth rising edge of ``ring_clk`` after
+       the third rising edge of ``clk`` after ``ring_rst_n`` rises
 
 ``rst_n`` returns the ``clk`` domain's settings to their reset values while
 the ring keeps the written ones, so the host writes the settings again after
@@ -470,8 +473,9 @@ result.
      - ``rst_n`` against a write applied while it is low, or in transfer when
        it falls
      - the write may be lost, and so may a write whose frame ends before the
-       fourth rising edge of ``ring_clk`` after ``rst_n`` rises, because the
-       ring side leaves reset two of its edges after it sees ``rst_n`` high.
+       fourth rising edge of ``ring_clk`` after the third rising edge of
+       ``clk`` after ``rst_n`` rises, because the ring side leaves reset two
+       of its edges after the ``clk`` domain does.
        The host writes the settings after that
    * - settings
      - ``ring_rst_n`` against a frame being shifted in

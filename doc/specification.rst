@@ -458,9 +458,10 @@ and then acts synchronously on every flop of that domain.
        from zero. The ring's settings and shift register keep their values,
        and its side of both handshakes returns to idle.
    * - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 4 ``ring_clk`` cycles and 3 ``clk`` cycles
      - the ring: settings and shift register return to reset values. The
-       ``clk`` domain keeps its settings and the search goes on.
+       ``clk`` domain keeps its settings and the search goes on, and its side
+       of both handshakes returns to idle.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``luma_tready``, ``recon_ready`` and ``list_valid`` are low, and the ring
