@@ -25,8 +25,15 @@ NUM_CORES ?= 8
 # round, which inserts nothing. The hold round sizes no cell, so the two drivers of run r14
 # stay as they are. On rel6's partition it inserted 40 cells, routed 2,367 nets again with no
 # violation and read hold +5.0 ps (trial t38).
+# The top takes a second full round after that, on a fresh extraction of the first's routed
+# database: the first round's closing reading sees no wire on the nets that it changed, and run
+# rel9's top read setup +1.2 ps there and missed by 0.26 ps at sign-off, on a path through the
+# hold cells that the round had added. On rel9's routed top the second round read -0.3 ps, made
+# one Vt swap and routed 252 nets again, and a fresh extraction then read setup +15.4 ps and
+# hold +2.6 ps (trial t42). Each round after the first is a session on the last round's database
+# and its own extraction, and takes the last round's violation report where it routed.
 ims_part_ECO_REPAIR ?= vt hold
-ims_ECO_REPAIR ?= vt 1
+ims_ECO_REPAIR ?= vt 1 1
 eco_mode = $(or $(ECO_REPAIR),$($(1)_ECO_REPAIR))
 TIMEOUT ?= 5h
 
@@ -178,6 +185,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/route.sum
 	touch $$@
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
+	rm -f $(call results,$(1))/5_route_drc.rpt
 	IMS_ECO_IN=$(call results,$(1))/$($(1)_ECO_INPUT).odb IMS_ECO_SPEF=$(BUILD)/$(1)/eco_before.spef \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  timeout 1h openroad -exit -no_splash -threads $(NUM_CORES) \
@@ -191,18 +199,26 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sum
 	$$(if $$(filter vt,$$(call eco_mode,$(1))),IMS_ECO_IN=$(call results,$(1))/$($(1)_ECO_INPUT).odb \
 	  IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
 	  timeout 1h openroad -exit -no_splash -log $(BUILD)/$(1)/eco_swap.log flow/common/eco_swap.tcl)
-	$$(if $$(filter vt,$$(firstword $$(call eco_mode,$(1)))),$$(if $$(word 2,$$(call eco_mode,$(1))), \
-	  cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_vt.odb && \
-	  IMS_ECO_IN=$(call results,$(1))/5_route_vt.odb IMS_ECO_SPEF=$(BUILD)/$(1)/eco_vt.spef \
+	$$(if $$(filter vt,$$(firstword $$(call eco_mode,$(1)))),round=1; \
+	for mode in $$(wordlist 2,9,$$(call eco_mode,$(1))); do \
+	  round=$$$$((round + 1)); \
+	  if [ $$$$round = 2 ]; then tag=vt; log=eco_repair; else tag=round$$$$round; log=eco_repair_$$$$round; fi; \
+	  drc=$(call route_drc,$(1)); \
+	  if [ -f $(call results,$(1))/5_route_drc.rpt ]; then \
+	    drc=$(call results,$(1))/5_route_$$$${tag}_drc.rpt; cp $(call results,$(1))/5_route_drc.rpt $$$$drc; \
+	  fi; \
+	  cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_$$$$tag.odb && \
+	  IMS_ECO_IN=$(call results,$(1))/5_route_$$$$tag.odb IMS_ECO_SPEF=$(BUILD)/$(1)/eco_$$$$tag.spef \
 	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  timeout 1h openroad -exit -no_splash -threads $(NUM_CORES) \
-	  -log $(BUILD)/$(1)/eco_vt_extract.log flow/common/eco_extract.tcl && \
-	  IMS_ECO_IN=$(call results,$(1))/5_route_vt.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
-	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_vt.spef \
-	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$$(word 2,$$(call eco_mode,$(1))) \
-	  IMS_ECO_DRC=$(call route_drc,$(1)) \
+	  -log $(BUILD)/$(1)/eco_$$$${tag}_extract.log flow/common/eco_extract.tcl && \
+	  IMS_ECO_IN=$(call results,$(1))/5_route_$$$$tag.odb IMS_ECO_OUT=$(call results,$(1))/5_route.odb \
+	  IMS_ECO_SPEF=$(BUILD)/$(1)/eco_$$$$tag.spef \
+	  IMS_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules IMS_ECO_REPAIR=$$$$mode \
+	  IMS_ECO_DRC=$$$$drc \
 	  $$(call env,$(1)) timeout 3h openroad -exit -no_splash -threads $(NUM_CORES) \
-	  -log $(BUILD)/$(1)/eco_repair.log flow/common/eco.tcl))
+	  -log $(BUILD)/$(1)/$$$$log.log flow/common/eco.tcl || exit 1; \
+	done)
 	touch $$@
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done
