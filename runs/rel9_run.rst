@@ -106,8 +106,26 @@ with the ECO's own script (``IMS_ECO_REPAIR=vt``), read setup -0.3 ps and
 found no Vt swap: its one change, the hold cell ``hold8158`` to a buffer,
 is no swap and was dropped. So that round was not added to the flow.
 
-Not yet run
------------
+The rest of make signoff
+------------------------
 
-When this record was written the top's scan shift and reset simulation,
-``make checks`` and ``make handoff`` of ``make signoff`` were running.
+Read from the log of ``make signoff`` once it had ended (its build folder
+survived into the next session):
+
+- scan shift at the top: 12 of 12 chains, 10,000 cycles, ``SCAN SHIFT
+  PASS``; the reset simulation ended with exit 0.
+- ``make checks``: flat timing fails in ``func`` at SS on the same
+  endpoint (setup -0.3 ps, hold +10.6 ps) and passes in ``func`` at FF
+  (hold +4.0 ps) and in ``shift`` at both corners (hold +10.6 and +4.0 ps).
+  Utilization passes (partition 47.8%, top 53.5% against 52% within 3
+  points; channels 11.87 and 1.94 um), and so does the SLVT share
+  (15.2% and 5.2%). RC correlation fails at both levels: the partition
+  repeats rel7 (107 of the 1,000 worst paths beyond 5%), and at the top
+  every layer lies within 1.6% and 232 paths lie beyond 5% (median -0.0%,
+  largest +20.8% at ``u_part0/fill_data[77]``). Stage margins pass in the
+  partition and fail at the top only because global route, less its
+  40 ps margin, reads 0.0 ps, 0.3 ps above sign-off's -0.3 ps.
+- ``make handoff`` collected 34 files.
+
+The mend tried next is a second full ECO round on a fresh extraction
+(trial t42, runs/t42_eco_round.rst), which run rel10 carries.
