@@ -451,14 +451,22 @@ the change again, rerouting the nets of any pin that the detailed router
 finds no access to, five rounds at most; ``hold`` is such a round for hold
 alone, where hold reads below the ECO's hold margin, and sizes no cell;
 ``vt 1`` and ``vt hold`` make the swaps and then that round on the swapped
-database; ``0`` only measures and passes the router's database on. A repair
-round also routes again the signal nets that the detailed router's
-violation report names. The partition takes ``vt``: the full round's
-stronger drivers left routing violations there (runs/r14), and its Vt round
-alone signed off in run rel3. The top takes ``vt 1``: after its Vt round
-rel3's top missed setup on port paths through hold cells that only the full
-round may resize, missed hold by 3.6 ps, and kept one route violation
-(runs/rel3_run.rst).
+database, each round after the first on the last round's database with an
+extraction of its own; ``0`` only measures and passes the router's database
+on. A repair round also routes again the signal nets that the last
+violation report names (the detailed router's, or the last repair round's).
+A round's closing reading is an estimate: the timer keeps the extraction
+read before for the nets that stayed and has no wire on the nets that the
+round changed (runs/t41_port_repeaters.rst). The partition takes
+``vt hold``: the full round's stronger drivers left routing violations there
+(runs/r14), and hold under extraction read -2.3 ps before the ECO in run
+rel6, which the Vt round cannot mend. The top takes ``vt 1 1``: after its Vt
+round rel3's top missed setup on port paths through hold cells that only the
+full round may resize, missed hold by 3.6 ps, and kept one route violation
+(runs/rel3_run.rst); and after one full round rel9's top missed setup by
+0.26 ps on a path through the hold cells that the round had added, while
+the round's closing reading was +1.2 ps. The second full round reads a fresh
+extraction (runs/t42_eco_round.rst).
 
 Hand-off
 --------

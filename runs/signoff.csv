@@ -6,14 +6,14 @@ ims,core_area_um2,119311
 ims,die_area_um2,120832
 ims,excepted_endpoints,276
 ims,exceptions,20
-ims,hold_slack_ns,0.003993
+ims,hold_slack_ns,0.004031
 ims,max_delays_ns,10.9469
 ims,period_ns,0.9469
-ims,power_mw,156.413
-ims,setup_slack_ns,-0.000263
+ims,power_mw,156.411
+ims,setup_slack_ns,0.00284
 ims,synth_cells,22462
 ims,timed_endpoints,22510
-ims,wire_length_um,290399
+ims,wire_length_um,290405
 ims_part,bench_ctu_cycles,32768
 ims_part,bench_far_waits,0
 ims_part,cell_area_um2,9502.57

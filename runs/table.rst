@@ -580,3 +580,33 @@ cells' (taps left out), then the core's.
      - 2 after iteration 12; 0 in the stage's route
      - not read
      - f9eb16c, stage script cb8eb4a
+   * - t42
+     - ims, rel9's routed top: a second full ECO round on a fresh extraction
+     - ECO round, extraction
+     - -0.3 extracted before the round, +15.4 extracted after it
+     - not read
+     - +2.6 before and after (scan_en free)
+     - not read
+     - 0 in the round's route
+     - not read
+     - 4941313
+   * - rel10
+     - ims_part, make signoff in rel9's clone and build (rel7's layout again)
+     - ``signoff run`` (SIGNOFF PASS, 28 at f979967, 29 at a25cd9d)
+     - +3.8 at sign-off
+     - 0
+     - +4.9 at sign-off (FF)
+     - 0 (global route)
+     - 0
+     - not read
+     - f979967, sign-off again at a25cd9d
+   * - rel10
+     - ims, make signoff in rel9's clone and build, ECO ``vt 1 1``
+     - final, hand-off views, ``signoff run`` (see runs/rel10_run.rst)
+     - +40.0 at global route; -0.3 extracted before the second repair round, +2.8 at sign-off
+     - 0 at sign-off
+     - +2.6 before the second repair round (scan_en free); +4.0 at sign-off (FF)
+     - 0 (global route)
+     - 0 in each ECO route
+     - 4,459 final / 119,311
+     - f979967, sign-off at a25cd9d

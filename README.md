@@ -13,81 +13,77 @@ Tcl hooks.
 
 ## Status
 
-**Release 1.2 is not made, and the block is not signed off.** Since run
-rel6 the register ring's two clock-crossing handshakes hold both sides idle
-under either reset (commit 00b82a5, the specification, Changes after the
-freeze). `rst_n` must now last 5 `ring_clk` cycles as well as 8 `clk`
-cycles. The change is in the top alone.
+**Both levels end in SIGNOFF PASS at commit a25cd9d** (run rel10,
+runs/rel10_run.rst), with the register ring's handshakes idle under either
+reset (commit 00b82a5, the specification, Changes after the freeze). The
+block is still **not signed off**: the RC correlation path figure is open at
+both levels (`rc_ims_part`, `rc_ims` in `signoff/pending`). Release 1.2 is
+not made: run rel10 reused run rel9's build by content and is not a build
+from an empty folder. `rst_n` lasts at least 8 `clk` cycles and 5 `ring_clk`
+cycles, `ring_rst_n` at least 4 `ring_clk` cycles and 3 `clk` cycles.
 
-- **Run rel8** (runs/rel8_run.rst), `make signoff` at commit 4f560d8, with
-  the top's sign-off at ded96f5 (a pending row less): the first top laid
-  out with the change. The partition (rel7's layout, whose stage inputs are
-  unchanged) signed off again, **SIGNOFF PASS** with 28 checks. The top's
-  sign-off **failed `clocks`**: port-register skew 49.5 ps at SS against at
-  most 47.3 ps, at `u_ingest.fill_data[71]`, with 19 of 323 port registers
-  over. Every other top check that had ended passed, setup among them at
-  +0.3 ps at SS and hold at +4.1 ps at FF (`slack`, 36 of 36), with the
-  bench, gate-level simulation, coverage, crossings, equivalence, routing,
-  IR drop and LVS. The machine that held the run was replaced before the
-  top's `drc` and `mutants` checks, its scan shift, `make checks` and
-  `make handoff` ended, and its build folder went with it; the figures
-  were read from its logs while it ran.
+- **Run rel10** (runs/rel10_run.rst): `make signoff` at commit f979967 in
+  run rel9's clone and build. Only the top's ECO had new inputs: a second
+  full repair round on a fresh extraction of the first's routed database
+  (trial t42, runs/t42_eco_round.rst) took setup at SS from -0.26 ps
+  (rel9) to +2.8 ps, with one hold cell made a buffer. With the top's
+  setup row taken out of `signoff/pending`, as sign-off asked, and its
+  stage-margin row, whose check now passes, `signoff run` at commit
+  a25cd9d gave **SIGNOFF PASS** at the top (29 checks) and at the
+  partition (29 checks). The reset simulation and the scan shift through
+  all 12 chains of the top pass; `make checks` passes flat timing at every
+  corner and mode, utilization, channels, SLVT share and the stage margins
+  of both levels, and fails RC correlation at both.
 - **Run rel9** (runs/rel9_run.rst), `make signoff` from a clean clone,
-  rebuilt both levels after the machine was replaced. The partition
-  repeats rel7 and signed off again at commit f9eb16c, **SIGNOFF PASS** with
-  28 checks. The top, with the new port-register stage, ended in **SIGNOFF
-  FAIL** at commit cb8eb4a: port-register skew now passes, but setup misses
-  by 0.26 ps at SS on one path (`u_refdist.g_entry[9].data_q[56]` to
-  `fill_data_s[56]`, +0.3 ps in rel8), and `clocks` asked for the port-skew
-  pending row to go, which it has. Every other top check passed (27),
-  among them hold, DRC, LVS, IR, bench, gate-level simulation, coverage and
-  mutants. Its scan shift, reset simulation, `make checks` and `make
-  handoff` were still running when this was written.
+  rebuilt both levels after the machine was replaced, with the new
+  port-register stage at the top: partition SIGNOFF PASS (28), top SIGNOFF
+  FAIL at commit cb8eb4a on setup, -0.26 ps at SS on one path.
+  Port-register skew passed there and passes in rel10.
 - **Port-register stage:** `flow/ims/eco_port_pads.tcl` (`make ims-pads`,
   between the top's detailed route and its ECO) puts a repeater after each
   zone of the port-register branch that the routed top's extraction shows
   early, where the zone's launch setup has room (trial t41,
   runs/t41_port_repeaters.rst). On rel9's top it repeated three zones and
-  took the branch's worst register from 48.9 to 43.2 ps before the mean.
-- **Tests of the change** (commit 318be65): `reset_power` (from a random
-  power-up state, `rst_n` released before `ring_rst_n`), `reset_readback`
-  and `reset_status` in the top's extra bench, and the RTL assertions
-  `a_status_hold` and `a_settings_hold`. On the RTL before the change
-  `reset_power` and `reset_readback` fail, and `a_status_hold` fires with
-  `rst_n` at its old 8-cycle minimum. All 19 runs of the bench pass on the
-  current RTL, and the top's `bench` and `gatesim` pass in rel8.
-- CI (`.ci/run` with an empty HOME) passed on commit ded96f5 in 33
-  minutes (1,983 s).
+  took the branch's worst register from 48.9 to 43.2 ps before the mean; a
+  second round repeats nothing (trial t43, runs/t43_pads_round2.rst).
+- **Tests of the ring change** (commit 318be65): `reset_power` (from a
+  random power-up state, `rst_n` released before `ring_rst_n`),
+  `reset_readback` and `reset_status` in the top's extra bench, and the RTL
+  assertions `a_status_hold` and `a_settings_hold`. On the RTL before the
+  change `reset_power` and `reset_readback` fail, and `a_status_hold` fires
+  with `rst_n` at its old 8-cycle minimum. The top's `bench` and `gatesim`
+  pass in rel10.
+- CI (`.ci/run` with an empty HOME) passed on commit 4941313 in 19
+  minutes (1,118 s).
 - The last release is still **release 1.1**, commit 64c6a89 with its
   release run rel5 (runs/rel5_release.rst): SIGNOFF PASS at both levels,
-  with the RC path figure and the top's stage margin open, so the block
-  was not signed off.
+  with the RC path figure and the top's stage margin open.
 
 ## Targets and results
 
-| target | specification | measured (partition runs rel7 and rel8 on rel7's layout, top run rel8 at commit ded96f5, unless named) | source |
+| target | specification | measured (run rel10: partition on rel7's layout, top at commit f979967, sign-off at a25cd9d, unless named) | source |
 | --- | --- | --- | --- |
-| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +3.8 ps (rel7) | `signoff run` |
-| main clock at SS, top, extracted | 946.9 ps, WNS at least 0 | **-0.26 ps, fails** on one endpoint (rel9 at commit cb8eb4a); +0.3 ps in rel8 | `signoff run` |
-| hold, both modes and corners | at least 0 | partition +4.9 ps at FF (rel7); top +4.0 ps (rel9 final report; hold passes in `slack`) | `signoff run` |
-| flat timing across the levels | as above | not run in rel6 to rel8 (rel8's `make checks` did not run); rel5 passes at every corner and mode | `make checks` |
-| port-register skew | at most 47.3 ps from the mean arrival | partition 17.4 ps; top passes in rel9 (43.2 ps by the port-register stage's reading before the ECO); 49.5 ps failed in rel8 | `signoff run` |
-| clock-pin slew | at most 60 ps at TT | partition 27.9 ps, top passes (rel8, `clocks`) | `signoff run` |
+| main clock at SS, partition, extracted | 946.9 ps, WNS at least 0 | +3.8 ps | `signoff run` |
+| main clock at SS, top, extracted | 946.9 ps, WNS at least 0 | +2.8 ps, at `u_ingest.fill_data[80]` from `luma_tdata[102]` (rel9: -0.26 ps) | `signoff run` |
+| hold, both modes and corners | at least 0 | partition +4.9 ps, top +4.0 ps, both at FF | `signoff run` |
+| flat timing across the levels | as above | passes at both corners in both modes: `func` SS setup +2.8 ps, hold +7.4 ps at SS and +4.0 ps at FF; `shift` hold +7.4 and +4.0 ps | `make checks` |
+| port-register skew | at most 47.3 ps from the mean arrival | partition 17.4 ps (rel7); top passes (`clocks`; 43.2 ps by the port-register stage's reading before the ECO, rel9) | `signoff run` |
+| clock-pin slew | at most 60 ps at TT | partition 27.9 ps (rel7), top passes (`clocks`) | `signoff run` |
 | CTU throughput | at most 32,768 cycles | 32,768 cycles, far-line waits 0 | `signoff run` (`bench`) |
-| bench | every run ends in BENCH PASS | 8 of 8 items in the partition; top 15 of 15 (rel8) | `signoff run` |
-| coverage | 90% of lines and branches | partition 99.8% and 99.8%; top passes (rel8, `coverage`) | `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 18 of 20; top passes in CI on commit ded96f5 (rel8's had not ended) | `signoff run` |
+| bench | every run ends in BENCH PASS | 8 of 8 items in the partition, 15 of 15 at the top | `signoff run` |
+| coverage | 90% of lines and branches | partition 99.8% and 99.8%; top 99.8% and 99.8% | `signoff run` |
+| mutants | 26 of 30 and 14 of 20 | partition 28 of 30 and 18 of 20; top passes (`mutants`, 2 of 2) | `signoff run` |
 | cells a partition | 57,000 planned, at most 114,000 | 57,458 after synthesis, 65,444 placed | `signoff run` |
-| cells in the top | 23,000 planned, at most 46,000 | 22,462 after synthesis, 23,001 placed, 31,132 at global route (rel8 flow reports) | `signoff run` |
+| cells in the top | 23,000 planned, at most 46,000 | 22,462 after synthesis, 31,170 in the final layout | `signoff run`, `make checks` |
 | die area | at most 26,700 um2 a partition, 121,000 um2 top | 26,672 um2 and 120,832 um2 | `signoff run` (`goals`) |
-| SLVT share | at most 35% a level | partition 15.2% (`make checks` target, by hand), top 5.2% at global route (rel8 flow report) | `make checks` |
-| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 47.8% (rel7, by hand); top 53.4% in rel5 on the same floorplan | `make checks` |
-| channels | at most 12 um | spine 11.87 um, column gap 1.94 um (rel5; the floorplan is unchanged) | `make checks` |
-| routing | no open or short, DRC clean | 0 router violations in the partition; 2 at the top before its ECO, which routed their nets again (rel8); `routing` and `lvs` pass, the top's `drc` had not ended in rel8 (passes in rel6) | `signoff run` |
-| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.128%; top passes (rel8, `ir`) | `signoff run` |
-| power | no target; a sign-off figure | partition 31.00 mW, top not read (workload, func, TT) | `signoff run` |
-| RC correlation | 5% on every layer and on the 1,000 worst paths | **open**: every layer within 1.5% in the partition (M6 -1.4%) and 3.2% at the top; 107 and 174 paths beyond 5% (medians -0.6% and -0.4%), both rel6's; not run on rel8's top | `make checks` |
-| stage margins | reading at or below sign-off, at most 50 ps below | partition passes (34.6 and 32.6 ps below +3.8 ps, rel7); top **open**: rel8's tree (+17.7 ps) and global route (+40.0 ps), less the 40 ps margin, lie 22.6 and 0.3 ps below its final +0.3 ps, inside the window by reading, but the check did not run | `make checks` |
+| SLVT share | at most 35% a level | partition 15.2%, top 5.2% | `make checks` |
+| utilization (cells and SRAMs over the core) | 48% partition, 52% top, within 3 points | partition 47.8%, top 53.5% | `make checks` |
+| channels | at most 12 um | spine 11.87 um, column gap 1.94 um | `make checks` |
+| routing | no open or short, DRC clean | 0 router violations after each level's ECO; `routing`, `lvs` and `drc` pass at both levels | `signoff run` |
+| static IR drop | 3% a rail (0.5% in a partition, 2.5% in the top) | partition 0.128% (rel7); top passes (`ir`) | `signoff run` |
+| power | no target; a sign-off figure | partition 31.00 mW, top 156.41 mW (workload, func, TT) | `signoff run` |
+| RC correlation | 5% on every layer and on the 1,000 worst paths | **open**: every layer within 1.5% in the partition and 1.6% at the top; 107 and 232 of the 1,000 worst paths beyond 5% (medians -0.6% and -0.0%) | `make checks` |
+| stage margins | reading at or below sign-off, at most 50 ps below | partition 34.6 and 32.6 ps below +3.8 ps; top 25.1 and 2.8 ps below +2.8 ps (tree and global route, less their margins) | `make checks` |
 
 Timing figures of paths through an SRAM rest on the kit's typical-only
 SRAM models, derated by 10%, and are estimates, as are the SRAMs' shares of
@@ -116,35 +112,37 @@ Closed:
   again in rel7, with its hold miss of rel6 repaired by the ECO.
 - The register ring's handshakes under both resets, in either order and
   from a random power-up state (commit 00b82a5), in RTL and testbench, and
-  laid out at the top in run rel8 (its sign-off open, above).
+  laid out at the top: both levels end in SIGNOFF PASS at commit a25cd9d
+  (run rel10), with the top's port-register stage and a second ECO repair
+  round on a fresh extraction.
+- Flat timing across the levels, in both modes and at both corners, and
+  the stage margins of both levels pass in `make checks` (rel10).
 - The project's own scripts: scan shift through every chain, the four-state
   reset simulation, flat timing, utilization and channels, SLVT share, RC
   correlation and stage margins, each seen to fail on a bad input.
 
-Open (each item with its figure in `signoff/pending`):
+Open (an item with a key in `signoff/pending` names it):
 
-- **Top sign-off with the register ring's change** (`ims:slack:setup/func/SS`):
-  rel9's top misses setup by 0.26 ps at SS on one path. The ECO's repair
-  round read +1.2 ps there (an estimate, below), and a Vt round on a fresh
-  extraction of the final top found no Vt swap on the path, so the mend is
-  still to be found. rel8's and rel9's top scan shift, flat timing and the
-  top's project scripts have not been read.
 - **The ECO's `ECO after` line** reads the timer after an extraction in
   the same session, which trial t41 showed keeps the extraction read before
   for the nets that stayed and no wire on the nets that changed; so that
-  line is an estimate, not an extraction. The port-register stage writes
-  and reads a SPEF instead; `flow/common/eco.tcl` has not been changed,
-  since that would run the partition's ECO again. Sign-off's own
-  extraction is not affected.
+  line is an estimate, not an extraction. At the top a second repair
+  round now reads a fresh extraction of the first's database, which is how
+  rel9's 0.26 ps miss was found and mended; that round's own `ECO after`
+  line is still an estimate. The port-register stage writes and reads a
+  SPEF instead; `flow/common/eco.tcl` has not been changed, since that
+  would run the partition's ECO again. Sign-off's own extraction is not
+  affected.
 - **Repeated code:** the port-register stage repeats the register walk of
   `flow/ims/clock_tree.tcl` and the session set-up of
   `flow/common/eco.tcl`. Sharing them would change those files' sums and
   run the top's tree and the partition's ECO again, so it waits for the
   next change to them.
-- **RC correlation** (`rc_ims_part`, `rc_ims`): every layer now lies within
-  3.2% at both levels (the partition's M6 -1.4%, with the rules' isolated
-  pattern), but the path figure fails at both levels in rel6 (107 and 174
-  of the 1,000 worst paths beyond 5%, medians -0.6% and -0.4%). By net,
+- **RC correlation** (`rc_ims_part`, `rc_ims`): every layer lies within
+  1.6% at both levels in rel10 (the partition's M6 -1.4%, with the rules'
+  isolated pattern), but the path figure fails at both levels (107 and 232
+  of the 1,000 worst paths beyond 5% in rel10, medians -0.6% and -0.0%;
+  174 at the top in rel6). By net,
   capacitance per um carries 83% and 84% of the difference on those paths,
   on a few long nets in the partition and on the spine's buses at minimum
   spacing at the top (doc/flow_setup.rst). The attempts on this figure so
@@ -152,12 +150,6 @@ Open (each item with its figure in `signoff/pending`):
   pattern), and a spacing rule on the spine's buses does not fit in the
   spine (trial t37). Global-route settings for the strip, which now carries
   15% of the top's error, have not run.
-- **Top stage margins** (`margin_ims`): in rel6 the top's tree read setup
-  -24.0 ps after its hold round, about 71 ps below sign-off with its 40 ps
-  margin. A setup round now follows the tree's hold round (trial t39): in
-  rel8 the tree read +17.7 ps and global route +40.0 ps against +0.3 ps in
-  the final report, 22.6 and 0.3 ps below it less the margin, inside the
-  window by reading; `check_stage_margin` has not run on a top with it.
 - **Tests:** four mutants survive the top's mutant check in CI (`ims` 14,
   15, 97 and 106), and at the partition `ims_part` 12 and 109 survived in
   rel6. `ims_part` 12 and `ims` 14 and 15 reach no port, which
@@ -184,24 +176,26 @@ Open (each item with its figure in `signoff/pending`):
   view's 2,234 ps setup from that pin to its clock gates. The top's `shift`
   models, and so sign-off, hold `u_partN/scan_en` and do not time this
   path.
-- **Flat timing in `shift`** with `scan_en` held at its loads passes on
-  rel5's build at every corner and mode, but has not yet run in a `make
-  signoff`, because rel6 ended before its `make checks` and rel7 has no
-  top.
-- **CI time:** CI took 33 minutes (1,983 s) on commit ded96f5, against
-  the aim of 20. The partition's flow through detailed placement takes
-  about 26 of them (1,587 s on commit 318be65): synthesis 5, timing-driven
-  global placement 14 (its two repair rounds about 10) and detailed
-  placement with its repair 3. Without timing-driven mode global placement
-  took 3.4 minutes, but the repair after it ran over 15 and was stopped, so
-  the mode stays. Without routability-driven mode, at CI's 2 threads,
-  global placement took 13:00 against 14:13 and the whole step 25 min 37 s
-  against 26 min 27 s, too little to take.
+- **CI time:** CI passed in 19 minutes (1,118 s) on commit 4941313, inside
+  the aim of 20, but took 33 minutes (1,983 s) on commit ded96f5 with the
+  same steps, so the aim is not held on every run. The partition's flow
+  through detailed placement is most of it (1,587 s on commit 318be65):
+  synthesis 5 minutes, timing-driven global placement 14 (its two repair
+  rounds about 10) and detailed placement with its repair 3. Without
+  timing-driven mode global placement took 3.4 minutes, but the repair
+  after it ran over 15 and was stopped, so the mode stays. Without
+  routability-driven mode, at CI's 2 threads, global placement took 13:00
+  against 14:13 and the whole step 25 min 37 s against 26 min 27 s, too
+  little to take.
 - **Build time:** a whole `make signoff` from an empty build folder now
   takes longer than a working session: rel6 took about 7.7 h to the top's
   sign-off, rel7's partition alone took 4 h 15 min to its views (the ECO's
   hold round 1 h 5 min of it), and rel8's top took about 3 h 30 min from
-  synthesis to its views and some 1 h 30 min more of sign-off.
+  synthesis to its views and some 1 h 30 min more of sign-off. In rel9,
+  from an empty folder at 8 threads, the partition took 2 h 20 min from
+  synthesis to its final layout and the top about 2 h 30 min, with 40 to
+  45 minutes of sign-off for each level. So release 1.2, which needs a
+  `make signoff` from an empty folder, has not been run.
 - **Earlier releases:** release 1.0 (commit 3d45ae2, run rel1) ended in
   SIGNOFF FAIL at both levels (runs/rel1_release.rst). The runs between
   it and release 1.1 are in `runs/table.rst`.
