@@ -9,7 +9,7 @@ hardened partitions (`ims_part`, `u_part0` to `u_part3`). The target is
 1.056 GHz at the slow corner of ASAP7, with OpenROAD-flow-scripts and our own
 Tcl hooks.
 
-![The top at GDS in run rel6: the four partitions in grey, the SRAM column and logic of the west strip, the spine between the partition rows and the 2 um column gap](runs/rel6_top_final.png)
+![The top at GDS in run rel10: the four partitions in grey, the SRAM column and logic of the west strip, the spine between the partition rows and the 2 um column gap](runs/rel10_top_final.png)
 
 ## Status
 
