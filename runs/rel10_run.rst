@@ -88,6 +88,31 @@ correlation path figure stays open at both levels (``rc_ims_part``,
 ``rc_ims``), so the block is not signed off, and since the run reused
 rel9's build it is no release run.
 
+RC correlation by net
+---------------------
+
+``scripts/rc_breakdown.tcl``, run by hand with the settings of ``make
+check-rc-ims`` on the top's routed database before the ECO (4 threads, 19
+minutes), broke the 232 paths beyond 5% down by net::
+
+   rc_breakdown ims: beyond 5%, 232 paths, 6783.9 ps of path error
+   rc_breakdown ims:   class      nets   share  load_ps  wire_ps    dC_fF   length    layer  pin_acc   per_um     vias   dR_pct
+   rc_breakdown ims:   partition   130   11.8%    535.5    261.7    22.41    49.48     0.24   -47.99    20.91     0.00    +2.0%
+   rc_breakdown ims:   short       311    6.8%    421.4     43.0    34.49     5.00     0.28    17.54    11.96     0.00   +28.6%
+   rc_breakdown ims:   spine       183   56.8%    242.5   3614.0  1089.55   227.33    13.33   -72.24   934.46     0.00    -1.2%
+   rc_breakdown ims:   strip        72   14.8%    532.5    474.1   209.20   172.22    53.18   -64.94   101.92     0.00    -6.5%
+   rc_breakdown ims:   other       203    9.7%    616.1     43.0   108.31    20.33     4.93    -0.02    88.00     0.00    +2.8%
+
+As in rel6, the spine's nets carry most of the error (56.8%), and on them
+capacitance per um, the neighbours and coupling that the table's pattern
+does not match, is 934 of the 1,090 fF-weighted difference.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``229504c``, with an empty HOME,
+passed 13 of 13 steps in 18 min 51 s.
+
 Layout
 ------
 

@@ -142,7 +142,8 @@ Open (an item with a key in `signoff/pending` names it):
   1.6% at both levels in rel10 (the partition's M6 -1.4%, with the rules'
   isolated pattern), but the path figure fails at both levels (107 and 232
   of the 1,000 worst paths beyond 5% in rel10, medians -0.6% and -0.0%;
-  174 at the top in rel6). By net,
+  174 at the top in rel6). On rel10's top, by net, the spine's nets carry
+  56.8% of the path error, most of it capacitance per um (runs/rel10_run.rst). By net,
   capacitance per um carries 83% and 84% of the difference on those paths,
   on a few long nets in the partition and on the spine's buses at minimum
   spacing at the top (doc/flow_setup.rst). The attempts on this figure so
