@@ -104,8 +104,9 @@ minutes), broke the 232 paths beyond 5% down by net::
    rc_breakdown ims:   other       203    9.7%    616.1     43.0   108.31    20.33     4.93    -0.02    88.00     0.00    +2.8%
 
 As in rel6, the spine's nets carry most of the error (56.8%), and on them
-capacitance per um, the neighbours and coupling that the table's pattern
-does not match, is 934 of the 1,090 fF-weighted difference.
+capacitance per um (the neighbours and coupling that the table's pattern
+does not match) is the largest term, 934.5 fF in the table's dC column of
+1,089.6 fF.
 
 CI
 --
